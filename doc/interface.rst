@@ -1,0 +1,730 @@
+=====================================
+DOLORES-DMC interface specification
+=====================================
+
+DOLORES-DMC takes drop events from four pipelines on twelve valid-only 448-bit inputs, sends mirror packets
+on a 256-bit AXI4-Stream, and is configured over a 32-bit AXI4-Lite slave on the control clock. This document
+gives what can be observed at these ports, at the thermal sensor's pins and at the pins of the capture
+partition, in enough detail to verify the unit from outside. The bit layouts of events, descriptors, shim and
+beats are in the specification, Field layouts.
+
+A cycle is a core clock cycle unless a control cycle is named. "Edge n" is a rising edge of the core clock,
+and a register "loads at edge n" when its new value is visible in the cycle after edge n.
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 11 11 34
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Budget outside the unit
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south, west end
+     - 941 ps period
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south, west end
+     - 10 ns period, shift mode only
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - in
+     - 1
+     - async
+     - south, west end
+     - synchronized inside, see Resets at the ports
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south, west end
+     - 1 in shift mode, 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south, west end
+     - 0 in functional mode
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - 36
+     - ``scan_clk``
+     - beside their chains
+     - bits 8p+7:8p for pipe p, bits 35:32 for the top
+   * - ``drop{p}_{ing,adm,egr}_valid``
+     - in
+     - 1
+     - core
+     - west (p = 0, 1), east (p = 2, 3)
+     - input delay 400 ps
+   * - ``drop{p}_{ing,adm,egr}_data``
+     - in
+     - 448
+     - core
+     - as valid
+     - input delay 400 ps
+   * - ``mirror_tvalid``, ``mirror_tlast``
+     - out
+     - 1
+     - core
+     - south
+     - output delay 470 ps
+   * - ``mirror_tdata``
+     - out
+     - 256
+     - core
+     - south
+     - output delay 470 ps
+   * - ``mirror_tready``
+     - in
+     - 1
+     - core
+     - south
+     - input delay 470 ps
+   * - ``csr_awaddr``, ``csr_araddr``
+     - in
+     - 16
+     - control
+     - south
+     - input delay 850 ps
+   * - ``csr_awvalid``, ``csr_wvalid``, ``csr_bready``, ``csr_arvalid``, ``csr_rready``
+     - in
+     - 1
+     - control
+     - south
+     - input delay 850 ps
+   * - ``csr_wdata``
+     - in
+     - 32
+     - control
+     - south
+     - input delay 850 ps
+   * - ``csr_wstrb``
+     - in
+     - 4
+     - control
+     - south
+     - input delay 850 ps
+   * - ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``
+     - out
+     - 1
+     - control
+     - south
+     - output delay 850 ps
+   * - ``csr_bresp``, ``csr_rresp``
+     - out
+     - 2
+     - control
+     - south
+     - output delay 850 ps
+   * - ``csr_rdata``
+     - out
+     - 32
+     - control
+     - south
+     - output delay 850 ps
+   * - ``thermal_alarm``
+     - out
+     - 1
+     - control
+     - north
+     - output delay 940 ps
+   * - ``ctrl_clken``
+     - out
+     - 1
+     - core
+     - south
+     - output delay 470 ps
+
+The budgets are the part of the cycle used outside the unit, counted from the mean clock arrival at the port
+registers. Minimum delays are 0. The control clock's period is 1882 ps, so an AXI4-Lite input leaves 1032 ps
+inside the unit. Outputs drive 2 fF and inputs are driven like ``BUFx2_ASAP7_75t_R``.
+
+The drop inputs go straight to the partitions, whose holding registers are their input registers. The stream
+outputs, the AXI4-Lite outputs, ``thermal_alarm`` and ``ctrl_clken`` come from registers at the top.
+``mirror_tready`` reaches the output stage's handshake logic through a few gates. Clocks, resets,
+``scan_mode``, ``scan_en`` and the scan ports are not registered.
+
+Clocks at the ports
+-------------------
+
+The control clock is the core clock divided by two inside the unit. Its rising edges fall on every second rising
+edge of ``core_clk`` and are about 40 ps later than the core registers' clock. ``ctrl_clken`` is high in every
+core cycle that ends with a rising control edge, so that the AXI4-Lite master and the alarm receiver can run
+on the core clock and use it as their clock enable. While the unit reset is asserted the control clock runs at
+the core rate, and ``ctrl_clken`` is then high in every cycle.
+
+Drop inputs
+===========
+
+Each of the twelve sources presents one event in every cycle in which its ``valid`` is high, with the event on
+``data``. There is no back pressure. An event is taken into its source's holding register at the edge that
+samples it, unless the source is inhibited or the register is still full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition at the sampling edge
+     - Outcome
+   * - partition in reset
+     - ignored, not counted
+   * - source inhibited (``CONTROL`` bit s)
+     - discarded, ``INHIBITED_<src>`` + 1
+   * - holding register empty, or taken by the arbiter in this cycle
+     - held, marked forced if ``CONTROL`` bit 4+s is set
+   * - holding register full and not taken in this cycle
+     - lost, ``LOSS_<src>`` + 1
+
+A held event is later either kept (``ACCEPTED_<src>`` + 1, and exactly one lookup follows) or downscaled
+(``DOWNSCALED`` + 1, no lookup). Every sampled event of a source therefore ends in exactly one of the counters
+``INHIBITED``, ``LOSS``, ``ACCEPTED`` or ``DOWNSCALED``, apart from events still held or in flight and those
+cleared by a unit reset. In the same way every accepted event ends in exactly one of the top's verdict counters
+``SUPPRESSED``, ``RATE_LIMITED``, ``BUSY`` and ``MIRRORED``, and each mirrored event gives exactly one packet on
+the stream.
+
+Mirror stream
+=============
+
+The stream follows AXI4-Stream with ``tvalid``, ``tready``, ``tdata`` and ``tlast``. A beat transfers at an edge
+at which ``mirror_tvalid`` and ``mirror_tready`` are both high. Every packet has exactly two beats, beat 0 with
+``tlast`` low and beat 1 with ``tlast`` high. Beat 0 carries the shim in bits 191:0 and the descriptor in bits
+255:192, beat 1 the 256-bit header.
+
+* Once ``mirror_tvalid`` is high, it stays high and ``mirror_tdata`` and ``mirror_tlast`` stay unchanged until
+  the beat transfers.
+* ``mirror_tvalid`` does not wait for ``mirror_tready``.
+* Packets leave in the order of their sequence numbers, which count up from 0 after the unit reset without gaps.
+  Beat 1 of a packet may be delayed by a stall like any other beat.
+* The stream carries one beat per cycle at most, and exactly that while every lookup is mirrored and the
+  receiver is ready.
+
+The receiver may hold ``mirror_tready`` low for any time. Mirror packets are never lost to a stall. The unit
+reserves room for every packet it grants, and while room is short it refuses new mirrors at the lookup, counting
+them in ``BUSY``. Up to 75 beats (8 staged, 64 in the FIFO macro, 2 held and 1 on the port) can wait during a
+stall. After a stall the stored beats leave at one beat per cycle. A stall of about 9 to 15 cycles at full load
+can first leave the stream idle for up to eight cycles with ``mirror_tready`` high, while the beats of packets
+granted before the stall are written into the macro. New mirrors are granted again once the macro is empty, at
+most 70 cycles after ``mirror_tready`` returns high.
+
+The receiver must discard a partial packet (beat 0 without its beat 1) when ``core_rst_n`` is asserted, and must
+drop every beat that it accepts while it sees ``core_rst_n`` low. The unit can keep ``mirror_tvalid`` high for up
+to five edges after the pin falls, because the reset is synchronized first. From then on ``mirror_tvalid``
+stays low until after the table clear that follows the reset, at least 2,048 cycles after the reset is
+released. The first packet after a reset starts with beat 0 and sequence number 0.
+
+AXI4-Lite slave
+===============
+
+The slave follows AXI4-Lite with 16-bit byte addresses, 32-bit data, no ``prot`` signals and the responses
+OKAY (2'b00) and SLVERR (2'b10). All its ports are on the control clock.
+
+* One transaction is served at a time. When a read and a write are both pending, reads and writes alternate.
+  After a write the read goes first, and after a read the write. After either reset a read goes first.
+* The slave raises ``arready``, or ``awready`` and ``wready`` together, one control cycle after it sees the
+  request valid while idle. The write address and data may come in either order, and the slave waits for both.
+* A write with ``wstrb`` other than 4'b1111 is answered SLVERR and changes nothing. All other accesses are
+  answered OKAY.
+* Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-only registers are ignored.
+* Address bits 1:0 are not decoded.
+* A write has taken effect when ``bvalid`` rises, so a later read returns the written value.
+
+.. list-table:: Latency from the address handshake to the response (control cycles)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - ``bvalid`` or ``rvalid`` after
+   * - ``ID``, or a write with a partial strobe
+     - 1
+   * - sensor registers (0x0200 to 0x02FF)
+     - 2
+   * - every other address (over the ``cfg_*`` bus)
+     - 3
+
+For a write the count starts at the later of the two handshakes. A write over the ``cfg_*`` bus reaches its
+register at the core edge that follows the second control edge after the handshake.
+
+While either reset is asserted in the control domain, ``arready``, ``awready``, ``wready``, ``bvalid`` and
+``rvalid`` are low, and the slave accepts nothing. The first transfer after a reset is accepted as usual, one
+control cycle after its valid is seen.
+
+Registers
+=========
+
+Counters are 32 bits wide and wrap. A write of any value with a full strobe clears a counter. When an increment
+falls in the cycle of the clear, the counter reads 1 afterwards. Reset values apply after the unit reset. The
+sensor registers are in the control domain and also return to their reset values after the control reset,
+while all other registers keep their values through it.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x444D_4301
+     - unit identifier
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] table clear done, 1 from the end of the clear after the unit reset
+   * - 0x0008
+     - ``LIFETIME``
+     - RW
+     - 16
+     - [7:0] entry lifetime in sweep rounds, 0 treats every entry as invalid
+   * - 0x0010
+     - ``LOOKUPS``
+     - counter
+     - 0
+     - lookups completed
+   * - 0x0014
+     - ``SUPPRESSED``
+     - counter
+     - 0
+     - verdicts suppressed
+   * - 0x0018
+     - ``RATE_LIMITED``
+     - counter
+     - 0
+     - verdicts rate-limited
+   * - 0x001C
+     - ``BUSY``
+     - counter
+     - 0
+     - verdicts refused for want of output room
+   * - 0x0020
+     - ``MIRRORED``
+     - counter
+     - 0
+     - verdicts mirrored
+   * - 0x0024
+     - ``SEQUENCE``
+     - RO
+     - 0
+     - sequence number of the next packet
+   * - 0x0028
+     - ``CYCLE_LO``
+     - RO
+     - 0
+     - cycle counter [31:0]. The read latches bits 63:32 of the same count for ``CYCLE_HI``.
+   * - 0x002C
+     - ``CYCLE_HI``
+     - RO
+     - 0
+     - cycle counter [63:32] as latched by the last ``CYCLE_LO`` read
+   * - 0x0100 + 8b
+     - ``BUCKET_b_PERIOD``
+     - RW
+     - 0
+     - [15:0] core cycles per token of bucket b (b = 0 to 15), 0 for unlimited
+   * - 0x0104 + 8b
+     - ``BUCKET_b_BURST``
+     - RW
+     - 0
+     - [7:0] most tokens the bucket holds
+   * - 0x0180 + 4b
+     - ``BUCKET_b_TOKENS``
+     - RO
+     - 0
+     - [7:0] tokens now in bucket b
+   * - 0x0200
+     - ``SENSOR_CONTROL``
+     - RW
+     - 0
+     - [0] periodic conversions enabled
+   * - 0x0204
+     - ``SENSOR_INTERVAL``
+     - RW
+     - 1000
+     - [15:0] control cycles from one conversion start to the next
+   * - 0x0208
+     - ``ALARM_HIGH``
+     - RW
+     - 0x3FF
+     - [9:0] temperature code that sets the alarm
+   * - 0x020C
+     - ``ALARM_LOW``
+     - RW
+     - 0
+     - [9:0] temperature code that clears the alarm
+   * - 0x0210
+     - ``SENSOR_CODES``
+     - RO
+     - 0
+     - [9:0] temperature code, [25:16] voltage code, [31] a conversion has completed since the reset
+   * - 0x0214
+     - ``SENSOR_STATUS``
+     - RO
+     - 0
+     - [0] alarm, the same as ``thermal_alarm``
+   * - 0x1000 + 0x400p
+     - partition window
+     -
+     -
+     - registers of pipe p (p = 0 to 3), below
+
+Every verdict counts once in ``LOOKUPS`` and once in exactly one of the four verdict counters, in the same
+cycle. The cycle counter is 0 in the first cycle after the unit reset and counts every core cycle. A bucket gains
+one token every ``PERIOD`` cycles up to ``BURST``. Writing ``PERIOD`` restarts the bucket's timer, so the next
+token comes ``PERIOD`` cycles after the write. Writing ``BURST`` lowers the tokens to the new ``BURST`` at
+once when they are above it. Conversions start once every ``SENSOR_INTERVAL`` control cycles, or as soon as the
+running one ends if that is later, and the first follows the enable at once.
+
+Partition registers
+-------------------
+
+Offsets are within the window of 0x400 bytes of each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 8 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0
+     - [2:0] inhibit, bit s for source s, and [6:4] force, bit 4+s for source s (ingress 0, admission 1,
+       egress 2)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [8:0] ring occupancy (0 to 256), [21:16] candidates in the queue
+   * - 0x010, 0x014, 0x018
+     - ``LOSS_ING``, ``LOSS_ADM``, ``LOSS_EGR``
+     - counter
+     - 0
+     - events lost at a full holding register
+   * - 0x020, 0x024, 0x028
+     - ``INHIBITED_ING``, ``INHIBITED_ADM``, ``INHIBITED_EGR``
+     - counter
+     - 0
+     - events discarded by inhibit
+   * - 0x030, 0x034, 0x038
+     - ``ACCEPTED_ING``, ``ACCEPTED_ADM``, ``ACCEPTED_EGR``
+     - counter
+     - 0
+     - events kept and written into the ring
+   * - 0x03C
+     - ``DOWNSCALED``
+     - counter
+     - 0
+     - events discarded by downscaling, all sources
+   * - 0x100 + 8i
+     - ``DOWNSCALE_i_MATCH``
+     - RW
+     - 0
+     - [8:0] reason, [31] enable, for line i (i = 0 to 15)
+   * - 0x104 + 8i
+     - ``DOWNSCALE_i_RATIO``
+     - RW
+     - 0
+     - [15:0] N, keep one event in N (0 and 1 keep all)
+
+Inhibit acts on events arriving after the write, and an event already held is still taken. Force marks the
+events loaded after the write. The downscale counters are not visible, start at 0 after the reset and keep
+their value when a line is rewritten. A counter at or above a new ratio less one returns to 0 at its next
+advance.
+
+Thermal sensor
+==============
+
+``thermal_sensor`` (``u_sensor``) is a black box of 24 x 18 um from the sensor team, driven by
+``dmc_sensor_ctrl`` on the control clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Pin
+     - Dir
+     - Width
+     - Timing
+   * - ``clk``
+     - in
+     - 1
+     - ``ctrl_clk``, transition at most 30 ps
+   * - ``start``
+     - in
+     - 1
+     - 120 ps setup and 40 ps hold to ``clk``
+   * - ``temp_code``
+     - out
+     - 10
+     - valid 250 ps after ``clk``
+   * - ``volt_code``
+     - out
+     - 10
+     - valid 250 ps after ``clk``
+   * - ``code_valid``
+     - out
+     - 1
+     - valid 250 ps after ``clk``
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     - pins on M5, 1.5 mA, at most 1.5% static drop
+
+A ``start`` sampled high at a ``clk`` edge begins a conversion of 16 ``clk`` cycles. Then ``code_valid`` is
+high for one cycle, and the codes stay until the next conversion ends. The sensor has no reset. We take it to
+ignore a ``start`` while it converts, as the simulation model does. The controller holds ``start`` low while
+either reset is asserted, and takes the codes of every ``code_valid`` it sees out of reset. It sets the alarm
+when a temperature code is at or above ``ALARM_HIGH`` and otherwise clears it when the code is at or below
+``ALARM_LOW``. ``thermal_alarm`` changes at the control edge after ``code_valid``.
+
+Capture partition ports
+=======================
+
+Every port of ``dmc_capture`` is registered inside the partition, in both directions. The RTL parameter
+``CAND_DEPTH`` (default 16) sets the candidate queue depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - the top's synchronized unit reset, registered once more inside
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains, inserted after synthesis (``scan_out`` is 0 in the RTL)
+   * - ``ing_valid``, ``adm_valid``, ``egr_valid``
+     - in
+     - 1
+     - drop event valid, outer edge
+   * - ``ing_data``, ``adm_data``, ``egr_data``
+     - in
+     - 448
+     - drop event, outer edge
+   * - ``cand_push``
+     - out
+     - 1
+     - one-cycle pulse for each candidate that has entered the queue
+   * - ``cand_pop``
+     - in
+     - 1
+     - pop the oldest candidate
+   * - ``cand_valid``
+     - out
+     - 1
+     - the popped candidate is on ``cand_*``
+   * - ``cand_hash``, ``cand_reason``, ``cand_slot``, ``cand_source``, ``cand_force``
+     - out
+     - 32, 9, 8, 2, 1
+     - the popped candidate
+   * - ``verdict_valid``, ``verdict_mirror``, ``verdict_slot``
+     - in
+     - 1, 1, 8
+     - verdict for the oldest candidate, and whether to read its event back
+   * - ``return_valid``, ``return_slot``, ``return_data``
+     - out
+     - 1, 8, 320
+     - the event read back, bits 319:0 of the event word
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1
+     - register access, only for this partition's window
+   * - ``cfg_addr``
+     - in
+     - 10
+     - byte offset in the window, bits 1:0 ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, 0 unless answering a read
+
+.. list-table:: Cycle relationships at the partition pins
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input sampled high at edge n
+     - Response
+   * - ``cand_pop``
+     - ``cand_valid`` and ``cand_*`` load at edge n+1 and are valid for exactly that one cycle. The top never
+       pops an empty queue.
+   * - ``verdict_valid`` with ``verdict_mirror`` high
+     - the slot is freed, the ring is read in the cycle after edge n, and ``return_valid``, ``return_slot``
+       and ``return_data`` load at edge n+2 for exactly one cycle
+   * - ``verdict_valid`` with ``verdict_mirror`` low
+     - the slot is freed, nothing is returned
+   * - ``cfg_valid``, ``cfg_write`` high
+     - the write takes effect at edge n+1
+   * - ``cfg_valid``, ``cfg_write`` low
+     - ``cfg_rdata`` loads the read data at edge n+1, for one cycle
+
+``cand_push`` loads at the edge at which the candidate enters the queue, and the candidate can be popped from
+then on. Verdicts come in candidate order, and ``verdict_slot`` must be the oldest occupied slot. At the top,
+``cand_pop`` comes from a top flop loading at edge m, so the candidate is in the table's input register after edge
+m+3. Verdicts for one partition are at least two cycles apart.
+
+Configuration bus
+-----------------
+
+The ``cfg_*`` bus connects the AXI4-Lite slave with the register targets of the core domain (the table, the
+rate limiter, the framer and the partitions). ``cfg_valid`` is high for one core cycle per transfer, with
+``cfg_write``, ``cfg_addr[15:0]`` and ``cfg_wdata``. A target samples at edge n, applies a write at edge n+1 and
+loads its ``cfg_rdata`` at edge n+1 for one cycle, and drives 0 in every other cycle. The top ORs the targets'
+read data into the slave's read register at edge n+2. The partitions see only their own transfers, with
+``cfg_addr[9:0]``. The ``cfg_*`` flops of the slave are cleared by the unit reset only.
+
+Resets at the ports
+===================
+
+``core_rst_n`` and ``ctrl_rst_n`` are asynchronous inputs, active low, synchronized inside on the core clock.
+Each must be held low for at least 16 core cycles. Either may be asserted alone or both together, in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Port group
+     - ``core_rst_n`` low
+     - ``ctrl_rst_n`` low (alone)
+   * - drop inputs
+     - ignored, not counted
+     - unaffected
+   * - ``mirror_t*``
+     - ``tvalid`` low within five edges after the pin falls, until new packets after the table clear
+     - unaffected
+   * - ``csr_*``
+     - ready and valid outputs low within five edges after the pin falls, transfer in progress lost
+     - the same
+   * - ``thermal_alarm``
+     - low
+     - low
+   * - ``ctrl_clken``
+     - high in every cycle (control clock at the core rate)
+     - unaffected
+   * - sensor ``start``
+     - low
+     - low
+
+After ``core_rst_n`` rises, the top leaves reset three edges after the first edge that samples it high, and the
+partitions one edge later. The drop inputs are taken from then on. The table is then cleared for 2,048 cycles,
+and ``STATUS`` bit 0 reads 1 when it is done. The AXI4-Lite slave accepts its first transfer one control cycle
+after it sees the valid, at the first control edge out of reset.
+
+Hazards
+=======
+
+The table gives the outcome wherever two requests can meet on one address or resource, or states that the
+order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - A read-back and a ring write in one cycle
+     - The read-back uses the ring macros, and the kept event waits in the write buffer and is written in the
+       next cycle. The arbiter takes nothing in a read-back cycle, so events wait in their holding registers, and
+       an event arriving on a source whose holding register is full is lost and counted. The two never address
+       the same slot, because the ring holds at most ``CAND_DEPTH`` + 4 events.
+   * - Two candidates of one set in consecutive lookups
+     - The second lookup reads after the first has written back, so it sees the first one's result. The same
+       flow is suppressed the second time when the first was mirrored (and inserted), unless the second is
+       forced. When the first was refused for want of a token or of room, nothing was inserted and the second
+       is looked up as new. Its token check counts the first one's consume only if the first is mirrored. A
+       different flow of the same set sees the first one's entry when choosing its victim.
+   * - A lookup and the sweep on one entry
+     - The lookup owns all banks in its cycle 0 and the bank it writes in cycle 1, and the sweep waits. If a
+       lookup writes the entry that the sweep has read and not yet written back, the sweep drops its write-back
+       and moves on, so the entry is not aged in that round. If the sweep writes back an entry in the cycle
+       after a lookup read it, the lookup's verdict rests on the value it read (age one lower, possibly still
+       live). Both orders are correct, so the order is free.
+   * - Two ways matching one flow
+     - Possible only after ``LIFETIME`` was lowered and raised again while a flow was inserted anew. Both ways
+       are refreshed and the verdict is a hit.
+   * - A token refill and a consume of one bucket
+     - Both apply in the same cycle, and the result is limited to ``BURST``. A full bucket stays full.
+   * - A counter increment and a software clear
+     - The counter reads 1 afterwards.
+   * - A stream stall while the output stage bypasses the macro
+     - The beat on the port stays until taken. Further beats wait in the hold buffer and the staging buffer.
+       When the staging buffer is full, its oldest beat is written into the macro, and from then on beats go
+       behind the macro's data. No beat is lost or reordered.
+   * - A stream stall while granted packets are on their way
+     - Every granted packet has its two beats reserved from cycle 3 of its lookup until they reach the staging
+       buffer, so it always fits. New packets are refused (``BUSY``) while the free space less the reservations
+       is below two beats, counting only the staging buffer once the macro holds data.
+   * - Drop events while the table is cleared after the unit reset
+     - The partitions take and keep events from the fourth edge after the release, and their candidates wait
+       in the queues, because no candidate is popped before the clear is done. Once a partition's queue is
+       full, its arbiter takes nothing, its holding registers fill, and further events are lost and counted in
+       ``LOSS_<src>``. Lookups start when ``STATUS`` bit 0 is 1.
+   * - A unit reset during a ``cfg_*`` or AXI4-Lite transfer
+     - The transfer is lost without a response. The AXI4-Lite ready and valid outputs are low within five
+       edges after the pin falls, and a handshake that completes before then belongs to the lost transfer. All
+       registers return to their reset values, so it makes no difference whether a write reached its register.
+   * - A control reset during a ``cfg_*`` or AXI4-Lite transfer
+     - The slave drops the transfer without a response. If it has already raised the ``cfg_*`` request, the
+       core-domain target still performs the access, and a write to a core register then takes effect. A
+       transfer lost earlier has no effect. A sensor register write is undone by the reset in either case.
+       The master must treat every transfer open when it asserts either reset as lost.
+   * - A unit reset between two beats of a packet
+     - Beat 1 may still be presented in the five edges after the pin falls. The receiver discards the partial
+       packet and every beat it accepts while ``core_rst_n`` is low. The unit restarts with beat 0 and
+       sequence number 0.
+   * - A write of ``PERIOD`` or ``BURST`` while the bucket is in use
+     - ``PERIOD`` takes effect at the next edge. The timer restarts with the new value and the tokens are kept.
+       A ``PERIOD`` of 0 makes the bucket unlimited at once, and consumes then take nothing. ``BURST`` lowers
+       the tokens to the new ``BURST`` at once. A lookup that passed its token check before the write is still
+       mirrored and takes a token if one is left, so at most two mirrored events after the write can pass
+       without a token.
+   * - A write of ``LIFETIME`` while lookups run
+     - Lookups use the new value from the next lookup on. The sweep applies it to each entry at its next visit.
+   * - A write of a downscale line or of ``CONTROL`` while events flow
+     - It applies to the events taken, or for inhibit and force loaded, after the write takes effect.
+   * - A ``CYCLE_HI`` read without a ``CYCLE_LO`` read before it
+     - Returns the upper half latched by the last ``CYCLE_LO`` read, 0 after the unit reset.
+   * - AXI4-Lite read and write pending together
+     - Served one after the other, alternating as described in AXI4-Lite slave. A read issued after a write's
+       response returns the written value.
+   * - A sensor conversion running across a reset
+     - The conversion completes, and its codes are taken if they arrive after the reset. A ``start`` sent while
+       it still runs is ignored by the sensor, so the order is free.

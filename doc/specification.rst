@@ -1,0 +1,892 @@
+=========================
+DOLORES-DMC specification
+=========================
+
+DOLORES-DMC is the drop-event mirror capture unit of a four-pipeline switch ASIC. Each packet pipeline reports
+the packets it drops as 448-bit drop events, at up to one event per cycle from each of three sources (ingress,
+traffic-manager admission and egress). The unit keeps every accepted event in a ring inside the pipeline's own
+capture partition, and looks a hash of its flow key and reason up in a suppression table at the top. An event
+whose flow was mirrored recently is suppressed. The others pass through sixteen token buckets and, if the
+output stage has room, are read back from their ring, framed with a 192-bit shim and sent to the traffic
+manager as a two-beat packet on a 256-bit AXI4-Stream. Configuration, counters and the chip's thermal and
+voltage sensor are reached over AXI4-Lite.
+
+The unit runs at 1.0625 GHz (941 ps) in ASAP7 and is built with OpenROAD-flow-scripts as two levels. The capture
+partition is hardened once and placed four times, and the top holds everything else, including the sensor
+macro. The binding figures are those of the requirements, Targets. The behaviour at the ports and registers is
+given in the interface specification, and the design review's findings are in the review table.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Module
+     - Instances
+   * - capture partition, hardened
+     - ``dmc_capture``
+     - ``u_capture0`` to ``u_capture3`` (pipe 0 to 3)
+   * - top
+     - ``dmc_top``
+     - ``u_clock_mux``, ``u_clock_reset``, ``u_cand_arbiter``, ``u_table``, ``u_rate_limiter``, ``u_framer``,
+       ``u_fifo``, ``u_csr``, ``u_sensor_ctrl``
+   * - thermal sensor, black box
+     - ``thermal_sensor``
+     - ``u_sensor``
+
+The sign-off configurations are ``dmc_capture`` and ``dmc_top``, in the modes ``func`` and ``shift``. The clocks
+are ``core_clk``, ``ctrl_clk`` and ``scan_clk`` in every constraint file, with no virtual clocks.
+
+Every SRAM sits behind a wrapper of its own (``dmc_sram_256x128``, ``dmc_sram_256x64``, ``dmc_sram_2048x39``,
+``dmc_sram_64x256``), and so do the clock gates (``dmc_clock_gate``, the kit's ``ICGx1_ASAP7_75t_R``), the clock
+mux (``dmc_clock_mux``) and the synchronizers (``dmc_sync``, two flops). All registers are on rising edges, and
+all resets are synchronous and active low, because no scan flop of the kit has an asynchronous reset. Wide
+payload registers are loaded through a clock gate whose test enable is ``scan_en``. Datapath registers whose
+contents are qualified by a valid bit have no reset.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 40 22 16 22
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Holds
+   * - ``u_capture*/u_ring/u_header_lo``, ``u_header_hi``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - header bits 127:0 and 255:128
+   * - ``u_capture*/u_ring/u_descriptor``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - descriptor
+   * - ``u_table/u_bank0`` to ``u_bank3``
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - one way of the table each
+   * - ``u_fifo/u_ram``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - output beats
+
+A macro samples its address at a clock edge and delivers the read data in the following cycle. A write returns
+the old word at the same time. With the chip enable low the read data are undefined in the kit model, so no
+logic uses read data from a cycle without a read.
+
+An event's way through the unit
+===============================
+
+We follow one event of pipe 2's egress source through an idle unit, counting cycle k as the cycle that ends
+with edge k. The event is sampled into the egress holding register at edge 0. In cycle 1 the partition's
+arbiter takes it, checks the downscale lines and keeps it, so it is given ring slot 17 (say). At edge 1 the
+event enters the ring's write buffer, which writes the macros in cycle 2, and its flow key and reason enter the
+two-stage CRC. The candidate (hash, reason, slot 17, source 2, force) reaches the candidate queue at edge 3 and
+pulses ``cand_push`` in cycle 4.
+
+The top's candidate arbiter counts the push and pops pipe 2 at its next lookup slot. The candidate is in the
+table's input register three cycles after the pop (lookup cycle 0). The four banks are read in cycle 0, the
+tags are compared in cycle 1, and since the flow is new the entry is written in cycle 1 if the bucket of the
+reason has a token and the output stage has room. The verdict, mirrored, reaches the partition in cycle 4 with
+slot 17. The partition reads slot 17 back in the next cycle and returns the 320-bit event two edges later. The
+framer puts the shim and the descriptor in beat 0 and the header in beat 1, and the output stage sends them on
+``mirror_tdata``. In an idle unit this takes about 20 cycles from the drop to the first beat. A second event of
+the same flow within the lifetime hits the entry and is suppressed, unless its source is forced.
+
+Capture partition
+=================
+
+Holding registers, inhibit and force
+------------------------------------
+
+Drops cannot be stalled, so each source has one 448-bit holding register, which is also the partition's input
+register for that source. It loads when its valid input is high and the register is empty or being taken in
+the same cycle. An event that arrives while the register is full and not being taken is lost and counted in
+``LOSS_<src>``. Events are ignored, and not counted, while the partition is in reset.
+
+This follows the trigger described in the HARPO electronics paper, Trigger, where every input can be inhibited
+or forced, each trigger line can be downscaled, and the trigger is delivered only while the acquisition is not
+busy. Here
+an event of an inhibited source is discarded at the port and counted in ``INHIBITED_<src>``, and it is never
+held. Force marks the event as forced when it is loaded, from the force bit of its source at that time. A
+forced event bypasses downscaling, and the suppression verdict ignores a hit for it. Token buckets and output
+room still apply to forced events.
+
+Arbiter and downscaling
+-----------------------
+
+A round-robin arbiter chooses among the full holding registers, starting at its pointer, and the pointer moves
+past the source it takes. It takes at most one event per cycle, and only while the ring is not busy. The ring
+is busy in a read-back cycle, while all 256 slots are in use, or while the candidate queue has no room, which
+counts the entries in the queue and the candidates still in the CRC stages against ``CAND_DEPTH``. A busy
+ring leaves the events in their holding registers, which is the "not busy" rule of the reference trigger.
+
+Sixteen downscale lines each name a 9-bit reason and a ratio N. When an unforced event is taken and its reason
+matches enabled lines, the lowest-numbered of them decides. The event is kept when that line's counter is 0,
+and the counter then advances modulo N, so one event in N is kept. A ratio of 0 or 1 keeps every event. A
+discarded event frees its holding register, is counted in ``DOWNSCALED`` and takes no slot. Forced events
+neither consult nor advance the counters.
+
+Ring
+----
+
+The ring has 256 slots, allocated in order by a write pointer and freed in order by the verdicts, which return
+in candidate order. A kept event is written into ``u_header_lo`` (header bits 127:0), ``u_header_hi`` (bits
+255:128) and ``u_descriptor`` at one address in one cycle. The flow key is not stored. A read-back has priority
+over a write, so the kept event waits in a 320-bit write buffer and is written in the first cycle without a
+read-back. Because the arbiter takes nothing in a read-back cycle, and verdicts for one partition are at least
+two cycles apart, the buffer is always free again when the next event is taken.
+
+Flow hash and candidate queue
+-----------------------------
+
+The hash is CRC-32 with the IEEE 802.3 polynomial in reflected form, over 137 message bits: flow key bit 0 first
+up to bit 127, then reason bits 0 to 8. The register starts at all ones, and each message bit ``b`` gives
+``crc = (crc >> 1) ^ ((crc[0] ^ b) ? 32'hEDB8_8320 : 0)``. The hash is the inverted register. For byte-aligned
+messages this equals the usual CRC-32 of the bytes. Because the CRC is linear, each hash bit is the parity of a
+fixed subset of the message bits plus a constant. The first stage registers the message, the second the parity
+of each half, and the halves are combined with the constant in front of the queue. The set index is
+``hash[10:0]`` and the tag ``hash[31:11]``.
+
+The candidate queue holds ``CAND_DEPTH`` entries of 52 bits in flops, 16 at first and set between 8 and 32
+after the first synthesis. A candidate enters it two cycles after its take, and ``cand_push`` pulses in the
+following cycle. Room is reserved at the take and released when the top pops the entry.
+
+Verdicts and read-back
+----------------------
+
+The top sends a verdict for every candidate, in candidate order, with the candidate's slot. Every verdict frees
+its slot. A mirrored verdict also reads the slot in the cycle after it is sampled, and the event comes back on
+``return_data`` two edges after the verdict. The slot is reused only after at least 256 further takes, while
+occupancy stays far below that (see Sizes and budgets), so a read-back never meets a write to its slot.
+
+Top
+===
+
+Candidate arbiter
+-----------------
+
+The arbiter counts the waiting candidates of each partition, one up for each ``cand_push`` (sampled by a top
+input flop) and one down for each of its own pops. A free-running phase bit marks every second cycle as a
+lookup slot. In a lookup slot the arbiter pops one partition in round-robin order, starting after the one it
+popped last, among those whose count is not zero, and only once the table clear is done. The popped candidate
+reaches the table's input register three cycles after the pop flop loads. Nothing waits at the top, so a single
+busy pipeline can use every lookup slot.
+
+Lookup and verdict pipeline
+---------------------------
+
+``dmc_suppress_table`` holds the four banks, the lookup pipeline, the sweeps and the table's registers. The
+cycles count from the input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Step
+   * - 0
+     - Candidate in the input register. Set index to all four banks (read). Token check for bucket
+       ``reason[8:5]`` and output-room check, both with the pending consume and reservation of the lookup ahead
+       (now in cycle 2) forwarded.
+   * - 1
+     - Read data. An entry is live when its valid bit is set and its age is below ``LIFETIME``. It matches when
+       live and tag and reason are equal. A hit with age not 0 rewrites the entry with age 0, and a hit with
+       age 0 writes nothing. A miss whose token and room checks passed writes the new entry into the victim way,
+       which is the first way that is not live, else the oldest (highest age), ties to the lowest way. Any other
+       miss writes nothing.
+   * - 2
+     - Hit registered. The verdict is now determined: suppressed when hit and not forced, else rate-limited
+       without a token, else busy without room, else mirrored.
+   * - 3
+     - Verdict registered. A mirrored lookup consumes its token and commits its two beats of output room.
+       Counters count the lookup and its verdict.
+   * - 4
+     - Verdict to the partition (``verdict_valid`` for its pipe, ``verdict_mirror``, ``verdict_slot``) and, when
+       mirrored, the grant record to the framer.
+
+The next lookup reads in cycle 2, after the write-back of cycle 1, so two lookups of one set in a row see each
+other. A miss is inserted only when its event will be mirrored (design review, R3). Token and room are decided in
+cycle 0 and only gate the write enable of cycle 1, so a flow refused for want of a token or of room is looked
+up again as new next time. Forced events look up and write like the others.
+
+Since a refresh writes the same word as a new entry (valid, age 0, tag, reason of the candidate), all the write
+data and the address come from the input register. Only the bank enables and the selects between lookup and
+sweep depend on the read data, which keeps the write-back loop short (see Sizes and budgets).
+
+Sweep and clear
+---------------
+
+Each bank has its own sweep with an 11-bit pointer. A bank is free for the sweep in every cycle in which no
+lookup is in cycle 0 and the lookup in cycle 1 does not write that bank. The sweep reads the entry at its
+pointer in a free cycle. An invalid entry needs nothing more. A valid entry is written back in a later free
+cycle with its age one higher (saturating at 255), and with its valid bit cleared when the new age is at least
+``LIFETIME``. If a lookup writes the held entry after the sweep read it, the sweep drops its write-back and
+moves on, since the lookup's entry is newer. A hit on an entry of age 0 writes nothing (design review, R2), so
+a storm of one flow leaves every bank free in every second cycle.
+
+A sweep round visits all 2,048 sets of a bank. An entry takes two cycles when invalid and three when valid in
+an idle unit, and two or four cycles under full lookup load, so a round lasts 4,096 to 8,192 cycles (3.9 to
+7.7 us). With the reset value of 16 for ``LIFETIME`` an unrefreshed entry therefore expires after 15 to 16
+rounds, about 60 to 120 us. ``LIFETIME`` of 0 treats every entry as invalid, which turns suppression off.
+
+The macros keep their contents through a reset. After the unit reset the four sweeps therefore write zero
+entries to sets 0 to 2,047, one set per cycle in all four banks at once, which takes 2,048 cycles (design
+review, R5). ``STATUS`` bit 0 then reads 1, and the candidate arbiter pops nothing before that.
+
+Rate limiter
+------------
+
+``dmc_rate_limiter`` has 16 buckets, selected by ``reason[8:5]``. Bucket b has ``PERIOD`` (core cycles per
+token, 16 bits), ``BURST`` (the most tokens it holds, 8 bits), a 16-bit timer and an 8-bit token count. The
+timer counts down every cycle, and when it reaches 1 it reloads ``PERIOD`` and adds a token, up to ``BURST``. A
+``PERIOD`` of 0 means unlimited, with a token always available and none consumed. Only mirrored events take a
+token, and token buckets apply to forced events too.
+
+The table checks in cycle 0 and consumes in cycle 3. So that the check costs only a 16-way select, each bucket
+keeps two registered flags, "at least one token" and "at least two tokens", computed from the next count. The
+check uses the second flag when the lookup ahead will consume from the same bucket.
+
+Framer
+------
+
+``dmc_mirror_framer`` takes the grant record of cycle 4 and the return from the granted partition, which comes
+at a fixed three cycles after the grant. Grants are at least two cycles apart, so two record entries cover the
+wait. The beats go to the output stage on consecutive cycles, beat 0 with the shim and descriptor, beat 1 with
+the header. The framer owns the 64-bit cycle counter, which is 0 in the first cycle after the unit reset and
+counts every core cycle, and the 32-bit sequence number, which starts at 0 and counts mirrored packets in
+stream order.
+
+Output stage
+------------
+
+``dmc_mirror_fifo`` must take one beat per cycle from the framer while the macro ``u_fifo/u_ram`` has a single
+port. It has three stores:
+
+* a staging buffer S of 8 beats in flops, which every beat from the framer enters,
+* the macro M of 64 beats, in FIFO order behind S,
+* a hold buffer H of 2 beats in front of the port register, which drives ``mirror_t*``.
+
+When M is empty and no M read is in flight, the head of S moves straight to the port register, or to H while
+the port register is busy (the bypass). This is the normal path and runs at one beat per cycle. The port of M
+does one thing per cycle, the first of these that applies:
+
+#. a write of the head of S, when S is full, M is not, and the bypass cannot take the beat,
+#. a read, when M holds data and H and the port register have room for it, counting the read in flight,
+#. a write of the head of S, when S and M both hold data and M is not full.
+
+While M holds data, the beats of S go behind it, so the stream keeps its order. Every packet has two beats, so
+``tlast`` is taken from the parity of the beats sent since the reset, and M stores 256 bits per beat.
+
+Output room is checked in cycle 0 for the two beats of a packet, against the free entries less the beats
+reserved for granted packets that have not yet reached S (the lookup ahead's reservation included):
+
+* while M is empty and no read is in flight, a packet is granted when (8 - \|S\|) + (64 - \|M\|) + (2 - \|H\|)
+  less the reserved beats is at least 2,
+* while M holds data, a packet is granted only when (8 - \|S\|) less the reserved beats is at least 2, that
+  is when S alone can take it.
+
+The room flags are registered from the next cycle's state and leave ``mirror_tready`` out, which can only
+understate the room. During a stall H fills, then S, and then S spills into M, and packets are still granted
+until M is full (design review, S1). When the stream is ready again, reads take the port, S fills up behind
+them, grants stop and M drains at one beat per cycle (design review, R4). Once M is empty the bypass takes
+over and grants resume, about 66 to 70 cycles after the stream is ready when M was full. Refused packets are
+counted as ``BUSY``.
+
+A short stall at full load is a special case (design review, D4). When it ends with S full while beats of
+packets granted before it are still arriving, each arrival forces a write into M, and the stream waits up to
+about eight cycles before the reads start.
+
+Configuration bus and AXI4-Lite slave
+-------------------------------------
+
+``dmc_csr`` is the AXI4-Lite slave, on the control clock. It answers ``ID`` itself, reads and writes the
+sensor registers of the control domain directly, and turns every other access into one transfer on the
+``cfg_*`` bus of the core domain. ``cfg_valid`` is high for exactly one core cycle per transfer. A target
+samples the request at edge n, applies a write at n+1 and loads its ``cfg_rdata`` at n+1 for one cycle (zero
+in every other cycle). The targets' read data are ORed at the top and taken by the slave at n+2, which is the
+second control edge after the request. The partitions get ``cfg_valid`` only for their own 1 KB window, with
+``cfg_addr[9:0]``.
+
+Sensor controller
+-----------------
+
+``dmc_sensor_ctrl`` runs on the control clock. While enabled it pulses ``start`` once every
+``SENSOR_INTERVAL`` control cycles, but never while a conversion is running, and the first start follows the
+enable at once. It keeps the latest codes and raises ``thermal_alarm`` when a temperature code is at or above
+``ALARM_HIGH``, and clears it when a code is at or below ``ALARM_LOW``. A code meeting both thresholds sets the
+alarm.
+
+Field layouts
+=============
+
+.. list-table:: Drop event (448 bits)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 255:0
+     - header snapshot
+   * - 319:256
+     - descriptor, below
+   * - 447:320
+     - flow key (128 bits)
+
+.. list-table:: Descriptor (64 bits, event bits 319:256)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 8:0
+     - drop reason
+   * - 17:9
+     - ingress port
+   * - 26:18
+     - egress port
+   * - 31:27
+     - queue
+   * - 45:32
+     - packet length
+   * - 63:46
+     - timestamp
+
+.. list-table:: Table entry (39 bits)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 20:0
+     - tag, ``hash[31:11]``
+   * - 29:21
+     - reason
+   * - 37:30
+     - age, in sweep rounds
+   * - 38
+     - valid
+
+.. list-table:: Candidate (52 bits, queue entry)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:0
+     - hash
+   * - 40:32
+     - reason
+   * - 48:41
+     - ring slot
+   * - 50:49
+     - source (ingress 0, admission 1, egress 2)
+   * - 51
+     - force
+
+.. list-table:: Mirror shim (192 bits, beat 0 bits 191:0)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 1:0
+     - pipe
+   * - 3:2
+     - source
+   * - 4
+     - force
+   * - 13:5
+     - reason
+   * - 21:14
+     - ring slot
+   * - 53:22
+     - hash
+   * - 85:54
+     - sequence number
+   * - 149:86
+     - cycle time, the cycle counter in the lookup's cycle 4
+   * - 191:150
+     - zero
+
+.. list-table:: Stream beats of one mirror packet
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Beat
+     - ``tlast``
+     - ``tdata``
+   * - 0
+     - 0
+     - [191:0] shim, [255:192] descriptor
+   * - 1
+     - 1
+     - [255:0] header
+
+The return bus carries the event's bits 319:0 (header and descriptor) in the same places as the event.
+
+Register map
+============
+
+The AXI4-Lite space has 16-bit byte addresses and 32-bit registers. Bits 1:0 of an address are not decoded.
+The fields, access and reset values are in the interface specification, Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Addresses
+     - Owner
+     - Contents
+   * - 0x0000
+     - ``u_csr``
+     - ``ID``
+   * - 0x0004 to 0x0020
+     - ``u_table``
+     - ``STATUS``, ``LIFETIME``, verdict counters
+   * - 0x0024 to 0x002C
+     - ``u_framer``
+     - ``SEQUENCE``, ``CYCLE_LO``, ``CYCLE_HI``
+   * - 0x0100 to 0x01BF
+     - ``u_rate_limiter``
+     - ``PERIOD`` and ``BURST`` of each bucket, token counts
+   * - 0x0200 to 0x0214
+     - ``u_sensor_ctrl``
+     - sensor control, interval, thresholds, codes, alarm
+   * - 0x1000 + 0x400 p
+     - ``u_capture<p>``
+     - partition window of pipe p (p = 0 to 3)
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 10 28
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Registers
+   * - ``core_clk``
+     - port ``core_clk``, southwest corner
+     - 941 ps
+     - func
+     - partitions, table, buckets, framer, output stage, cfg bus
+   * - ``ctrl_clk``
+     - clock gate ``u_clock_reset/u_ctrl_gate`` on the root clock
+     - 1882 ps
+     - func
+     - AXI4-Lite slave, sensor controller and sensor, ``thermal_alarm``
+   * - ``scan_clk``
+     - port ``scan_clk``, southwest corner
+     - 10 ns
+     - shift
+     - every register
+
+``u_clock_mux`` selects ``scan_clk`` while ``scan_mode`` is high. Its output is the root clock of both levels.
+
+The control clock is the root clock through a clock gate. Its enable comes from the toggle register
+``ctrl_phase`` on the balanced core tree and is high in every second cycle, and it is held high while the unit
+reset is asserted, so the control registers then see every core edge (design review, R1). The gate's test enable
+is ``scan_mode``, so in shift every scan edge passes. ``ctrl_clk`` is defined on the gate's output with edges 1,
+2 and 5 of the root clock. A divider built from a toggle register and a mux would add about 230 ps behind the
+divider and break the insertion cap and the skew limit (design review, R6). The gate adds only its own delay,
+so control registers land about 40 ps after core registers.
+
+The two domains are synchronous, so the paths between them are timed and need no synchronizer. The AXI4-Lite
+master and the alarm receiver can run on the core clock, using the output ``ctrl_clken``, which is high in the
+core cycle that ends with a rising control edge.
+
+Resets
+======
+
+``core_rst_n`` is the unit reset and ``ctrl_rst_n`` the control reset. Both are sampled on the root clock by a
+two-flop ``dmc_sync`` and registered once more in ``u_clock_reset`` (``core_reset_n``, ``ctrl_reset_n``). Each
+partition registers ``core_reset_n`` once more before its fan-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - ``core_rst_n``
+     - everything: partitions, table pipeline and sweeps, buckets, framer, output stage, counters,
+       configuration, and the control domain (``ctrl_reset_n`` also follows the unit reset)
+     - the contents of all SRAMs (the table is cleared afterwards)
+   * - ``ctrl_rst_n``
+     - the control domain: AXI4-Lite slave, sensor controller and its registers, ``thermal_alarm``
+     - every core-domain register, including configuration and counters, and the ``cfg_*`` bus flops
+
+Both resets together act as the unit reset. While the unit reset is asserted, the control clock runs at the
+core rate, and the sensor's ``start`` is held low. Drop events presented while a partition is in reset are ignored and not counted. After ``core_rst_n``
+rises, the top leaves reset three edges after the first edge that samples it high, and the partitions one edge
+later. Then the table clear runs for 2,048 cycles, during which the partitions take events and fill their
+candidate queues, and no candidate is popped.
+
+A reset of either domain abandons an AXI4-Lite transfer in progress without a response. The interface
+specification, Hazards, states what happens to the access itself.
+
+Minimum reset length
+--------------------
+
+A synchronous reset clears a register at the first edge at which the register sees it. What the pin length must
+cover is the skew between the places that take the reset, because no register may leave reset while a register
+feeding it has not yet been reset. For example, with a reset of one cycle the top would leave reset at the edge
+at which the partitions enter it, count a stale ``cand_push`` and later pop an empty queue. The reset at the pin
+must therefore last until every register of the domains it clears is in reset at the same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - ``core_rst_n``
+     - ``ctrl_rst_n``
+   * - Asynchronous edge at the pin, seen up to one cycle late
+     - 1
+     - 1
+   * - ``dmc_sync``, two stages
+     - 2
+     - 2
+   * - Register stage in ``u_clock_reset``
+     - 1
+     - 1
+   * - Register stage inside each partition
+     - 1
+     - 0
+   * - Control clock: during the unit reset it runs at the core rate, so no wait. With ``ctrl_rst_n`` alone it
+       has an edge only every second core cycle, and the control registers need two edges in reset (the
+       second settles the registers fed by the first, such as ``start`` and the AXI4-Lite outputs)
+     - 0
+     - 3
+   * - Pipelines: every valid bit has a reset, so the capture, lookup, return, framer and output pipelines are
+       empty after the first edge in reset, and payload registers without reset are not used again. The SRAMs
+       keep their contents (the table is cleared afterwards)
+     - 0
+     - 0
+   * - Time until the whole domain is in reset
+     - 5
+     - 7
+
+Both resets must be held low for at least 16 core cycles at the pin, which is more than twice the longer of
+these. At the core rate a unit reset of 16 cycles also outlasts nearly any sensor conversion in progress. The
+sensor has no reset, so a conversion may still finish after either reset (a control reset of 16 core cycles
+lasts only 8 control cycles). Its codes are then kept as valid codes, and a start that software causes while
+it runs is ignored by the sensor, so the order is free.
+
+Scan
+====
+
+Scan is full, with muxed scan flops inserted after synthesis and every payload clock gate opened by ``scan_en``. Each
+partition has 8 chains (``scan_in[8p+7:8p]`` and ``scan_out[8p+7:8p]`` at the top for pipe p) and the top 4
+(bits 35:32). No chain mixes clock domains or levels. In shift, ``scan_mode`` selects ``scan_clk`` as root and
+opens the control clock gate, so control registers shift at every scan edge too.
+
+Floorplan
+=========
+
+The top is 350 um wide and 290 um high, with the origin at its southwest corner. One partition sits in each
+corner. The partition abstract is 99 um wide and 129 um high (1.3:1) at 53% starting utilization, and is placed
+so that its drop inputs face the die edge and its candidate, verdict and return pins face the center column
+near the die's horizontal center line.
+
+.. list-table:: Partitions
+   :header-rows: 1
+   :widths: 18 14 14 27 27
+
+   * - Instance
+     - Corner
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_capture0``
+     - northwest
+     - R0
+     - 6 to 105
+     - 149 to 278
+   * - ``u_capture1``
+     - southwest
+     - MX
+     - 6 to 105
+     - 12 to 141
+   * - ``u_capture2``
+     - northeast
+     - MY
+     - 245 to 344
+     - 149 to 278
+   * - ``u_capture3``
+     - southeast
+     - R180
+     - 245 to 344
+     - 12 to 141
+
+The abstract has its drop pins on its west edge and its inner pins on the lower part of its east edge, with the
+clock pin at the middle of the east edge. A strip of 6 um along each die edge holds the port buffers and the
+clock trunk. The channel between the two partitions of a side is 8 um, centered on the die's horizontal center
+line at y = 145 um. The partition stack is 266 um high and the die 290 um, so the partitions stand 12 um from
+the north and south edges. They cannot simply be pushed into the corners, since that would open the channel to
+20 um, above the 12 um allowed (design review, D2). The die height is set by the center column, as worked out
+below.
+
+The center column (x = 105 to 245 um, 140 um wide) holds the top's logic in three bands.
+
+* The south band holds the output FIFO macro (y from about 8 to 55 um), the output stage, the AXI4-Lite slave
+  and the bridge, next to the stream and AXI4-Lite pins on the south edge.
+* The middle band holds the four banks (y = 60.4 to 227 um). A lookup strip of 35 um (x = 157.5 to 192.5 um)
+  stands in the middle with the table pipeline and the framer. Banks 1 and 2 flank it, and banks 0 and 3 stand
+  outside them with a pin channel of 5 um between the two banks of a pair, so the west pair spans x = 111.8 to
+  157.5 um and the east pair x = 192.5 to 238.2 um. The fakeram pins are on the macro's left edge, so the
+  west banks are placed MY and the east banks R0, all facing the strip.
+* The north band holds the sensor, the buckets, the sensor controller and the alarm register, with
+  ``thermal_alarm`` on the north edge.
+
+The sensor is fixed by the chip's thermal map with its center on the die's vertical center line, 40 um below
+the north edge, at (175, 250) um. It spans x = 163 to 187 um and y = 241 to 259 um, and its 4 um keep-out (x =
+159 to 191, y = 237 to 263 um) is free of cells. The sensor's abstract blocks M1 to M5. We add a routing
+blockage for signals on M1 to M6 over the keep-out, so signals cross only on M7, and no clock net crosses it on
+any layer. The banks end 10 um south of the keep-out.
+
+From north to south the column needs 40 um to the sensor's center, 9 um to its edge, 4 um of keep-out, 10 um of
+clearance, 166.6 um of bank, about 5 um to the FIFO, 46.8 um of FIFO and the 6 um strip, 287.4 um in all. This
+sets the die height of 290 um. Across, the two bank pairs and the strip need 126.3 um of the column's 140 um.
+
+A bank has its read data on the lower 67.5 um of its pin edge, its write data above and its address and
+controls between 140.6 and 162.9 um, so the write-back loop runs the bank's full height. Hold padding for the
+banks goes on the register side of the write muxes, not at the pins, and the loop may use LVT cells (design
+review, R7). The return buses cross the banks on M6 into the strip.
+
+Partitions route signals on M1 to M6. The top routes signals on M1 to M7. The outer drop pins of a partition
+(1,347 of them on its 129 um edge) fit on the M4 and M6 tracks at two pitches each.
+
+Power grid and IR drop
+----------------------
+
+Partitions have their supply pins on M6 straps. The top adds straps on M7, M8 and M9, and reaches the
+partitions' M6 pins through M7. The sensor is fed from M6 straps over it, down to its M5 pins, and draws 1.5 mA.
+For IR analysis each rail is fed from a bump array of about 50 um pitch, with one bump of each rail near the
+sensor. Each bump is modelled by several feed points on the M9 straps under its pad, because a single point per
+bump overstates the drop (design review, R8).
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, runs along the south strip to the center column, north through the
+lookup strip to a hub at the die center (175, 145) um, and from there as an H to the four partition clock
+pins. The control clock gate sits at the hub. The top's registers and macros are balanced to the partitions'
+internal latency, taken from their timing views. The H arms stay south of the sensor's keep-out.
+
+Sizes and budgets
+=================
+
+Figures marked as estimates rest on the abstract or typical-only views of the SRAMs, or on the planning
+assumptions stated with them. Measured figures come from the runs, whose table and records are kept with the
+project, and replace these estimates there.
+
+Cell counts and area
+--------------------
+
+The count of flops follows from the storage of each unit (``CAND_DEPTH`` of 16).
+
+.. list-table:: Partition flops
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Unit
+     - Flops
+   * - holding registers (3 x 448, valid, force)
+     - 1,350
+   * - ring write buffer and return registers (2 x 328)
+     - 660
+   * - candidate queue (16 x 52, output registers, pointers and counts)
+     - 910
+   * - CRC stages and candidate fields beside them
+     - 260
+   * - downscale lines (16 x 42)
+     - 670
+   * - counters (10 x 32) and configuration port registers
+     - 410
+   * - control, pointers, occupancy, arbiter
+     - 70
+   * - total
+     - about 4,330
+
+.. list-table:: Top flops
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Unit
+     - Flops
+   * - output stage (S 8 x 256, H 2 x 256, port register)
+     - 2,820
+   * - buckets (16 x 48, flags, register port)
+     - 880
+   * - framer (records, header and beat registers, counters)
+     - 920
+   * - table pipeline, sweeps and counters
+     - 610
+   * - AXI4-Lite slave, bridge, sensor controller, arbiter, clocks
+     - 220
+   * - total
+     - about 5,440
+
+The kit's flops drive an inverted output (QN), so synthesis adds inverters around many of them, and every
+port that switches gets a buffer, about 1,820 at a partition and 5,770 at the top (5,388 of them for the drop
+inputs). The planned 23,500 cells of a partition allow about 5.4 cells per flop in all, which covers these and
+the logic of the CRC, the downscale lines, the muxes and the counters. The top's planned 16,000 cells allow
+only about 2.9 per flop, and its port buffers and the output stage's flops alone take 8,600 of them. We
+therefore expect the top to come out above its plan, though within its ceiling of 32,000 cells. The first
+synthesis sets both figures, and ``CAND_DEPTH`` is then chosen between 8 and 32 to bring the partition nearest
+23,500 cells. Each queue entry is 52 flops.
+
+At an average of 0.14 um2 per cell (scan flops are 0.36 um2, logic cells 0.06 to 0.13 um2), 23,500 cells take
+about 3,290 um2. With the three ring macros (3,511 um2) the partition needs 6,800 um2 at 53% utilization, or
+12,830 um2, and at 1.3:1 this gives the outline of 99 x 129 um. These are estimates.
+
+Ring and candidate queue
+------------------------
+
+A slot is held from its take until its verdict. That is two cycles in the CRC stages, the wait in the queue,
+three cycles from the pop to the top's input register, four cycles of lookup and one to the partition's verdict
+register, in all 10 cycles plus the queue wait. The queue and the CRC stages together hold at most
+``CAND_DEPTH`` candidates, since room is reserved at the take. A popped candidate leaves that count seven edges
+before its verdict frees the slot, and pops are at least two cycles apart, so at most four popped candidates of
+one partition still hold slots. The ring therefore holds at most ``CAND_DEPTH`` + 4 events, 20 at
+the planned depth and 36 at the largest, far below 256. The full-ring condition is kept as a guard only.
+
+The top serves one candidate every two cycles for the whole unit, so under load each partition is popped once
+in eight cycles. One pipeline alone can take a burst of about 32 events at one per cycle before its queue
+fills (the queue grows by one every second cycle), and with all four pipelines bursting each queue fills after
+about 18 events. The holding registers then fill, and further events are lost and counted. Burst tolerance
+scales with ``CAND_DEPTH``.
+
+Verdict latency and throughput
+------------------------------
+
+A verdict is registered to the partition in cycle 4 from the table's input register, against the bound of 6.
+
+The table reads in cycle 0 and writes back in cycle 1, so it takes one candidate every two cycles, 500 lookups
+per 1,000 cycles at full load. The workload run of the testbench reports this as ``FIGURE
+lookups_per_kcycle``, held to at least 495, which leaves five lookup slots per thousand cycles for the filling
+and draining of the pipeline around the measurement window. Each mirrored packet has two beats, so the stream
+runs at one beat per cycle (272 Gb/s) when every lookup is mirrored.
+
+Suppression write-back loop
+---------------------------
+
+In cycle 1 the banks' read data go through the tag compare and victim choice to the bank enables and to the
+selects between lookup and sweep, and must be set up at the bank pins within the cycle. The bank pins for read
+data and for address and controls lie at opposite ends of the 166.6 um bank, so the loop carries about 200 um of
+wire (design review, R7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -30
+   * - macro clock to read data (218 ps in the typical-only view, with its 10% derate), estimate
+     - -240
+   * - macro setup at enable, address and data pins, estimate
+     - -55
+   * - bank clock skew and OCV
+     - about -15
+   * - hold padding in the loop, worst case
+     - up to -110
+   * - left for compare, victim choice, muxes and about 200 um of wire
+     - about 490
+
+The banks need about 63 ps of hold at FF (50 ps in the typical-only view, its 10% derate and 8 ps of
+uncertainty, an estimate), and a scan flop gives about 40 ps. The padding of about 23 ps at FF is up to 110 ps at SS. Placed on the register legs
+ahead of the muxes it stays out of the loop, and the 110 ps is then margin. The loop itself needs about 330 ps of
+logic, about 350 ps with the 5% derate, and about 110 ps of wire, so 460 of the 490 ps. The placed timing of the
+loop at SS and its hold at FF after the clock tree come from the top's flow runs.
+
+Partition budgets
+-----------------
+
+Every partition port is registered inside the partition, so each boundary path has one cycle of 941 ps, shared
+between the levels. The partition's constraints fix its share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Partition ports
+     - Constraint at the partition
+     - Left inside
+     - Left at the top
+   * - ``{ing,adm,egr}_valid``, ``_data`` (outer edge)
+     - input delay 450 ps
+     - 491 ps less uncertainty to the holding register
+     - 400 ps outside the unit and about 50 ps for the top's port buffer and the 6 um strip
+   * - ``cand_pop``, ``verdict_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``core_rst_n``, ``scan_en`` (inner edge)
+     - input delay 500 ps
+     - 441 ps less uncertainty
+     - 500 ps from the top flop to the pin
+   * - ``cand_*``, ``cand_push``, ``return_*``, ``cfg_rdata`` (inner edge)
+     - output delay 550 ps
+     - 391 ps from the flop to the pin
+     - 550 ps from the pin to the top flop, with its setup and uncertainty
+   * - ``scan_in``, ``scan_out`` (inner edge)
+     - input 500 ps and output 550 ps in func, 2,000 ps each in shift (10 ns)
+     -
+     -
+
+The inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 2 fF. The top's 550 ps for outputs
+covers the wire to the lookup strip and the OR of the four partitions' candidate and return buses, which
+``u_framer`` takes straight from the partitions' output flops.
+
+IR drop
+-------
+
+The static drop of a rail is at most 2.5%, shared as 0.5% inside a partition and 2.0% at the top, because a
+partition's cells see the drop at its M6 pins plus its own. At the analysis supply of 0.7 V this is 3.5 mV inside
+a partition and 14 mV at the top, and the sensor's pins may see at most 1.5% (10.5 mV).
+
+The top's analysis carries every macro's power as a load. The SRAMs use the estimates of the requirements (3 mW
+per 256x128, 2 mW per 256x64, 4 mW per 2048x39 and 3 mW for the 64x256), and the sensor 1.05 mW (1.5 mA at
+0.7 V). Each partition is loaded with the power of its own workload run, drawn at its M6 supply pins. Sign-off
+does this for a hardened block by default, and the project checks that every macro of the top has a load
+(design review, S2). The drop at the sensor's pins is measured by the project's own script.
+
+Insertion delay and skew
+------------------------
+
+The clock may take at most 600 ps to any register or macro, 715 ps through the control gate, with at most
+100 ps of skew across both levels, measured flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment (SS)
+     - Budget (ps)
+   * - port at the southwest corner to the hub, about 320 um of trunk
+     - 250
+   * - hub to a partition clock pin, about 140 um of H
+     - 120
+   * - partition clock pin to its flops and macros
+     - 180
+   * - total to a partition register, estimate
+     - 550
+   * - margin to the 600 ps cap
+     - 50
+   * - control gate at the hub, added to the control registers
+     - about 40
+
+Top registers and macros are balanced to the partitions' 550 ps. The control registers then land at about
+590 ps, below their 715 ps cap. Skew is budgeted as 40 ps inside a partition and 40 ps across the top's leaves
+and the four H arms, with 20 ps of margin. The clock must also reach the sensor's clock pin with a transition
+below 30 ps. The measured insertion, skew and slew come from the clock tree and sign-off runs of both levels
+and the flat timing run.
