@@ -130,7 +130,7 @@ module dmc_suppress_table (
 
   // Lookups at least two cycles apart
   always @(posedge clk) begin
-    if (cycle0_valid) begin
+    if (rst_n && cycle0_valid) begin
       assert (!lookup_valid);
     end
   end

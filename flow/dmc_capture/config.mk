@@ -1,0 +1,61 @@
+# Capture partition dmc_capture on ASAP7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = dmc_capture
+export DESIGN_NICKNAME = dmc_capture
+
+# Design
+# Slang elaborates from the top module, so the top level's files in rtl/ are read and left unused.
+CAND_DEPTH ?= 16
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = CAND_DEPTH $(CAND_DEPTH)
+
+# The flow unsets SDC_FILE after synthesis, so later stages that read the constraints again (after the
+# clock tree) find them under DMC_FLOW_SDC.
+export SDC_FILE = $(PROJECT_DIR)/constraints/dmc_capture_flow.sdc
+export DMC_FLOW_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT. scripts/check_floorplan.tcl holds the SLVT
+# share to the specification's limit.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and the coarse ABC pass of Yosys give slow carry chains at this clock.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIER_SEPARATOR = /
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+# Pins are placed with the floorplan through FOOTPRINT_TCL, which makes the flow skip its own pin placer.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/capture_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/capture_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/capture_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# Repair
+# Hold inside a block reads a few ps worse in flat timing than alone, so repair keeps 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10

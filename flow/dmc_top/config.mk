@@ -1,0 +1,88 @@
+# Top level dmc_top, with the four capture partitions as hardened blocks
+
+export DESIGN_NAME     = dmc_top
+export DESIGN_NICKNAME = dmc_top
+export PLATFORM        = asap7
+
+DMC_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))../..)
+DMC_TOP_DIR := $(DMC_ROOT)/flow/dmc_top
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+# The partition stands as its Liberty view, so its own RTL is left out. Slang checks every module body
+# it reads, and the ring's wrappers name macros that only the partition has.
+CAPTURE_SOURCES = dmc_capture dmc_capture_arbiter dmc_capture_source dmc_capture_regs dmc_cand_queue \
+                  dmc_crc32 dmc_ring dmc_sram_256x128 dmc_sram_256x64
+export VERILOG_FILES = $(filter-out $(CAPTURE_SOURCES:%=$(DMC_ROOT)/rtl/%.sv), \
+                         $(sort $(wildcard $(DMC_ROOT)/rtl/*.sv)))
+export SDC_FILE           = $(DMC_ROOT)/constraints/dmc_top_flow.sdc
+export DMC_FLOW_SDC       = $(SDC_FILE)
+
+# Partition views: the abstract written by the partition flow (LEF and one Liberty per corner)
+CAPTURE_VIEWS ?= $(DMC_ROOT)/build/flow/results/asap7/dmc_capture/base
+CAPTURE_LEF    = $(CAPTURE_VIEWS)/dmc_capture.lef
+
+# Macros
+SENSOR_VIEWS ?= $(DMC_ROOT)/views
+SRAM_NAMES    = fakeram7_2048x39 fakeram7_64x256
+
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(SENSOR_VIEWS)/thermal_sensor.lef \
+                         $(CAPTURE_LEF)
+
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LIBS = $(SRAM_LIBS) \
+                         $(SENSOR_VIEWS)/thermal_sensor_ss.lib \
+                         $(CAPTURE_VIEWS)/dmc_capture_slow.lib
+
+# Corners: synthesis maps at SS, placement and repair see SS and FF
+# LVT comes first, so flops and clock buffers are LVT.
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) \
+                         $(SENSOR_VIEWS)/thermal_sensor_ff.lib \
+                         $(CAPTURE_VIEWS)/dmc_capture_fast.lib
+
+# Synthesis, as for the partition
+# The stock adder map (FAx1, HAxp5) and the coarse ABC pass of Yosys give slow carry chains at this clock.
+export SYNTH_HIER_SEPARATOR = /
+export SYNTH_ARGS           = -noabc
+export ADDER_MAP_FILE       =
+
+# Floorplan
+# Width: a 6 um edge strip, a partition, the center column and again a partition and a strip.
+# Center column of 140 um: four banks of 20.33 um, two 5 um pin channels, the 35 um lookup strip
+# and about 7 um between each outer bank and its partitions.
+# Height: the center column needs 27 um above the sensor keep-out (sensor center 40 um below the edge),
+# the 26 um keep-out, 10 um down to the banks, 166.6 um of banks, and a 60 um south band for the
+# 46.8 um FIFO macro and the south strip, about 290 um in all. Two partitions and the 8 um channel
+# between them take less, so they are centered on the die's horizontal center line.
+CAPTURE_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(CAPTURE_LEF) 2>/dev/null)
+DIE_SIZE     = $(shell echo $(CAPTURE_SIZE) | awk '{ \
+                 w = 2 * (6 + $$1) + 140; h = 2 * $$2 + 8 + 2 * 6; if (h < 290) h = 290; \
+                 printf "%.3f %.3f", int(w / 0.108 + 0.999) * 0.108, int(h / 0.27 + 0.999) * 0.27 }')
+
+# The core stands 1.08 um in from the die edge, so that the outer rails keep their vias.
+export DIE_AREA  = 0 0 $(DIE_SIZE)
+export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
+
+export MACRO_PLACEMENT_TCL  = $(DMC_TOP_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(DMC_TOP_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(DMC_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DMC_TOP_DIR)/sensor_blockage.tcl
+
+# Placement
+# The partitions block M1 to M6 over half the die, which the placer's congestion estimate counts as
+# overflow, so its routability mode only inflates cells and never converges.
+export PLACE_DENSITY          = 0.45
+export GPL_ROUTABILITY_DRIVEN = 0
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,124 @@
+# Floorplan of dmc_top: partitions in the corners, table banks and FIFO in the center column, the sensor
+# at its fixed place, and the blockages around them
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set center_x [expr {$die_width / 2}]
+set center_y [expr {$die_height / 2}]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# The one block instance of a master whose name matches a pattern (flat names keep the hierarchy as
+# escaped slashes)
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 921 "floorplan: expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-28s %-5s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] $orientation \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Partitions
+# One abstract in all four corners, turned so that the drop pins face the outer edge and the inner edge
+# pins meet near the die's horizontal center line.
+set edge_strip 6.0
+set partition_channel 8.0
+
+set capture0 [find_macro dmc_capture {^u_capture0$}]
+set partition_width [um [[$capture0 getMaster] getWidth]]
+set partition_height [um [[$capture0 getMaster] getHeight]]
+set west_x $edge_strip
+set east_x [expr {$die_width - $edge_strip - $partition_width}]
+set north_y [expr {$center_y + $partition_channel / 2}]
+set south_y [expr {$center_y - $partition_channel / 2 - $partition_height}]
+
+foreach {pipe x y orientation} [list \
+  0 $west_x $north_y R0 \
+  1 $west_x $south_y MX \
+  2 $east_x $north_y MY \
+  3 $east_x $south_y R180] {
+  place_fixed [find_macro dmc_capture "^u_capture$pipe\$"] $x $y $orientation
+}
+
+# Thermal sensor
+# Its center is fixed by the chip's thermal map, on the vertical center line and 40 um below the north edge.
+set sensor [find_macro thermal_sensor {^u_sensor$}]
+set sensor_width [um [[$sensor getMaster] getWidth]]
+set sensor_height [um [[$sensor getMaster] getHeight]]
+set sensor_x [expr {$center_x - $sensor_width / 2}]
+set sensor_y [expr {$die_height - 40.0 - $sensor_height / 2}]
+place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0 -exact
+$sensor setPlacementStatus FIRM
+set keep_out 4.0
+set sensor_box [list [expr {$sensor_x - $keep_out}] [expr {$sensor_y - $keep_out}] \
+  [expr {$sensor_x + $sensor_width + $keep_out}] [expr {$sensor_y + $sensor_height + $keep_out}]]
+puts [format "floorplan: u_sensor center at (%.3f, %.3f)" \
+  [expr {$sensor_x + $sensor_width / 2}] [expr {$sensor_y + $sensor_height / 2}]]
+
+# Table banks
+# Two banks on each side of the lookup strip, all with their pins toward it, so the west pair is
+# mirrored (the fakeram pins are on the macro's left edge). The banks end 10 um south of the sensor
+# keep-out, and a 5 um channel in front of each outer bank keeps its pins reachable. They are asked one
+# M4 pitch lower, since place_macro rounds to the nearest track.
+set lookup_strip 35.0
+set pin_channel 5.0
+set bank0 [find_macro fakeram7_2048x39 {u_bank0/}]
+set bank_width [um [[$bank0 getMaster] getWidth]]
+set bank_height [um [[$bank0 getMaster] getHeight]]
+set bank_y [expr {[lindex $sensor_box 1] - 10.0 - 0.048 - $bank_height}]
+set west_inner_x [expr {$center_x - $lookup_strip / 2 - $bank_width}]
+set west_outer_x [expr {$west_inner_x - $pin_channel - $bank_width}]
+set east_inner_x [expr {$center_x + $lookup_strip / 2}]
+set east_outer_x [expr {$east_inner_x + $bank_width + $pin_channel}]
+
+foreach {bank x orientation} [list \
+  0 $west_outer_x MY \
+  1 $west_inner_x MY \
+  2 $east_inner_x R0 \
+  3 $east_outer_x R0] {
+  place_fixed [find_macro fakeram7_2048x39 "u_bank$bank/"] $x $bank_y $orientation
+}
+
+# Output FIFO
+# South band, below the east banks, with its pins facing west to the output stage and the stream pins.
+set fifo [find_macro fakeram7_64x256 {^u_fifo/}]
+set fifo_y [expr {$edge_strip + 2.0}]
+place_fixed $fifo $east_inner_x $fifo_y R0
+
+# Sensor keep-out
+# No cells within 4 um of the sensor. Its routing blockage follows the power grid (sensor_blockage.tcl),
+# since pdngen would leave the M6 straps over it out.
+create_blockage -region $sensor_box
+
+# Bank pin channels
+# They hold the outer banks' pin wires, so no cells go there.
+foreach x [list [expr {$west_inner_x - $pin_channel}] [expr {$east_inner_x + $bank_width}]] {
+  create_blockage -region [list $x $bank_y [expr {$x + $pin_channel}] [expr {$bank_y + $bank_height}]]
+}
+
+# Channels between the partitions of a side
+# Nothing in the top connects there, and cells in them would only crowd the wires to the inner edges.
+foreach x [list $west_x $east_x] {
+  create_blockage -region [list $x [expr {$south_y + $partition_height}] \
+    [expr {$x + $partition_width}] $north_y]
+}

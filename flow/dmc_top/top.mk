@@ -1,0 +1,48 @@
+# Top level dmc_top, included by the root Makefile
+# The partition's abstract (LEF and a Liberty view per corner) must be written first.
+
+TOP_CONFIG    := $(CURDIR)/flow/dmc_top/config.mk
+TOP_WORK_HOME ?= $(WORK_HOME)
+TOP_VARIANT   ?= base
+TOP_RESULTS    = $(TOP_WORK_HOME)/results/asap7/dmc_top/$(TOP_VARIANT)
+TOP_REPORTS    = $(TOP_WORK_HOME)/reports/asap7/dmc_top/$(TOP_VARIANT)
+CAPTURE_VIEWS ?= $(abspath $(CAPTURE_RESULTS))
+
+# The platform overwrites MAKE_TRACKS, so the track grid that both levels share is given on the command line.
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK_HOME) FLOW_VARIANT=$(TOP_VARIANT) \
+	NUM_CORES=$(NUM_CORES) CAPTURE_VIEWS=$(CAPTURE_VIEWS) DONT_USE_CELLS="$(DONT_USE)" \
+	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
+
+.PHONY: top-synth top-floorplan top-place top-place-repair top-timing top-image top-clean
+
+top-synth:
+	$(TOP_FLOW) synth
+	grep -E "Number of cells|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+# Global placement, with the partitions, macros and pins fixed at the floorplan
+top-place:
+	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+# Detailed placement and a first setup repair, to see what the later stages can recover
+top-place-repair: top-place
+	$(TOP_FLOW) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# Placed timing at the slow corner in the functional mode of sign-off, by path group, and the table's
+# write-back loop term by term (TOP_STAGE=3_6_place_repair_timing for the repaired placement)
+TOP_STAGE ?= 3_3_place_gp
+
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmc_top/placed_timing.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing \
+		ODB_FILE=$(abspath $(TOP_RESULTS))/$(TOP_STAGE).odb TIMING_SDC=$(CURDIR)/constraints/dmc_top_func.sdc
+
+# Pictures of the placed top, drawn offscreen
+top-image:
+	ODB_FILE=$(TOP_RESULTS)/$(TOP_STAGE).odb IMAGE_DIR=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/dmc_top/placed_image.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK_HOME)/*/asap7/dmc_top/$(TOP_VARIANT)

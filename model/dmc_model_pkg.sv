@@ -1,0 +1,804 @@
+// Reference model of the drop-event mirror capture unit, used by the testbench as its scoreboard logic
+package dmc_model_pkg;
+
+  localparam int PIPES = 4;
+  localparam int SOURCES = 3;
+  localparam int SETS = 2048;
+  localparam int WAYS = 4;
+  localparam int BUCKETS = 16;
+  localparam int DOWNSCALE_LINES = 16;
+  localparam int RING_SLOTS = 256;
+  localparam int TABLE_CLEAR_CYCLES = 2048;
+
+  // Sweep round: two cycles per invalid and three per valid entry when idle, up to four under full load
+  localparam longint ROUND_MIN = 2 * SETS;
+  localparam longint ROUND_MAX_IDLE = 3 * SETS + 64;
+  localparam longint ROUND_MAX_LOADED = 4 * SETS + 64;
+  localparam logic [31:0] ID_VALUE = 32'h444D_4301;
+  localparam int LIFETIME_RESET = 16;
+  localparam int SENSOR_INTERVAL_RESET = 1000;
+  localparam int ALARM_HIGH_RESET = 10'h3FF;
+  localparam int ALARM_LOW_RESET = 0;
+
+  // Top register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_LIFETIME = 16'h0008;
+  localparam logic [15:0] ADDR_LOOKUPS = 16'h0010;
+  localparam logic [15:0] ADDR_SUPPRESSED = 16'h0014;
+  localparam logic [15:0] ADDR_RATE_LIMITED = 16'h0018;
+  localparam logic [15:0] ADDR_BUSY = 16'h001C;
+  localparam logic [15:0] ADDR_MIRRORED = 16'h0020;
+  localparam logic [15:0] ADDR_SEQUENCE = 16'h0024;
+  localparam logic [15:0] ADDR_CYCLE_LO = 16'h0028;
+  localparam logic [15:0] ADDR_CYCLE_HI = 16'h002C;
+  localparam logic [15:0] ADDR_SENSOR_CONTROL = 16'h0200;
+  localparam logic [15:0] ADDR_SENSOR_INTERVAL = 16'h0204;
+  localparam logic [15:0] ADDR_ALARM_HIGH = 16'h0208;
+  localparam logic [15:0] ADDR_ALARM_LOW = 16'h020C;
+  localparam logic [15:0] ADDR_SENSOR_CODES = 16'h0210;
+  localparam logic [15:0] ADDR_SENSOR_STATUS = 16'h0214;
+
+  // Partition register offsets
+  localparam logic [9:0] OFFSET_CONTROL = 10'h000;
+  localparam logic [9:0] OFFSET_STATUS = 10'h004;
+  localparam logic [9:0] OFFSET_LOSS = 10'h010;
+  localparam logic [9:0] OFFSET_INHIBITED = 10'h020;
+  localparam logic [9:0] OFFSET_ACCEPTED = 10'h030;
+  localparam logic [9:0] OFFSET_DOWNSCALED = 10'h03C;
+  localparam logic [9:0] OFFSET_DOWNSCALE = 10'h100;
+
+  function automatic logic [15:0] bucket_period_address(int bucket);
+    return 16'h0100 + 16'(8 * bucket);
+  endfunction
+
+  function automatic logic [15:0] bucket_burst_address(int bucket);
+    return 16'h0104 + 16'(8 * bucket);
+  endfunction
+
+  function automatic logic [15:0] bucket_tokens_address(int bucket);
+    return 16'h0180 + 16'(4 * bucket);
+  endfunction
+
+  function automatic logic [15:0] partition_address(int pipe, logic [9:0] offset);
+    return 16'h1000 + 16'(16'h0400 * pipe) + 16'(offset);
+  endfunction
+
+  function automatic logic [15:0] source_counter_address(int pipe, logic [9:0] base, int source);
+    return partition_address(pipe, base + 10'(4 * source));
+  endfunction
+
+  function automatic logic [15:0] downscale_match_address(int pipe, int line);
+    return partition_address(pipe, OFFSET_DOWNSCALE + 10'(8 * line));
+  endfunction
+
+  function automatic logic [15:0] downscale_ratio_address(int pipe, int line);
+    return partition_address(pipe, OFFSET_DOWNSCALE + 10'(8 * line + 4));
+  endfunction
+
+  // Event and descriptor layout
+  typedef struct packed {
+    logic [127:0] flow_key;
+    logic [63:0]  descriptor;
+    logic [255:0] header;
+  } drop_event_t;
+
+  function automatic logic [63:0] make_descriptor(logic [8:0] reason, logic [8:0] ingress_port, logic [8:0] egress_port,
+                                                  logic [4:0] queue, logic [13:0] length, logic [17:0] timestamp);
+    return {timestamp, length, queue, egress_port, ingress_port, reason};
+  endfunction
+
+  function automatic logic [8:0] descriptor_reason(logic [63:0] descriptor);
+    return descriptor[8:0];
+  endfunction
+
+  function automatic logic [3:0] reason_bucket(logic [8:0] reason);
+    return reason[8:5];
+  endfunction
+
+  // Flow hash: bit-serial CRC-32 (IEEE 802.3, reflected), flow key bit 0 first, then reason bit 0 to 8
+  function automatic logic [31:0] crc32_step(logic [31:0] crc, logic message_bit);
+    logic feedback;
+    feedback = crc[0] ^ message_bit;
+    return (crc >> 1) ^ (feedback ? 32'hEDB8_8320 : 32'h0);
+  endfunction
+
+  function automatic logic [31:0] flow_hash(logic [127:0] flow_key, logic [8:0] reason);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 128; i++) begin
+      crc = crc32_step(crc, flow_key[i]);
+    end
+    for (int i = 0; i < 9; i++) begin
+      crc = crc32_step(crc, reason[i]);
+    end
+    return ~crc;
+  endfunction
+
+  // Standard check value of CRC-32 over the bytes "123456789"
+  function automatic bit crc32_self_test();
+    logic [31:0] crc;
+    logic [71:0] message;
+    message = "987654321";
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 72; i++) begin
+      crc = crc32_step(crc, message[i]);
+    end
+    return ~crc == 32'hCBF4_3926;
+  endfunction
+
+  function automatic logic [10:0] hash_set(logic [31:0] hash);
+    return hash[10:0];
+  endfunction
+
+  function automatic logic [20:0] hash_tag(logic [31:0] hash);
+    return hash[31:11];
+  endfunction
+
+  // Mirror packet: shim and the two beats
+  typedef struct packed {
+    logic [41:0] zero;
+    logic [63:0] cycle_time;
+    logic [31:0] sequence_number;
+    logic [31:0] hash;
+    logic [7:0]  slot;
+    logic [8:0]  reason;
+    logic        forced;
+    logic [1:0]  source;
+    logic [1:0]  pipe;
+  } mirror_shim_t;
+
+  function automatic mirror_shim_t make_shim(int pipe, int source, bit forced, logic [8:0] reason, logic [7:0] slot,
+                                             logic [31:0] hash, logic [31:0] sequence_number, logic [63:0] cycle_time);
+    mirror_shim_t shim;
+    shim.zero = '0;
+    shim.cycle_time = cycle_time;
+    shim.sequence_number = sequence_number;
+    shim.hash = hash;
+    shim.slot = slot;
+    shim.reason = reason;
+    shim.forced = forced;
+    shim.source = 2'(source);
+    shim.pipe = 2'(pipe);
+    return shim;
+  endfunction
+
+  function automatic logic [255:0] first_beat(mirror_shim_t shim, logic [63:0] descriptor);
+    return {descriptor, shim};
+  endfunction
+
+  function automatic logic [255:0] last_beat(logic [255:0] header);
+    return header;
+  endfunction
+
+  function automatic mirror_shim_t beat_shim(logic [255:0] beat);
+    return mirror_shim_t'(beat[191:0]);
+  endfunction
+
+  function automatic logic [63:0] beat_descriptor(logic [255:0] beat);
+    return beat[255:192];
+  endfunction
+
+  // Verdict rules
+  typedef enum int {
+    VERDICT_MIRRORED,
+    VERDICT_SUPPRESSED,
+    VERDICT_RATE_LIMITED,
+    VERDICT_BUSY,
+    OUTCOME_INHIBITED,
+    OUTCOME_DOWNSCALED,
+    OUTCOME_LOST,
+    OUTCOME_UNKNOWN
+  } outcome_e;
+
+  function automatic outcome_e verdict_rule(bit hit, bit forced, bit token_ok, bit room_ok);
+    if (hit && !forced) return VERDICT_SUPPRESSED;
+    if (!token_ok) return VERDICT_RATE_LIMITED;
+    if (!room_ok) return VERDICT_BUSY;
+    return VERDICT_MIRRORED;
+  endfunction
+
+  typedef enum int {
+    CERTAIN_NO,
+    CERTAIN_YES,
+    UNCERTAIN
+  } certainty_e;
+
+  // Suppression table: four ways of 2,048 sets. The sweep's timing is not visible at the ports, so an entry's age is
+  // known only as bounds: after its last write it stays valid for at least LIFETIME - 1 shortest rounds and is gone
+  // after LIFETIME longest rounds. Lookups between those bounds are reported as uncertain. So is every entry that
+  // the sweep may have cleared while LIFETIME was 0, and every entry of a set whose victim could not be told.
+  class suppression_table_model;
+    typedef struct {
+      bit          valid;
+      logic [20:0] tag;
+      logic [8:0]  reason;
+      longint      written_at;
+      bit          doubtful;
+    } entry_t;
+
+    entry_t entries[SETS][WAYS];
+    bit     doubtful[SETS];
+    int     lifetime;
+    longint round_min;
+    longint round_max;
+
+    function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_IDLE);
+      this.round_min = round_min;
+      this.round_max = round_max;
+      reset();
+    endfunction
+
+    function void reset();
+      lifetime = LIFETIME_RESET;
+      clear();
+    endfunction
+
+    function void write_lifetime(int value);
+      if (lifetime == 0 && value != 0) begin
+        foreach (entries[set, way]) begin
+          if (entries[set][way].valid) entries[set][way].doubtful = 1;
+        end
+      end
+      lifetime = value & 8'hFF;
+    endfunction
+
+    function bit set_empty(int set);
+      for (int way = 0; way < WAYS; way++) begin
+        if (entries[set][way].valid) return 0;
+      end
+      return !doubtful[set];
+    endfunction
+
+    function void clear();
+      foreach (entries[set, way]) begin
+        entries[set][way].valid = 0;
+        entries[set][way].tag = '0;
+        entries[set][way].reason = '0;
+        entries[set][way].written_at = 0;
+        entries[set][way].doubtful = 0;
+      end
+      foreach (doubtful[set]) doubtful[set] = 0;
+    endfunction
+
+    function certainty_e entry_valid(int set, int way, longint now);
+      entry_t entry;
+      entry = entries[set][way];
+      if (!entry.valid || lifetime == 0) return CERTAIN_NO;
+      if (entry.doubtful) return UNCERTAIN;
+      if (now - entry.written_at < longint'(lifetime - 1) * round_min) return CERTAIN_YES;
+      if (now - entry.written_at > longint'(lifetime) * round_max) return CERTAIN_NO;
+      return UNCERTAIN;
+    endfunction
+
+    function certainty_e probe(logic [31:0] hash, logic [8:0] reason, longint now, output int way_found);
+      int set;
+      certainty_e found;
+      set = int'(hash_set(hash));
+      found = (doubtful[set] && lifetime != 0) ? UNCERTAIN : CERTAIN_NO;
+      way_found = -1;
+      for (int way = 0; way < WAYS; way++) begin
+        if (entries[set][way].valid && entries[set][way].tag == hash_tag(hash) && entries[set][way].reason == reason) begin
+          certainty_e state;
+          state = entry_valid(set, way, now);
+          if (state != CERTAIN_NO) begin
+            found = state;
+            way_found = way;
+          end
+        end
+      end
+      return found;
+    endfunction
+
+    // First invalid way, else the oldest, ties to the lowest way
+    function int victim(int set, longint now, output bit certain);
+      int oldest;
+      certain = !doubtful[set];
+      for (int way = 0; way < WAYS; way++) begin
+        certainty_e state;
+        state = entry_valid(set, way, now);
+        if (state == CERTAIN_NO) return way;
+        if (state == UNCERTAIN) certain = 0;
+      end
+      oldest = 0;
+      for (int way = 1; way < WAYS; way++) begin
+        if (entries[set][way].written_at < entries[set][oldest].written_at) oldest = way;
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        if (way != oldest && entries[set][way].written_at - entries[set][oldest].written_at < round_max) certain = 0;
+      end
+      return oldest;
+    endfunction
+
+    // One lookup with its write-back; the result is what the table holds for the flow
+    function certainty_e lookup(logic [31:0] hash, logic [8:0] reason, bit token_ok, bit room_ok, longint now);
+      int way;
+      int set;
+      bit certain;
+      certainty_e hit;
+      set = int'(hash_set(hash));
+      hit = probe(hash, reason, now, way);
+      if (hit == CERTAIN_YES) begin
+        entries[set][way].written_at = now;
+      end
+      if (hit != CERTAIN_YES && token_ok && room_ok) begin
+        if (way < 0) begin
+          way = victim(set, now, certain);
+          if (!certain) doubtful[set] = 1;
+        end
+        entries[set][way].valid = 1;
+        entries[set][way].tag = hash_tag(hash);
+        entries[set][way].reason = reason;
+        entries[set][way].written_at = now;
+        entries[set][way].doubtful = 0;
+      end
+      return hit;
+    endfunction
+  endclass
+
+  // Token bucket: a token every PERIOD core cycles up to BURST; PERIOD 0 means unlimited. The refill phase is known
+  // only to a few cycles, so the count is kept as bounds.
+  class token_bucket_model;
+    localparam longint PHASE_SLACK = 3;
+
+    int     period;
+    int     burst;
+    int     tokens_low;
+    int     tokens_high;
+    longint period_written_at;
+    longint counted_to;
+
+    function new();
+      reset(0);
+    endfunction
+
+    function void reset(longint now);
+      period = 0;
+      burst = 0;
+      tokens_low = 0;
+      tokens_high = 0;
+      period_written_at = now;
+      counted_to = now;
+    endfunction
+
+    function longint refills_by(longint time_point, longint slack);
+      longint elapsed;
+      elapsed = time_point - period_written_at + slack;
+      return (elapsed < 0) ? 0 : elapsed / period;
+    endfunction
+
+    function void advance(longint now);
+      longint gain_low;
+      longint gain_high;
+      if (period != 0 && now > counted_to) begin
+        gain_low = refills_by(now, -PHASE_SLACK) - refills_by(counted_to, PHASE_SLACK);
+        gain_high = refills_by(now, PHASE_SLACK) - refills_by(counted_to, -PHASE_SLACK);
+        if (gain_low < 0) gain_low = 0;
+        tokens_low = int'((tokens_low + gain_low > burst) ? burst : tokens_low + gain_low);
+        tokens_high = int'((tokens_high + gain_high > burst) ? burst : tokens_high + gain_high);
+      end
+      if (now > counted_to) counted_to = now;
+    endfunction
+
+    function void write_period(int value, longint now);
+      advance(now);
+      period = value & 16'hFFFF;
+      period_written_at = now;
+      counted_to = now;
+    endfunction
+
+    function void write_burst(int value, longint now);
+      advance(now);
+      burst = value & 8'hFF;
+      if (tokens_low > burst) tokens_low = burst;
+      if (tokens_high > burst) tokens_high = burst;
+    endfunction
+
+    function bit unlimited();
+      return period == 0;
+    endfunction
+
+    function certainty_e token_ok(longint now);
+      advance(now);
+      if (unlimited()) return CERTAIN_YES;
+      if (tokens_low > 0) return CERTAIN_YES;
+      if (tokens_high == 0) return CERTAIN_NO;
+      return UNCERTAIN;
+    endfunction
+
+    function void consume();
+      if (unlimited()) return;
+      if (tokens_low > 0) tokens_low--;
+      if (tokens_high > 0) tokens_high--;
+    endfunction
+  endclass
+
+  // Downscale lines of one partition
+  class downscale_model;
+    bit          enable[DOWNSCALE_LINES];
+    logic [8:0]  reason[DOWNSCALE_LINES];
+    logic [15:0] ratio[DOWNSCALE_LINES];
+    int          count[DOWNSCALE_LINES];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        enable[line] = 0;
+        reason[line] = '0;
+        ratio[line] = '0;
+        count[line] = 0;
+      end
+    endfunction
+
+    function int matching_line(logic [8:0] event_reason);
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        if (enable[line] && reason[line] == event_reason) return line;
+      end
+      return -1;
+    endfunction
+
+    // Whether a taken event is kept; forced events bypass the lines and leave the counters alone
+    function bit keep(logic [8:0] event_reason, bit forced);
+      int line;
+      bit kept;
+      if (forced) return 1;
+      line = matching_line(event_reason);
+      if (line < 0) return 1;
+      if (ratio[line] <= 1) return 1;
+      kept = count[line] == 0;
+      count[line] = (count[line] >= int'(ratio[line]) - 1) ? 0 : count[line] + 1;
+      return kept;
+    endfunction
+  endclass
+
+  // Capture partition: inhibit, force, downscaling, ring slots and the partition counters
+  class capture_model;
+    bit          inhibit[SOURCES];
+    bit          force_source[SOURCES];
+    downscale_model downscale;
+    logic [7:0]  write_slot;
+    logic [31:0] loss[SOURCES];
+    logic [31:0] inhibited[SOURCES];
+    logic [31:0] accepted[SOURCES];
+    logic [31:0] downscaled;
+
+    function new();
+      downscale = new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int source = 0; source < SOURCES; source++) begin
+        inhibit[source] = 0;
+        force_source[source] = 0;
+        loss[source] = 0;
+        inhibited[source] = 0;
+        accepted[source] = 0;
+      end
+      downscaled = 0;
+      write_slot = 0;
+      downscale.reset();
+    endfunction
+
+    function void write_control(logic [31:0] value);
+      for (int source = 0; source < SOURCES; source++) begin
+        inhibit[source] = value[source];
+        force_source[source] = value[4 + source];
+      end
+    endfunction
+
+    function logic [31:0] control();
+      logic [31:0] value;
+      value = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        value[source] = inhibit[source];
+        value[4 + source] = force_source[source];
+      end
+      return value;
+    endfunction
+
+    // An event taken alone (its holding register was empty): inhibited, downscaled, or kept in a slot
+    function outcome_e take(int source, logic [8:0] reason, output logic [7:0] slot);
+      slot = write_slot;
+      if (inhibit[source]) begin
+        inhibited[source]++;
+        return OUTCOME_INHIBITED;
+      end
+      if (!downscale.keep(reason, force_source[source])) begin
+        downscaled++;
+        return OUTCOME_DOWNSCALED;
+      end
+      accepted[source]++;
+      write_slot++;
+      return VERDICT_MIRRORED;
+    endfunction
+  endclass
+
+  // Counters of the unit
+  localparam int LANES = PIPES * SOURCES;
+
+  typedef struct {
+    logic [31:0] loss [LANES];
+    logic [31:0] inhibited [LANES];
+    logic [31:0] accepted [LANES];
+    logic [31:0] downscaled [PIPES];
+    logic [31:0] lookups;
+    logic [31:0] suppressed;
+    logic [31:0] rate_limited;
+    logic [31:0] busy;
+    logic [31:0] mirrored;
+    logic [31:0] sequence_number;
+  } counter_set_t;
+
+  // Prediction for one event sent alone into an idle unit
+  typedef struct {
+    outcome_e    outcome;
+    bit          certain;
+    int          pipe;
+    int          source;
+    bit          forced;
+    logic [8:0]  reason;
+    logic [7:0]  slot;
+    logic [31:0] hash;
+    logic [31:0] sequence_number;
+  } prediction_t;
+
+  // The whole unit, for events that each finish before the next one is taken
+  class unit_model;
+    capture_model partitions[PIPES];
+    suppression_table_model table_model;
+    token_bucket_model buckets[BUCKETS];
+    logic [31:0] lookups;
+    logic [31:0] suppressed;
+    logic [31:0] rate_limited;
+    logic [31:0] busy;
+    logic [31:0] mirrored;
+    logic [31:0] sequence_number;
+
+    function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_IDLE);
+      for (int pipe = 0; pipe < PIPES; pipe++) partitions[pipe] = new();
+      for (int bucket = 0; bucket < BUCKETS; bucket++) buckets[bucket] = new();
+      table_model = new(round_min, round_max);
+      reset();
+    endfunction
+
+    function void reset(longint now = 0);
+      for (int pipe = 0; pipe < PIPES; pipe++) partitions[pipe].reset();
+      for (int bucket = 0; bucket < BUCKETS; bucket++) buckets[bucket].reset(now);
+      table_model.reset();
+      lookups = 0;
+      suppressed = 0;
+      rate_limited = 0;
+      busy = 0;
+      mirrored = 0;
+      sequence_number = 0;
+    endfunction
+
+    function prediction_t offer(int pipe, int source, drop_event_t drop_event, bit room_ok, longint now);
+      prediction_t prediction;
+      outcome_e taken;
+      certainty_e hit;
+      certainty_e token;
+      logic [8:0] reason;
+      reason = descriptor_reason(drop_event.descriptor);
+      prediction.pipe = pipe;
+      prediction.source = source;
+      prediction.reason = reason;
+      prediction.forced = partitions[pipe].force_source[source];
+      prediction.hash = flow_hash(drop_event.flow_key, reason);
+      prediction.sequence_number = sequence_number;
+      prediction.certain = 1;
+      taken = partitions[pipe].take(source, reason, prediction.slot);
+      if (taken != VERDICT_MIRRORED) begin
+        prediction.outcome = taken;
+        return prediction;
+      end
+      lookups++;
+      token = buckets[reason_bucket(reason)].token_ok(now);
+      hit = table_model.lookup(prediction.hash, reason, token == CERTAIN_YES, room_ok, now);
+      if (hit == UNCERTAIN && !prediction.forced) prediction.certain = 0;
+      if (token == UNCERTAIN && (hit != CERTAIN_YES || prediction.forced)) prediction.certain = 0;
+      prediction.outcome = verdict_rule(hit == CERTAIN_YES, prediction.forced, token == CERTAIN_YES, room_ok);
+      count(prediction.outcome);
+      if (prediction.outcome == VERDICT_MIRRORED) begin
+        buckets[reason_bucket(reason)].consume();
+        sequence_number++;
+      end
+      return prediction;
+    endfunction
+
+    function string compare_counters(counter_set_t counters);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int source = 0; source < SOURCES; source++) begin
+          int lane;
+          lane = SOURCES * pipe + source;
+          if (counters.accepted[lane] != partitions[pipe].accepted[source]) begin
+            return $sformatf("ACCEPTED of pipe %0d source %0d reads %0d, model %0d", pipe, source, counters.accepted[lane],
+                             partitions[pipe].accepted[source]);
+          end
+          if (counters.inhibited[lane] != partitions[pipe].inhibited[source]) begin
+            return $sformatf("INHIBITED of pipe %0d source %0d reads %0d, model %0d", pipe, source, counters.inhibited[lane],
+                             partitions[pipe].inhibited[source]);
+          end
+          if (counters.loss[lane] != partitions[pipe].loss[source]) begin
+            return $sformatf("LOSS of pipe %0d source %0d reads %0d, model %0d", pipe, source, counters.loss[lane],
+                             partitions[pipe].loss[source]);
+          end
+        end
+        if (counters.downscaled[pipe] != partitions[pipe].downscaled) begin
+          return $sformatf("DOWNSCALED of pipe %0d reads %0d, model %0d", pipe, counters.downscaled[pipe], partitions[pipe].downscaled);
+        end
+      end
+      if (counters.lookups != lookups) return $sformatf("LOOKUPS reads %0d, model %0d", counters.lookups, lookups);
+      if (counters.suppressed != suppressed) return $sformatf("SUPPRESSED reads %0d, model %0d", counters.suppressed, suppressed);
+      if (counters.rate_limited != rate_limited) return $sformatf("RATE_LIMITED reads %0d, model %0d", counters.rate_limited, rate_limited);
+      if (counters.busy != busy) return $sformatf("BUSY reads %0d, model %0d", counters.busy, busy);
+      if (counters.mirrored != mirrored) return $sformatf("MIRRORED reads %0d, model %0d", counters.mirrored, mirrored);
+      if (counters.sequence_number != sequence_number) return $sformatf("SEQUENCE reads %0d, model %0d", counters.sequence_number, sequence_number);
+      return "";
+    endfunction
+
+    function void count(outcome_e outcome);
+      case (outcome)
+        VERDICT_MIRRORED: mirrored++;
+        VERDICT_SUPPRESSED: suppressed++;
+        VERDICT_RATE_LIMITED: rate_limited++;
+        VERDICT_BUSY: busy++;
+        default: ;
+      endcase
+    endfunction
+  endclass
+
+  // The bench's own tally of what it sent and saw
+  typedef struct {
+    counter_set_t counters;
+    longint       sent_sure [LANES];
+    longint       sent_ambiguous [LANES];
+    longint       mirrored [LANES];
+    longint       slot_gaps [PIPES];
+    int           last_slot [PIPES];
+    longint       packets;
+    logic [31:0]  next_sequence;
+  } snapshot_t;
+
+  typedef enum int {
+    EXPECT_ANY,
+    EXPECT_ALL_MIRRORED,
+    EXPECT_ONLY_BUSY
+  } expectation_e;
+
+  function automatic snapshot_t zero_snapshot();
+    snapshot_t snapshot;
+    for (int lane = 0; lane < LANES; lane++) begin
+      snapshot.counters.loss[lane] = 0;
+      snapshot.counters.inhibited[lane] = 0;
+      snapshot.counters.accepted[lane] = 0;
+      snapshot.sent_sure[lane] = 0;
+      snapshot.sent_ambiguous[lane] = 0;
+      snapshot.mirrored[lane] = 0;
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      snapshot.counters.downscaled[pipe] = 0;
+      snapshot.slot_gaps[pipe] = 0;
+      snapshot.last_slot[pipe] = 255;
+    end
+    snapshot.counters.lookups = 0;
+    snapshot.counters.suppressed = 0;
+    snapshot.counters.rate_limited = 0;
+    snapshot.counters.busy = 0;
+    snapshot.counters.mirrored = 0;
+    snapshot.counters.sequence_number = 0;
+    snapshot.packets = 0;
+    snapshot.next_sequence = 0;
+    return snapshot;
+  endfunction
+
+  // Conservation between two snapshots of a drained unit: every sampled event ends in exactly one partition
+  // counter, every accepted event in exactly one verdict, every mirrored event in one packet, and the slots of
+  // the packets show as many accepted events without a packet as the counters.
+  class event_accounts;
+    // Accepted events after the last packet of a pipe, from the slot of that packet
+    static function longint trailing(longint accepted_total, int slot);
+      return (accepted_total - 1 - longint'(slot)) & 255;
+    endfunction
+
+    static function string conservation(snapshot_t start, snapshot_t now, expectation_e expectation, bit check_slots);
+      longint accepted_all;
+      logic [31:0] lookups;
+      logic [31:0] verdicts;
+      accepted_all = 0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        longint sent;
+        longint ambiguous;
+        longint counted;
+        longint accepted;
+        longint accepted_total;
+        longint accepted_before;
+        longint mirrored;
+        longint unmirrored;
+        sent = 0;
+        ambiguous = 0;
+        counted = longint'(now.counters.downscaled[pipe] - start.counters.downscaled[pipe]);
+        accepted = 0;
+        accepted_total = 0;
+        accepted_before = 0;
+        mirrored = 0;
+        for (int source = 0; source < SOURCES; source++) begin
+          int lane;
+          longint lane_counted;
+          longint lane_accepted;
+          longint lane_mirrored;
+          lane = SOURCES * pipe + source;
+          lane_accepted = longint'(now.counters.accepted[lane] - start.counters.accepted[lane]);
+          lane_mirrored = now.mirrored[lane] - start.mirrored[lane];
+          lane_counted = lane_accepted + longint'(now.counters.loss[lane] - start.counters.loss[lane])
+                         + longint'(now.counters.inhibited[lane] - start.counters.inhibited[lane]);
+          if (lane_counted > now.sent_sure[lane] - start.sent_sure[lane] + now.sent_ambiguous[lane] - start.sent_ambiguous[lane]) begin
+            return $sformatf("pipe %0d source %0d counts %0d events, more than were sent", pipe, source, lane_counted);
+          end
+          if (lane_mirrored > lane_accepted) begin
+            return $sformatf("pipe %0d source %0d mirrored %0d events and accepted %0d", pipe, source, lane_mirrored, lane_accepted);
+          end
+          if (expectation == EXPECT_ALL_MIRRORED && lane_mirrored != lane_accepted) begin
+            return $sformatf("pipe %0d source %0d accepted %0d events and mirrored %0d", pipe, source, lane_accepted, lane_mirrored);
+          end
+          sent += now.sent_sure[lane] - start.sent_sure[lane];
+          ambiguous += now.sent_ambiguous[lane] - start.sent_ambiguous[lane];
+          counted += lane_counted;
+          accepted += lane_accepted;
+          accepted_total += longint'(now.counters.accepted[lane]);
+          accepted_before += longint'(start.counters.accepted[lane]);
+          mirrored += lane_mirrored;
+        end
+        if (counted < sent || counted > sent + ambiguous) begin
+          return $sformatf("pipe %0d was sent %0d (+%0d) events and counts %0d as accepted, lost, inhibited or downscaled", pipe,
+                           sent, ambiguous, counted);
+        end
+        if (check_slots) begin
+          unmirrored = now.slot_gaps[pipe] - start.slot_gaps[pipe] + trailing(accepted_total, now.last_slot[pipe])
+                       - trailing(accepted_before, start.last_slot[pipe]);
+          if (unmirrored != accepted - mirrored) begin
+            return $sformatf("pipe %0d: the slots show %0d accepted events without a packet, the counters %0d", pipe, unmirrored,
+                             accepted - mirrored);
+          end
+        end
+        accepted_all += accepted;
+      end
+      lookups = now.counters.lookups - start.counters.lookups;
+      verdicts = (now.counters.suppressed - start.counters.suppressed) + (now.counters.rate_limited - start.counters.rate_limited)
+                 + (now.counters.busy - start.counters.busy) + (now.counters.mirrored - start.counters.mirrored);
+      if (longint'(lookups) != accepted_all) return $sformatf("LOOKUPS grew by %0d, the partitions accepted %0d", lookups, accepted_all);
+      if (verdicts != lookups) return $sformatf("the verdict counters grew by %0d, LOOKUPS by %0d", verdicts, lookups);
+      if (longint'(now.counters.mirrored - start.counters.mirrored) != now.packets - start.packets) begin
+        return $sformatf("MIRRORED grew by %0d, the stream carried %0d packets", now.counters.mirrored - start.counters.mirrored,
+                         now.packets - start.packets);
+      end
+      if (now.counters.sequence_number != now.next_sequence) begin
+        return $sformatf("SEQUENCE reads %0d, the next packet is number %0d", now.counters.sequence_number, now.next_sequence);
+      end
+      if (expectation != EXPECT_ANY && (now.counters.suppressed != start.counters.suppressed
+                                        || now.counters.rate_limited != start.counters.rate_limited)) begin
+        return "events were suppressed or rate-limited where every event is a new flow with unlimited tokens";
+      end
+      if (expectation == EXPECT_ALL_MIRRORED && now.counters.busy != start.counters.busy) return "events were refused as busy";
+      return "";
+    endfunction
+
+    static function string summary(snapshot_t start, snapshot_t now);
+      return $sformatf("%0d lookups, %0d mirrored, %0d busy, %0d suppressed, %0d rate-limited", now.counters.lookups - start.counters.lookups,
+                       now.counters.mirrored - start.counters.mirrored, now.counters.busy - start.counters.busy,
+                       now.counters.suppressed - start.counters.suppressed, now.counters.rate_limited - start.counters.rate_limited);
+    endfunction
+  endclass
+
+  // Sensor alarm with hysteresis: set at or above the high threshold, cleared at or below the low one, set wins
+  function automatic bit alarm_next(bit alarm, logic [9:0] temperature, logic [9:0] high, logic [9:0] low);
+    if (temperature >= high) return 1;
+    if (temperature <= low) return 0;
+    return alarm;
+  endfunction
+
+endpackage

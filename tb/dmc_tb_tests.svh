@@ -1,0 +1,1055 @@
+// Test sequences of the top-level testbench, included into dmc_tb
+
+  localparam int WORKLOAD_RATE = 170;
+  localparam int WORKLOAD_WARMUP = 600;
+  localparam int WORKLOAD_WINDOW = 16000;
+
+  // Reasons by bucket: reason[8:5] selects the bucket
+  localparam logic [8:0] REASON_DOWNSCALED = 9'h043;
+  localparam logic [8:0] REASON_DISABLED_LINE = 9'h064;
+  localparam logic [8:0] REASON_RATIO_ONE = 9'h085;
+  localparam logic [8:0] REASON_RATIO_ZERO = 9'h0A6;
+  localparam logic [8:0] REASON_RATIO_FOUR = 9'h0C7;
+  localparam int BUCKET_FROZEN = 9;
+  localparam int BUCKET_EMPTY = 12;
+
+  function automatic logic [8:0] reason_in_bucket(int bucket, int low);
+    return {4'(bucket), 5'(low)};
+  endfunction
+
+  // Reasons of the single-event phase; a function rather than an array literal, which loses its values in a task here
+  function automatic logic [8:0] single_event_reason(int index);
+    case (index)
+      0: return REASON_DOWNSCALED;
+      1: return REASON_DISABLED_LINE;
+      2: return REASON_RATIO_ONE;
+      3: return REASON_RATIO_ZERO;
+      4: return REASON_RATIO_FOUR;
+      5: return reason_in_bucket(BUCKET_FROZEN, 1);
+      6: return reason_in_bucket(BUCKET_FROZEN, 30);
+      7: return reason_in_bucket(BUCKET_EMPTY, 5);
+      default: return 9'h001;
+    endcase
+  endfunction
+
+  // Counters that the functions run has moved, for the clear test
+  function automatic logic [15:0] moved_counter(int index);
+    case (index)
+      0: return ADDR_LOOKUPS;
+      1: return ADDR_SUPPRESSED;
+      2: return ADDR_RATE_LIMITED;
+      3: return ADDR_BUSY;
+      4: return ADDR_MIRRORED;
+      5: return source_counter_address(0, OFFSET_INHIBITED, 2);
+      6: return source_counter_address(1, OFFSET_LOSS, 1);
+      7: return source_counter_address(2, OFFSET_ACCEPTED, 0);
+      8: return partition_address(2, OFFSET_DOWNSCALED);
+      default: return source_counter_address(3, OFFSET_ACCEPTED, 1);
+    endcase
+  endfunction
+
+  bit         sensor_enabled = 0;
+  bit         alarm_expected = 0;
+  logic [9:0] alarm_high = 10'h3FF;
+  logic [9:0] alarm_low = 10'h000;
+
+  function automatic certainty_e model_holds(logic [31:0] flow, logic [8:0] reason);
+    int way;
+    return model.table_model.probe(flow_hash(flow_key_of(flow), reason), reason, cycle + 12, way);
+  endfunction
+
+  function automatic bit was_mirrored(logic [31:0] id);
+    foreach (received[index]) begin
+      if (received[index].id == id) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_for_packet(logic [31:0] id, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!was_mirrored(id)) begin
+      step();
+      waited++;
+      if (waited > limit) fail($sformatf("%s: event %h was not mirrored", what, id));
+    end
+  endtask
+
+  // Unit reset, control reset or both, with a read, a write and a drop event in the first cycle after
+  task automatic reset_with_access(reset_kind_e kind);
+    logic [31:0] id;
+    logic [31:0] data;
+    logic [31:0] lifetime_value;
+    logic [8:0] reason;
+    int pipe;
+    int source;
+    lifetime_value = 32'(random_range(17, 255));
+    pipe = random_range(0, PIPES - 1);
+    source = random_range(0, SOURCES - 1);
+    reason = generated_reason();
+    pulse_reset(kind);
+    send_event(pipe, source, fresh_flow(reason), reason, id);
+    fork
+      csr_expect(ADDR_ID, ID_VALUE, "ID read in the first cycle after reset");
+      csr_write(ADDR_LIFETIME, lifetime_value);
+    join
+    if (aw_cycle < ar_cycle) fail("the slave served a write before the read after a reset");
+    model.table_model.write_lifetime(int'(lifetime_value));
+    csr_read(ADDR_LIFETIME, data);
+    if (data != lifetime_value) fail($sformatf("LIFETIME written in the first cycle after reset reads %h", data));
+  endtask
+
+  // Under full load every queue and holding register stays full, so round-robin gives each pipe a quarter of the
+  // lookups and each source a third of its pipe's takes; a few percent cover the filling and draining
+  task automatic check_round_robin(snapshot_t start);
+    counter_set_t now;
+    longint pipe_accepted [PIPES];
+    longint total;
+    read_counters(now);
+    total = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipe_accepted[pipe] = 0;
+      for (int source = 0; source < SOURCES; source++) begin
+        pipe_accepted[pipe] += longint'(now.accepted[lane_of(pipe, source)] - start.counters.accepted[lane_of(pipe, source)]);
+      end
+      total += pipe_accepted[pipe];
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipe_accepted[pipe] * 100 < total * 24 || pipe_accepted[pipe] * 100 > total * 26) begin
+        fail($sformatf("pipe %0d had %0d of %0d lookups under full load", pipe, pipe_accepted[pipe], total));
+      end
+      for (int source = 0; source < SOURCES; source++) begin
+        longint taken;
+        taken = longint'(now.accepted[lane_of(pipe, source)] - start.counters.accepted[lane_of(pipe, source)]);
+        if (taken * 100 < pipe_accepted[pipe] * 31 || taken * 100 > pipe_accepted[pipe] * 36) begin
+          fail($sformatf("pipe %0d source %0d had %0d of the pipe's %0d takes under full load", pipe, source, taken, pipe_accepted[pipe]));
+        end
+      end
+    end
+  endtask
+
+  // Workload: every pipe and source at full pressure, every event a fresh flow, buckets unlimited
+
+  task automatic run_workload();
+    snapshot_t start;
+    logic [31:0] first_lookups;
+    logic [31:0] last_lookups;
+    longint first_cycle;
+    longint first_beats;
+    longint window;
+    real lookups_per_kcycle;
+    real beats_per_cycle;
+    cycle_limit = 60000;
+    power_on_reset();
+    take_snapshot(start);
+    ready_mode = READY_ALWAYS;
+    start_generators(WORKLOAD_RATE);
+    step(WORKLOAD_WARMUP);
+    csr_read(ADDR_LOOKUPS, first_lookups);
+    first_cycle = ar_cycle;
+    first_beats = beats;
+    step(WORKLOAD_WINDOW);
+    csr_read(ADDR_LOOKUPS, last_lookups);
+    window = ar_cycle - first_cycle;
+    lookups_per_kcycle = 1000.0 * real'(last_lookups - first_lookups) / real'(window);
+    beats_per_cycle = real'(beats - first_beats) / real'(window);
+    $display("workload: %0d lookups and %0d beats in %0d cycles", last_lookups - first_lookups, beats - first_beats, window);
+    drain();
+    check_conservation(start, EXPECT_ALL_MIRRORED, "workload");
+    check_round_robin(start);
+    if (lookups_per_kcycle < 495.0) fail($sformatf("the table made %0.1f lookups per 1000 cycles under full load", lookups_per_kcycle));
+    if (beats_per_cycle < 0.99) fail($sformatf("the stream carried %0.3f beats per cycle under full load", beats_per_cycle));
+    $display("FIGURE lookups_per_kcycle %0.1f", lookups_per_kcycle);
+  endtask
+
+  // Unit functions
+
+  task automatic check_register_map();
+    logic [1:0] response;
+    logic [31:0] data;
+    bit completed;
+    csr_expect(ADDR_ID, ID_VALUE, "ID");
+    csr_expect(ADDR_ID | 16'h3, ID_VALUE, "ID at an address with bits 1:0 set");
+    csr_expect(ADDR_STATUS, 32'h1, "STATUS");
+    csr_expect(ADDR_LIFETIME, 32'(LIFETIME_RESET), "LIFETIME");
+    csr_expect(ADDR_SENSOR_CONTROL, 32'h0, "SENSOR_CONTROL");
+    csr_expect(ADDR_SENSOR_INTERVAL, 32'(SENSOR_INTERVAL_RESET), "SENSOR_INTERVAL");
+    csr_expect(ADDR_ALARM_HIGH, 32'(ALARM_HIGH_RESET), "ALARM_HIGH");
+    csr_expect(ADDR_ALARM_LOW, 32'(ALARM_LOW_RESET), "ALARM_LOW");
+    csr_expect(ADDR_SENSOR_STATUS, 32'h0, "SENSOR_STATUS");
+    foreach (model.buckets[bucket]) begin
+      if (bucket % 5 == 0) begin
+        csr_expect(bucket_period_address(bucket), 32'h0, "BUCKET_PERIOD");
+        csr_expect(bucket_burst_address(bucket), 32'h0, "BUCKET_BURST");
+        csr_expect(bucket_tokens_address(bucket), 32'h0, "BUCKET_TOKENS");
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      csr_expect(partition_address(pipe, OFFSET_CONTROL), 32'h0, "CONTROL");
+      csr_expect(downscale_match_address(pipe, 15 - pipe), 32'h0, "DOWNSCALE_MATCH");
+      csr_expect(downscale_ratio_address(pipe, pipe), 32'h0, "DOWNSCALE_RATIO");
+    end
+
+    // unmapped addresses read zero and ignore writes
+    csr_expect(16'h000C, 32'h0, "unmapped top address");
+    csr_expect(16'h0030, 32'h0, "unmapped top address");
+    csr_expect(16'h0300, 32'h0, "unmapped top address");
+    csr_expect(16'h0FFC, 32'h0, "unmapped top address");
+    csr_expect(16'h2000, 32'h0, "address above the partition windows");
+    csr_expect(16'hFFFC, 32'h0, "address above the partition windows");
+    csr_expect(partition_address(1, 10'h008), 32'h0, "unmapped partition offset");
+    csr_expect(partition_address(3, 10'h040), 32'h0, "unmapped partition offset");
+    csr_expect(partition_address(0, 10'h3FC), 32'h0, "unmapped partition offset");
+    csr_write(16'h000C, 32'hFFFF_FFFF);
+    csr_write(partition_address(2, 10'h3FC), 32'hFFFF_FFFF);
+    csr_expect(16'h000C, 32'h0, "unmapped top address after a write");
+    csr_expect(partition_address(2, 10'h3FC), 32'h0, "unmapped partition offset after a write");
+
+    // partial strobes are refused
+    axi_write(ADDR_LIFETIME, 32'h5, 4'b0001, response, completed);
+    if (!completed || response != RESPONSE_SLVERR) fail($sformatf("a write with strobe 0001 answered %b", response));
+    axi_write(partition_address(1, OFFSET_CONTROL), 32'h7, 4'b0000, response, completed);
+    if (!completed || response != RESPONSE_SLVERR) fail($sformatf("a write with strobe 0000 answered %b", response));
+    csr_expect(ADDR_LIFETIME, 32'(LIFETIME_RESET), "LIFETIME after a refused write");
+    csr_expect(partition_address(1, OFFSET_CONTROL), 32'h0, "CONTROL after a refused write");
+
+    // a read and a write pending together alternate: after a read the write goes first, after a write the read
+    csr_read(ADDR_LIFETIME, data);
+    fork
+      csr_read(ADDR_LIFETIME, data);
+      csr_write(ADDR_LIFETIME, 32'(LIFETIME_RESET));
+    join
+    if (ar_cycle < aw_cycle) fail("after a read, the slave served a pending read ahead of a pending write");
+    csr_write(ADDR_LIFETIME, 32'(LIFETIME_RESET));
+    fork
+      csr_read(ADDR_ID, data);
+      csr_write(ADDR_LIFETIME, 32'(LIFETIME_RESET));
+    join
+    if (aw_cycle < ar_cycle) fail("after a write, the slave served a pending write ahead of a pending read");
+
+    // read-only registers keep their value
+    csr_write(ADDR_ID, 32'h0);
+    csr_write(ADDR_STATUS, 32'h0);
+    csr_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    csr_expect(ADDR_STATUS, 32'h1, "STATUS after a write");
+
+    // field widths
+    csr_write(ADDR_LIFETIME, 32'hFFFF_FF20);
+    csr_expect(ADDR_LIFETIME, 32'h20, "LIFETIME field");
+    csr_write(ADDR_LIFETIME, 32'(LIFETIME_RESET));
+    csr_write(bucket_period_address(3), 32'h1234_5678);
+    csr_write(bucket_burst_address(3), 32'hFFFF_FFAB);
+    csr_expect(bucket_period_address(3), 32'h5678, "BUCKET_PERIOD field");
+    csr_expect(bucket_burst_address(3), 32'hAB, "BUCKET_BURST field");
+    csr_write(bucket_period_address(3), 32'h0);
+    csr_write(bucket_burst_address(3), 32'h0);
+    csr_expect(bucket_tokens_address(3), 32'h0, "BUCKET_TOKENS after BURST 0");
+    csr_write(partition_address(2, OFFSET_CONTROL), 32'hFFFF_FFFF);
+    csr_expect(partition_address(2, OFFSET_CONTROL), 32'h77, "CONTROL fields");
+    csr_write(partition_address(2, OFFSET_CONTROL), 32'h0);
+    csr_write(downscale_match_address(3, 5), 32'hFFFF_FFFF);
+    csr_write(downscale_ratio_address(3, 5), 32'hFFFF_FFFF);
+    csr_expect(downscale_match_address(3, 5), 32'h8000_01FF, "DOWNSCALE_MATCH fields");
+    csr_expect(downscale_ratio_address(3, 5), 32'h0000_FFFF, "DOWNSCALE_RATIO field");
+    csr_write(downscale_match_address(3, 5), 32'h0);
+    csr_write(downscale_ratio_address(3, 5), 32'h0);
+    csr_write(ADDR_ALARM_HIGH, 32'hFFFF_F155);
+    csr_write(ADDR_SENSOR_INTERVAL, 32'hFFFF_1234);
+    csr_expect(ADDR_ALARM_HIGH, 32'h155, "ALARM_HIGH field");
+    csr_expect(ADDR_SENSOR_INTERVAL, 32'h1234, "SENSOR_INTERVAL field");
+    csr_write(ADDR_ALARM_HIGH, 32'(ALARM_HIGH_RESET));
+    csr_write(ADDR_SENSOR_INTERVAL, 32'(SENSOR_INTERVAL_RESET));
+  endtask
+
+  // Many single events over inhibit, force, downscale lines, frozen buckets and repeated flows
+  task automatic random_single_events(int count);
+    outcome_e outcome;
+    write_control(0, 32'h0000_0004);
+    write_control(1, 32'h0000_0020);
+    write_control(2, 32'h0000_0040);
+    write_downscale(2, 3, 1, REASON_DOWNSCALED, 16'd3);
+    write_downscale(2, 7, 1, REASON_DOWNSCALED, 16'd2);
+    write_downscale(2, 0, 0, REASON_DISABLED_LINE, 16'd2);
+    write_downscale(3, 15, 1, REASON_RATIO_ONE, 16'd1);
+    write_downscale(3, 14, 1, REASON_RATIO_ZERO, 16'd0);
+    write_downscale(3, 2, 1, REASON_RATIO_FOUR, 16'd4);
+    write_downscale(0, 9, 1, REASON_RATIO_FOUR, 16'd2);
+    for (int pipe = 0; pipe < PIPES; pipe++) csr_expect(partition_address(pipe, OFFSET_CONTROL), model.partitions[pipe].control(), "CONTROL");
+    freeze_bucket(BUCKET_FROZEN, 3);
+    write_burst(BUCKET_EMPTY, 4);
+    write_period(BUCKET_EMPTY, 16'hFFFF);
+
+    // line 3 keeps one event in three, ahead of line 7; forced events pass and leave its count alone
+    for (int n = 0; n < 7; n++) begin
+      expect_event(2, 0, DIRECTED_FLOWS + 32'h80 + 32'(n), REASON_DOWNSCALED, (n % 3 == 0) ? VERDICT_MIRRORED : OUTCOME_DOWNSCALED,
+                   "a downscaled reason");
+    end
+    expect_event(2, 2, DIRECTED_FLOWS + 32'h87, REASON_DOWNSCALED, VERDICT_MIRRORED, "a forced event of a downscaled reason");
+    expect_event(2, 1, DIRECTED_FLOWS + 32'h88, REASON_DOWNSCALED, OUTCOME_DOWNSCALED, "a downscaled reason after a forced event");
+    expect_event(2, 1, DIRECTED_FLOWS + 32'h89, REASON_DOWNSCALED, OUTCOME_DOWNSCALED, "a downscaled reason after a forced event");
+    expect_event(2, 1, DIRECTED_FLOWS + 32'h8A, REASON_DOWNSCALED, VERDICT_MIRRORED, "a downscaled reason after a forced event");
+    expect_event(2, 0, DIRECTED_FLOWS + 32'h8B, REASON_DISABLED_LINE, VERDICT_MIRRORED, "the reason of a disabled line");
+    expect_event(2, 0, DIRECTED_FLOWS + 32'h8C, REASON_DISABLED_LINE, VERDICT_MIRRORED, "the reason of a disabled line");
+    for (int n = 0; n < 2; n++) begin
+      expect_event(3, 1, DIRECTED_FLOWS + 32'h90 + 32'(n), REASON_RATIO_ONE, VERDICT_MIRRORED, "a line with ratio 1");
+      expect_event(3, 1, DIRECTED_FLOWS + 32'h92 + 32'(n), REASON_RATIO_ZERO, VERDICT_MIRRORED, "a line with ratio 0");
+    end
+    expect_event(0, 2, DIRECTED_FLOWS + 32'h94, 9'h001, OUTCOME_INHIBITED, "an inhibited source");
+    expect_event(0, 1, DIRECTED_FLOWS + 32'h94, 9'h001, VERDICT_MIRRORED, "the source beside an inhibited one");
+    expect_event(1, 0, DIRECTED_FLOWS + 32'h95, reason_in_bucket(BUCKET_EMPTY, 2), VERDICT_RATE_LIMITED, "an empty bucket");
+    expect_event(1, 1, DIRECTED_FLOWS + 32'h96, reason_in_bucket(BUCKET_EMPTY, 2), VERDICT_RATE_LIMITED, "a forced event on an empty bucket");
+
+    for (int n = 0; n < count; n++) begin
+      int pipe;
+      int source;
+      pipe = random_range(0, PIPES - 1);
+      source = random_range(0, SOURCES - 1);
+      exact_event(pipe, source, DIRECTED_FLOWS + 32'h100 + 32'(random_range(0, 9)), single_event_reason(random_range(0, 8)), EVENT_SPACING, outcome);
+    end
+    settle_exact();
+    check_model_counters("single events");
+    csr_expect(bucket_tokens_address(BUCKET_FROZEN), 32'(model.buckets[BUCKET_FROZEN].tokens_low), "BUCKET_TOKENS of the frozen bucket");
+    csr_expect(bucket_tokens_address(BUCKET_EMPTY), 32'h0, "BUCKET_TOKENS of the empty bucket");
+  endtask
+
+  task automatic suppression_cases();
+    logic [31:0] flows [5];
+    logic [31:0] forced_flow;
+    logic [31:0] old_flow;
+    logic [31:0] kept_flow;
+    logic [10:0] set;
+
+    // LIFETIME 0 treats every entry as invalid; the sweep may clear entries meanwhile, so those flows are not used again
+    write_lifetime(0);
+    for (int n = 0; n < 3; n++) expect_event(3, 0, DIRECTED_FLOWS + 32'h200, 9'h001, VERDICT_MIRRORED, "a repeated flow with LIFETIME 0");
+    write_lifetime(LIFETIME_RESET);
+    expect_event(3, 1, DIRECTED_FLOWS + 32'h201, 9'h001, VERDICT_MIRRORED, "a new flow after LIFETIME 0");
+    expect_event(3, 0, DIRECTED_FLOWS + 32'h201, 9'h001, VERDICT_SUPPRESSED, "a flow written after LIFETIME 0");
+
+    // Four ways of one set hold four flows. After two rounds every entry has aged, a hit makes way 0 the youngest,
+    // and a fifth flow must take the oldest way and leave way 0 alone.
+    flows[0] = DIRECTED_FLOWS + 32'h300;
+    while (!model.table_model.set_empty(int'(hash_set(flow_hash(flow_key_of(flows[0]), 9'h002))))) flows[0]++;
+    set = hash_set(flow_hash(flow_key_of(flows[0]), 9'h002));
+    for (int n = 1; n < 5; n++) flows[n] = flow_in_set(set, 9'h002, flows[n - 1]);
+    for (int n = 0; n < 4; n++) expect_event(n, 0, flows[n], 9'h002, VERDICT_MIRRORED, "a new flow of a shared set");
+    for (int n = 0; n < 4; n++) expect_event(3 - n, 0, flows[n], 9'h002, VERDICT_SUPPRESSED, "a flow held in a shared set");
+    step(int'(2 * ROUND_MAX_IDLE));
+    expect_event(0, 1, flows[0], 9'h002, VERDICT_SUPPRESSED, "an aged flow of a full set, refreshed");
+    expect_event(2, 1, flows[4], 9'h002, VERDICT_MIRRORED, "a fifth flow of a full set");
+    expect_event(1, 0, flows[0], 9'h002, VERDICT_SUPPRESSED, "the youngest flow of the set after a fifth came");
+    expect_event(3, 0, flows[4], 9'h002, VERDICT_SUPPRESSED, "the fifth flow again");
+
+    // a forced source passes a held flow and still writes the table
+    forced_flow = DIRECTED_FLOWS + 32'h400;
+    expect_event(1, 1, forced_flow, 9'h0E1, VERDICT_MIRRORED, "a forced new flow");
+    expect_event(1, 1, forced_flow, 9'h0E1, VERDICT_MIRRORED, "a forced repeated flow");
+    expect_event(1, 0, forced_flow, 9'h0E1, VERDICT_SUPPRESSED, "an unforced event of a flow that a forced one wrote");
+
+    // the same flow key with another reason is another entry
+    expect_event(1, 0, forced_flow, 9'h0E2, VERDICT_MIRRORED, "a held flow key with another reason");
+    settle_exact();
+
+    // expiry by LIFETIME, while a refreshed flow stays held
+    write_lifetime(2);
+    old_flow = DIRECTED_FLOWS + 32'h500;
+    kept_flow = DIRECTED_FLOWS + 32'h501;
+    expect_event(0, 0, old_flow, 9'h003, VERDICT_MIRRORED, "a flow that will expire");
+    expect_event(2, 1, kept_flow, 9'h003, VERDICT_MIRRORED, "a flow that will be refreshed");
+    while (model_holds(old_flow, 9'h003) != CERTAIN_NO) begin
+      step(3000);
+      expect_event(2, 1, kept_flow, 9'h003, VERDICT_SUPPRESSED, "a flow refreshed within its lifetime");
+    end
+    expect_event(3, 0, old_flow, 9'h003, VERDICT_MIRRORED, "a flow after its lifetime");
+    expect_event(3, 0, old_flow, 9'h003, VERDICT_SUPPRESSED, "the expired flow, written again");
+    write_lifetime(LIFETIME_RESET);
+    settle_exact();
+  endtask
+
+  task automatic token_cases();
+    logic [31:0] before_mirrored;
+    logic [31:0] before_limited;
+    logic [31:0] after_mirrored;
+    logic [31:0] after_limited;
+    logic [31:0] id;
+    longint period_written;
+    longint last_sent;
+    longint first_packets;
+    longint refills;
+    longint mirrored;
+
+    // a single token and two lookups back to back: the second sees the first one's consume
+    freeze_bucket(10, 1);
+    csr_read(ADDR_MIRRORED, before_mirrored);
+    csr_read(ADDR_RATE_LIMITED, before_limited);
+    send_event(0, 0, fresh_flow(9'h141), 9'h141, id);
+    send_event(1, 0, fresh_flow(9'h142), 9'h142, id);
+    step(SETTLE_CYCLES);
+    csr_read(ADDR_MIRRORED, after_mirrored);
+    csr_read(ADDR_RATE_LIMITED, after_limited);
+    if (after_mirrored - before_mirrored != 1 || after_limited - before_limited != 1) begin
+      fail($sformatf("two lookups on one token gave %0d mirrored and %0d rate-limited", after_mirrored - before_mirrored,
+                     after_limited - before_limited));
+    end
+    csr_expect(bucket_tokens_address(10), 32'h0, "BUCKET_TOKENS after the token was used");
+
+    // BURST clamps the count
+    freeze_bucket(11, 5);
+    write_burst(11, 2);
+    csr_expect(bucket_tokens_address(11), 32'h2, "BUCKET_TOKENS after BURST was lowered");
+
+    // refill rate: one event every 10 cycles against a token every 60
+    write_burst(13, 2);
+    write_period(13, 60);
+    period_written = cycle;
+    first_packets = packets;
+    for (int n = 0; n < 150; n++) begin
+      logic [8:0] reason;
+      reason = reason_in_bucket(13, n);
+      send_event(3, 1, fresh_flow(reason), reason, id);
+      last_sent = cycle;
+      step(10);
+    end
+    step(SETTLE_CYCLES);
+    mirrored = packets - first_packets;
+    refills = (last_sent - period_written) / 60;
+    if (mirrored < refills - 2 || mirrored > refills + 2) begin
+      fail($sformatf("a bucket with a token every 60 cycles passed %0d events in %0d cycles", mirrored, last_sent - period_written));
+    end
+    write_period(13, 0);
+    $display("tokens: %0d of 150 events passed on a bucket refilled %0d times", mirrored, refills);
+  endtask
+
+  task automatic loss_case();
+    snapshot_t start;
+    counter_set_t now;
+    logic [31:0] id;
+    take_snapshot(start);
+    for (int n = 0; n < 160; n++) send_event(1, 1, fresh_flow(9'h010), 9'h010, id);
+    for (int n = 0; n < 40; n++) send_event(2, 0, fresh_flow(9'h011), 9'h011, id);
+    drain();
+    check_conservation(start, EXPECT_ALL_MIRRORED, "loss");
+    read_counters(now);
+    if (now.loss[lane_of(1, 1)] == start.counters.loss[lane_of(1, 1)]) fail("an event every cycle on one source lost nothing");
+  endtask
+
+  task automatic busy_case();
+    snapshot_t start;
+    counter_set_t now;
+    logic [31:0] id;
+    take_snapshot(start);
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 60; n++) begin
+      send_event(n % PIPES, (n / PIPES) % SOURCES, fresh_flow(9'h00C), 9'h00C, id);
+      step(3);
+    end
+    step(100);
+    drain();
+    check_conservation(start, EXPECT_ONLY_BUSY, "busy");
+    read_counters(now);
+    if (now.busy == start.counters.busy) fail("a full output stage refused nothing");
+  endtask
+
+  task automatic counter_clear_cases();
+    logic [31:0] data;
+    for (int index = 0; index < 10; index++) begin
+      csr_read(moved_counter(index), data);
+      if (data == 0) fail($sformatf("counter %h has not counted before its clear test", moved_counter(index)));
+      csr_write(moved_counter(index), 32'hDEAD_BEEF);
+      csr_expect(moved_counter(index), 32'h0, "a counter after its clear");
+    end
+
+    // A counter cleared while it counts every cycle. The clear lands at edge AW + 5 (the core edge after the second
+    // control edge) and keeps that edge's increment, so the counter reads 1 after it; the read takes the count after
+    // edge AR + 4. The read therefore returns AR - AW, one less if the clear dropped the increment.
+    write_control(3, 32'h0000_0004);
+    lane_rate[lane_of(3, 2)] = 1024;
+    lane_fixed[lane_of(3, 2)] = 1;
+    lane_flow[lane_of(3, 2)] = DIRECTED_FLOWS + 32'h600;
+    lane_reason[lane_of(3, 2)] = 9'h001;
+    step(20);
+    for (int n = 0; n < 4; n++) begin
+      csr_write(source_counter_address(3, OFFSET_INHIBITED, 2), 32'h0);
+      step(n * 7);
+      csr_read(source_counter_address(3, OFFSET_INHIBITED, 2), data);
+      if (longint'(data) != ar_cycle - aw_cycle) fail($sformatf("INHIBITED reads %0d with the read %0d edges after the clear", data, ar_cycle - aw_cycle));
+    end
+    lane_rate[lane_of(3, 2)] = 0;
+    lane_fixed[lane_of(3, 2)] = 0;
+    step(4);
+    write_control(3, 32'h0);
+  endtask
+
+  task automatic cycle_counter_cases();
+    logic [31:0] first;
+    logic [31:0] second;
+    longint first_cycle;
+    longint since_release;
+    csr_read(ADDR_CYCLE_LO, first);
+    first_cycle = ar_cycle;
+    step(random_range(50, 300));
+    csr_read(ADDR_CYCLE_LO, second);
+    if (longint'(second - first) != ar_cycle - first_cycle) fail($sformatf("CYCLE_LO advanced %0d in %0d cycles", second - first, ar_cycle - first_cycle));
+    // The counter is 0 in the cycle after edge release + 2, and a read takes it after edge AR + 4
+    since_release = first_cycle - core_release;
+    if (longint'(first) != since_release + 2) fail($sformatf("CYCLE_LO reads %0d with the read %0d edges after the release", first, since_release));
+    csr_expect(ADDR_CYCLE_HI, 32'h0, "CYCLE_HI");
+    csr_expect(ADDR_SEQUENCE, next_sequence, "SEQUENCE");
+  endtask
+
+  // The alarm follows the model's hysteresis, with the thresholds as last written
+  task automatic set_temperature(int code, int wait_cycles = 240);
+    thermal_sensor_stimulus_pkg::temperature_code = 10'(code);
+    step(wait_cycles);
+    if (sensor_enabled) alarm_expected = alarm_next(alarm_expected, 10'(code), alarm_high, alarm_low);
+  endtask
+
+  task automatic write_thresholds(int high, int low);
+    csr_write(ADDR_ALARM_HIGH, 32'(high));
+    csr_write(ADDR_ALARM_LOW, 32'(low));
+    alarm_high = 10'(high);
+    alarm_low = 10'(low);
+  endtask
+
+  task automatic expect_alarm(bit wanted, string what);
+    if (alarm_expected != wanted) fail($sformatf("bench: the model's alarm is %0d %s", alarm_expected, what));
+    if (thermal_alarm != wanted) fail($sformatf("thermal_alarm is %0d %s", thermal_alarm, what));
+    csr_expect(ADDR_SENSOR_STATUS, 32'(wanted), $sformatf("SENSOR_STATUS %s", what));
+  endtask
+
+  task automatic sensor_cases();
+    logic [31:0] codes;
+    thermal_sensor_stimulus_pkg::voltage_code = 10'd700;
+    set_temperature(300, 10);
+    csr_read(ADDR_SENSOR_CODES, codes);
+    if (codes[31]) fail("SENSOR_CODES is valid before any conversion");
+    expect_alarm(0, "before any conversion");
+    write_thresholds(600, 400);
+    csr_write(ADDR_SENSOR_INTERVAL, 32'd24);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    sensor_enabled = 1;
+    set_temperature(300);
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd700, 6'd0, 10'd300}, "SENSOR_CODES");
+    expect_alarm(0, "below the low threshold");
+    set_temperature(650);
+    expect_alarm(1, "above the high threshold");
+    set_temperature(500);
+    expect_alarm(1, "between the thresholds after an alarm");
+    set_temperature(400);
+    expect_alarm(0, "at the low threshold");
+    set_temperature(500);
+    expect_alarm(0, "between the thresholds after a clear");
+    set_temperature(600);
+    expect_alarm(1, "at the high threshold");
+    thermal_sensor_stimulus_pkg::voltage_code = 10'd655;
+    set_temperature(200);
+    expect_alarm(0, "far below the low threshold");
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd655, 6'd0, 10'd200}, "SENSOR_CODES after new codes");
+
+    // thresholds that overlap: a code meeting both sets the alarm
+    write_thresholds(300, 500);
+    set_temperature(450);
+    expect_alarm(1, "with a code meeting both thresholds");
+
+    // disabled, the controller starts no conversion
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    step(100);
+    sensor_enabled = 0;
+    set_temperature(100);
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd655, 6'd0, 10'd450}, "SENSOR_CODES while disabled");
+    expect_alarm(1, "while disabled");
+  endtask
+
+  // A rewritten line keeps its count, and a count at or above the new ratio less one returns to 0 at its next advance
+  task automatic downscale_event(string what);
+    logic [31:0] id;
+    longint packets_before;
+    bit kept;
+    kept = model.partitions[1].downscale.keep(9'h0E7, 0);
+    packets_before = packets;
+    send_event(1, 0, fresh_flow(9'h0E7), 9'h0E7, id);
+    step(SETTLE_CYCLES);
+    if ((packets != packets_before) != kept) begin
+      if (kept) fail($sformatf("%s: event %h was downscaled, the line keeps it", what, id));
+      else fail($sformatf("%s: event %h was kept, the line downscales it", what, id));
+    end
+  endtask
+
+  task automatic downscale_rewrite_cases();
+    write_downscale(1, 6, 1, 9'h0E7, 16'd3);
+    downscale_event("the first event of a line");
+    write_downscale(1, 6, 1, 9'h0E7, 16'd3);
+    downscale_event("a line rewritten with its count at 1");
+    downscale_event("a line rewritten with its count at 1, second event");
+    downscale_event("a line rewritten with its count at 1, third event");
+    downscale_event("a line rewritten with its count at 1, fourth event");
+    write_downscale(1, 6, 1, 9'h0E7, 16'd2);
+    downscale_event("a line whose count is above its new ratio");
+    downscale_event("a line back at 0 after its new ratio");
+  endtask
+
+  task automatic run_functions();
+    logic [31:0] status;
+    logic [31:0] id;
+    longint done_cycle;
+    cycle_limit = 80000;
+    exact_mode = 1;
+    core_rst_n = 0;
+    ctrl_rst_n = 0;
+    step(RESET_CYCLES + random_range(0, 7));
+    release_reset(RESET_BOTH);
+
+    // events during the table clear wait in the candidate queue
+    step(RELEASE_CYCLES + 4);
+    csr_expect(ADDR_STATUS, 32'h0, "STATUS during the table clear");
+    for (int source = 0; source < SOURCES; source++) begin
+      expect_event(2, source, DIRECTED_FLOWS + 32'(source), 9'h011 + 9'(source), VERDICT_MIRRORED, "an event during the table clear");
+    end
+    csr_read(partition_address(2, OFFSET_STATUS), status);
+    if (status[8:0] != 3 || status[21:16] != 3) fail($sformatf("partition STATUS reads %h with three events waiting for the clear", status));
+    if (received.size() != 0) fail("an event was mirrored before the table clear finished");
+    wait_clear_done(done_cycle);
+    if (ar_cycle + 16 < core_release + TABLE_CLEAR_CYCLES) fail($sformatf("the table clear ended after %0d cycles", ar_cycle - core_release));
+    if (done_cycle > core_release + TABLE_CLEAR_CYCLES + 80) fail($sformatf("the table clear took %0d cycles", done_cycle - core_release));
+    settle_exact();
+    csr_read(partition_address(2, OFFSET_STATUS), status);
+    if (status != 0) fail($sformatf("partition STATUS reads %h when idle", status));
+
+    check_register_map();
+    random_single_events(160);
+    suppression_cases();
+    check_model_counters("suppression");
+
+    // from here on, counts are checked by conservation rather than by the model
+    exact_mode = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) write_control(pipe, 32'h0);
+    token_cases();
+    loss_case();
+    busy_case();
+    counter_clear_cases();
+    drain();
+    cycle_counter_cases();
+    sensor_cases();
+    downscale_rewrite_cases();
+  endtask
+
+  // Resets
+
+  task automatic check_control_defaults(string what);
+    csr_expect(ADDR_SENSOR_CONTROL, 32'h0, $sformatf("SENSOR_CONTROL %s", what));
+    csr_expect(ADDR_SENSOR_INTERVAL, 32'(SENSOR_INTERVAL_RESET), $sformatf("SENSOR_INTERVAL %s", what));
+    csr_expect(ADDR_ALARM_HIGH, 32'(ALARM_HIGH_RESET), $sformatf("ALARM_HIGH %s", what));
+    csr_expect(ADDR_ALARM_LOW, 32'(ALARM_LOW_RESET), $sformatf("ALARM_LOW %s", what));
+  endtask
+
+  task automatic reset_sweep(reset_kind_e kind, bit write, int transfer_cycles);
+    logic [15:0] target;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    target = downscale_ratio_address(3, 1);
+    csr_read(target, value);
+    for (int delay = 0; delay <= transfer_cycles + 1; delay++) begin
+      logic [31:0] written;
+      written = 32'(random_range(1, 16'hFFFF));
+      fork
+        begin
+          if (write) axi_write(target, written, 4'hF, response, completed);
+          else axi_read(target, data, response, completed);
+        end
+        begin
+          step(delay);
+          pulse_reset(kind);
+        end
+      join
+
+      // first cycle after the reset
+      fork
+        csr_expect(ADDR_ID, ID_VALUE, "ID read in the first cycle after reset");
+        csr_write(downscale_ratio_address(2, 1), 32'(delay));
+      join
+      csr_expect(downscale_ratio_address(2, 1), 32'(delay), "a register written in the first cycle after reset");
+
+      if (completed && response != RESPONSE_OKAY) fail($sformatf("a transfer cut by a reset answered %b", response));
+      if (!write && completed && data != value) fail($sformatf("a read completed around a reset returned %h, expected %h", data, value));
+      csr_read(target, data);
+      if (kind != RESET_CTRL) begin
+        if (data != 0) fail($sformatf("a register reads %h after the unit reset", data));
+        value = 0;
+      end else if (write) begin
+        if (completed && data != written) fail("a write answered before the control reset was lost");
+        if (data != written && data != value) fail($sformatf("a write cut by the control reset left %h", data));
+        value = data;
+      end else if (data != value) begin
+        fail("a read cut by the control reset changed the register");
+      end
+    end
+  endtask
+
+  task automatic run_resets();
+    snapshot_t start;
+    longint done_cycle;
+    longint mark;
+    int read_cycles;
+    int write_cycles;
+    logic [31:0] data;
+    cycle_limit = 120000;
+    power_on_reset();
+
+    // unit reset in mid-traffic at a random phase, three times
+    for (int n = 0; n < 3; n++) begin
+      start_generators(150);
+      ready_mode = READY_RANDOM;
+      ready_rate = 850;
+      step(random_range(80, 600));
+      reset_with_access(RESET_CORE);
+      wait_clear_done(done_cycle);
+      step(random_range(100, 400));
+    end
+    drain();
+    check_conservation(zero_snapshot(), EXPECT_ANY, "after unit resets");
+
+    // control reset alone in mid-traffic: counters and core configuration stay, the control domain restarts
+    write_control(3, 32'h0000_0040);
+    csr_write(bucket_burst_address(15), 32'h5A);
+    csr_write(downscale_ratio_address(1, 9), 32'h1234);
+    csr_write(ADDR_SENSOR_INTERVAL, 32'd77);
+    csr_write(ADDR_ALARM_HIGH, 32'd500);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    take_snapshot(start);
+    for (int n = 0; n < 3; n++) begin
+      bit stop_reads;
+      start_generators(150);
+      ready_mode = READY_RANDOM;
+      stop_reads = 0;
+      fork
+        begin
+          logic [1:0] response;
+          bit completed;
+          while (!stop_reads) axi_read(ADDR_MIRRORED, data, response, completed);
+        end
+        begin
+          step(random_range(30, 300));
+          stop_reads = 1;
+          reset_with_access(RESET_CTRL);
+        end
+      join
+      step(random_range(100, 300));
+    end
+    drain();
+    check_conservation(start, EXPECT_ANY, "across control resets");
+    check_control_defaults("after the control reset");
+    csr_expect(partition_address(3, OFFSET_CONTROL), 32'h40, "CONTROL after the control reset");
+    csr_expect(bucket_burst_address(15), 32'h5A, "BUCKET_BURST after the control reset");
+    csr_expect(downscale_ratio_address(1, 9), 32'h1234, "DOWNSCALE_RATIO after the control reset");
+
+    // both resets together in mid-traffic
+    csr_write(ADDR_ALARM_LOW, 32'd3);
+    for (int n = 0; n < 2; n++) begin
+      start_generators(150);
+      ready_mode = READY_RANDOM;
+      step(random_range(80, 600));
+      reset_with_access(RESET_BOTH);
+      wait_clear_done(done_cycle);
+      step(random_range(100, 300));
+    end
+    drain();
+    check_conservation(zero_snapshot(), EXPECT_ANY, "after both resets");
+    check_control_defaults("after both resets");
+    csr_expect(partition_address(3, OFFSET_CONTROL), 32'h0, "CONTROL after the unit reset");
+    csr_expect(bucket_burst_address(15), 32'h0, "BUCKET_BURST after the unit reset");
+
+    // resets in every core cycle of a transfer across the cfg bus
+    mark = cycle;
+    csr_read(downscale_ratio_address(3, 1), data);
+    read_cycles = int'(cycle - mark);
+    mark = cycle;
+    csr_write(downscale_ratio_address(3, 1), 32'h77);
+    write_cycles = int'(cycle - mark);
+    $display("resets: a partition register read takes %0d cycles, a write %0d", read_cycles, write_cycles);
+    reset_sweep(RESET_CTRL, 0, read_cycles);
+    reset_sweep(RESET_CTRL, 1, write_cycles);
+    reset_sweep(RESET_CORE, 0, read_cycles);
+    reset_sweep(RESET_CORE, 1, write_cycles);
+    reset_sweep(RESET_BOTH, 0, read_cycles);
+    reset_sweep(RESET_BOTH, 1, write_cycles);
+
+    // the unit works after all of them
+    wait_clear_done(done_cycle);
+    start_generators(100);
+    ready_mode = READY_ALWAYS;
+    step(800);
+    drain();
+    check_conservation(zero_snapshot(), EXPECT_ALL_MIRRORED, "after the reset sweep");
+  endtask
+
+  // Design review cases
+
+  task automatic run_review();
+    snapshot_t start;
+    longint done_cycle;
+    longint ready_again;
+    logic [31:0] flow;
+    logic [31:0] refused_id;
+    logic [31:0] id;
+    int refused_pipe;
+    cycle_limit = 60000;
+    power_on_reset();
+    exact_mode = 1;
+
+    // R3: a new flow dropped for want of a token is not written, so it passes once the bucket refills
+    write_burst(BUCKET_FROZEN, 2);
+    write_period(BUCKET_FROZEN, 16'hFFFF);
+    flow = DIRECTED_FLOWS + 32'h700;
+    expect_event(0, 0, flow, reason_in_bucket(BUCKET_FROZEN, 5), VERDICT_RATE_LIMITED, "a new flow with an empty bucket");
+    freeze_bucket(BUCKET_FROZEN, 2);
+    expect_event(0, 0, flow, reason_in_bucket(BUCKET_FROZEN, 5), VERDICT_MIRRORED, "the same flow after the refill");
+    expect_event(0, 1, flow, reason_in_bucket(BUCKET_FROZEN, 5), VERDICT_SUPPRESSED, "the same flow once mirrored");
+    settle_exact();
+    check_model_counters("R3");
+
+    // R5: a flow mirrored before a unit reset is mirrored again after it
+    flow = DIRECTED_FLOWS + 32'h701;
+    expect_event(1, 2, flow, 9'h003, VERDICT_MIRRORED, "a flow before the unit reset");
+    expect_event(1, 2, flow, 9'h003, VERDICT_SUPPRESSED, "the flow again before the unit reset");
+    settle_exact();
+    pulse_reset(RESET_CORE, RESET_CYCLES + random_range(0, 7));
+    wait_clear_done(done_cycle);
+    expect_event(1, 2, flow, 9'h003, VERDICT_MIRRORED, "the flow after the unit reset");
+    settle_exact();
+    check_model_counters("R5");
+    exact_mode = 0;
+
+    // R3 across a stream stall: a flow refused as busy is not written
+    take_snapshot(start);
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 48; n++) begin
+      logic [8:0] reason;
+      reason = generated_reason();
+      send_event(n % PIPES, (n / PIPES) % SOURCES, fresh_flow(reason), reason, id);
+      step(4);
+    end
+    step(200);
+    refused_pipe = random_range(0, PIPES - 1);
+    flow = fresh_flow(9'h00A);
+    send_event(refused_pipe, 0, flow, 9'h00A, refused_id);
+    step(SETTLE_CYCLES);
+    drain();
+    if (was_mirrored(refused_id)) fail("an event sent while the output stage was full was mirrored");
+    check_conservation(start, EXPECT_ONLY_BUSY, "R3 stall");
+    send_event(refused_pipe, 1, flow, 9'h00A, id);
+    wait_for_packet(id, SETTLE_CYCLES, "R3: a flow refused as busy, sent again after the stall");
+
+    // R4: at full load one cycle of tready low; the stream is back to a beat per cycle within 64 cycles
+    drain();
+    take_snapshot(start);
+    ready_mode = READY_ALWAYS;
+    start_generators(WORKLOAD_RATE);
+    step(600);
+    for (int n = 0; n < 3; n++) begin
+      ready_mode = READY_NEVER;
+      step();
+      ready_mode = READY_ALWAYS;
+      ready_again = cycle + 1;
+      step(64 + 256);
+      if (beat_run < cycle - (ready_again + 64)) fail($sformatf("R4: %0d cycles after one cycle of tready low the stream still has gaps", cycle - ready_again));
+      step(random_range(50, 300));
+    end
+
+    // a long stall fills the macro; grants stop and resume at most 64 cycles after tready returns
+    begin
+      int first_packet;
+      longint resumed;
+      ready_mode = READY_NEVER;
+      step(150);
+      first_packet = received.size();
+      ready_mode = READY_ALWAYS;
+      ready_again = cycle + 1;
+      step(400);
+      // The cycle counter is 0 in the cycle after edge release + 2 and is taken in lookup cycle 4, so a lookup whose
+      // cycle 0 follows edge e shows e - release - 2 + 4. One cycle is allowed for the reading of "64 cycles after".
+      resumed = -1;
+      for (int index = first_packet; index < received.size(); index++) begin
+        longint lookup_edge;
+        lookup_edge = longint'(received[index].cycle_time) + core_release + 2 - 4;
+        if (resumed < 0 && lookup_edge >= ready_again) resumed = lookup_edge - ready_again;
+      end
+      if (resumed < 0) fail("R4: no packet was granted after a long stall");
+      if (resumed > 64 + 1) fail($sformatf("R4: grants resumed %0d cycles after tready returned", resumed));
+      if (beat_run < 200) fail("R4: the stream is not at one beat per cycle 400 cycles after a long stall");
+      $display("R4: after a stall of 150 cycles grants resumed %0d cycles after tready, full rate after %0d", resumed,
+               cycle - beat_run - ready_again + 1);
+    end
+    drain();
+    check_conservation(start, EXPECT_ONLY_BUSY, "R4");
+
+    // R1: a read and a write in the first cycle after each reset, in mid-traffic
+    start_generators(150);
+    step(random_range(100, 400));
+    reset_with_access(RESET_CORE);
+    wait_clear_done(done_cycle);
+    step(random_range(100, 400));
+    reset_with_access(RESET_CTRL);
+    step(random_range(100, 400));
+    reset_with_access(RESET_BOTH);
+    wait_clear_done(done_cycle);
+    step(300);
+    drain();
+    check_conservation(zero_snapshot(), EXPECT_ALL_MIRRORED, "R1");
+  endtask
+
+  // R2: a single-flow storm on one pipe while an older entry must expire
+  task automatic run_storm();
+    logic [31:0] storm_flow;
+    logic [31:0] old_flow;
+    logic [31:0] id;
+    longint inserted;
+    int storm_packets;
+    cycle_limit = 40000;
+    power_on_reset();
+    check_slots = 0;
+    write_lifetime(2);
+    old_flow = DIRECTED_FLOWS + 32'h800;
+    storm_flow = DIRECTED_FLOWS + 32'h801;
+    send_event(1, 0, old_flow, 9'h004, id);
+    wait_for_packet(id, SETTLE_CYCLES, "R2: the older flow");
+    inserted = cycle;
+    for (int source = 0; source < SOURCES; source++) begin
+      lane_rate[lane_of(0, source)] = 1024;
+      lane_fixed[lane_of(0, source)] = 1;
+      lane_flow[lane_of(0, source)] = storm_flow;
+      lane_reason[lane_of(0, source)] = 9'h005;
+    end
+    step(int'(2 * ROUND_MAX_LOADED + 200));
+    send_event(1, 0, old_flow, 9'h004, id);
+    wait_for_packet(id, SETTLE_CYCLES, "R2: the older flow after its lifetime, during the storm");
+    storm_packets = 0;
+    foreach (received[index]) begin
+      if (received[index].lane < SOURCES) storm_packets++;
+    end
+    if (storm_packets != 1) fail($sformatf("R2: the storm flow was mirrored %0d times with LIFETIME 2", storm_packets));
+    $display("storm: the older flow was mirrored again %0d cycles after it was written", cycle - inserted);
+    drain();
+    check_conservation(zero_snapshot(), EXPECT_ANY, "R2");
+  endtask
+
+  // Output stage
+
+  task automatic run_output();
+    snapshot_t start;
+    counter_set_t now;
+    longint done_cycle;
+    outcome_e outcome;
+    logic [31:0] id;
+    cycle_limit = 60000;
+    power_on_reset();
+    exact_mode = 1;
+
+    // tready low for 100 cycles while a passing event arrives every 20 cycles
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 5; n++) exact_event(random_range(0, PIPES - 1), random_range(0, SOURCES - 1), fresh_flow(9'h006), 9'h006, 20, outcome);
+    if (received.size() != 0) fail("a packet passed while tready was low");
+    ready_mode = READY_ALWAYS;
+    settle_exact();
+    check_model_counters("stall of 100 cycles");
+
+    // a receiver that raises tready only after tvalid
+    ready_mode = READY_AFTER_VALID;
+    for (int n = 0; n < 16; n++) exact_event(n % PIPES, random_range(0, SOURCES - 1), fresh_flow(9'h007), 9'h007, 10, outcome);
+    settle_exact();
+    check_model_counters("late tready");
+    exact_mode = 0;
+
+    // full load into a half-rate receiver
+    take_snapshot(start);
+    start_generators(WORKLOAD_RATE);
+    ready_mode = READY_AFTER_VALID;
+    step(1500);
+    ready_mode = READY_ALWAYS;
+    drain();
+    check_conservation(start, EXPECT_ONLY_BUSY, "half-rate receiver");
+    read_counters(now);
+    if (now.busy == start.counters.busy) fail("a half-rate receiver at full load refused nothing");
+
+    // a unit reset between the two beats of a packet; the next packet is whole
+    for (int n = 0; n < 4; n++) begin
+      if (n % 2 == 0) begin
+        ready_mode = READY_NEVER;
+        send_event(random_range(0, PIPES - 1), random_range(0, SOURCES - 1), fresh_flow(9'h008), 9'h008, id);
+        step(SETTLE_CYCLES);
+        ready_mode = READY_ONE_BEAT;
+        while (ready_mode != READY_NEVER) step();
+      end else begin
+        start_generators(200);
+        while (!partial_valid) step();
+        stop_generators();
+      end
+      pulse_reset(RESET_CORE, RESET_CYCLES + random_range(0, 3));
+      ready_mode = READY_ALWAYS;
+      wait_clear_done(done_cycle);
+      exact_mode = 1;
+      expect_event(random_range(0, PIPES - 1), random_range(0, SOURCES - 1), fresh_flow(9'h009), 9'h009, VERDICT_MIRRORED,
+                   "the first event after a reset between beats");
+      settle_exact();
+      exact_mode = 0;
+    end
+  endtask
+
+  // Full load with a receiver that is ready at random
+  task automatic run_stalls();
+    snapshot_t start;
+    cycle_limit = 40000;
+    power_on_reset();
+    take_snapshot(start);
+    start_generators(WORKLOAD_RATE);
+    ready_mode = READY_RANDOM;
+    ready_rate = 600;
+    step(2500);
+    ready_mode = READY_ALWAYS;
+    step(500);
+    ready_mode = READY_RANDOM;
+    ready_rate = 950;
+    step(2500);
+    drain();
+    check_conservation(start, EXPECT_ONLY_BUSY, "random tready");
+  endtask
+
+  // Every feature at once under load, with configuration written while events flow
+  task automatic run_mixed();
+    snapshot_t start;
+    counter_set_t now;
+    cycle_limit = 40000;
+    power_on_reset();
+    take_snapshot(start);
+    write_lifetime(3);
+    write_burst(2, 3);
+    write_period(2, 40);
+    write_burst(5, 1);
+    write_period(5, 200);
+    write_downscale(1, 0, 1, 9'h0A3, 16'd3);
+    write_downscale(2, 4, 1, 9'h0A3, 16'd2);
+    write_control(0, 32'h0000_0040);
+    write_control(3, 32'h0000_0002);
+    generated_buckets = 16'h00FF;
+    pool_share = 512;
+    pool_size = 48;
+    start_generators(120);
+    ready_mode = READY_RANDOM;
+    ready_rate = 400;
+    for (int round = 0; round < 10; round++) begin
+      step(random_range(300, 700));
+      case (random_range(0, 5))
+        0: write_control(random_range(0, PIPES - 1), 32'(random_range(0, 7)) | (32'(random_range(0, 7)) << 4));
+        1: write_downscale(random_range(0, PIPES - 1), random_range(0, 3), 1, 9'h0A0 + 9'(random_range(0, 3)), 16'(random_range(0, 4)));
+        2: write_lifetime(random_range(0, 4));
+        3: write_period(random_range(0, 7), random_range(0, 100));
+        4: write_burst(random_range(0, 7), random_range(0, 4));
+        default: ready_rate = random_range(100, 1024);
+      endcase
+    end
+    drain();
+    check_conservation(start, EXPECT_ANY, "mixed");
+    read_counters(now);
+    if (now.suppressed == 0 || now.rate_limited == 0 || now.busy == 0 || now.mirrored == 0) fail("mixed: a verdict never occurred");
+  endtask
