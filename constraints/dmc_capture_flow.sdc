@@ -38,3 +38,8 @@ set_input_delay {*}$core -min 0 $top_inputs
 set top_outputs [get_ports {scan_out* cand_push cand_valid cand_hash* cand_reason* cand_slot* cand_source* cand_force return_* cfg_rdata*}]
 set_output_delay {*}$core -max 550 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
+
+# Scan enable
+# scan_en is held at one value in every mode of sign-off (0 in func, 1 in shift), so its paths to the
+# scan flops' SE pins are not timed for setup here; their hold check stays.
+set_false_path -setup -from [get_ports scan_en]

@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = dmc_capture
 
 # Design
 # Slang elaborates from the top module, so the top level's files in rtl/ are read and left unused.
-CAND_DEPTH ?= 16
+CAND_DEPTH ?= 32
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = CAND_DEPTH $(CAND_DEPTH)
 
@@ -47,6 +47,10 @@ export CORE_MARGIN = 2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/capture_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/capture_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/capture_pdn.tcl
+
+# Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export SCAN_CHAIN_COUNT = 8
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -68,14 +68,15 @@ for {set i 0} {$i < [llength [port_bits $ports ing_data]]} {incr i} {
 place_column $west $die_left $core_top $core_bottom
 
 # Inner edge
-# The span ends below the tallest ring macro, which is stacked against this edge from the top.
+# The span ends below the tallest ring macro, which is stacked against this edge from the top. The
+# macros snap to the row grid up to 2 um under the core top, so the span keeps 4 um clear of them.
 set macro_height 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set macro_height [expr {max($macro_height, double([[$inst getMaster] getHeight]) / $dbu)}]
   }
 }
-set inner_top [expr {$core_top - $macro_height - 2.0}]
+set inner_top [expr {$core_top - $macro_height - 4.0}]
 
 set east {}
 foreach name {

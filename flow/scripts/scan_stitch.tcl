@@ -242,14 +242,14 @@ dict for {domain domain_units} $units {
   set path [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
   set count [llength [dict get $domains $domain]]
-  set chains [dict get $allotted $domain]
+  set domain_chains [dict get $allotted $domain]
   set piece {}
   set done 0
   set cut 1
   foreach unit $path {
     lappend piece $unit
     incr done [llength [lindex $unit 2]]
-    if {$done >= round(double($cut) * $count / $chains) && $cut < $chains} {
+    if {$done >= round(double($cut) * $count / $domain_chains) && $cut < $domain_chains} {
       lappend pieces [list $domain $piece]
       set piece {}
       incr cut
@@ -261,7 +261,6 @@ dict for {domain domain_units} $units {
 # Ports to chains
 # Greedy on distance: the closest pair of chain and port is joined first, each chain run in the
 # direction that puts its start next to scan_in.
-
 set costs {}
 for {set p 0} {$p < [llength $pieces]} {incr p} {
   set piece [lindex $pieces $p 1]
