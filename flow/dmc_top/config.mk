@@ -71,17 +71,21 @@ export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f"
 
 export MACRO_PLACEMENT_TCL  = $(DMC_TOP_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(DMC_TOP_DIR)/pins.tcl
-export MACRO_ROWS_HALO_X   = 1.0
-export MACRO_ROWS_HALO_Y   = 1.0
-export PDN_TCL             = $(DMC_TOP_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(DMC_TOP_DIR)/sensor_blockage.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(DMC_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(DMC_TOP_DIR)/sensor_blockage.tcl
 
 # Placement
 # The partitions block M1 to M6 over half the die, which the placer's congestion estimate counts as
 # overflow, so its routability mode only inflates cells and never converges.
 export PLACE_DENSITY          = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
-export TNS_END_PERCENT = 100
+
+# Repair, as for the partition
+export TNS_END_PERCENT   = 100
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -2,7 +2,6 @@
 # at its fixed place, and the blockages around them
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
@@ -105,20 +104,67 @@ set fifo [find_macro fakeram7_64x256 {^u_fifo/}]
 set fifo_y [expr {$edge_strip + 2.0}]
 place_fixed $fifo $east_inner_x $fifo_y R0
 
+# Areas free of cells
+# A hard blockage alone would leave rows under it, where the tap and end cells then land, so the rows
+# are cut back to the blockage as well.
+proc keep_cells_out {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+  set left [expr {round($x1 * $dbu)}]
+  set bottom [expr {round($y1 * $dbu)}]
+  set right [expr {round($x2 * $dbu)}]
+  set top [expr {round($y2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set orientation [$row getOrient]
+    set left_sites [expr {($left - $origin_x) / $site_width}]
+    set right_start [expr {$origin_x + (($right - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {([$box xMax] - $right_start) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_a $site $origin_x $origin_y $orientation HORIZONTAL \
+        $left_sites $site_width
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_b $site $right_start $origin_y $orientation HORIZONTAL \
+        $right_sites $site_width
+    }
+  }
+}
+
+proc box_of {inst} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
 # Sensor keep-out
 # No cells within 4 um of the sensor. Its routing blockage follows the power grid (sensor_blockage.tcl),
 # since pdngen would leave the M6 straps over it out.
-create_blockage -region $sensor_box
+keep_cells_out {*}$sensor_box
 
 # Bank pin channels
 # They hold the outer banks' pin wires, so no cells go there.
-foreach x [list [expr {$west_inner_x - $pin_channel}] [expr {$east_inner_x + $bank_width}]] {
-  create_blockage -region [list $x $bank_y [expr {$x + $pin_channel}] [expr {$bank_y + $bank_height}]]
-}
+lassign [box_of [find_macro fakeram7_2048x39 u_bank0/]] - bottom west_channel -
+lassign [box_of [find_macro fakeram7_2048x39 u_bank1/]] east_channel - - top
+keep_cells_out $west_channel $bottom $east_channel $top
+lassign [box_of [find_macro fakeram7_2048x39 u_bank2/]] - - west_channel -
+lassign [box_of [find_macro fakeram7_2048x39 u_bank3/]] east_channel - - -
+keep_cells_out $west_channel $bottom $east_channel $top
 
 # Channels between the partitions of a side
 # Nothing in the top connects there, and cells in them would only crowd the wires to the inner edges.
-foreach x [list $west_x $east_x] {
-  create_blockage -region [list $x [expr {$south_y + $partition_height}] \
-    [expr {$x + $partition_width}] $north_y]
+foreach pipes {{0 1} {2 3}} {
+  lassign [box_of [find_macro dmc_capture "^u_capture[lindex $pipes 1]\$"]] left - right bottom
+  lassign [box_of [find_macro dmc_capture "^u_capture[lindex $pipes 0]\$"]] - top - -
+  keep_cells_out $left $bottom $right $top
 }

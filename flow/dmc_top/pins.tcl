@@ -3,7 +3,6 @@
 # spans of the south and north edges next to the logic they serve.
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
@@ -83,42 +82,63 @@ proc pin_shape {iterm} {
   utl::error FLW 932 "pins: partition pin [$iterm getName] has no shape"
 }
 
+# Place a port level with its partition pin when that pin faces the west or east die edge across the edge
+# strip, on the same layer, so the wire crosses the strip straight. Returns whether it did.
+proc place_facing {name die_width} {
+  set iterm [partition_pin $name]
+  if {$iterm eq ""} {
+    return 0
+  }
+  lassign [pin_shape $iterm] layer x y
+  if {$x < 10.0} {
+    place_edge_pin $name $layer 0.0 $y
+    return 1
+  }
+  if {$x > $die_width - 10.0} {
+    place_edge_pin $name $layer $die_width $y
+    return 1
+  }
+  return 0
+}
+
 # Drop events
-# Each pin sits level with its partition pin, on the same layer, so the wire crosses the edge strip straight.
 foreach pipe {0 1 2 3} {
-  set x [expr {$pipe < 2 ? 0.0 : $die_width}]
   foreach name [port_bits $ports [lmap field {ing_valid ing_data adm_valid adm_data egr_valid egr_data} {
     string cat drop$pipe _ $field
   }]] {
-    set iterm [partition_pin $name]
-    if {$iterm eq ""} {
-      utl::error FLW 933 "pins: $name does not reach a partition"
+    if {![place_facing $name $die_width]} {
+      utl::error FLW 933 "pins: $name does not reach a partition pin on the outer edge"
     }
-    lassign [pin_shape $iterm] layer - y
-    place_edge_pin $name $layer $x $y
   }
 }
 
 # Scan chains of the partitions
-# On the north or south edge over the partition's inner corner, in the order of the partition pins.
+# Beside the partition pins where these face the die edge. Otherwise on the north or south edge over the
+# partition's inner corner, in the order of the partition pins.
 set scan_span 12.0
 foreach pipe {0 1 2 3} {
   set bits [concat [lrange [port_bits $ports scan_in] [expr {8 * $pipe}] [expr {8 * $pipe + 7}]] \
     [lrange [port_bits $ports scan_out] [expr {8 * $pipe}] [expr {8 * $pipe + 7}]]]
   set inner_x {}
+  set inner_bits {}
   foreach name $bits {
-    set iterm [partition_pin $name]
-    if {$iterm ne ""} {
-      lappend inner_x [lindex [pin_shape $iterm] 1]
+    if {[place_facing $name $die_width]} {
+      continue
     }
+    set iterm [partition_pin $name]
+    if {$iterm eq ""} {
+      utl::error FLW 934 "pins: $name does not reach partition $pipe"
+    }
+    lappend inner_x [lindex [pin_shape $iterm] 1]
+    lappend inner_bits $name
   }
-  if {![llength $inner_x]} {
-    utl::error FLW 934 "pins: no scan port reaches partition $pipe"
+  if {![llength $inner_bits]} {
+    continue
   }
   set x [expr {[tcl::mathfunc::min {*}$inner_x] > $center_x ? \
     [tcl::mathfunc::min {*}$inner_x] + 2.0 : [tcl::mathfunc::max {*}$inner_x] - 2.0 - $scan_span}]
   set y [expr {$pipe % 2 ? 0.0 : $die_height}]
-  place_row $bits $y $x [expr {$x + $scan_span}]
+  place_row $inner_bits $y $x [expr {$x + $scan_span}]
 }
 
 # Clocks, resets and test controls at the west end of the south edge

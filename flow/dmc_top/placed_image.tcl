@@ -1,4 +1,5 @@
-# Pictures of the placed top: the whole die with cells and macros, and the center column with its wires
+# Pictures of the placed top: cells and macros, placement density (cells show at a small size only this
+# way) and estimated congestion
 # Run in the GUI (openroad -gui), with ODB_FILE and IMAGE_DIR set.
 
 read_db $::env(ODB_FILE)
@@ -9,8 +10,11 @@ set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
-save_image -area $area -width 600 $::env(IMAGE_DIR)/dmc_top_placed.png
-save_image -area $area -width 1600 $::env(IMAGE_DIR)/dmc_top_placed_large.png
+save_image -area $area -width 1600 $::env(IMAGE_DIR)/dmc_top_placed.png
+
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+save_image -area $area -width 600 $::env(IMAGE_DIR)/dmc_top_density.png
+gui::set_display_controls "Heat Maps/Placement Density" visible false
 
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 save_image -area $area -width 1200 $::env(IMAGE_DIR)/dmc_top_congestion.png

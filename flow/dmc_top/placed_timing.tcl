@@ -38,6 +38,8 @@ set bank_clocks [pins_of $banks clk]
 set bank_inputs [pins_of $banks {addr_in* wd_in* we_in ce_in}]
 
 # Path groups
+group_path -name scan -from [get_ports scan_in*]
+group_path -name scan -to [get_ports scan_out*]
 group_path -name writeback -from $bank_clocks -to $bank_inputs
 group_path -name from_partition -from $partitions
 group_path -name to_partition -to $partitions
@@ -50,7 +52,7 @@ puts "\nSetup at the slow corner"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-set groups {writeback from_partition to_partition macro to_macro input output core_clk ctrl_clk}
+set groups {scan writeback from_partition to_partition macro to_macro input output core_clk ctrl_clk}
 foreach group $groups {
   set ends [find_timing_paths -path_group $group -sort_by_slack -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
@@ -63,6 +65,16 @@ foreach group $groups {
   puts [format "group %-15s wns %8s ps  tns %10.1f ps  failing %5d" $group $wns \
     [sta::time_sta_ui $tns] [llength $ends]]
 }
+
+# While the partition's scan pins stand on its inner edge, far from any die edge, the scan ports miss
+# their functional budgets, so the rest is also given without them.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+puts "\nSetup at the slow corner, scan ports left out"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 
 # Worst paths of each group, with their logic depth
 proc cell_of {pin} {

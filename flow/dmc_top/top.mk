@@ -14,17 +14,23 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) CAPTURE_VIEWS=$(CAPTURE_VIEWS) DONT_USE_CELLS="$(DONT_USE)" \
 	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-timing top-image top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-place-repair top-timing top-image top-clean
 
-top-synth:
+# The die size is taken from the partition's LEF, so the flow stops early without it.
+top-views:
+	@for file in dmc_capture.lef dmc_capture_slow.lib dmc_capture_fast.lib; do \
+		test -f $(CAPTURE_VIEWS)/$$file || { echo "top-views: $(CAPTURE_VIEWS)/$$file is missing"; exit 1; }; \
+	done
+
+top-synth: top-views
 	$(TOP_FLOW) synth
 	grep -E "Number of cells|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
 
-top-floorplan:
+top-floorplan: top-views
 	$(TOP_FLOW) floorplan
 
 # Global placement, with the partitions, macros and pins fixed at the floorplan
-top-place:
+top-place: top-views
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
 
 # Detailed placement and a first setup repair, to see what the later stages can recover
