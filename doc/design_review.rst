@@ -4,9 +4,9 @@ DOLORES-DMC design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They
 worked concrete cases through it and reported the faults they could show, R1 to R8 below. A second review of
-the plan, after the first fixes, found the three cases S1 to S3. Rows D1 to D4 are faults found while the
-specification was written. Each row names the testbench run or the flow or sign-off run that covers it, and
-says "planned" where that run has not been made yet.
+the plan, after the first fixes, found the three cases S1 to S3. Rows D1 to D5 are faults found while the
+specification, the model and the testbench were written. Each row names the testbench run or the flow or
+sign-off run that covers it, and says "planned" where that run has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,9 @@ says "planned" where that run has not been made yet.
      - A hit on an entry of age 0 writes nothing. A sweep write-back is dropped only when a lookup wrote the
        same entry after the sweep read it, and the sweep then moves on.
      - Testbench run ``test=storm``: a single-flow storm on one pipe while an older entry must expire, which
-       must be mirrored again after its lifetime (planned).
+       must be mirrored again after its lifetime. Known gap: the rule that drops the sweep's write-back when a
+       lookup has written the held entry cannot be provoked from the ports, because the sweep's pointer and
+       timing are not visible there, and no run covers it.
    * - R3
      - A miss was inserted in cycle 1, while the token and room verdict came in cycle 3. A flow first seen with
        an empty bucket, or during a stream stall, was inserted, dropped, and then suppressed for good.
@@ -120,14 +122,16 @@ says "planned" where that run has not been made yet.
      - Testbench run ``test=output``: a unit reset between beat 0 and beat 1, and a whole first packet after
        it (planned).
    * - D1
-     - The fix of S3 alone is not enough. The unit keeps ``mirror_tvalid`` high for up to five edges after
-       ``core_rst_n`` falls, because the reset is synchronized first. A receiver that discards beat 0 at the
-       reset can still accept beat 1 with ``tlast`` high and take it as a whole packet of one beat.
+     - The fix of S3 alone is not enough. The reset is synchronized first, so beats can still transfer at the
+       first four edges that sample ``core_rst_n`` low, and ``mirror_tvalid`` falls only at the fourth. A
+       receiver that discards beat 0 at the reset can still accept beat 1 with ``tlast`` high and take it as a
+       whole packet of one beat.
      - medium
-     - The receiver also drops every beat that it accepts while ``core_rst_n`` is low. The unit keeps
-       ``mirror_tvalid`` low from then until after the table clear.
+     - The receiver discards a partial packet when ``core_rst_n`` is asserted, and also every beat that it
+       accepts while ``core_rst_n`` is low. The unit keeps ``mirror_tvalid`` low from the fourth edge until
+       after the table clear (interface specification, Resets at the ports).
      - Testbench run ``test=output``, with the unit reset asserted while ``tready`` is high between the two
-       beats (planned).
+       beats. Every run checks that ``mirror_tvalid`` is low from the fourth edge on.
    * - D2
      - The plan places a partition in each corner of a die 290 um high, with 6 um edge strips. Partitions of
        129 um then leave 20 um between the two partitions of a side, above the 12 um allowed for channels. The
@@ -144,9 +148,13 @@ says "planned" where that run has not been made yet.
        cycle from that flop to the outputs, against an output delay of 850 ps, which leaves 61 ps after the
        setup uncertainty for the flop, the gate, the port buffer and the wire to the south edge.
      - medium
-     - Drive the outputs from the control-clock registers alone. They are cleared at the first control edge in
-       reset, and a master abandons every transfer open at a reset anyway. Not yet in the RTL.
-     - Sign-off timing of the top, ``func`` at SS, paths to ``csr_*`` outputs (planned).
+     - Fixed in the RTL. The control domain takes its reset ``ctrl_reset_n`` from a register on the control
+       clock, so the masks change only at control edges and every path to the ``csr_*`` outputs starts at a
+       control-clock register with a whole control cycle. The outputs then fall at the fourth edge that
+       samples a unit reset and at the fifth, at worst, that samples a control reset alone. A master abandons
+       every transfer open at a reset anyway.
+     - Testbench runs check the edges at which the outputs fall after each reset. Sign-off timing of the top,
+       ``func`` at SS, paths to ``csr_*`` outputs (planned).
    * - D4
      - At full load a stall of about 10 cycles ends with the staging buffer full while up to eight beats of
        packets granted before the stall still arrive, one per cycle. Each of them must be written into the
@@ -158,3 +166,16 @@ says "planned" where that run has not been made yet.
        ``BUSY``. Avoiding it would take a staging buffer of twice the size, 2,048 more flops.
      - Testbench run ``test=stalls``: full load with a receiver ready at random, all refusals counted as
        ``BUSY`` (planned).
+   * - D5
+     - The victim rule (first invalid way, else the oldest, ties to the lowest way) sends inserts to way 0
+       whenever ways tie. Under an insert-heavy load bank 0's write-backs take its idle cycles, so its sweep
+       slows. At full load with every lookup a new flow, one bank-0 sweep round took 14,752 cycles against
+       8,256 for the other banks (unit-level simulation of the table). With new flows into one set, bank 0 is
+       written on most lookups until the other ways age. The entries of way 0 then expire up to about 1.8
+       times later than their lifetime in rounds suggests.
+     - medium
+     - Open. Rotating the tie-break origin, or letting the candidate arbiter skip a pop once a sweep has been
+       refused many times, would fix it, but both change the plan and neither is made yet. The specification
+       gives no firm round bound under an insert-heavy load (Sweep and clear).
+     - No run yet. The reference model uses its round bound only for loads whose lookups rarely write a
+       bank, and no testbench run predicts expiry under an insert-heavy load.

@@ -213,14 +213,20 @@ reserves room for every packet it grants, and while room is short it refuses new
 them in ``BUSY``. Up to 75 beats (8 staged, 64 in the FIFO macro, 2 held and 1 on the port) can wait during a
 stall. After a stall the stored beats leave at one beat per cycle. A stall of about 9 to 15 cycles at full load
 can first leave the stream idle for up to eight cycles with ``mirror_tready`` high, while the beats of packets
-granted before the stall are written into the macro. New mirrors are granted again once the macro is empty, at
-most 70 cycles after ``mirror_tready`` returns high.
+granted before the stall are written into the macro.
+
+After a stall that has filled the macro, new mirrors are granted again once the macro is down to two beats. The
+first granted lookup has its cycle 0 either 64 or 65 cycles after the first edge that samples ``mirror_tready``
+high, depending on the phase of the lookup slots. The stored beats leave at one beat per cycle from that edge
+on, with at most one idle cycle, so the bound of 64 cycles in the design review, R4, holds for the stream's beat
+rate. The grants themselves take up to 65 cycles.
 
 The receiver must discard a partial packet (beat 0 without its beat 1) when ``core_rst_n`` is asserted, and must
-drop every beat that it accepts while it sees ``core_rst_n`` low. The unit can keep ``mirror_tvalid`` high for up
-to five edges after the pin falls, because the reset is synchronized first. From then on ``mirror_tvalid``
-stays low until after the table clear that follows the reset, at least 2,048 cycles after the reset is
-released. The first packet after a reset starts with beat 0 and sequence number 0.
+drop every beat that it accepts while ``core_rst_n`` is low (design review, D1). The reset is synchronized first,
+so beats can still transfer at the first four edges that sample the pin low, and ``mirror_tvalid`` falls at the
+fourth (see Resets at the ports). It then stays low until after the table clear that follows the reset, at least
+2,048 cycles after the reset is released. The first packet after a reset starts with beat 0 and sequence number
+0.
 
 AXI4-Lite slave
 ===============
@@ -322,7 +328,7 @@ Top registers
      - ``SEQUENCE``
      - RO
      - 0
-     - sequence number of the next packet
+     - sequence number that the next packet framed will carry
    * - 0x0028
      - ``CYCLE_LO``
      - RO
@@ -385,11 +391,28 @@ Top registers
      - registers of pipe p (p = 0 to 3), below
 
 Every verdict counts once in ``LOOKUPS`` and once in exactly one of the four verdict counters, in the same
-cycle. The cycle counter is 0 in the first cycle after the unit reset and counts every core cycle. A bucket gains
-one token every ``PERIOD`` cycles up to ``BURST``. Writing ``PERIOD`` restarts the bucket's timer, so the next
-token comes ``PERIOD`` cycles after the write. Writing ``BURST`` lowers the tokens to the new ``BURST`` at
-once when they are above it. Conversions start once every ``SENSOR_INTERVAL`` control cycles, or as soon as the
-running one ends if that is later, and the first follows the enable at once.
+cycle.
+
+The cycle counter is held at 0 while the top is in reset and counts every core edge from the top's first edge
+out of reset. Counting edges from the first one that samples ``core_rst_n`` high as edge 1, it reads k - 3 in
+the cycle after edge k (k of 3 or more). A mirror packet's shim carries the count of its lookup's cycle 4. The
+sequence number is 0 after the unit reset and advances by one when a mirrored packet is framed, so packets carry
+consecutive numbers in stream order. ``SEQUENCE`` counts the packets framed, including those still waiting in
+the output stage.
+
+Each bucket has a 16-bit timer, which counts down by one in every cycle and is reloaded with ``PERIOD`` in the
+cycle in which it is at 1 or 0. A refill is due in every cycle in which the timer is at 1. A take is a mirrored
+lookup's consume (its cycle 3) on a bucket that is limited and not empty, and a consume on an empty or unlimited
+bucket is ignored. In every cycle the count becomes min(tokens - take + refill, ``BURST``), with take and refill
+0 or 1, so a refill and a take in one cycle cancel and a full bucket stays full. A write of ``PERIOD`` loads the
+timer with the new value at the edge at which the write takes effect, so the next token comes ``PERIOD`` edges
+later and one follows every ``PERIOD`` cycles (every cycle for a ``PERIOD`` of 1). A ``PERIOD`` of 0 makes the
+bucket unlimited, with every check passing and no token taken. Writing ``BURST`` lowers the tokens to the new
+``BURST`` at once when they are above it. After the unit reset every bucket is unlimited, with 0 tokens and the
+timer at 0.
+
+Conversions start once every ``SENSOR_INTERVAL`` control cycles, or as soon as the running one ends if that is
+later, and the first follows the enable at once.
 
 Partition registers
 -------------------
@@ -447,10 +470,19 @@ Offsets are within the window of 0x400 bytes of each partition.
      - 0
      - [15:0] N, keep one event in N (0 and 1 keep all)
 
-Inhibit acts on events arriving after the write, and an event already held is still taken. Force marks the
-events loaded after the write. The downscale counters are not visible, start at 0 after the reset and keep
-their value when a line is rewritten. A counter at or above a new ratio less one returns to 0 at its next
-advance.
+Inhibit acts on events arriving after the write, and an event already held is still taken. Force is taken
+from ``CONTROL`` when the event enters its holding register, so an event already held keeps the force bit it
+was loaded with.
+
+The downscale counters are not visible and start at 0 after the reset. A write to ``DOWNSCALE_i_MATCH`` or
+``DOWNSCALE_i_RATIO`` restarts the counter of line i at 0, so the next matching event is kept and then one in N
+of the following ones, with N as written. An event taken in the cycle that ends with the edge at which the write
+takes effect is still judged by the old settings and count, and it does not advance the counter. For example,
+with a ratio of 3 the events of the line are kept, discarded, discarded, kept and so on. If the ratio is then
+written as 2 after the fifth event, the sixth is kept, the seventh discarded and the eighth kept.
+
+Ring occupancy rises at the edge at which a kept event is taken and falls at the edge after the one that samples
+its verdict at the partition. It therefore counts the events between their take and their verdict.
 
 Thermal sensor
 ==============
@@ -502,7 +534,7 @@ Capture partition ports
 =======================
 
 Every port of ``dmc_capture`` is registered inside the partition, in both directions. The RTL parameter
-``CAND_DEPTH`` (default 16) sets the candidate queue depth.
+``CAND_DEPTH`` (default 32) sets the candidate queue depth.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +649,13 @@ Resets at the ports
 ``core_rst_n`` and ``ctrl_rst_n`` are asynchronous inputs, active low, synchronized inside on the core clock.
 Each must be held low for at least 16 core cycles. Either may be asserted alone or both together, in any cycle.
 
+Both pins pass a two-flop synchronizer and a register stage on the core clock. The core domain takes the result
+directly, and the partitions register it once more. The control domain takes its reset from one further register
+on the control clock, so its reset changes only at control edges. In the table, edge 1 is the first core edge
+that samples the pin low, and an output that falls at edge k is low from the cycle after edge k on. A handshake
+can therefore still complete at edge k itself. Where the control clock's phase matters, both figures are given,
+and the later one is the bound.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
@@ -625,28 +664,32 @@ Each must be held low for at least 16 core cycles. Either may be asserted alone 
      - ``core_rst_n`` low
      - ``ctrl_rst_n`` low (alone)
    * - drop inputs
-     - ignored, not counted
+     - ignored from edge 5 on, not counted. Events sampled before are cleared with the partition.
      - unaffected
-   * - ``mirror_t*``
-     - ``tvalid`` low within five edges after the pin falls, until new packets after the table clear
+   * - ``mirror_tvalid``
+     - falls at edge 4, stays low until new packets follow the table clear
      - unaffected
-   * - ``csr_*``
-     - ready and valid outputs low within five edges after the pin falls, transfer in progress lost
-     - the same
+   * - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid``
+     - fall at edge 4, transfer in progress lost
+     - fall at edge 4 or 5, transfer in progress lost
    * - ``thermal_alarm``
-     - low
-     - low
+     - falls at edge 5
+     - falls at edge 6 or 7
    * - ``ctrl_clken``
-     - high in every cycle (control clock at the core rate)
+     - high from edge 3 on, in every cycle (control clock at the core rate)
      - unaffected
    * - sensor ``start``
-     - low
-     - low
+     - low from edge 4 on
+     - low from edge 4 or 5 on
 
-After ``core_rst_n`` rises, the top leaves reset three edges after the first edge that samples it high, and the
-partitions one edge later. The drop inputs are taken from then on. The table is then cleared for 2,048 cycles,
-and ``STATUS`` bit 0 reads 1 when it is done. The AXI4-Lite slave accepts its first transfer one control cycle
-after it sees the valid, at the first control edge out of reset.
+When the pins rise, edge 1 is the first core edge that samples the pin high. After ``core_rst_n`` rises, the
+top's registers leave reset at edge 4 and the partitions' at edge 5. Drop events sampled at edges 1 to 4 are
+ignored, and those from edge 5 on are taken. ``ctrl_clken`` is low in the cycle after edge 3 and alternates from
+there. The table is then cleared for 2,048 cycles, and ``STATUS`` bit 0 reads 1 when it is done.
+
+The control domain leaves reset at a control edge, edge 5 after the unit reset and edge 4 or 5 after the control
+reset alone. The AXI4-Lite slave samples its inputs first at the next control edge (edge 7, or edge 6 or 7), and
+raises its ready one control cycle after it sees a valid there.
 
 Hazards
 =======
@@ -691,24 +734,24 @@ order is free.
    * - A stream stall while granted packets are on their way
      - Every granted packet has its two beats reserved from cycle 3 of its lookup until they reach the staging
        buffer, so it always fits. New packets are refused (``BUSY``) while the free space less the reservations
-       is below two beats, counting only the staging buffer once the macro holds data.
+       is below two beats, counting only the staging buffer once the macro holds more than two beats.
    * - Drop events while the table is cleared after the unit reset
-     - The partitions take and keep events from the fourth edge after the release, and their candidates wait
-       in the queues, because no candidate is popped before the clear is done. Once a partition's queue is
-       full, its arbiter takes nothing, its holding registers fill, and further events are lost and counted in
-       ``LOSS_<src>``. Lookups start when ``STATUS`` bit 0 is 1.
+     - The partitions take and keep the events sampled from edge 5 after the release on (see Resets at the
+       ports), and their candidates wait in the queues, because no candidate is popped before the clear is
+       done. Once a partition's queue is full, its arbiter takes nothing, its holding registers fill, and
+       further events are lost and counted in ``LOSS_<src>``. Lookups start when ``STATUS`` bit 0 is 1.
    * - A unit reset during a ``cfg_*`` or AXI4-Lite transfer
-     - The transfer is lost without a response. The AXI4-Lite ready and valid outputs are low within five
-       edges after the pin falls, and a handshake that completes before then belongs to the lost transfer. All
-       registers return to their reset values, so it makes no difference whether a write reached its register.
+     - The transfer is lost without a response. The AXI4-Lite ready and valid outputs fall at edge 4 after the
+       pin falls, and a handshake that completes up to that edge belongs to the lost transfer. All registers
+       return to their reset values, so it makes no difference whether a write reached its register.
    * - A control reset during a ``cfg_*`` or AXI4-Lite transfer
      - The slave drops the transfer without a response. If it has already raised the ``cfg_*`` request, the
        core-domain target still performs the access, and a write to a core register then takes effect. A
        transfer lost earlier has no effect. A sensor register write is undone by the reset in either case.
        The master must treat every transfer open when it asserts either reset as lost.
    * - A unit reset between two beats of a packet
-     - Beat 1 may still be presented in the five edges after the pin falls. The receiver discards the partial
-       packet and every beat it accepts while ``core_rst_n`` is low. The unit restarts with beat 0 and
+     - Beat 1 may still transfer at the first four edges that sample the pin low. The receiver discards the
+       partial packet and every beat it accepts while ``core_rst_n`` is low. The unit restarts with beat 0 and
        sequence number 0.
    * - A write of ``PERIOD`` or ``BURST`` while the bucket is in use
      - ``PERIOD`` takes effect at the next edge. The timer restarts with the new value and the tokens are kept.
@@ -719,7 +762,8 @@ order is free.
    * - A write of ``LIFETIME`` while lookups run
      - Lookups use the new value from the next lookup on. The sweep applies it to each entry at its next visit.
    * - A write of a downscale line or of ``CONTROL`` while events flow
-     - It applies to the events taken, or for inhibit and force loaded, after the write takes effect.
+     - It applies to the events taken, or for inhibit and force loaded, after the write takes effect. A write
+       to a line also restarts that line's counter, as described under Partition registers.
    * - A ``CYCLE_HI`` read without a ``CYCLE_LO`` read before it
      - Returns the upper half latched by the last ``CYCLE_LO`` read, 0 after the unit reset.
    * - AXI4-Lite read and write pending together

@@ -118,10 +118,11 @@ Arbiter and downscaling
 -----------------------
 
 A round-robin arbiter chooses among the full holding registers, starting at its pointer, and the pointer moves
-past the source it takes. It takes at most one event per cycle, and only while the ring is not busy. The ring
-is busy in a read-back cycle, while all 256 slots are in use, or while the candidate queue has no room, which
-counts the entries in the queue and the candidates still in the CRC stages against ``CAND_DEPTH``. A busy
-ring leaves the events in their holding registers, which is the "not busy" rule of the reference trigger.
+past the source it takes. After the reset the pointer is at the ingress source, and every take moves it, including
+one that downscaling then discards. The arbiter takes at most one event per cycle, and only while the ring is not
+busy. The ring is busy in a read-back cycle, while all 256 slots are in use, or while the candidate queue has no
+room, which counts the entries in the queue and the candidates still in the CRC stages against ``CAND_DEPTH``. A
+busy ring leaves the events in their holding registers, which is the "not busy" rule of the reference trigger.
 
 Sixteen downscale lines each name a 9-bit reason and a ratio N. When an unforced event is taken and its reason
 matches enabled lines, the lowest-numbered of them decides. The event is kept when that line's counter is 0,
@@ -129,11 +130,17 @@ and the counter then advances modulo N, so one event in N is kept. A ratio of 0 
 discarded event frees its holding register, is counted in ``DOWNSCALED`` and takes no slot. Forced events
 neither consult nor advance the counters.
 
+A write to a line's match or ratio register restarts its counter at 0, and a take in the cycle of the restart
+does not advance it. The next matching event is therefore kept, and "one in N" stays exact when N changes.
+Without the restart a counter above a new, smaller ratio would first have to wrap around. The exact rule is in the
+interface specification, Partition registers.
+
 Ring
 ----
 
 The ring has 256 slots, allocated in order by a write pointer and freed in order by the verdicts, which return
-in candidate order. A kept event is written into ``u_header_lo`` (header bits 127:0), ``u_header_hi`` (bits
+in candidate order. The occupancy rises at the take of a kept event and falls one edge after the partition
+samples its verdict. A kept event is written into ``u_header_lo`` (header bits 127:0), ``u_header_hi`` (bits
 255:128) and ``u_descriptor`` at one address in one cycle. The flow key is not stored. A read-back has priority
 over a write, so the kept event waits in a 320-bit write buffer and is written in the first cycle without a
 read-back. Because the arbiter takes nothing in a read-back cycle, and verdicts for one partition are at least
@@ -150,8 +157,8 @@ fixed subset of the message bits plus a constant. The first stage registers the 
 of each half, and the halves are combined with the constant in front of the queue. The set index is
 ``hash[10:0]`` and the tag ``hash[31:11]``.
 
-The candidate queue holds ``CAND_DEPTH`` entries of 52 bits in flops, 16 at first and set between 8 and 32
-after the first synthesis. A candidate enters it two cycles after its take, and ``cand_push`` pulses in the
+The candidate queue holds ``CAND_DEPTH`` entries of 52 bits in flops. The plan started at 16 and allowed 8 to
+32 after the first synthesis; the first synthesis set it to 32 (see Cell counts and area). A candidate enters it two cycles after its take, and ``cand_push`` pulses in the
 following cycle. Room is reserved at the take and released when the top pops the entry.
 
 Verdicts and read-back
@@ -168,12 +175,12 @@ Top
 Candidate arbiter
 -----------------
 
-The arbiter counts the waiting candidates of each partition, one up for each ``cand_push`` (sampled by a top
-input flop) and one down for each of its own pops. A free-running phase bit marks every second cycle as a
-lookup slot. In a lookup slot the arbiter pops one partition in round-robin order, starting after the one it
-popped last, among those whose count is not zero, and only once the table clear is done. The popped candidate
-reaches the table's input register three cycles after the pop flop loads. Nothing waits at the top, so a single
-busy pipeline can use every lookup slot.
+The arbiter counts the waiting candidates of each partition, one up for each ``cand_push`` (sampled by a top input
+flop) and one down for each of its own pops. A free-running phase bit marks every second cycle as a lookup slot.
+In a lookup slot the arbiter pops one partition in round-robin order, starting after the one it popped last (pipe
+0 first after the reset), among those whose count is not zero, and only once the table clear is done. The popped
+candidate reaches the table's input register three cycles after the pop flop loads. Nothing waits at the top, so a
+single busy pipeline can use every lookup slot.
 
 Lookup and verdict pipeline
 ---------------------------
@@ -227,10 +234,20 @@ cycle with its age one higher (saturating at 255), and with its valid bit cleare
 moves on, since the lookup's entry is newer. A hit on an entry of age 0 writes nothing (design review, R2), so
 a storm of one flow leaves every bank free in every second cycle.
 
-A sweep round visits all 2,048 sets of a bank. An entry takes two cycles when invalid and three when valid in
-an idle unit, and two or four cycles under full lookup load, so a round lasts 4,096 to 8,192 cycles (3.9 to
-7.7 us). With the reset value of 16 for ``LIFETIME`` an unrefreshed entry therefore expires after 15 to 16
-rounds, about 60 to 120 us. ``LIFETIME`` of 0 treats every entry as invalid, which turns suppression off.
+A sweep round visits all 2,048 sets of a bank. The sweep needs a free cycle for each read and each write-back,
+and the read data arrive in the cycle after the read, whether it is free or not. An entry therefore takes two
+cycles when invalid and three when valid, and every lookup during the round adds at most one cycle for its
+cycle 0 and another when it writes the bank. At full lookup load the cycles 0 fall into the sweep's read-data
+cycles, and an entry takes two cycles when invalid and four when valid, plus two cycles for every lookup write
+to that bank. While the lookups write a bank rarely, a round of it lasts 4,096 to 8,192 cycles (3.9 to 7.7 us),
+so with the reset value of 16 for ``LIFETIME`` an unrefreshed entry expires after 15 to 16 rounds, about 60 to
+120 us. ``LIFETIME`` of 0 treats every entry as invalid, which turns suppression off.
+
+The lookup writes that a bank gets are not bounded, so neither is its round. Under an insert-heavy load the
+victim rule sends new entries to way 0 whenever ways tie, and bank 0's write-backs take the idle cycles that its
+sweep needs (design review, D5). At full load with every lookup a new flow, one round of bank 0 took 14,752
+cycles against 8,256 for the other banks. We give no firm bound for such a load. The entries of way 0 can then
+expire up to about 1.8 times later than their lifetime in rounds suggests, about 220 us at the reset value.
 
 The macros keep their contents through a reset. After the unit reset the four sweeps therefore write zero
 entries to sets 0 to 2,047, one set per cycle in all four banks at once, which takes 2,048 cycles (design
@@ -240,10 +257,13 @@ Rate limiter
 ------------
 
 ``dmc_rate_limiter`` has 16 buckets, selected by ``reason[8:5]``. Bucket b has ``PERIOD`` (core cycles per
-token, 16 bits), ``BURST`` (the most tokens it holds, 8 bits), a 16-bit timer and an 8-bit token count. The
-timer counts down every cycle, and when it reaches 1 it reloads ``PERIOD`` and adds a token, up to ``BURST``. A
-``PERIOD`` of 0 means unlimited, with a token always available and none consumed. Only mirrored events take a
-token, and token buckets apply to forced events too.
+token, 16 bits), ``BURST`` (the most tokens it holds, 8 bits), a 16-bit timer and an 8-bit token count. In
+every cycle the count becomes min(tokens - take + refill, ``BURST``), where a refill is due while the timer is
+at 1 and a take is the consume of a mirrored lookup. A take from an empty or unlimited bucket is ignored. The
+timer counts down and reloads ``PERIOD`` from 1 or 0, and a write of ``PERIOD`` loads it directly, so the next
+token comes ``PERIOD`` cycles after the write. A ``PERIOD`` of 0 means unlimited, with a token always available
+and none consumed. Only mirrored events take a token, and token buckets apply to forced events too. The timing
+of these rules at the registers is given in the interface specification, Registers.
 
 The table checks in cycle 0 and consumes in cycle 3. So that the check costs only a 16-way select, each bucket
 keeps two registered flags, "at least one token" and "at least two tokens", computed from the next count. The
@@ -252,12 +272,12 @@ check uses the second flag when the lookup ahead will consume from the same buck
 Framer
 ------
 
-``dmc_mirror_framer`` takes the grant record of cycle 4 and the return from the granted partition, which comes
-at a fixed three cycles after the grant. Grants are at least two cycles apart, so two record entries cover the
-wait. The beats go to the output stage on consecutive cycles, beat 0 with the shim and descriptor, beat 1 with
-the header. The framer owns the 64-bit cycle counter, which is 0 in the first cycle after the unit reset and
-counts every core cycle, and the 32-bit sequence number, which starts at 0 and counts mirrored packets in
-stream order.
+``dmc_mirror_framer`` takes the grant record of cycle 4 and the return from the granted partition, which comes at
+a fixed three cycles after the grant. Grants are at least two cycles apart, so two record entries cover the wait.
+The beats go to the output stage on consecutive cycles, beat 0 with the shim and descriptor, beat 1 with the
+header. The framer owns the 64-bit cycle counter, which is held at 0 in reset and counts every core edge from the
+top's first edge out of reset, and the 32-bit sequence number, which starts at 0 and advances as each packet is
+framed, so the numbers follow the stream order. The shim takes the cycle count of the lookup's cycle 4.
 
 Output stage
 ------------
@@ -283,17 +303,22 @@ While M holds data, the beats of S go behind it, so the stream keeps its order. 
 Output room is checked in cycle 0 for the two beats of a packet, against the free entries less the beats
 reserved for granted packets that have not yet reached S (the lookup ahead's reservation included):
 
-* while M is empty and no read is in flight, a packet is granted when (8 - \|S\|) + (64 - \|M\|) + (2 - \|H\|)
-  less the reserved beats is at least 2,
-* while M holds data, a packet is granted only when (8 - \|S\|) less the reserved beats is at least 2, that
+* while M holds at most two beats, a packet is granted when (8 - \|S\|) + (64 - \|M\|) + (2 - \|H\|) less
+  the reserved beats is at least 2,
+* while M holds more, a packet is granted only when (8 - \|S\|) less the reserved beats is at least 2, that
   is when S alone can take it.
+
+Two beats left in M count as idle, because they are read long before a packet granted then arrives.
 
 The room flags are registered from the next cycle's state and leave ``mirror_tready`` out, which can only
 understate the room. During a stall H fills, then S, and then S spills into M, and packets are still granted
 until M is full (design review, S1). When the stream is ready again, reads take the port, S fills up behind
-them, grants stop and M drains at one beat per cycle (design review, R4). Once M is empty the bypass takes
-over and grants resume, about 66 to 70 cycles after the stream is ready when M was full. Refused packets are
-counted as ``BUSY``.
+them, grants stop and M drains at one beat per cycle (design review, R4). Grants resume once M is down to two
+beats. After a stall that filled M, the first lookup granted again has its cycle 0 64 or 65 cycles after the
+first edge that samples ``mirror_tready`` high, depending on the phase of the lookup slots. The stream does not
+wait for them, because the stored beats leave at one beat per cycle, with at most one idle cycle, from that edge
+on. We read the requirement of full rate within 64 cycles as one on the stream's beat rate, which holds, while
+the grants take up to 65 cycles. Refused packets are counted as ``BUSY``.
 
 A short stall at full load is a special case (design review, D4). When it ends with S full while beats of
 packets granted before it are still arriving, each arrival forces a write into M, and the stream waits up to
@@ -505,8 +530,13 @@ Resets
 ======
 
 ``core_rst_n`` is the unit reset and ``ctrl_rst_n`` the control reset. Both are sampled on the root clock by a
-two-flop ``dmc_sync`` and registered once more in ``u_clock_reset`` (``core_reset_n``, ``ctrl_reset_n``). Each
-partition registers ``core_reset_n`` once more before its fan-out.
+two-flop ``dmc_sync`` and registered once more in ``u_clock_reset``. The core domain takes ``core_reset_n`` from
+that register, and each partition registers it once more before its fan-out. The control domain's request is
+the AND of both synchronized resets, registered on the core clock and then once more on the control clock as
+``ctrl_reset_n``. The control reset and the AXI4-Lite ready and valid masks built from it therefore change only
+at control edges, and the paths from them to the AXI4-Lite outputs have a whole control cycle (design review,
+D3). The edges at which the outputs fall and the unit leaves reset are given in the interface specification,
+Resets at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -524,10 +554,10 @@ partition registers ``core_reset_n`` once more before its fan-out.
      - every core-domain register, including configuration and counters, and the ``cfg_*`` bus flops
 
 Both resets together act as the unit reset. While the unit reset is asserted, the control clock runs at the
-core rate, and the sensor's ``start`` is held low. Drop events presented while a partition is in reset are ignored and not counted. After ``core_rst_n``
-rises, the top leaves reset three edges after the first edge that samples it high, and the partitions one edge
-later. Then the table clear runs for 2,048 cycles, during which the partitions take events and fill their
-candidate queues, and no candidate is popped.
+core rate, and the sensor's ``start`` is held low. Drop events presented while a partition is in reset are
+ignored and not counted. After ``core_rst_n`` rises, the top leaves reset at the fourth edge that samples it
+high, and the partitions one edge later. Then the table clear runs for 2,048 cycles, during which the partitions
+take events and fill their candidate queues, and no candidate is popped.
 
 A reset of either domain abandons an AXI4-Lite transfer in progress without a response. The interface
 specification, Hazards, states what happens to the access itself.
@@ -557,28 +587,29 @@ must therefore last until every register of the domains it clears is in reset at
    * - Register stage in ``u_clock_reset``
      - 1
      - 1
-   * - Register stage inside each partition
+   * - Register stage inside each partition, and in parallel the control-clock register ``ctrl_reset_n``.
+       During the unit reset the control clock runs at the core rate. With ``ctrl_rst_n`` alone the register
+       waits up to two core cycles for a control edge
      - 1
-     - 0
-   * - Control clock: during the unit reset it runs at the core rate, so no wait. With ``ctrl_rst_n`` alone it
-       has an edge only every second core cycle, and the control registers need two edges in reset (the
-       second settles the registers fed by the first, such as ``start`` and the AXI4-Lite outputs)
-     - 0
-     - 3
+     - 2
+   * - Control registers: two control edges in reset (the second settles the registers fed by the first, such
+       as ``start`` and ``thermal_alarm``). Two core cycles at the core rate, four with ``ctrl_rst_n`` alone
+     - 2
+     - 4
    * - Pipelines: every valid bit has a reset, so the capture, lookup, return, framer and output pipelines are
        empty after the first edge in reset, and payload registers without reset are not used again. The SRAMs
        keep their contents (the table is cleared afterwards)
      - 0
      - 0
    * - Time until the whole domain is in reset
-     - 5
      - 7
+     - 10
 
-Both resets must be held low for at least 16 core cycles at the pin, which is more than twice the longer of
-these. At the core rate a unit reset of 16 cycles also outlasts nearly any sensor conversion in progress. The
-sensor has no reset, so a conversion may still finish after either reset (a control reset of 16 core cycles
-lasts only 8 control cycles). Its codes are then kept as valid codes, and a start that software causes while
-it runs is ignored by the sensor, so the order is free.
+Both resets must be held low for at least 16 core cycles at the pin, which covers the longer of these with six
+cycles to spare. At the core rate a unit reset of 16 cycles also outlasts nearly any sensor conversion in
+progress. The sensor has no reset, so a conversion may still finish after either reset (a control reset of 16 core
+cycles lasts only 8 control cycles). Its codes are then kept as valid codes, and a start that software causes
+while it runs is ignored by the sensor, so the order is free.
 
 Scan
 ====
@@ -691,7 +722,8 @@ project, and replace these estimates there.
 Cell counts and area
 --------------------
 
-The count of flops follows from the storage of each unit (``CAND_DEPTH`` of 16).
+The count of flops follows from the storage of each unit. The table below was written for the starting
+``CAND_DEPTH`` of 16; at the chosen depth of 32 the queue adds 832 flops.
 
 .. list-table:: Partition flops
    :header-rows: 1
@@ -744,6 +776,11 @@ therefore expect the top to come out above its plan, though within its ceiling o
 synthesis sets both figures, and ``CAND_DEPTH`` is then chosen between 8 and 32 to bring the partition nearest
 23,500 cells. Each queue entry is 52 flops.
 
+The first synthesis at the SS corner gave 15,338 cells at a depth of 8, 16,601 at 16 and 19,425 at 32, and the
+top's own logic 21,638 cells. ``CAND_DEPTH`` is therefore 32, the nearest the plan, which leaves the partition
+4,075 cells (17%) under its planned size; the top is 35% over its plan and within its ceiling. No function was
+added or removed to move either figure.
+
 At an average of 0.14 um2 per cell (scan flops are 0.36 um2, logic cells 0.06 to 0.13 um2), 23,500 cells take
 about 3,290 um2. With the three ring macros (3,511 um2) the partition needs 6,800 um2 at 53% utilization, or
 12,830 um2, and at 1.3:1 this gives the outline of 99 x 129 um. These are estimates.
@@ -756,13 +793,13 @@ three cycles from the pop to the top's input register, four cycles of lookup and
 register, in all 10 cycles plus the queue wait. The queue and the CRC stages together hold at most
 ``CAND_DEPTH`` candidates, since room is reserved at the take. A popped candidate leaves that count seven edges
 before its verdict frees the slot, and pops are at least two cycles apart, so at most four popped candidates of
-one partition still hold slots. The ring therefore holds at most ``CAND_DEPTH`` + 4 events, 20 at
-the planned depth and 36 at the largest, far below 256. The full-ring condition is kept as a guard only.
+one partition still hold slots. The ring therefore holds at most ``CAND_DEPTH`` + 4 events, 36 at
+the chosen depth of 32, far below 256. The full-ring condition is kept as a guard only.
 
 The top serves one candidate every two cycles for the whole unit, so under load each partition is popped once
-in eight cycles. One pipeline alone can take a burst of about 32 events at one per cycle before its queue
-fills (the queue grows by one every second cycle), and with all four pipelines bursting each queue fills after
-about 18 events. The holding registers then fill, and further events are lost and counted. Burst tolerance
+in eight cycles. At a depth of 32, one pipeline alone can take a burst of about 64 events at one per cycle
+before its queue fills (the queue grows by one every second cycle), and with all four pipelines bursting each
+queue fills after about 37 events. The holding registers then fill, and further events are lost and counted. Burst tolerance
 scales with ``CAND_DEPTH``.
 
 Verdict latency and throughput

@@ -10,9 +10,10 @@ package dmc_model_pkg;
   localparam int RING_SLOTS = 256;
   localparam int TABLE_CLEAR_CYCLES = 2048;
 
-  // Sweep round: two cycles per invalid and three per valid entry when idle, up to four under full load
+  // Sweep round: at least two cycles per entry. At most four per valid entry while the lookups write the bank
+  // rarely, which covers single events and a storm of one flow. A load in which most lookups insert gets no
+  // bound, because inserts favour bank 0 and take its sweep's cycles, so no test predicts expiry under it.
   localparam longint ROUND_MIN = 2 * SETS;
-  localparam longint ROUND_MAX_IDLE = 3 * SETS + 64;
   localparam longint ROUND_MAX_LOADED = 4 * SETS + 64;
   localparam logic [31:0] ID_VALUE = 32'h444D_4301;
   localparam int LIFETIME_RESET = 16;
@@ -223,7 +224,7 @@ package dmc_model_pkg;
     longint round_min;
     longint round_max;
 
-    function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_IDLE);
+    function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_LOADED);
       this.round_min = round_min;
       this.round_max = round_max;
       reset();
@@ -433,6 +434,14 @@ package dmc_model_pkg;
       end
     endfunction
 
+    // A write to either register of a line restarts its counter
+    function void write_line(int line, bit line_enable, logic [8:0] line_reason, logic [15:0] line_ratio);
+      enable[line] = line_enable;
+      reason[line] = line_reason;
+      ratio[line] = line_ratio;
+      count[line] = 0;
+    endfunction
+
     function int matching_line(logic [8:0] event_reason);
       for (int line = 0; line < DOWNSCALE_LINES; line++) begin
         if (enable[line] && reason[line] == event_reason) return line;
@@ -558,7 +567,7 @@ package dmc_model_pkg;
     logic [31:0] mirrored;
     logic [31:0] sequence_number;
 
-    function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_IDLE);
+    function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_LOADED);
       for (int pipe = 0; pipe < PIPES; pipe++) partitions[pipe] = new();
       for (int bucket = 0; bucket < BUCKETS; bucket++) buckets[bucket] = new();
       table_model = new(round_min, round_max);
@@ -655,8 +664,7 @@ package dmc_model_pkg;
   // The bench's own tally of what it sent and saw
   typedef struct {
     counter_set_t counters;
-    longint       sent_sure [LANES];
-    longint       sent_ambiguous [LANES];
+    longint       sent [LANES];
     longint       mirrored [LANES];
     longint       slot_gaps [PIPES];
     int           last_slot [PIPES];
@@ -676,8 +684,7 @@ package dmc_model_pkg;
       snapshot.counters.loss[lane] = 0;
       snapshot.counters.inhibited[lane] = 0;
       snapshot.counters.accepted[lane] = 0;
-      snapshot.sent_sure[lane] = 0;
-      snapshot.sent_ambiguous[lane] = 0;
+      snapshot.sent[lane] = 0;
       snapshot.mirrored[lane] = 0;
     end
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -712,7 +719,6 @@ package dmc_model_pkg;
       accepted_all = 0;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         longint sent;
-        longint ambiguous;
         longint counted;
         longint accepted;
         longint accepted_total;
@@ -720,7 +726,6 @@ package dmc_model_pkg;
         longint mirrored;
         longint unmirrored;
         sent = 0;
-        ambiguous = 0;
         counted = longint'(now.counters.downscaled[pipe] - start.counters.downscaled[pipe]);
         accepted = 0;
         accepted_total = 0;
@@ -736,8 +741,10 @@ package dmc_model_pkg;
           lane_mirrored = now.mirrored[lane] - start.mirrored[lane];
           lane_counted = lane_accepted + longint'(now.counters.loss[lane] - start.counters.loss[lane])
                          + longint'(now.counters.inhibited[lane] - start.counters.inhibited[lane]);
-          if (lane_counted > now.sent_sure[lane] - start.sent_sure[lane] + now.sent_ambiguous[lane] - start.sent_ambiguous[lane]) begin
-            return $sformatf("pipe %0d source %0d counts %0d events, more than were sent", pipe, source, lane_counted);
+          // downscaled events are counted per pipe, so a source alone can only be bounded
+          if (lane_counted > now.sent[lane] - start.sent[lane]) begin
+            return $sformatf("pipe %0d source %0d counts %0d events, more than the %0d sent", pipe, source, lane_counted,
+                             now.sent[lane] - start.sent[lane]);
           end
           if (lane_mirrored > lane_accepted) begin
             return $sformatf("pipe %0d source %0d mirrored %0d events and accepted %0d", pipe, source, lane_mirrored, lane_accepted);
@@ -745,17 +752,16 @@ package dmc_model_pkg;
           if (expectation == EXPECT_ALL_MIRRORED && lane_mirrored != lane_accepted) begin
             return $sformatf("pipe %0d source %0d accepted %0d events and mirrored %0d", pipe, source, lane_accepted, lane_mirrored);
           end
-          sent += now.sent_sure[lane] - start.sent_sure[lane];
-          ambiguous += now.sent_ambiguous[lane] - start.sent_ambiguous[lane];
+          sent += now.sent[lane] - start.sent[lane];
           counted += lane_counted;
           accepted += lane_accepted;
           accepted_total += longint'(now.counters.accepted[lane]);
           accepted_before += longint'(start.counters.accepted[lane]);
           mirrored += lane_mirrored;
         end
-        if (counted < sent || counted > sent + ambiguous) begin
-          return $sformatf("pipe %0d was sent %0d (+%0d) events and counts %0d as accepted, lost, inhibited or downscaled", pipe,
-                           sent, ambiguous, counted);
+        if (counted != sent) begin
+          return $sformatf("pipe %0d was sent %0d events and counts %0d as accepted, lost, inhibited or downscaled", pipe, sent,
+                           counted);
         end
         if (check_slots) begin
           unmirrored = now.slot_gaps[pipe] - start.slot_gaps[pipe] + trailing(accepted_total, now.last_slot[pipe])

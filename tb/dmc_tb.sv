@@ -5,9 +5,17 @@ module dmc_tb;
 
   localparam int RESET_CYCLES = 16;
   localparam int RELEASE_CYCLES = 4;
-  localparam int OUTPUTS_RESET_EDGES = 4;
-  localparam int CORE_DOMAIN_RESET_EDGES = 6;
-  localparam int CTRL_DOMAIN_RESET_EDGES = 8;
+  localparam int SETTLED_EDGES = 8;
+
+  // Edges at which outputs fall or rise after a reset pin changes, edge 1 being the first that samples the pin.
+  // Where the control phase matters the later edge is given.
+  localparam int STREAM_FALL_EDGE = 4;
+  localparam int SLAVE_FALL_EDGE_UNIT = 4;
+  localparam int SLAVE_FALL_EDGE_CTRL = 5;
+  localparam int ALARM_FALL_EDGE_UNIT = 5;
+  localparam int ALARM_FALL_EDGE_CTRL = 7;
+  localparam int CLKEN_EDGE = 3;
+  localparam int SLAVE_START_EDGE = 7;
   localparam int AXI_TIMEOUT = 4000;
   localparam int EVENT_SPACING = 40;
   localparam int SETTLE_CYCLES = 80;
@@ -47,7 +55,6 @@ module dmc_tb;
     logic [8:0]  reason;
     bit          forced;
     bit          force_known;
-    bit          ambiguous;
   } sent_event_t;
 
   typedef struct packed {
@@ -208,8 +215,7 @@ module dmc_tb;
   expected_packet_t expected [$];
   bit               exact_mode = 0;
   bit               check_slots = 1;
-  longint           sent_sure [LANES] = '{default: 0};
-  longint           sent_ambiguous [LANES] = '{default: 0};
+  longint           sent_count [LANES] = '{default: 0};
   longint           mirrored_count [LANES] = '{default: 0};
   longint           slot_gaps [PIPES] = '{default: 0};
   int               last_slot [PIPES] = '{default: 255};
@@ -450,8 +456,7 @@ module dmc_tb;
     outstanding.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       next_unresolved[lane] = lane_count[lane];
-      sent_sure[lane] = 0;
-      sent_ambiguous[lane] = 0;
+      sent_count[lane] = 0;
       mirrored_count[lane] = 0;
     end
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -483,23 +488,22 @@ module dmc_tb;
       ctrl_high++;
       ctrl_low = 0;
     end
-    if (core_low >= CTRL_DOMAIN_RESET_EDGES && ctrl_low >= CTRL_DOMAIN_RESET_EDGES) judged = 1;
+    if (core_low >= SETTLED_EDGES && ctrl_low >= SETTLED_EDGES) judged = 1;
   endfunction
 
+  // The partitions leave reset at edge 5 after the release, and events sampled before are ignored
   function automatic void record_drops();
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_valid[lane] && core_rst_n) begin
+      if (lane_valid[lane] && core_rst_n && core_high > RELEASE_CYCLES) begin
         sent_event_t sent;
         sent.id = lane_pending[lane].id;
         sent.flow = lane_pending[lane].flow;
         sent.reason = lane_pending[lane].reason;
         sent.forced = model.partitions[lane / SOURCES].force_source[lane % SOURCES];
         sent.force_known = !force_unsettled;
-        sent.ambiguous = cycle < core_release + RELEASE_CYCLES;
         outstanding[sent.id] = sent;
         if ($test$plusargs("trace_drops")) $display("drop at %0d lane %0d id %h reason %h data %h", cycle, lane, sent.id, sent.reason, lane_data[lane][319:0]);
-        if (sent.ambiguous) sent_ambiguous[lane]++;
-        else sent_sure[lane]++;
+        sent_count[lane]++;
       end
     end
   endfunction
@@ -649,8 +653,8 @@ module dmc_tb;
     // an idle slave raises ready one control cycle after it sees a lone request
     if (read_ready_due && !csr_arready) fail("arready did not rise one control cycle after arvalid");
     if (write_ready_due && !(csr_awready && csr_wready)) fail("awready and wready did not rise one control cycle after the write");
-    slave_idle = reads_open == 0 && aw_open == 0 && w_open == 0 && ctrl_high >= CTRL_DOMAIN_RESET_EDGES
-                 && core_high >= CTRL_DOMAIN_RESET_EDGES;
+    slave_idle = reads_open == 0 && aw_open == 0 && w_open == 0 && ctrl_high >= SLAVE_START_EDGE
+                 && core_high >= SLAVE_START_EDGE;
     read_ready_due = slave_idle && csr_arvalid && !csr_arready && !csr_awvalid && !csr_wvalid;
     write_ready_due = slave_idle && csr_awvalid && csr_wvalid && !csr_awready && !csr_wready && !csr_arvalid;
 
@@ -721,18 +725,21 @@ module dmc_tb;
     if (csr_rvalid && $isunknown({csr_rdata, csr_rresp})) fail("read data is unknown");
     if (csr_bvalid && $isunknown(csr_bresp)) fail("write response is unknown");
 
-    // Outputs that the pin resets have reached, counted in edges that sampled the pin low: a transfer may still
-    // complete at the first three edges after the pin falls, and not at the fourth.
-    stream_reset = core_low >= OUTPUTS_RESET_EDGES;
-    slave_reset = core_low >= OUTPUTS_RESET_EDGES || ctrl_low >= OUTPUTS_RESET_EDGES;
-    alarm_reset = core_low >= CORE_DOMAIN_RESET_EDGES || ctrl_low >= CTRL_DOMAIN_RESET_EDGES;
-    if (stream_reset && mirror_tvalid) fail("mirror_tvalid is high at the fourth edge after core_rst_n fell");
-    if (slave_reset && (csr_awready || csr_wready || csr_arready)) fail("an AXI4-Lite ready is high at the fourth edge after a reset pin fell");
-    if (slave_reset && (csr_bvalid || csr_rvalid)) fail("an AXI4-Lite response is valid at the fourth edge after a reset pin fell");
-    if (alarm_reset && thermal_alarm) fail("thermal_alarm is high during reset");
-    if (core_low >= CORE_DOMAIN_RESET_EDGES && !ctrl_clken) fail("ctrl_clken is low during the unit reset");
-    if (core_high >= CTRL_DOMAIN_RESET_EDGES && clken_seen && ctrl_clken == clken_before) fail("ctrl_clken does not alternate");
-    clken_seen = core_high >= CTRL_DOMAIN_RESET_EDGES - 1;
+    // The monitor at edge k sees the cycle before it, so an output that falls at edge F is checked from edge F + 1
+    // on, and a transfer may still complete at edge F.
+    stream_reset = core_low > STREAM_FALL_EDGE;
+    slave_reset = core_low > SLAVE_FALL_EDGE_UNIT || ctrl_low > SLAVE_FALL_EDGE_CTRL;
+    alarm_reset = core_low > ALARM_FALL_EDGE_UNIT || ctrl_low > ALARM_FALL_EDGE_CTRL;
+    if (stream_reset && mirror_tvalid) fail("mirror_tvalid is high after the fourth edge that sampled core_rst_n low");
+    if (slave_reset && (csr_awready || csr_wready || csr_arready)) fail("an AXI4-Lite ready is high after the edge at which a reset clears it");
+    if (slave_reset && (csr_bvalid || csr_rvalid)) fail("an AXI4-Lite response is valid after the edge at which a reset clears it");
+    if (alarm_reset && thermal_alarm) fail("thermal_alarm is high after the edge at which a reset clears it");
+    if (core_low > CLKEN_EDGE && !ctrl_clken) fail("ctrl_clken is low during the unit reset");
+
+    // After the release ctrl_clken is low in the cycle after edge 3 and alternates from there
+    if (core_high == CLKEN_EDGE + 1 && ctrl_clken) fail("ctrl_clken is high in the cycle after edge 3 of the release");
+    if (core_high > CLKEN_EDGE + 1 && clken_seen && ctrl_clken == clken_before) fail("ctrl_clken does not alternate");
+    clken_seen = core_high > CLKEN_EDGE;
     clken_before = ctrl_clken;
   endfunction
 
@@ -909,9 +916,20 @@ module dmc_tb;
   task automatic write_downscale(int pipe, int line, bit enable, logic [8:0] reason, logic [15:0] ratio);
     csr_write(downscale_match_address(pipe, line), {enable, 22'd0, reason});
     csr_write(downscale_ratio_address(pipe, line), {16'd0, ratio});
-    model.partitions[pipe].downscale.enable[line] = enable;
-    model.partitions[pipe].downscale.reason[line] = reason;
-    model.partitions[pipe].downscale.ratio[line] = ratio;
+    model.partitions[pipe].downscale.write_line(line, enable, reason, ratio);
+  endtask
+
+  // One register of a line; either restarts the line's counter
+  task automatic write_downscale_register(int pipe, int line, bit ratio_register, logic [31:0] value);
+    downscale_model lines;
+    lines = model.partitions[pipe].downscale;
+    if (ratio_register) begin
+      csr_write(downscale_ratio_address(pipe, line), value);
+      lines.write_line(line, lines.enable[line], lines.reason[line], value[15:0]);
+    end else begin
+      csr_write(downscale_match_address(pipe, line), value);
+      lines.write_line(line, value[31], value[8:0], lines.ratio[line]);
+    end
   endtask
 
   task automatic write_lifetime(int value);
@@ -1093,8 +1111,7 @@ module dmc_tb;
 
   task automatic take_snapshot(output snapshot_t snapshot);
     read_counters(snapshot.counters);
-    snapshot.sent_sure = sent_sure;
-    snapshot.sent_ambiguous = sent_ambiguous;
+    snapshot.sent = sent_count;
     snapshot.mirrored = mirrored_count;
     snapshot.slot_gaps = slot_gaps;
     snapshot.last_slot = last_slot;

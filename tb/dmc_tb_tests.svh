@@ -334,7 +334,7 @@
     for (int n = 1; n < 5; n++) flows[n] = flow_in_set(set, 9'h002, flows[n - 1]);
     for (int n = 0; n < 4; n++) expect_event(n, 0, flows[n], 9'h002, VERDICT_MIRRORED, "a new flow of a shared set");
     for (int n = 0; n < 4; n++) expect_event(3 - n, 0, flows[n], 9'h002, VERDICT_SUPPRESSED, "a flow held in a shared set");
-    step(int'(2 * ROUND_MAX_IDLE));
+    step(int'(2 * ROUND_MAX_LOADED));
     expect_event(0, 1, flows[0], 9'h002, VERDICT_SUPPRESSED, "an aged flow of a full set, refreshed");
     expect_event(2, 1, flows[4], 9'h002, VERDICT_MIRRORED, "a fifth flow of a full set");
     expect_event(1, 0, flows[0], 9'h002, VERDICT_SUPPRESSED, "the youngest flow of the set after a fifth came");
@@ -560,7 +560,7 @@
     expect_alarm(1, "while disabled");
   endtask
 
-  // A rewritten line keeps its count, and a count at or above the new ratio less one returns to 0 at its next advance
+  // A write to either register of a line restarts its count, so the next event of the line is kept
   task automatic downscale_event(string what);
     logic [31:0] id;
     longint packets_before;
@@ -578,14 +578,23 @@
   task automatic downscale_rewrite_cases();
     write_downscale(1, 6, 1, 9'h0E7, 16'd3);
     downscale_event("the first event of a line");
-    write_downscale(1, 6, 1, 9'h0E7, 16'd3);
-    downscale_event("a line rewritten with its count at 1");
-    downscale_event("a line rewritten with its count at 1, second event");
-    downscale_event("a line rewritten with its count at 1, third event");
-    downscale_event("a line rewritten with its count at 1, fourth event");
-    write_downscale(1, 6, 1, 9'h0E7, 16'd2);
-    downscale_event("a line whose count is above its new ratio");
-    downscale_event("a line back at 0 after its new ratio");
+    downscale_event("the second event of a line");
+    write_downscale_register(1, 6, 1, 32'd3);
+    downscale_event("a line whose ratio was written with its count at 2");
+    downscale_event("a restarted line, second event");
+    downscale_event("a restarted line, third event");
+    downscale_event("a restarted line, fourth event");
+    write_downscale_register(1, 6, 0, {1'b1, 22'd0, 9'h0E7});
+    downscale_event("a line whose match was written with its count at 1");
+    downscale_event("a line restarted by its match, second event");
+    write_downscale_register(1, 6, 1, 32'd4);
+    downscale_event("a line whose ratio was raised");
+    downscale_event("a line whose ratio was raised, second event");
+    write_downscale_register(1, 6, 1, 32'd2);
+    downscale_event("a line whose ratio was lowered below its count");
+    downscale_event("a line whose ratio was lowered, second event");
+    downscale_event("a line whose ratio was lowered, third event");
+    write_downscale(1, 6, 0, 9'h0E7, 16'd0);
   endtask
 
   task automatic run_functions();
@@ -687,6 +696,21 @@
     end
   endtask
 
+  // The alarm is high when a reset comes, so that the reset is seen to clear it. The alarm rises at a control edge,
+  // so the extra cycles choose the control phase at which the reset pin then falls.
+  task automatic raise_alarm(int phase);
+    int waited;
+    csr_write(ADDR_ALARM_HIGH, 32'd200);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    waited = 0;
+    while (!thermal_alarm) begin
+      step();
+      waited++;
+      if (waited > 400) fail("thermal_alarm did not rise with a code above ALARM_HIGH");
+    end
+    step(phase);
+  endtask
+
   task automatic run_resets();
     snapshot_t start;
     longint done_cycle;
@@ -703,6 +727,7 @@
       ready_mode = READY_RANDOM;
       ready_rate = 850;
       step(random_range(80, 600));
+      raise_alarm(n % 2);
       reset_with_access(RESET_CORE);
       wait_clear_done(done_cycle);
       step(random_range(100, 400));
@@ -731,6 +756,7 @@
         end
         begin
           step(random_range(30, 300));
+          raise_alarm(n % 2);
           stop_reads = 1;
           reset_with_access(RESET_CTRL);
         end
@@ -750,6 +776,7 @@
       start_generators(150);
       ready_mode = READY_RANDOM;
       step(random_range(80, 600));
+      raise_alarm(n % 2);
       reset_with_access(RESET_BOTH);
       wait_clear_done(done_cycle);
       step(random_range(100, 300));
@@ -857,18 +884,23 @@
       step(random_range(50, 300));
     end
 
-    // a long stall fills the macro; grants stop and resume at most 64 cycles after tready returns
+    // A long stall fills the macro. The stored beats leave at a beat per cycle with at most one idle cycle, and
+    // grants resume 64 or 65 cycles after tready returns, by the phase of the lookup slots.
     begin
       int first_packet;
       longint resumed;
+      longint beats_before;
       ready_mode = READY_NEVER;
       step(150);
       first_packet = received.size();
       ready_mode = READY_ALWAYS;
       ready_again = cycle + 1;
-      step(400);
+      beats_before = beats;
+      step(150);
+      if (beats - beats_before < 149) fail($sformatf("R4: %0d beats in the 150 cycles after a long stall", beats - beats_before));
+      step(250);
       // The cycle counter is 0 in the cycle after edge release + 2 and is taken in lookup cycle 4, so a lookup whose
-      // cycle 0 follows edge e shows e - release - 2 + 4. One cycle is allowed for the reading of "64 cycles after".
+      // cycle 0 follows edge e shows e - release - 2 + 4.
       resumed = -1;
       for (int index = first_packet; index < received.size(); index++) begin
         longint lookup_edge;
@@ -876,7 +908,7 @@
         if (resumed < 0 && lookup_edge >= ready_again) resumed = lookup_edge - ready_again;
       end
       if (resumed < 0) fail("R4: no packet was granted after a long stall");
-      if (resumed > 64 + 1) fail($sformatf("R4: grants resumed %0d cycles after tready returned", resumed));
+      if (resumed < 64 || resumed > 65) fail($sformatf("R4: grants resumed %0d cycles after tready returned", resumed));
       if (beat_run < 200) fail("R4: the stream is not at one beat per cycle 400 cycles after a long stall");
       $display("R4: after a stall of 150 cycles grants resumed %0d cycles after tready, full rate after %0d", resumed,
                cycle - beat_run - ready_again + 1);
