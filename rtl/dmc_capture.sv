@@ -4,7 +4,7 @@
 // in two stages into a candidate that enters the queue two cycles after the take. The top pops
 // candidates and sends back verdicts in order, and a mirrored verdict reads the event back from the ring.
 module dmc_capture #(
-  parameter int CAND_DEPTH = 16
+  parameter int CAND_DEPTH = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
