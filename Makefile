@@ -17,11 +17,15 @@ CAPTURE_VARIANT ?= $(if $(filter 32,$(CAND_DEPTH)),base,depth$(CAND_DEPTH))
 CAPTURE_CONFIG := $(CURDIR)/flow/dmc_capture/config.mk
 CAPTURE_RESULTS := $(WORK_HOME)/results/asap7/dmc_capture/$(CAPTURE_VARIANT)
 
+# The platform overwrites MAKE_TRACKS too. Both levels share one track grid, so that the partition's pins
+# stay on the top's tracks in every orientation.
 CAPTURE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CAPTURE_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(CAPTURE_VARIANT) \
-	NUM_CORES=$(NUM_CORES) CAND_DEPTH=$(CAND_DEPTH) DONT_USE_CELLS="$(DONT_USE)"
+	NUM_CORES=$(NUM_CORES) CAND_DEPTH=$(CAND_DEPTH) DONT_USE_CELLS="$(DONT_USE)" \
+	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
 
-.PHONY: capture-synth capture-floorplan capture-place capture-detail capture-check capture-check-cases capture-timing capture-clean
+.PHONY: capture-synth capture-floorplan capture-place capture-detail capture-check capture-check-cases capture-timing \
+	capture-views capture-clean
 
 capture-synth:
 	$(CAPTURE_FLOW) synth
@@ -61,7 +65,44 @@ capture-detail: capture-place
 # Setup at the slow corner after detailed placement, in the functional mode of sign-off
 capture-timing: capture-detail
 	$(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=3_5_timing \
-		ODB_FILE=$(CURDIR)/$(CAPTURE_RESULTS)/3_5_place_dp.odb TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc
+		ODB_FILE=$(abspath $(CAPTURE_RESULTS))/3_5_place_dp.odb TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc
+
+# Abstract of the placed partition for the top: LEF, and a Liberty view per corner, each written in a
+# session of its own with that corner alone loaded. With several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top. The functional constraints are read with
+# DMC_TIMING_VIEW set, which leaves the clock port undriven, so that no driving cell counts into the arcs.
+CAPTURE_VIEW = $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/capture_views.tcl \
+	ODB_FILE=$(abspath $(CAPTURE_RESULTS))/3_5_place_dp.odb TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc \
+	VIEW_DIR=$(abspath $(CAPTURE_RESULTS)) DMC_TIMING_VIEW=1
+
+capture-views: capture-detail
+	$(MAKE) --no-print-directory $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture_$(corner).lib)
+
+$(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/3_5_place_dp.odb
+	$(CAPTURE_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=3_5_views_slow
+
+$(CAPTURE_RESULTS)/dmc_capture_%.lib: $(CAPTURE_RESULTS)/3_5_place_dp.odb
+	$(CAPTURE_VIEW) VIEW_CORNER=$* RUN_LOG_NAME_STEM=3_5_views_$*
 
 capture-clean:
 	rm -rf $(WORK_HOME)/*/asap7/dmc_capture/$(CAPTURE_VARIANT)
+
+# Continuous integration: the benches of both levels, the partition through placement with its checks
+# and bad cases, and the constraints of both levels before routing. The top is synthesized for its
+# early run, which times the paths into the partitions by the views of this build.
+CI_OUT ?= build/ci
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: ci
+ci:
+	signoff run signoff/dmc_capture.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-bench
+	signoff run signoff/dmc_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-bench
+	signoff run signoff/dmc_top.toml --only mutants -j 8 --out $(CI_OUT)/top-mutants
+	signoff run signoff/dmc_capture.toml --only mutants -j 8 --out $(CI_OUT)/capture-mutants
+	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
+	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/dmc_top.toml --early $(TOP_SYNTH_NETLIST) -D capture_views=$(CAPTURE_RESULTS) \
+		--out $(CI_OUT)/top-early
+
+include flow/dmc_top/top.mk

@@ -73,6 +73,13 @@ set test_inputs [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core -max 500 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 
+# scan_en and scan_mode are held at one value in every mode of sign-off (0 in func, 1 in shift), so their
+# paths to the scan flops and the clock gates' test enables are not timed for setup here. Their hold
+# checks stay. scan_mode gets no case analysis in this file, because it would stop scan_clk at the root
+# mux, and the scan ports, which are timed against scan_clk, would lose their hold repair.
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_mode]
+
 # Scan chains
 set_input_delay {*}$scan -max 2000 [get_ports scan_in*]
 set_input_delay {*}$scan -min 0 [get_ports scan_in*]

@@ -214,8 +214,8 @@ foreach inst [$block getInsts] {
 result supplies [expr {![llength $open_supplies]}] \
   "[llength $open_supplies] supply pins on no net [lrange $open_supplies 0 3]"
 
-# Pin sides: drop sources on the west edge, all else on the east edge below the macros, and the
-# clock at the middle of the east edge
+# Pin sides: drop sources and scan chains on the west edge, all else on the east edge below the macros,
+# and the clock at the middle of the east edge
 set misplaced {}
 set wrong_layer {}
 set pin_count 0
@@ -239,7 +239,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set west [expr {$x - [$die xMin] / $dbu < 0.5}]
   set east [expr {[$die xMax] / $dbu - $x < 0.5}]
-  if {[regexp {^(ing|adm|egr)_} $name]} {
+  if {[regexp {^(ing_|adm_|egr_|scan_in|scan_out)} $name]} {
     set ok $west
   } elseif {$name eq "core_clk"} {
     set ok [expr {$east && abs($y - ([$die yMin] + [$die yMax]) / 2.0 / $dbu) <= 1.0}]

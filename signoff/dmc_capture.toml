@@ -13,6 +13,14 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Macros of the rest of the unit, which the top's bench simulates around the partition
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmc_capture_func.sdc"]

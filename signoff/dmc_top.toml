@@ -3,6 +3,10 @@ include = "signoff/dmc_top.limits.toml"
 design = "designs/dmc_top.json"
 patience = 4
 
+# The partition's views, written by make capture-views
+[vars]
+capture_views = "build/flow/results/asap7/dmc_capture/base"
+
 [files]
 synth = "build/flow/results/asap7/dmc_top/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dmc_top/base/6_final.odb"
@@ -20,6 +24,12 @@ name = "thermal_sensor"
 lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["views/thermal_sensor.v"]
+
+[[macro]]
+name = "dmc_capture"
+lef = "$capture_views/dmc_capture.lef"
+lib = { slow = "$capture_views/dmc_capture_slow.lib", typical = "$capture_views/dmc_capture_typical.lib", fast = "$capture_views/dmc_capture_fast.lib" }
+gds = "$capture_views/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

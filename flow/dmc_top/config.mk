@@ -76,6 +76,12 @@ export MACRO_ROWS_HALO_Y    = 1.0
 export PDN_TCL              = $(DMC_TOP_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(DMC_TOP_DIR)/sensor_blockage.tcl
 
+# Scan: the top's own flops are swapped after the floorplan and stitched by location after global
+# placement, on scan_in[35:32] and scan_out[35:32]. The partitions bring their own chains.
+export POST_FLOORPLAN_TCL    = $(DMC_ROOT)/flow/scripts/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(DMC_ROOT)/flow/scripts/connect_supplies.tcl
+export SCAN_CHAIN_COUNT      = 4
+
 # Placement
 # The partitions block M1 to M6 over half the die, which the placer's congestion estimate counts as
 # overflow, so its routability mode only inflates cells and never converges.

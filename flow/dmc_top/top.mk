@@ -16,8 +16,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-repair top-timing top-image top-clean
 
-# The die size is taken from the partition's LEF, so the flow stops early without it.
-top-views:
+# The die size is taken from the partition's LEF, so the flow stops early without it. The partition
+# flow writes the views first, unless CAPTURE_VIEWS names a folder of other views.
+top-views: $(if $(filter $(abspath $(CAPTURE_RESULTS)),$(CAPTURE_VIEWS)),capture-views)
 	@for file in dmc_capture.lef dmc_capture_slow.lib dmc_capture_fast.lib; do \
 		test -f $(CAPTURE_VIEWS)/$$file || { echo "top-views: $(CAPTURE_VIEWS)/$$file is missing"; exit 1; }; \
 	done

@@ -1,6 +1,6 @@
 # Pin placement of the capture partition, drawn for the northwest copy (R0)
-# Drop sources enter on the outer (west) edge. The top interface leaves on the inner (east) edge, below
-# the ring macros, which puts it near the die's horizontal center line in the top.
+# Drop sources and the scan chains enter on the outer (west) edge. The top interface leaves on the inner
+# (east) edge, below the ring macros, which puts it near the die's horizontal center line in the top.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -65,6 +65,16 @@ for {set i 0} {$i < [llength [port_bits $ports ing_data]]} {incr i} {
     }
   }
 }
+
+# The scan chains enter and leave here too, each pair of scan_in and scan_out bits at one of eight even
+# steps down the edge, so the top's scan ports sit beside the chains that they serve.
+set scan_count [llength [port_bits $ports scan_in]]
+set data_count [llength $west]
+for {set k [expr {$scan_count - 1}]} {$k >= 0} {incr k -1} {
+  set position [expr {int(($k + 0.5) * $data_count / $scan_count)}]
+  set pair [list [lindex [port_bits $ports scan_in] $k] [lindex [port_bits $ports scan_out] $k]]
+  set west [linsert $west $position {*}$pair]
+}
 place_column $west $die_left $core_top $core_bottom
 
 # Inner edge
@@ -84,7 +94,7 @@ foreach name {
   verdict_valid verdict_mirror verdict_slot
   cand_pop cand_push cand_valid cand_force cand_source cand_slot cand_reason cand_hash
   cfg_valid cfg_write cfg_addr cfg_wdata cfg_rdata
-  core_rst_n scan_en scan_in scan_out
+  core_rst_n scan_en
 } {
   lappend east {*}[port_bits $ports $name]
 }

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 global_connect
 
-# global_connect passes over dont_touch cells (ODB-0383), such as the scan enable buffer, so their
-# supply pins are joined here by signal type, with the mark lifted for the moment of the connection.
+# global_connect passes over dont_touch cells (ODB-0383), so their supply pins are joined here by
+# signal type, with the mark lifted for the moment of the connection.
 set supply_block [ord::get_db_block]
 set supply_nets [dict create POWER [$supply_block findNet VDD] GROUND [$supply_block findNet VSS]]
 foreach inst [$supply_block getInsts] {

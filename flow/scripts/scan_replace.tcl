@@ -11,14 +11,14 @@ if {$scan_port eq "NULL" || [$scan_port getNet] eq "NULL"} {
 # Scan enable
 # The flops' SE pins hang on a net of their own behind one buffer, apart from the clock gates' test
 # enables. Should those gates be dont_touch, the resizer could not buffer a net that has them as loads
-# (RSZ-3006). The buffer is dont_touch, or remove_buffers merges the two nets again. Until the tree is
-# built after placement, the net is left out of placement and repair like the tie below: the resizer
-# otherwise strings its loads on a chain of some 60 buffers (3 ns).
+# (RSZ-3006). Until the tree is built after placement, the net is left out of placement and repair like
+# the tie below: the resizer otherwise strings its loads on a chain of some 60 buffers (3 ns). The net
+# being dont_touch also keeps remove_buffers from merging it with scan_en again. The buffer itself must
+# not be dont_touch, for the same RSZ-3006 on the long scan_en net of the top.
 set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_buffer]
 set scan_enable [odb::dbNet_create $block scan_enable_flops]
 [$buffer findITerm A] connect [$scan_port getNet]
 [$buffer findITerm Y] connect $scan_enable
-$buffer setDoNotTouch 1
 
 # Scan input tie
 # Every SI waits on one tie cell until the chains are stitched after placement. The net is typed as a
