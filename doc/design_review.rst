@@ -26,7 +26,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - The control clock is a clock gate on the root whose enable is held high while the unit reset is
        asserted, so the control registers take their reset at every core edge.
      - Testbench runs ``test=review`` and ``test=resets``: AXI4-Lite read and write in the first cycle after
-       each reset, in mid-traffic and in every cycle of a transfer (planned). The project's four-state Icarus
+       each reset, in mid-traffic and in every cycle of a transfer (passes). The project's four-state Icarus
        run: every control output known during and after reset (planned).
    * - R2
      - During a storm of one flow, every lookup hit and rewrote the same way, and the sweep of each other
@@ -46,7 +46,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - Token and output room are decided in cycle 0, with the lookup ahead forwarded, and gate the insertion
        in cycle 1.
      - Testbench run ``test=review``: empty a bucket, send a new flow, refill, send the flow again and expect
-       it mirrored, and the same across a stream stall (planned).
+       it mirrored, and the same across a stream stall (passes).
    * - R4
      - After one cycle of ``mirror_tready`` low at full load, every beat needed a write and a read of the
        single-port FIFO macro. The stream stopped for about 56 cycles and then ran at half rate, with half the
@@ -57,7 +57,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
        granted before the stall, and the output room counts it.
      - Testbench run ``test=review``: full load with one cycle of ``tready`` low, full rate again within 64
        cycles, a stall of 150 cycles with grants resuming once the macro has drained, and ``BUSY`` equal to
-       the refused packets (planned).
+       the refused packets (passes).
    * - R5
      - The macros keep their contents through a synchronous reset. After power-up the first lookup read
        unknown entries and ``mirror_tvalid`` went unknown. After a reset in mid-traffic a flow mirrored before
@@ -66,7 +66,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - After the unit reset the sweeps clear all 2,048 sets of the four banks, and no candidate is popped until
        the clear is done.
      - Testbench run ``test=review``: mirror a flow, reset the unit, send the flow again and expect it
-       mirrored (planned). Sign-off gate-level runs from three random starts and from all ones (planned).
+       mirrored (passes). Sign-off gate-level runs from three random starts and from all ones (planned).
    * - R6
      - A toggle-register divider with a bypass mux adds about 230 ps behind the divider. Balanced like the other
        top registers, the control registers land at 730 to 830 ps, over the 715 ps cap. On an early tap,
@@ -83,7 +83,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - medium
      - Every term is budgeted in the specification. Hold padding goes on the register legs ahead of the
        muxes, a pin channel is left between paired banks, and the loop may use LVT cells.
-     - Top flow, placed timing of the loop at SS with scan, OCV and uncertainty, and hold at FF after the
+     - Top flow, placed timing of the loop at SS with scan, OCV and uncertainty: +0.9 ps after placement
+       repair with ideal clocks, every term in the run record of both levels placed. Hold at FF after the
        clock tree (planned). Sign-off timing of the top, setup and hold (planned).
    * - R8
      - At 1.3 to 1.5 W/mm2 the top's drop came to 2.2 to 2.5% against its 2.0% share with one feed point per
@@ -103,7 +104,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
        only the staging buffer admits, so mirrors are refused until the macro is empty only after the macro
        has filled or the stream has started to drain it.
      - Testbench run ``test=output``: the 100-cycle stall with an event every 20 cycles, and a receiver that
-       raises ``tready`` only after ``tvalid``, with no packet counted as busy (planned).
+       raises ``tready`` only after ``tvalid``, with no packet counted as busy (passes).
    * - S2
      - The top's IR analysis had no load for the four partitions, because the power list names only the
        banks, the FIFO macro and the sensor. The top's drop was computed without most of its current.
@@ -120,7 +121,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - The receiver discards a partial packet when ``core_rst_n`` is asserted (interface specification, Mirror
        stream).
      - Testbench run ``test=output``: a unit reset between beat 0 and beat 1, and a whole first packet after
-       it (planned).
+       it (passes).
    * - D1
      - The fix of S3 alone is not enough. The reset is synchronized first, so beats can still transfer at the
        first four edges that sample ``core_rst_n`` low, and ``mirror_tvalid`` falls only at the fourth. A
@@ -165,7 +166,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
        about 9 to 15 cycles at full load, and it costs only the packets refused meanwhile, each counted as
        ``BUSY``. Avoiding it would take a staging buffer of twice the size, 2,048 more flops.
      - Testbench run ``test=stalls``: full load with a receiver ready at random, all refusals counted as
-       ``BUSY`` (planned).
+       ``BUSY`` (passes).
    * - D5
      - The victim rule (first invalid way, else the oldest, ties to the lowest way) sends inserts to way 0
        whenever ways tie. Under an insert-heavy load bank 0's write-backs take its idle cycles, so its sweep
