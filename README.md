@@ -8,33 +8,50 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
-| partition, placed | top, placed (interim partition abstract) |
+| partition, placed | top, placed (density map) |
 |---|---|
 | ![dmc_capture placed](doc/images/dmc_capture_placed.png) | ![dmc_top placed](doc/images/dmc_top_placed.png) |
 
-**Status: not signed off.** Both levels are synthesized and placed; clock trees, routing and GDS
-are the next stage. Every open sign-off item stands in `signoff/pending` with its reason.
+**Status: not signed off.** Both levels are synthesized and placed at 941 ps with scan in; clock
+trees, routing and GDS are the next stage. What is closed: the benches of both levels on the RTL
+(lock, design and bench checks pass), placed setup at SS with ideal clocks at both levels, and the
+floorplan and scan-chain checks. What is open: the top's mutant score, everything after placement
+(hold, clock trees, routing, parasitics, power, IR drop, DRC, LVS, equivalence, gate-level runs),
+coverage, and the project's flat-timing, insertion, sensor-IR, scan-shift and four-state scripts.
+Every open item stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
-Figures from commit TBD, by the runs named in the last column (records in `runs/`).
+Figures from commit ab542c5, by the runs named in the last column (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
 | bench runs on RTL | all pass | 8 of 8 | `signoff --only lock,design,bench`, both levels |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | TBD | `signoff --only mutants` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: 21 of 30 (open) / passed | `signoff --only mutants` |
 | partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,425 (CAND_DEPTH 32) | runs/capture_depth.rst |
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 | runs/top_place_interim.rst |
-| partition setup at SS, placed, scan in | WNS no worse than -47 ps | +63.9 ps | runs/capture_scan_place.rst |
-| top setup at SS, placed | WNS no worse than -47 ps | TBD | TBD |
-| write-back loop (design review, R7) | positive slack | TBD | TBD |
+| partition setup at SS, placed, scan in | WNS no worse than -47 ps | +88.5 ps | runs/top_place.rst |
+| top setup at SS, placed, scan in | WNS no worse than -47 ps | +0.9 ps after placement repair, -281.4 ps at global placement | runs/top_place.rst |
+| write-back loop (design review, R7) | positive slack | +0.9 ps, ideal clocks | runs/top_place.rst |
 | partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 57.7% placed, 1.288 | runs/capture_scan_place.rst |
-| channels between partitions | at most 12 um | 8.04 um | top floorplan |
-| SLVT share | at most 32% | 5.1% partition, 9.3% top | placement |
+| channels between partitions | at most 12 um | 8.04 um | runs/top_place_interim.rst |
+| SLVT share | at most 32% | 5.1% partition, 9.3% top | runs/capture_scan_place.rst, runs/top_place_interim.rst |
 | clock insertion, skew | 600 ps (715 ps divided), 100 ps | not measured: no clock tree yet | |
 | static IR drop | 2.5% per rail, 1.5% at the sensor | not measured: not routed yet | |
 | setup and hold with parasitics, flat timing | no negative slack | not measured: not routed yet | |
+
+Known weak points, found by the runs or by reasoning:
+- The table's write-back loop meets the period by 0.9 ps with ideal clocks. The bank skew that
+  its budget allows (about 15 ps) is not yet in, so the clock tree may push it negative.
+- Under an insert-heavy load bank 0's sweep slows (review row D5), so entries of way 0 can
+  expire later than their lifetime in rounds suggests. No fix is made yet.
+- The sweep's rule that drops a write-back after a lookup wrote the same entry has no bench run
+  that reaches it from the ports.
+- At the top, paths from the partitions' views show more slack than a period, which is not
+  explained yet.
+- The partition is 17% under its planned cell count at the largest allowed queue depth, and the
+  top 35% over its plan (within its ceiling).
 
 ## Building and testing
 
