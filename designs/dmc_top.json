@@ -47,7 +47,9 @@
       "+test=storm",
       "+test=output",
       "+test=stalls",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=lines",
+      "+test=table"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1182,6 +1182,8 @@ module dmc_tb;
       "output": run_output();
       "stalls": run_stalls();
       "mixed": run_mixed();
+      "lines": run_lines();
+      "table": run_table();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

@@ -1085,3 +1085,208 @@
     read_counters(now);
     if (now.suppressed == 0 || now.rate_limited == 0 || now.busy == 0 || now.mirrored == 0) fail("mixed: a verdict never occurred");
   endtask
+
+  // Downscale lines: every line of every pipe, its two registers and all three sources
+
+  function automatic logic [8:0] line_reason_of(int pipe, int line);
+    return 9'((line * 37 + pipe * 101 + 7) % 512);
+  endfunction
+
+  task automatic check_lines(string what);
+    downscale_model lines;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      lines = model.partitions[pipe].downscale;
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        csr_expect(downscale_match_address(pipe, line), {lines.enable[line], 22'd0, lines.reason[line]},
+                   $sformatf("DOWNSCALE_MATCH of pipe %0d line %0d %s", pipe, line, what));
+        csr_expect(downscale_ratio_address(pipe, line), {16'd0, lines.ratio[line]},
+                   $sformatf("DOWNSCALE_RATIO of pipe %0d line %0d %s", pipe, line, what));
+      end
+    end
+  endtask
+
+  task automatic line_event(int pipe, int line, int source, bit kept, string what);
+    expect_event(pipe, source, fresh_flow(line_reason_of(pipe, line)), line_reason_of(pipe, line),
+                 kept ? VERDICT_MIRRORED : OUTCOME_DOWNSCALED, $sformatf("pipe %0d line %0d: %s", pipe, line, what), 24);
+  endtask
+
+  task automatic run_lines();
+    snapshot_t start;
+    counter_set_t now;
+    logic [31:0] id;
+    cycle_limit = 60000;
+    power_on_reset();
+    exact_mode = 1;
+
+    // MATCH then RATIO, then the other order with new values, each set read back after all 128 lines are written
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        write_downscale_register(pipe, line, 0, {1'b1, 22'h2A_AAAA, line_reason_of(pipe, line) ^ 9'h155});
+        write_downscale_register(pipe, line, 1, 32'h7FFF_0300 + 32'(17 * line + 5 * pipe));
+      end
+    end
+    check_lines("after MATCH and RATIO writes");
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        write_downscale_register(pipe, line, 1, 32'h7C00_0002);
+        write_downscale_register(pipe, line, 0, {1'b1, 22'd0, line_reason_of(pipe, line)});
+      end
+    end
+    check_lines("after RATIO and MATCH writes");
+
+    // ratio 2 keeps every other event, so each source sees a kept and a downscaled one. Seven events leave the count at
+    // 1, and a write to either register restarts it, so the next event is kept again.
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        for (int n = 0; n < 7; n++) line_event(pipe, line, n % SOURCES, n % 2 == 0, "a line of ratio 2");
+        if (line % 2 == 0) write_downscale_register(pipe, line, 1, 32'd2);
+        else write_downscale_register(pipe, line, 0, {1'b1, 22'd0, line_reason_of(pipe, line)});
+        line_event(pipe, line, line % SOURCES, 1, "a line restarted by a register write");
+      end
+    end
+
+    // every line now counts 1, except line 0, which the writes below restart; a write restarts only its own line
+    for (int pipe = 0; pipe < PIPES; pipe++) write_downscale_register(pipe, 0, 1, 32'd2);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int line = 0; line < DOWNSCALE_LINES; line++) line_event(pipe, line, (line + 1) % SOURCES, line == 0, "a line after writes to others");
+    end
+
+    // ratio 10 takes every count through bit 3; downscaled events leave at the take, so they can come closer
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+        write_downscale_register(pipe, line, 1, 32'd10);
+        for (int n = 0; n < 11; n++) begin
+          expect_event(pipe, n % SOURCES, fresh_flow(line_reason_of(pipe, line)), line_reason_of(pipe, line),
+                       (n % 10 == 0) ? VERDICT_MIRRORED : OUTCOME_DOWNSCALED, $sformatf("pipe %0d line %0d of ratio 10", pipe, line),
+                       (n % 10 == 0) ? 24 : 6);
+        end
+      end
+    end
+    settle_exact();
+    check_model_counters("downscale lines");
+
+    // a disabled line keeps its reason's events
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      write_downscale_register(pipe, 15 - pipe, 0, {1'b0, 22'd0, line_reason_of(pipe, 15 - pipe)});
+      csr_expect(downscale_ratio_address(pipe, 15 - pipe), 32'd10, "DOWNSCALE_RATIO after a MATCH write");
+      for (int n = 0; n < 2; n++) line_event(pipe, 15 - pipe, n, 1, "the reason of a disabled line");
+    end
+    settle_exact();
+    check_model_counters("disabled lines");
+    exact_mode = 0;
+
+    // every counter of every pipe moves: inhibited sources, then more than 1,024 downscaled events and losses
+    take_snapshot(start);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      write_control(pipe, 32'h0000_0007);
+      for (int source = 0; source < SOURCES; source++) send_event(pipe, source, fresh_flow(9'h00C), 9'h00C, id);
+    end
+    step(SETTLE_CYCLES);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      write_control(pipe, 32'h0);
+      write_downscale(pipe, 1, 1, 9'h1E3, 16'hFFFF);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rate[lane] = 1024;
+      lane_fixed[lane] = 1;
+      lane_flow[lane] = fresh_flow(9'h1E3);
+      lane_reason[lane] = 9'h1E3;
+    end
+    step(1400);
+    stop_generators();
+    for (int lane = 0; lane < LANES; lane++) lane_fixed[lane] = 0;
+    drain();
+    check_conservation(start, EXPECT_ANY, "lines");
+    read_counters(now);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (now.downscaled[pipe] - start.counters.downscaled[pipe] < 1100) fail($sformatf("pipe %0d downscaled only %0d events", pipe, now.downscaled[pipe] - start.counters.downscaled[pipe]));
+    end
+
+    // each counter clears on a write to its own address
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int counter = 0; counter < 10; counter++) begin
+        logic [15:0] address;
+        logic [31:0] data;
+        address = counter == 9 ? partition_address(pipe, OFFSET_DOWNSCALED)
+                                : source_counter_address(pipe, 10'(OFFSET_LOSS + 10'h10 * 10'(counter / 3)), counter % 3);
+        csr_read(address, data);
+        if (data == 0) fail($sformatf("counter %h has not counted before its clear", address));
+        csr_write(address, 32'hFFFF_FFFF);
+        csr_expect(address, 32'h0, "a counter after its clear");
+      end
+    end
+  endtask
+
+  // Suppression table: victim choice within one set
+
+  task automatic expect_mirrored(int pipe, logic [31:0] flow, logic [8:0] reason, bit wanted, string what);
+    logic [31:0] id;
+    send_event(pipe, 0, flow, reason, id);
+    step(SETTLE_CYCLES);
+    if (was_mirrored(id) && !wanted) fail($sformatf("%s: flow %h was mirrored", what, flow));
+    if (!was_mirrored(id) && wanted) fail($sformatf("%s: flow %h was not mirrored", what, flow));
+  endtask
+
+  // Four live flows fill a set, so a fifth replaces only the oldest, which is never the last one written
+  task automatic full_set_case(logic [10:0] set);
+    logic [31:0] flows [5];
+    logic [8:0] reason;
+    reason = 9'h00A;
+    flows[0] = flow_in_set(set, reason, DIRECTED_FLOWS + 32'h2000);
+    for (int n = 1; n < 5; n++) flows[n] = flow_in_set(set, reason, flows[n - 1]);
+    for (int n = 0; n < 4; n++) expect_mirrored(n % PIPES, flows[n], reason, 1, "a new flow in a set with a free way");
+    for (int n = 0; n < 4; n++) expect_mirrored(n % PIPES, flows[n], reason, 0, "a flow of a full set");
+    expect_mirrored(1, flows[4], reason, 1, "a fifth flow in a full set");
+    expect_mirrored(2, flows[3], reason, 0, "the newest flow after a fifth was inserted");
+    expect_mirrored(3, flows[4], reason, 0, "the fifth flow after it was inserted");
+  endtask
+
+  // A lookup that writes the entry which the sweep of its bank holds must make the sweep drop its write-back. With
+  // LIFETIME 2 the write-back of an entry read at age 1 would expire the entry that the lookup has just refreshed.
+  // After the clear the sweep reads set s of bank 0 about 2 * s cycles later in each round, and each lookup below
+  // shifts the sets after it, so the send times (cycles after the reset release) were found on the RTL: each meets
+  // the second pass over its flow's set in the cycle after the sweep's read. Other times only weaken the test.
+  localparam int SWEEP_FLOWS = 6;
+
+  function automatic logic [10:0] sweep_set(int index);
+    return 11'(512 + 160 * index);
+  endfunction
+
+  function automatic longint sweep_probe_time(int index);
+    case (index)
+      0: return 7179;
+      1: return 7500;
+      2: return 7823;
+      3: return 8144;
+      4: return 8467;
+      default: return 8788;
+    endcase
+  endfunction
+
+  task automatic sweep_write_back_case();
+    logic [31:0] flows [SWEEP_FLOWS];
+    logic [31:0] id;
+    logic [8:0] reason;
+    reason = 9'h00B;
+    write_lifetime(2);
+    flows[0] = flow_in_set(sweep_set(0), reason, DIRECTED_FLOWS + 32'h3000);
+    for (int n = 1; n < SWEEP_FLOWS; n++) flows[n] = flow_in_set(sweep_set(n), reason, flows[n - 1]);
+    for (int n = 0; n < SWEEP_FLOWS; n++) expect_mirrored(0, flows[n], reason, 1, "a new flow before the sweep passes its set");
+    for (int n = 0; n < SWEEP_FLOWS; n++) begin
+      while (cycle < core_release + sweep_probe_time(n)) step();
+      send_event(0, 0, flows[n], reason, id);
+    end
+    step(SETTLE_CYCLES);
+    for (int n = 0; n < SWEEP_FLOWS; n++) expect_mirrored(1, flows[n], reason, 0, "a flow refreshed as the sweep passed its set");
+    write_lifetime(LIFETIME_RESET);
+  endtask
+
+  task automatic run_table();
+    cycle_limit = 40000;
+    power_on_reset();
+    sweep_write_back_case();
+    full_set_case(11'h155);
+    full_set_case(11'h6A3);
+    drain();
+    check_conservation(zero_snapshot(), EXPECT_ANY, "table");
+  endtask

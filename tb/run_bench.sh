@@ -18,6 +18,8 @@ runs=(
   "+test=output"
   "+test=stalls"
   "+test=mixed"
+  "+test=lines"
+  "+test=table"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
