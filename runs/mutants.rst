@@ -1,0 +1,41 @@
+Mutants of both levels
+======================
+
+Runs: ``signoff run signoff/dmc_top.toml --only mutants -j 6`` and the same for
+``signoff/dmc_capture.toml``, before and after two bench runs were added (commit e894381).
+
+================================= ============ ===========
+draw                              before       after
+================================= ============ ===========
+top, all modules (26 of 30)       21           26
+top, control logic (14 of 20)     14           19
+partition, all modules (26 of 30) 21 to 26     28
+partition, control (14 of 20)     9 to 13      18
+================================= ============ ===========
+
+Most survivors of the first draws sat in the downscale lines and their registers in
+partitions other than the one the tests used, in the counters' clears, in the sweep's rule that
+drops a write-back after a lookup wrote the same entry, and in the victim choice of a full set.
+The ``lines`` run now writes and reads back every line of every pipe in both orders and runs
+each line, and the ``table`` run aims a lookup into a sweep's pass over its set and fills one set
+past its four ways. Each new check was seen to print BENCH FAIL on the mutants it was written
+for.
+
+Survivors that no test of the ports can catch, with the reasoning:
+
+- A clock gate of candidate-queue entry 25 with its clock inverted loads the same data half a
+  cycle early; an entry is only read when popped, which can't happen in the cycle it is written.
+- ``we_in`` of a ring macro stuck at 1 writes during a read-back into the slot being read. The
+  macro reads before it writes, and that slot is freed by the same verdict and rewritten before
+  it is read again.
+- Two framer mutants change only what ``CYCLE_HI`` loads, which is zero for the first 2^32 cycles.
+- Bit 19 of a counter, and bit 14 of a partition's accepted counter, need 2^19 and 2^14 events,
+  which no short run reaches.
+- A downscale ratio test of ``<= 1`` changed to ``<= 0``: with a ratio of 1 the count stays at 0
+  either way, since every ratio write restarts the line.
+- A reset value bit stuck at the value it already has.
+- The ring's pending write without its reset, which shows only when a one-cycle reset pulse
+  lands on a kept event.
+
+The ``table`` run's sweep case depends on send times measured on this RTL. If the pipeline's
+latency changes, the RTL still passes but the case may stop reaching the sweep.

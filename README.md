@@ -14,21 +14,21 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 
 **Status: not signed off.** Both levels are synthesized and placed at 941 ps with scan in; clock
 trees, routing and GDS are the next stage. What is closed: the benches of both levels on the RTL
-(lock, design and bench checks pass), placed setup at SS with ideal clocks at both levels, and the
-floorplan and scan-chain checks. What is open: the top's mutant score, everything after placement
+(lock, design, bench and mutant checks pass), placed setup at SS with ideal clocks at both levels, and the
+floorplan and scan-chain checks. What is open: everything after placement
 (hold, clock trees, routing, parasitics, power, IR drop, DRC, LVS, equivalence, gate-level runs),
 coverage, and the project's flat-timing, insertion, sensor-IR, scan-shift and four-state scripts.
 Every open item stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
-Figures from commit ab542c5, by the runs named in the last column (records in `runs/`).
+Figures from commits ab542c5 (layout) and e894381 (bench and mutants), by the runs named in the last column (records in `runs/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
-| bench runs on RTL | all pass | 8 of 8 | `signoff --only lock,design,bench`, both levels |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top: 21 of 30 (open) / passed | `signoff --only mutants` |
+| bench runs on RTL | all pass | 10 of 10 (6.7 s) | `signoff --only lock,design,bench`, both levels |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19, partition 28 / 18 | `signoff --only mutants`, both levels |
 | partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,425 (CAND_DEPTH 32) | runs/capture_depth.rst |
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 | runs/top_place_interim.rst |
 | partition setup at SS, placed, scan in | WNS no worse than -47 ps | +88.5 ps | runs/top_place.rst |
@@ -59,7 +59,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design` and `bench` checks at both levels, the
+It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the
 partition's flow through placement with the floorplan and scan-chain checks (each of which is
 also run on a bad input that it must refuse), and the sign-off command's early checks of the
 constraints at both levels. Other targets:
