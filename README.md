@@ -59,7 +59,8 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the
+It took 17 min 43 s on a 15-core development machine (commit e894381, with an empty HOME). It
+runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the
 partition's flow through placement with the floorplan and scan-chain checks (each of which is
 also run on a bad input that it must refuse), and the sign-off command's early checks of the
 constraints at both levels. Other targets:
