@@ -25,7 +25,7 @@ CAPTURE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
 
 .PHONY: capture-synth capture-floorplan capture-place capture-detail capture-check capture-check-cases capture-timing \
-	capture-views capture-clean
+	capture-views capture-clean capture-cts capture-route capture-final
 
 capture-synth:
 	$(CAPTURE_FLOW) synth
@@ -62,27 +62,37 @@ capture-check-cases: capture-place
 capture-detail: capture-place
 	$(CAPTURE_FLOW) place
 
+# Clock tree, routing, fill and GDS
+capture-cts: capture-detail
+	$(CAPTURE_FLOW) cts
+
+capture-route: capture-cts
+	$(CAPTURE_FLOW) route
+
+capture-final: capture-route
+	$(CAPTURE_FLOW) finish
+
 # Setup at the slow corner after detailed placement, in the functional mode of sign-off
 capture-timing: capture-detail
 	$(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=3_5_timing \
 		ODB_FILE=$(abspath $(CAPTURE_RESULTS))/3_5_place_dp.odb TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc
 
-# Abstract of the placed partition for the top: LEF, and a Liberty view per corner, each written in a
+# Abstract of the routed partition for the top: LEF, and a Liberty view per corner, each written in a
 # session of its own with that corner alone loaded. With several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top. The functional constraints are read with
 # DMC_TIMING_VIEW set, which leaves the clock port undriven, so that no driving cell counts into the arcs.
 CAPTURE_VIEW = $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/capture_views.tcl \
-	ODB_FILE=$(abspath $(CAPTURE_RESULTS))/3_5_place_dp.odb TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc \
-	VIEW_DIR=$(abspath $(CAPTURE_RESULTS)) DMC_TIMING_VIEW=1
+	ODB_FILE=$(abspath $(CAPTURE_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(CAPTURE_RESULTS))/6_final.spef \
+	TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc VIEW_DIR=$(abspath $(CAPTURE_RESULTS)) DMC_TIMING_VIEW=1
 
-capture-views: capture-detail
+capture-views: capture-final
 	$(MAKE) --no-print-directory $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture_$(corner).lib)
 
-$(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/3_5_place_dp.odb
-	$(CAPTURE_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=3_5_views_slow
+$(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/6_final.odb
+	$(CAPTURE_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=6_views_slow
 
-$(CAPTURE_RESULTS)/dmc_capture_%.lib: $(CAPTURE_RESULTS)/3_5_place_dp.odb
-	$(CAPTURE_VIEW) VIEW_CORNER=$* RUN_LOG_NAME_STEM=3_5_views_$*
+$(CAPTURE_RESULTS)/dmc_capture_%.lib: $(CAPTURE_RESULTS)/6_final.odb
+	$(CAPTURE_VIEW) VIEW_CORNER=$* RUN_LOG_NAME_STEM=6_views_$*
 
 capture-clean:
 	rm -rf $(WORK_HOME)/*/asap7/dmc_capture/$(CAPTURE_VARIANT)
@@ -93,12 +103,23 @@ capture-clean:
 CI_OUT ?= build/ci
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
+# Four-state simulation from power-up, and the cases that it must refuse
+.PHONY: four-state four-state-cases
+four-state:
+	FLOW_HOME=$(FLOW_HOME) scripts/four_state.sh
+
+four-state-cases:
+	FLOW_HOME=$(FLOW_HOME) tests/cases/four_state_reset_removed.sh
+
 .PHONY: ci
 ci:
 	signoff run signoff/dmc_capture.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-bench
 	signoff run signoff/dmc_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-bench
 	signoff run signoff/dmc_top.toml --only mutants -j 8 --out $(CI_OUT)/top-mutants
 	signoff run signoff/dmc_capture.toml --only mutants -j 8 --out $(CI_OUT)/capture-mutants
+	signoff run signoff/dmc_top.toml --only coverage -j 4 --out $(CI_OUT)/top-coverage
+	signoff run signoff/dmc_capture.toml --only coverage -j 4 --out $(CI_OUT)/capture-coverage
+	$(MAKE) --no-print-directory four-state four-state-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
 	$(MAKE) --no-print-directory top-synth

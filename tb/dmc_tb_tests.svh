@@ -558,6 +558,20 @@
     set_temperature(100);
     csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd655, 6'd0, 10'd450}, "SENSOR_CODES while disabled");
     expect_alarm(1, "while disabled");
+
+    // read-only and unmapped sensor registers ignore writes
+    csr_write(ADDR_SENSOR_CODES, 32'h0);
+    csr_write(ADDR_SENSOR_STATUS, 32'h0);
+    csr_write(16'h0218, 32'hFFFF_FFFF);
+    csr_write(16'h02FC, 32'hFFFF_FFFF);
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd655, 6'd0, 10'd450}, "SENSOR_CODES after a write");
+    expect_alarm(1, "after writes to the read-only sensor registers");
+    csr_expect(16'h0218, 32'h0, "unmapped sensor address after a write");
+    csr_expect(16'h02FC, 32'h0, "unmapped sensor address after a write");
+    csr_expect(ADDR_SENSOR_CONTROL, 32'h0, "SENSOR_CONTROL after writes to other sensor addresses");
+    csr_expect(ADDR_SENSOR_INTERVAL, 32'd24, "SENSOR_INTERVAL after writes to other sensor addresses");
+    csr_expect(ADDR_ALARM_HIGH, 32'd300, "ALARM_HIGH after writes to other sensor addresses");
+    csr_expect(ADDR_ALARM_LOW, 32'd500, "ALARM_LOW after writes to other sensor addresses");
   endtask
 
   // A write to either register of a line restarts its count, so the next event of the line is kept
