@@ -103,6 +103,31 @@ capture-clean:
 CI_OUT ?= build/ci
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
+# Scan shift through every chain of the final netlists; the partitions stand as stubs at the top, whose
+# own chains are checked in the partition's run. The cases cut one chain and invert another.
+SCAN_SHIFT_CAPTURE ?= $(CAPTURE_RESULTS)/6_final.v
+SCAN_SHIFT_TOP ?= $(TOP_RESULTS)/6_final.v
+SCAN_SHIFT_WORK ?= $(WORK_HOME)/scan_shift
+SCAN_SHIFT = python3 scripts/scan_shift.py
+SCAN_SHIFT_CAPTURE_RUN = $(SCAN_SHIFT) --clock core_clk --chains 8
+
+.PHONY: scan-shift scan-shift-cases
+scan-shift:
+	$(SCAN_SHIFT_CAPTURE_RUN) --netlist $(SCAN_SHIFT_CAPTURE) --work $(SCAN_SHIFT_WORK)/dmc_capture
+	$(SCAN_SHIFT) --netlist $(SCAN_SHIFT_TOP) --clock scan_clk --set scan_mode=1 --set core_clk=0 --chains 36 \
+		--lef $(CAPTURE_VIEWS)/dmc_capture.lef --work $(SCAN_SHIFT_WORK)/dmc_top
+
+scan-shift-cases:
+	mkdir -p $(SCAN_SHIFT_WORK)/cases
+	python3 tests/cases/scan_shift_break.py cut $(SCAN_SHIFT_CAPTURE) $(SCAN_SHIFT_WORK)/cases/cut.v
+	$(SCAN_SHIFT_CAPTURE_RUN) --netlist $(SCAN_SHIFT_WORK)/cases/cut.v --work $(SCAN_SHIFT_WORK)/cases/cut \
+		> $(SCAN_SHIFT_WORK)/cases/cut.log; status=$$?; cat $(SCAN_SHIFT_WORK)/cases/cut.log; \
+		test $$status -eq 1 && grep -q "FAIL no response" $(SCAN_SHIFT_WORK)/cases/cut.log
+	python3 tests/cases/scan_shift_break.py invert $(SCAN_SHIFT_CAPTURE) $(SCAN_SHIFT_WORK)/cases/invert.v --chain 5
+	$(SCAN_SHIFT_CAPTURE_RUN) --netlist $(SCAN_SHIFT_WORK)/cases/invert.v --work $(SCAN_SHIFT_WORK)/cases/invert \
+		> $(SCAN_SHIFT_WORK)/cases/invert.log; status=$$?; cat $(SCAN_SHIFT_WORK)/cases/invert.log; \
+		test $$status -eq 1 && grep -q "FAIL inversion" $(SCAN_SHIFT_WORK)/cases/invert.log
+
 # Four-state simulation from power-up, and the cases that it must refuse
 .PHONY: four-state four-state-cases
 four-state:

@@ -63,3 +63,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # Repair
 # Hold inside a block reads a few ps worse in flat timing than alone, so repair keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The ring macros come off the clock for the tree and go back on its register leaves (cts_pre.tcl,
+# cts_post.tcl). The flow's own repair after the tree is skipped: cts_post.tcl reads the constraints
+# again with the tree built, so that the port budgets count from the mean clock arrival, and repairs then.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DMC_MACRO_CLOCK_PINS = fakeram*/clk
+export DMC_MACRO_CLOCK_LEAD = 1
+# The drop inputs' first registers sit behind the three source hold gates. Their input hold counts from
+# the mean clock arrival with no outside delay and 5% derates on both sides, so these gates run two
+# buffer levels (about 70 ps) ahead of the tree.
+export DMC_GATE_CLOCK_LEAD = *u_source*u_hold_gate* 2
+# SLVT clock buffers: the partition's latency comes on top of the top's trunk within the 600 ps cap.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL

@@ -96,3 +96,18 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The trunk, the H to the partitions and the hub are built by hand (clock_trunk.tcl), and the tree
+# builder makes only the trees below the hub. clock_balance.tcl then delays the top's trees to meet the
+# partitions' latency and repairs with the constraints read again after the tree.
+export DMC_FLOW_SCRIPTS       = $(DMC_ROOT)/flow/scripts
+export PRE_CTS_TCL            = $(DMC_TOP_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(DMC_TOP_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export DMC_MACRO_CLOCK_LEAD = 1
+
+# Reports
+# The stock metrics take minutes a stage at the top; timing is read from the project's own reports.
+export SKIP_REPORT_METRICS = 1

@@ -14,7 +14,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) CAPTURE_VIEWS=$(CAPTURE_VIEWS) DONT_USE_CELLS="$(DONT_USE)" \
 	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-place-repair top-timing top-image top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-place-repair top-cts top-route top-final top-timing top-image top-clean
 
 # The die size is taken from the partition's LEF, so the flow stops early without it. The partition
 # flow writes the views first, unless CAPTURE_VIEWS names a folder of other views.
@@ -37,6 +37,16 @@ top-place: top-views
 # Detailed placement and a first setup repair, to see what the later stages can recover
 top-place-repair: top-place
 	$(TOP_FLOW) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# Clock trunk, H and trees, routing, fill and GDS
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # Placed timing at the slow corner in the functional mode of sign-off, by path group, and the table's
 # write-back loop term by term (TOP_STAGE=3_6_place_repair_timing for the repaired placement)

@@ -1,6 +1,6 @@
-# Abstract of a placed partition: one corner's Liberty view, and with the slow corner the LEF
-# Run through the flow's environment: ODB_FILE, TIMING_SDC, VIEW_DIR and VIEW_CORNER (slow, typical
-# or fast).
+# Abstract of the routed partition: one corner's Liberty view, and with the slow corner the LEF
+# Run through the flow's environment: ODB_FILE, SPEF_FILE, TIMING_SDC, VIEW_DIR and VIEW_CORNER (slow,
+# typical or fast).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -17,9 +17,23 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+
+# Parasitics: extracted for the routed partition, estimated for an early view of the tree stage
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Mean clock latency of the registers from the clock pin, which the top balances its own registers to
+set stream [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
+puts $stream [format %.2f [mean_clock_arrival core_clk]]
+close $stream
 
 # The model would carry the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]

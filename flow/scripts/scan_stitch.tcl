@@ -380,7 +380,8 @@ while {[llength $loads] > $fanout} {
     set name "scan_enable_${level}_[llength $inputs]"
     set cell [expr {$level == 1 ? "BUFx4f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    # Verilog keeps instances and nets in one name space
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]

@@ -1,0 +1,152 @@
+# Balancing of the top's trees to the partitions (POST_CTS_TCL)
+# The partitions' registers sit behind the H and their own internal latency, which their slow timing view
+# gives as the clock pin's clock tree path. The top's core registers are delayed to meet them by stages
+# ahead of clk_core_root, and the control registers to meet the core ones by stages ahead of the control
+# gate. If the top's registers come later instead, the stages go ahead of the H.
+
+source [file join $::env(DMC_FLOW_SCRIPTS) cts_macros.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set ::pad_cell BUFx4_ASAP7_75t_L
+
+# Internal latency of the partition: the mean over its registers from the clock pin at the slow corner,
+# written beside its views
+set view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *dmc_capture_slow.lib]
+if {$view eq ""} {
+  utl::error FLW 980 "clock_balance: no slow view of dmc_capture in ADDITIONAL_LIBS"
+}
+set latency_file [string map {_slow.lib _slow_latency.txt} $view]
+if {![file exists $latency_file]} {
+  utl::error FLW 981 "clock_balance: no $latency_file"
+}
+set stream [open $latency_file]
+set internal [string trim [read $stream]]
+close $stream
+
+# Late rise arrival of a clock pin at the slow corner, in ps
+proc dmc_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set best ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) } [$path tag] -> corner] || $corner ne "slow"} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$best eq "" || $time > $best} { set best $time }
+  }
+  $paths finish
+  return $best
+}
+
+proc dmc_mean {values} {
+  if {![llength $values]} { return 0.0 }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Mean latency of the top's own registers of a clock, and of the partitions' registers
+proc dmc_register_latency {clock} {
+  set values {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+    if {$master eq "dmc_capture" || [string match ICG* $master] || [string match fakeram* $master]} continue
+    set time [dmc_arrival $pin]
+    if {$time ne ""} { lappend values $time }
+  }
+  return [dmc_mean $values]
+}
+
+proc dmc_partition_latency {internal} {
+  set values {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dmc_capture"} continue
+    set time [dmc_arrival [get_pins [$inst getName]/core_clk]]
+    if {$time eq ""} {
+      utl::error FLW 985 "clock_balance: no clock arrival at [$inst getName]/core_clk"
+    }
+    lappend values $time
+  }
+  return [expr {[dmc_mean $values] + $internal}]
+}
+
+proc dmc_update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+source [file join $::env(DMC_FLOW_SCRIPTS) clock_stage.tcl]
+
+# One more stage ahead of the given input pins, near the first of them
+proc dmc_pad {iterms name} {
+  lassign [[lindex $iterms 0] getAvgXY] ok x y
+  set dbu [[ord::get_db_block] getDefUnits]
+  set net [[lindex $iterms 0] getNet]
+  $net setDoNotTouch 0
+  dmc_clock_stage $iterms $::pad_cell $name [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]
+  $net setDoNotTouch 1
+}
+
+proc dmc_input {inst_name pin} {
+  return [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+}
+
+set_propagated_clock [all_clocks]
+dmc_update
+set top [dmc_register_latency core_clk]
+set partitions [dmc_partition_latency $internal]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clk_trunk_* $name] && ![string match clk_h_* $name] && $name ne "clk_core_root"} continue
+  lassign [$inst getLocation] x y
+  utl::info FLW 986 [format "clock_balance: %-18s at (%6.1f, %6.1f) %6.1f ps" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dmc_arrival [get_pins $name/Y]]]
+}
+utl::info FLW 982 [format "clock_balance: core registers %.1f ps, partition registers %.1f ps (internal %.1f ps)" \
+  $top $partitions $internal]
+
+# Core tree against the partitions
+set stages 0
+set step 15.0
+while {$stages < 24} {
+  set gap [expr {$partitions - $top}]
+  if {abs($gap) < $step / 2} break
+  incr stages
+  if {$gap > 0} {
+    dmc_pad [list [dmc_input clk_core_root A]] clk_pad_core_$stages
+  } else {
+    dmc_pad [list [dmc_input clk_h_west A] [dmc_input clk_h_east A]] clk_pad_h_$stages
+  }
+  dmc_update
+  set before $top
+  set top [dmc_register_latency core_clk]
+  set partitions [dmc_partition_latency $internal]
+  if {$gap > 0} { set step [expr {max(5.0, $top - $before)}] }
+}
+utl::info FLW 983 [format "clock_balance: %d stages, core registers %.1f ps, partition registers %.1f ps" \
+  $stages $top $partitions]
+
+# Control tree against the core
+set gate [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {*u_clock_reset*u_ctrl_gate*u_icg}] 0]
+set ctrl [dmc_register_latency ctrl_clk]
+set stages 0
+set step 15.0
+while {$stages < 16 && $top - $ctrl > $step / 2} {
+  incr stages
+  dmc_pad [list [dmc_input $gate CLK]] clk_pad_ctrl_$stages
+  dmc_update
+  set before $ctrl
+  set ctrl [dmc_register_latency ctrl_clk]
+  set step [expr {max(5.0, $ctrl - $before)}]
+}
+utl::info FLW 984 [format "clock_balance: %d stages, control registers %.1f ps against core %.1f ps" \
+  $stages $ctrl $top]
+
+foreach inst [$block getInsts] {
+  if {[string match clk_pad_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {[string match clk_pad_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+source [file join $::env(DMC_FLOW_SCRIPTS) join_supplies.tcl]
+
+source [file join $::env(DMC_FLOW_SCRIPTS) cts_repair.tcl]

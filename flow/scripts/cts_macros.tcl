@@ -1,0 +1,139 @@
+# Macro clock pins back on the register tree, and clock gates that run ahead, after the clock tree
+# Each pin that cts_pre.tcl took off goes on the leaf net whose buffer is nearest to it. Leaves are
+# searched from the pin's old net through buffers only, so a macro never moves behind a clock gate.
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc dmc_is_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  return [string match BUF* [$master getName]]
+}
+
+proc dmc_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc dmc_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return ""
+}
+
+# Nets below a root through buffers that drive at least one non-buffer sink, and their drivers
+proc dmc_leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} continue
+      if {[dmc_is_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    set driver [dmc_driver $net]
+    if {$leaf && $driver ne "" && ![string match clk_lead_* [$driver getName]]} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+# Put a pin behind a new stage of the leaf driver's cell, beside the pin, on the net that lies lead + 1
+# levels above the leaf, so that the pin is clocked lead buffer levels ahead of the leaf. The stage keeps
+# the long wire from the tree off the pin. The walk stops at the root and at anything but a buffer.
+proc dmc_clock_lead {iterm leaf lead root_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set driver [dmc_driver $leaf]
+  if {$driver eq "" || ![dmc_is_buffer $driver]} {
+    return [list none [$leaf getName]]
+  }
+  set tap [dmc_input_net $driver]
+  for {set level 0} {$level < $lead} {incr level} {
+    if {$tap eq "" || [$tap getName] eq $root_name} break
+    set above [dmc_driver $tap]
+    if {$above eq "" || ![dmc_is_buffer $above]} break
+    set tap [dmc_input_net $above]
+  }
+  set inst [$iterm getInst]
+  set name clk_lead_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set stage [odb::dbInst_create $block [$driver getMaster] $name]
+  set stage_net [odb::dbNet_create $block ${name}_net]
+  $stage_net setSigType CLOCK
+  foreach port [$stage getITerms] {
+    if {[$port isInputSignal]} { $port connect $tap }
+    if {[$port isOutputSignal]} { $port connect $stage_net }
+  }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $stage_net
+
+  # Beside the pin, on the side away from the instance's body
+  lassign [$iterm getAvgXY] ok px py
+  set box [$inst getBBox]
+  set side [expr {$px - [$box xMin] < [$box xMax] - $px ? -2 : 2}]
+  if {![[$inst getMaster] isBlock]} { set side 0 }
+  $stage setLocation [expr {round($px + $side * $dbu)}] [expr {round($py)}]
+  $stage setPlacementStatus PLACED
+  return [list $name [$tap getName]]
+}
+
+set macro_lead [expr {[info exists ::env(DMC_MACRO_CLOCK_LEAD)] ? $::env(DMC_MACRO_CLOCK_LEAD) : 0}]
+foreach entry $::dmc_macro_clock {
+  lassign $entry inst_name pin root_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set root [$block findNet $root_name]
+  lassign [$iterm getAvgXY] ok px py
+  if {!$ok} {
+    set box [$inst getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf [dmc_leaf_nets $root] {
+    lassign $leaf net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 961 "cts_macros: no leaf of $root_name's tree for $inst_name/$pin"
+  }
+  $iterm connect $best
+  lassign [dmc_clock_lead $iterm $best $macro_lead $root_name] stage tap
+  utl::info FLW 962 "cts_macros: $inst_name/$pin behind $stage on $tap, $macro_lead levels ahead of [$best getName]\
+    ([format %.1f [expr {double($best_distance) / $dbu}]] um away)"
+}
+
+# Clock gates named in DMC_GATE_CLOCK_LEAD (pattern, levels) run ahead of their tree, so that the
+# registers behind them are clocked early.
+if {[info exists ::env(DMC_GATE_CLOCK_LEAD)]} {
+  foreach {pattern lead} $::env(DMC_GATE_CLOCK_LEAD) {
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+      set iterm [$inst findITerm CLK]
+      set leaf [$iterm getNet]
+      lassign [dmc_clock_lead $iterm $leaf $lead ""] stage tap
+      utl::info FLW 963 "cts_macros: [$inst getName] behind $stage on $tap, $lead levels ahead of [$leaf getName]"
+    }
+  }
+}
+global_connect
