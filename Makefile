@@ -1,5 +1,9 @@
 # DOLORES-DMC build
 
+# The default target builds both levels to GDS and collects their hand-off views.
+.PHONY: all
+all: handoff
+
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
 export NUM_CORES
@@ -81,7 +85,7 @@ capture-timing: capture-detail
 # session of its own with that corner alone loaded. With several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top. The functional constraints are read with
 # DMC_TIMING_VIEW set, which leaves the clock port undriven, so that no driving cell counts into the arcs.
-CAPTURE_VIEW = $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/capture_views.tcl \
+CAPTURE_VIEW = $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
 	ODB_FILE=$(abspath $(CAPTURE_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(CAPTURE_RESULTS))/6_final.spef \
 	TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc VIEW_DIR=$(abspath $(CAPTURE_RESULTS)) DMC_TIMING_VIEW=1
 
@@ -152,3 +156,39 @@ ci:
 		--out $(CI_OUT)/top-early
 
 include flow/dmc_top/top.mk
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the constraints
+HANDOFF ?= build/handoff
+
+.PHONY: handoff
+handoff: capture-views top-views-out
+	for level in dmc_capture dmc_top; do \
+		results=$(WORK_HOME)/results/asap7/$$level/base; \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib \
+			$$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+
+# Whole sign-off of both levels, then the project's own checks. Every step runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timing clock-insertion \
+	flat-timing-cases clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases \
+	four-state four-state-cases capture-check capture-check-cases
+
+.PHONY: signoff capture-signoff top-signoff
+signoff: capture-final capture-views top-final
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+capture-signoff: capture-final
+	signoff run signoff/dmc_capture.toml -j 8 --out build/signoff/dmc_capture
+
+top-signoff: top-final
+	signoff run signoff/dmc_top.toml -j 8 --out build/signoff/dmc_top

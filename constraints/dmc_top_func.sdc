@@ -35,7 +35,12 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */thermal_sensor]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */thermal_sensor]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with DMC_TIMING_VIEW set. They leave the clock ports undriven,
+# because write_timing_model would add that driver's delay to every arc of the view.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(DMC_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk scan_clk}]
+}
 set_load 2 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -60,10 +60,17 @@ module dmc_cand_queue #(
   assign count = 6'(entries);
 
   // The top counts pushes and never pops an empty queue
-  always_ff @(posedge clk) begin
-    if (rst_n && pop_q)
+  // Checked only once a reset has been seen, since registers power up at random values.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on && pop_q)
       assert (entries != '0);
   end
+`endif
 
   // Entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -67,10 +67,17 @@ module dmc_ring (
   assign full = occupancy[8];
 
   // Verdicts come back in candidate order, so a freed slot is always the oldest one
-  always_ff @(posedge clk) begin
-    if (rst_n && verdict_valid_q)
+  // Checked only once a reset has been seen, since registers power up at random values.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on && verdict_valid_q)
       assert (verdict_slot_q == write_slot - occupancy[7:0] && occupancy != 9'd0);
   end
+`endif
 
   // Write buffer
   dmc_clock_gate u_buffer_gate (

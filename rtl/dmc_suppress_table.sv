@@ -129,11 +129,20 @@ module dmc_suppress_table (
   end
 
   // Lookups at least two cycles apart
+  // Checked only once a reset has been seen, since registers power up at random values and rst_n is
+  // itself a register.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && cycle0_valid) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on && cycle0_valid) begin
       assert (!lookup_valid);
     end
   end
+`endif
 
   // Token and room checks (cycle 0)
   assign token_bucket = request_reason[8:5];

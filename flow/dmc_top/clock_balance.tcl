@@ -1,6 +1,6 @@
 # Balancing of the top's trees to the partitions (POST_CTS_TCL)
-# The partitions' registers sit behind the H and their own internal latency, which their slow timing view
-# gives as the clock pin's clock tree path. The top's core registers are delayed to meet them by stages
+# The partitions' registers sit behind the H and their own internal latency, the mean that the
+# partition's views give beside them. The top's core registers are delayed to meet them by stages
 # ahead of clk_core_root, and the control registers to meet the core ones by stages ahead of the control
 # gate. If the top's registers come later instead, the stages go ahead of the H.
 
@@ -8,6 +8,36 @@ source [file join $::env(DMC_FLOW_SCRIPTS) cts_macros.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# Clock buffers outside the center column
+# The tree's long-wire repair once put a buffer of the framer's gated net into the east edge strip, so
+# that the net crossed the partition, where no horizontal track is left. Every tree buffer that stands
+# west or east of the partitions' inner edges is moved into the lookup strip at its height. Only the
+# H and the trunk, which are built by hand, run there.
+set inner {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dmc_capture"} {
+    set box [$inst getBBox]
+    lappend inner [$box xMin] [$box xMax]
+  }
+}
+set inner [lsort -integer $inner]
+set west_edge [lindex $inner 3]
+set east_edge [lindex $inner 4]
+set strip_left [expr {round(($west_edge + $east_edge) / 2 - 15 * $dbu)}]
+set strip_right [expr {round(($west_edge + $east_edge) / 2 + 15 * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [dmc_driver $net]
+  if {$driver eq "" || ![dmc_is_buffer $driver]} continue
+  if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ni {PLACED SUGGESTED}} continue
+  lassign [$driver getLocation] x y
+  if {$x > $west_edge && $x < $east_edge} continue
+  set new_x [expr {$x <= $west_edge ? $strip_left : $strip_right}]
+  $driver setLocation $new_x $y
+  utl::info FLW 987 [format "clock_balance: %s moved from x %.1f to %.1f um" [$driver getName] \
+    [expr {double($x) / $dbu}] [expr {double($new_x) / $dbu}]]
+}
 set ::pad_cell BUFx4_ASAP7_75t_L
 
 # Internal latency of the partition: the mean over its registers from the clock pin at the slow corner,

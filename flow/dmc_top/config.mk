@@ -111,3 +111,4 @@ export DMC_MACRO_CLOCK_LEAD = 1
 # Reports
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(DMC_TOP_DIR)/final_rc.tcl

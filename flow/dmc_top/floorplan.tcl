@@ -168,3 +168,23 @@ foreach pipes {{0 1} {2 3}} {
   lassign [box_of [find_macro dmc_capture "^u_capture[lindex $pipes 0]\$"]] - top - -
   keep_cells_out $left $bottom $right $top
 }
+
+# Channels between the partitions' inner edges and the outer banks
+# The first global route overflowed in them: the placer had pulled about 360 return muxes and 150
+# registers of each side next to the partitions' pins, into 7 um with 900 pins on its edge. A soft
+# blockage keeps the placer's cells out and leaves the channel to buffers and the clock's H, so the
+# logic sits in the lookup strip and its wires cross the banks on M6.
+foreach pipes {{0 1} {2 3}} side {west east} {
+  lassign [box_of [find_macro dmc_capture "^u_capture[lindex $pipes 1]\$"]] left bottom right -
+  lassign [box_of [find_macro dmc_capture "^u_capture[lindex $pipes 0]\$"]] - - - top
+  set bank [find_macro fakeram7_2048x39 [expr {$side eq "west" ? "u_bank0/" : "u_bank3/"}]]
+  lassign [box_of $bank] bank_left - bank_right -
+  if {$side eq "west"} {
+    set channel [list $right $bottom $bank_left $top]
+  } else {
+    set channel [list $bank_right $bottom $left $top]
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $channel {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+}

@@ -63,3 +63,30 @@ top-image:
 
 top-clean:
 	rm -rf $(TOP_WORK_HOME)/*/asap7/dmc_top/$(TOP_VARIANT)
+
+# Floorplan targets of the routed top, and the case that the check must refuse
+top-check: top-final
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/check_top.tcl
+
+top-check-cases: top-final
+	mkdir -p $(WORK_HOME)/cases
+	IN_ODB=$(TOP_RESULTS)/6_final.odb OUT_ODB=$(WORK_HOME)/cases/top_channel_wide.odb \
+		$(OPENROAD) tests/cases/top_channel_wide.tcl
+	! CHECK_ODB=$(WORK_HOME)/cases/top_channel_wide.odb $(OPENROAD) scripts/check_top.tcl
+
+# Hand-off views of the top, as of the partition: LEF and a Liberty view per corner from the routed
+# database and its SPEF, each corner in a session of its own
+TOP_VIEW = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
+	ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(TOP_RESULTS))/6_final.spef \
+	TIMING_SDC=$(CURDIR)/constraints/dmc_top_func.sdc VIEW_DIR=$(abspath $(TOP_RESULTS)) DMC_TIMING_VIEW=1
+
+top-views-out: top-final
+	$(MAKE) --no-print-directory $(foreach corner,slow typical fast,$(TOP_RESULTS)/dmc_top_$(corner).lib)
+
+$(TOP_RESULTS)/dmc_top_slow.lib $(TOP_RESULTS)/dmc_top.lef &: $(TOP_RESULTS)/6_final.odb
+	$(TOP_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=6_views_slow
+
+$(TOP_RESULTS)/dmc_top_%.lib: $(TOP_RESULTS)/6_final.odb
+	$(TOP_VIEW) VIEW_CORNER=$* RUN_LOG_NAME_STEM=6_views_$*
+
+.PHONY: top-check top-check-cases top-views-out

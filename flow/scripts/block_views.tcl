@@ -1,4 +1,4 @@
-# Abstract of the routed partition: one corner's Liberty view, and with the slow corner the LEF
+# Abstract of a routed block: one corner's Liberty view, and with the slow corner the LEF
 # Run through the flow's environment: ODB_FILE, SPEF_FILE, TIMING_SDC, VIEW_DIR and VIEW_CORNER (slow,
 # typical or fast).
 
