@@ -132,6 +132,14 @@ scan-shift-cases:
 		> $(SCAN_SHIFT_WORK)/cases/invert.log; status=$$?; cat $(SCAN_SHIFT_WORK)/cases/invert.log; \
 		test $$status -eq 1 && grep -q "FAIL inversion" $(SCAN_SHIFT_WORK)/cases/invert.log
 
+# Static drop at the sensor's pins from the top's sign-off ir run, and a case over the limit
+.PHONY: sensor-ir sensor-ir-cases
+sensor-ir:
+	python3 scripts/sensor_ir.py build/signoff/dmc_top/ir --instance u_sensor --limit 1.5
+
+sensor-ir-cases:
+	! python3 scripts/sensor_ir.py tests/cases/sensor_ir_high --instance u_sensor --limit 1.5
+
 # Four-state simulation from power-up, and the cases that it must refuse
 .PHONY: four-state four-state-cases
 four-state:

@@ -111,9 +111,14 @@ proc dmc_pad {iterms name} {
   lassign [[lindex $iterms 0] getAvgXY] ok x y
   set dbu [[ord::get_db_block] getDefUnits]
   set net [[lindex $iterms 0] getNet]
+  set insts [lmap iterm $iterms {$iterm getInst}]
   $net setDoNotTouch 0
+  foreach inst $insts { $inst setDoNotTouch 0 }
   dmc_clock_stage $iterms $::pad_cell $name [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]
   $net setDoNotTouch 1
+  foreach inst $insts {
+    if {[string match clk_trunk_* [$inst getName]] || [string match clk_h_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
 }
 
 proc dmc_input {inst_name pin} {
@@ -135,22 +140,24 @@ utl::info FLW 982 [format "clock_balance: core registers %.1f ps, partition regi
   $top $partitions $internal]
 
 # Core tree against the partitions
+# A pad stage costs about 30 ps at SS (measured in the first runs). Stages go on one side only, and
+# only while the gap exceeds half a stage.
 set stages 0
-set step 15.0
-while {$stages < 24} {
-  set gap [expr {$partitions - $top}]
-  if {abs($gap) < $step / 2} break
+set step 30.0
+set gap [expr {$partitions - $top}]
+set direction [expr {$gap > 0 ? 1 : -1}]
+while {$stages < 24 && $direction * ($partitions - $top) > $step / 2} {
   incr stages
-  if {$gap > 0} {
+  if {$direction > 0} {
     dmc_pad [list [dmc_input clk_core_root A]] clk_pad_core_$stages
   } else {
     dmc_pad [list [dmc_input clk_h_west A] [dmc_input clk_h_east A]] clk_pad_h_$stages
   }
   dmc_update
-  set before $top
+  set before [expr {$partitions - $top}]
   set top [dmc_register_latency core_clk]
   set partitions [dmc_partition_latency $internal]
-  if {$gap > 0} { set step [expr {max(5.0, $top - $before)}] }
+  set step [expr {max(5.0, abs($before - ($partitions - $top)))}]
 }
 utl::info FLW 983 [format "clock_balance: %d stages, core registers %.1f ps, partition registers %.1f ps" \
   $stages $top $partitions]
@@ -159,7 +166,7 @@ utl::info FLW 983 [format "clock_balance: %d stages, core registers %.1f ps, par
 set gate [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {*u_clock_reset*u_ctrl_gate*u_icg}] 0]
 set ctrl [dmc_register_latency ctrl_clk]
 set stages 0
-set step 15.0
+set step 30.0
 while {$stages < 16 && $top - $ctrl > $step / 2} {
   incr stages
   dmc_pad [list [dmc_input $gate CLK]] clk_pad_ctrl_$stages
