@@ -132,6 +132,40 @@ scan-shift-cases:
 		> $(SCAN_SHIFT_WORK)/cases/invert.log; status=$$?; cat $(SCAN_SHIFT_WORK)/cases/invert.log; \
 		test $$status -eq 1 && grep -q "FAIL inversion" $(SCAN_SHIFT_WORK)/cases/invert.log
 
+# Flat timing and clock insertion across both levels in sta, from the final netlists and SPEF of
+# both levels, one corner and mode a session; the cases delay one partition's clock or cap the slew.
+FLAT_OUT ?= $(WORK_HOME)/flat
+FLAT_STA = FLOW_HOME=$(FLOW_HOME) \
+	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_CAPTURE_NETLIST=$(CAPTURE_RESULTS)/6_final.v FLAT_CAPTURE_SPEF=$(CAPTURE_RESULTS)/6_final.spef \
+	sta -no_init -no_splash -exit
+
+.PHONY: flat-timing flat-timing-cases clock-insertion clock-insertion-cases
+flat-timing:
+	status=0; for corner in ss ff; do for mode in func shift; do \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_OUT)/timing $(FLAT_STA) scripts/flat_timing.tcl || status=1; \
+	done; done; exit $$status
+
+clock-insertion:
+	status=0; for corner in ss ff tt; do \
+		FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_OUT)/clock $(FLAT_STA) scripts/clock_insertion.tcl || status=1; \
+	done; exit $$status
+
+flat-timing-cases:
+	mkdir -p $(FLAT_OUT)/cases
+	FLAT_CORNER=ff FLAT_SDC=tests/cases/flat_timing_late_partition.sdc FLAT_REPORTS=$(FLAT_OUT)/cases \
+		$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/cases/flat_timing_late_partition.log; \
+		test $$? -ne 0 && grep -E "hold +core_clk +-[0-9.]+ +u_capture1/" $(FLAT_OUT)/cases/flat_timing_late_partition.log
+
+clock-insertion-cases:
+	mkdir -p $(FLAT_OUT)/cases
+	FLAT_CORNER=ss FLAT_SDC=tests/cases/clock_insertion_late_partition.sdc FLAT_REPORTS=$(FLAT_OUT)/cases \
+		$(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT_OUT)/cases/clock_insertion_late_partition.log; \
+		test $$? -ne 0 && grep -E "core_clk skew .* latest u_capture2/" $(FLAT_OUT)/cases/clock_insertion_late_partition.log
+	FLAT_CORNER=ss FLAT_SDC=tests/cases/clock_insertion_slew_limit.sdc FLAT_REPORTS=$(FLAT_OUT)/cases \
+		$(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT_OUT)/cases/clock_insertion_slew_limit.log; \
+		test $$? -ne 0 && grep "over the SDC's 20 ps slew limit" $(FLAT_OUT)/cases/clock_insertion_slew_limit.log
+
 # Static drop at the sensor's pins from the top's sign-off ir run, and a case over the limit
 .PHONY: sensor-ir sensor-ir-cases
 sensor-ir:
