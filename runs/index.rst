@@ -1,22 +1,29 @@
 Runs
 ====
 
-Setup is at the SS corner with the functional constraints, 5% derates and 30 ps of
-uncertainty, on ideal clocks (no clock tree is built yet), so hold is not measured. Area is the
-flow's design area: standard cells and macros, and at the top the four partitions too.
-Overflow and DRC count wait for global and detailed routing, which no run has reached.
+Setup and hold are at the SS corner with the functional constraints, 5% derates and 30 ps of setup
+uncertainty. Placement rows are on ideal clocks, so their hold is not measured. Rows from the
+clock tree on are propagated, with estimated parasitics up to global route and the sign-off
+command's extraction for the routed rows. Area is the flow's design area: standard cells and
+macros, and at the top the four partitions too. Hold figures of the flow's stages include its
+10 ps repair margin; sign-off figures do not.
 
-============================== ================== ======== ======== ==== ======== === ======== ======================
-level, variant                 stage reached      WNS (ps) TNS (ps) hold overflow DRC area um2 record
-============================== ================== ======== ======== ==== ======== === ======== ======================
-dmc_capture, depth 8/16/32     synthesis          -        -        -    -        -   -        capture_depth.rst
-dmc_capture, depth 16, no scan global placement   +118.8   0        -    -        -   6,115    capture_scan_place.rst
-dmc_capture, depth 32, no scan global placement   +76.0    0        -    -        -   6,528    capture_scan_place.rst
-dmc_capture, depth 32, scan    global placement   -118.5   -151     -    -        -   6,947    capture_scan_place.rst
-dmc_capture, depth 32, scan    detailed placement +63.9    0        -    -        -   6,947    capture_scan_place.rst
-dmc_capture, base, ab542c5     detailed placement +88.5    0        -    -        -   6,944    top_place.rst
-dmc_top, interim abstract      global placement   -269.3   -13,356  -    -        -   68,101   top_place_interim.rst
-dmc_top, interim abstract      placement repair   -86.6    -4,648   -    -        -   68,116   top_place_interim.rst
-dmc_top, base, ab542c5         global placement   -281.4   -2,440   -    -        -   71,693   top_place.rst
-dmc_top, base, ab542c5         placement repair   +0.9     0        -    -        -   71,751   top_place.rst
-============================== ================== ======== ======== ==== ======== === ======== ======================
+============================== ================== ======== ======== ===== ======== === ======== ======================
+level, variant                 stage reached      WNS (ps) TNS (ps) hold  overflow DRC area um2 record
+============================== ================== ======== ======== ===== ======== === ======== ======================
+dmc_capture, depth 8/16/32     synthesis          -        -        -     -        -   -        capture_depth.rst
+dmc_capture, depth 16, no scan global placement   +118.8   0        -     -        -   6,115    capture_scan_place.rst
+dmc_capture, depth 32, no scan global placement   +76.0    0        -     -        -   6,528    capture_scan_place.rst
+dmc_capture, depth 32, scan    global placement   -118.5   -151     -     -        -   6,947    capture_scan_place.rst
+dmc_capture, depth 32, scan    detailed placement +63.9    0        -     -        -   6,947    capture_scan_place.rst
+dmc_capture, base, ab542c5     detailed placement +88.5    0        -     -        -   6,944    top_place.rst
+dmc_top, interim abstract      global placement   -269.3   -13,356  -     -        -   68,101   top_place_interim.rst
+dmc_top, interim abstract      placement repair   -86.6    -4,648   -     -        -   68,116   top_place_interim.rst
+dmc_top, base, ab542c5         global placement   -281.4   -2,440   -     -        -   71,693   top_place.rst
+dmc_top, base, ab542c5         placement repair   +0.9     0        -     -        -   71,751   top_place.rst
+dmc_capture, LVT tree          clock tree         met      0        -     -        -   -        clock_trees.rst
+dmc_capture, LVT tree          global route       -        -        -     failed   -   -        clock_trees.rst
+dmc_capture, gates 2 ahead     clock tree         met      0        +9.1  -        -   7,677    clock_trees.rst
+dmc_capture, gates 2 ahead     global route       +7.2     0        -     0        -   7,677    capture_signoff.rst
+dmc_capture, 854cb4d           sign-off, routed   +29.7    0        -3.6  0        0   7,608    capture_signoff.rst
+============================== ================== ======== ======== ===== ======== === ======== ======================

@@ -112,3 +112,9 @@ export DMC_MACRO_CLOCK_LEAD = 1
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(DMC_TOP_DIR)/final_rc.tcl
+
+# Global route
+# Repair at global route is skipped. In the first routed run it spent over 20 minutes on hold
+# endpoints of the framer's header registers without moving the worst (-37.7 ps), so the top goes to
+# detailed routing with the timing of its tree stage, and the misses stand in the sign-off run.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -8,10 +8,13 @@ TOP_RESULTS    = $(TOP_WORK_HOME)/results/asap7/dmc_top/$(TOP_VARIANT)
 TOP_REPORTS    = $(TOP_WORK_HOME)/reports/asap7/dmc_top/$(TOP_VARIANT)
 CAPTURE_VIEWS ?= $(abspath $(CAPTURE_RESULTS))
 
+# The top runs on 8 threads: its detailed route would take well over an hour on 4.
+TOP_NUM_CORES ?= 8
+
 # The platform overwrites MAKE_TRACKS, so the track grid that both levels share is given on the command line.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK_HOME) FLOW_VARIANT=$(TOP_VARIANT) \
-	NUM_CORES=$(NUM_CORES) CAPTURE_VIEWS=$(CAPTURE_VIEWS) DONT_USE_CELLS="$(DONT_USE)" \
+	NUM_CORES=$(TOP_NUM_CORES) CAPTURE_VIEWS=$(CAPTURE_VIEWS) DONT_USE_CELLS="$(DONT_USE)" \
 	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-repair top-cts top-route top-final top-timing top-image top-clean
