@@ -42,13 +42,13 @@ The changes, each for its cause:
 - SLVT clock buffers, since the partition's latency comes on top of the top's trunk within the
   600 ps cap.
 
-=========================== ============= ============== =================== ========
-tree                        hold buffers  at outer edge  global route        record
-=========================== ============= ============== =================== ========
-LVT, macros on their leaf   10,084        3,860          overflow, stopped   this
-SLVT, gates one level ahead 6,781         2,569          not run             this
-SLVT, gates two levels ahead 4,295        not counted    no overflow         this
-=========================== ============= ============== =================== ========
+============================= ============ ============= =================
+tree                          hold buffers at outer edge global route
+============================= ============ ============= =================
+LVT, macros on their leaf     10,084       3,860         overflow, stopped
+SLVT, gates one level ahead   6,781        2,569         not run
+SLVT, gates two levels ahead  4,295        not counted   no overflow
+============================= ============ ============= =================
 
 With SLVT buffers the ungated registers' mean fell from 360 to 318 ps. The mean latency over all
 registers from an undriven clock pin, which the views now carry for the top, is 226.8 ps at SS on
