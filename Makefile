@@ -29,7 +29,7 @@ CAPTURE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	MAKE_TRACKS=$(CURDIR)/flow/dmc_top/make_tracks.tcl
 
 .PHONY: capture-synth capture-floorplan capture-place capture-detail capture-check capture-check-cases capture-timing \
-	capture-views capture-clean capture-cts capture-route capture-final
+	capture-views capture-views-placed capture-clean capture-cts capture-route capture-final
 
 capture-synth:
 	$(CAPTURE_FLOW) synth
@@ -97,6 +97,19 @@ $(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(
 
 $(CAPTURE_RESULTS)/dmc_capture_%.lib: $(CAPTURE_RESULTS)/6_final.odb
 	$(CAPTURE_VIEW) VIEW_CORNER=$* RUN_LOG_NAME_STEM=6_views_$*
+
+# Views of the placed partition with ideal clocks, so that continuous integration can synthesize and
+# check the top without routing the partition
+CAPTURE_PLACED_VIEWS = $(abspath $(CAPTURE_RESULTS))/placed
+
+capture-views-placed: capture-detail
+	mkdir -p $(CAPTURE_PLACED_VIEWS)
+	for corner in slow typical fast; do \
+		$(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
+			ODB_FILE=$(abspath $(CAPTURE_RESULTS))/3_5_place_dp.odb SPEF_FILE= DMC_VIEW_IDEAL=1 \
+			TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc VIEW_DIR=$(CAPTURE_PLACED_VIEWS) \
+			DMC_TIMING_VIEW=1 VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=3_5_views_$$corner || exit 1; \
+	done
 
 capture-clean:
 	rm -rf $(WORK_HOME)/*/asap7/dmc_capture/$(CAPTURE_VARIANT)
@@ -193,8 +206,9 @@ ci:
 	$(MAKE) --no-print-directory four-state four-state-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
-	$(MAKE) --no-print-directory top-synth
-	signoff run signoff/dmc_top.toml --early $(TOP_SYNTH_NETLIST) -D capture_views=$(CAPTURE_RESULTS) \
+	$(MAKE) --no-print-directory capture-views-placed
+	$(MAKE) --no-print-directory top-synth CAPTURE_VIEWS=$(CAPTURE_PLACED_VIEWS)
+	signoff run signoff/dmc_top.toml --early $(TOP_SYNTH_NETLIST) -D capture_views=$(CAPTURE_RESULTS)/placed \
 		--out $(CI_OUT)/top-early
 
 include flow/dmc_top/top.mk

@@ -16,6 +16,11 @@ partition is hardened once and placed four times, and the top holds everything e
 macro. The binding figures are those of the requirements, Targets. The behaviour at the ports and registers is
 given in the interface specification, and the design review's findings are in the review table.
 
+The RTL is frozen as of commit 854cb4d, after the first whole sign-off run of the routed partition and
+coverage of 100% of lines and branches at the partition and 100% of lines and 99.7% of branches at the
+top. A later change to the RTL needs a reason from a report, a review or a failing test, and its commit
+names that reason.
+
 Levels and names
 ================
 
@@ -710,7 +715,14 @@ Clock tree
 The clock enters at the southwest corner, runs along the south strip to the center column, north through the
 lookup strip to a hub at the die center (175, 145) um, and from there as an H to the four partition clock
 pins. The control clock gate sits at the hub. The top's registers and macros are balanced to the partitions'
-internal latency, taken from their timing views. The H arms stay south of the sensor's keep-out.
+internal latency, which is the mean register latency from the partition's clock pin and is written beside
+its timing views. The H arms stay south of the sensor's keep-out.
+
+Inside the partition, and below the hub at the top, the stock tree builder makes the trees. Macros are
+clocked one buffer level ahead of the registers around them, because their inputs need 50 ps of hold. In
+the partition, the three source hold gates run two levels ahead, so that the drop inputs meet their hold
+from the port without buffers. This places the drop inputs' first registers up to 65 ps before the mean,
+which is more than the 47 ps that port registers may differ from it.
 
 Sizes and budgets
 =================

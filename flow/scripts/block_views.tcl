@@ -26,9 +26,13 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-set ::clock_tree_built 1
+# A placed database has no tree yet, and its views keep ideal clocks (DMC_VIEW_IDEAL).
+set ideal [expr {[info exists ::env(DMC_VIEW_IDEAL)] && $::env(DMC_VIEW_IDEAL)}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 
 # Mean clock latency of the registers from the clock pin, which the top balances its own registers to
 set stream [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
