@@ -8,50 +8,58 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
-| partition, placed | top, placed (density map) |
+| partition, routed | top, routed |
 |---|---|
-| ![dmc_capture placed](doc/images/dmc_capture_placed.png) | ![dmc_top placed](doc/images/dmc_top_placed.png) |
+| ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: not signed off.** Both levels are synthesized and placed at 941 ps with scan in; clock
-trees, routing and GDS are the next stage. What is closed: the benches of both levels on the RTL
-(lock, design, bench and mutant checks pass), placed setup at SS with ideal clocks at both levels, and the
-floorplan and scan-chain checks. What is open: everything after placement
-(hold, clock trees, routing, parasitics, power, IR drop, DRC, LVS, equivalence, gate-level runs),
-coverage, and the project's flat-timing, insertion, sensor-IR, scan-shift and four-state scripts.
-Every open item stands in `signoff/pending` with its reason.
+**Status: not signed off.** Both levels are built from committed files through clock trees,
+routing, fill and GDS, and each has had a whole run of the sign-off command. The RTL is frozen
+(specification, introduction). What is closed: at the partition, 23 of the sign-off command's checks
+pass, among them bench, coverage, mutants, gate-level runs, equivalence, crossings, routing, DRC,
+LVS, power and corners; setup at every corner; the project's scan shift and four-state checks.
+What is open: at the partition, a 0.52% VSS drop against 0.5%, a 3.6 ps hold miss at one scan
+input and 65 ps of port-register skew (all three from choices recorded in `runs/`); at the top,
+the routed top's sign-off run, flat timing and clock insertion, and the drop at the sensor, because the top's first detailed route was still running (about 200 markers left by the edges of the east partitions and at the sensor). Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures from commits ab542c5 (layout) and e894381 (bench and mutants), by the runs named in the last column (records in `runs/`).
+Partition figures are from the sign-off run of commit 854cb4d (`runs/capture_signoff.rst`), top
+figures from no run yet (`runs/top_signoff.rst`), bench and mutant figures from the runs named.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
-| bench runs on RTL | all pass | 10 of 10 (6.7 s) | `signoff --only lock,design,bench`, both levels |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19, partition 28 / 18 | `signoff --only mutants`, both levels |
-| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,425 (CAND_DEPTH 32) | runs/capture_depth.rst |
-| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 | runs/top_place_interim.rst |
-| partition setup at SS, placed, scan in | WNS no worse than -47 ps | +88.5 ps | runs/top_place.rst |
-| top setup at SS, placed, scan in | WNS no worse than -47 ps | +0.9 ps after placement repair, -281.4 ps at global placement | runs/top_place.rst |
-| write-back loop (design review, R7) | positive slack | +0.9 ps, ideal clocks | runs/top_place.rst |
-| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 57.7% placed, 1.288 | runs/capture_scan_place.rst |
-| channels between partitions | at most 12 um | 8.04 um | runs/top_place_interim.rst |
-| SLVT share | at most 32% | 5.1% partition, 9.3% top | runs/capture_scan_place.rst, runs/top_place_interim.rst |
-| clock insertion, skew | 600 ps (715 ps divided), 100 ps | not measured: no clock tree yet | |
-| static IR drop | 2.5% per rail, 1.5% at the sensor | not measured: not routed yet | |
-| setup and hold with parasitics, flat timing | no negative slack | not measured: not routed yet | |
+| bench runs on RTL | all pass | 10 of 10 | `signoff` bench, both levels |
+| coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.7% | `signoff` coverage, both levels |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19, partition 28 / 18 | `signoff` mutants, both levels |
+| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,422 | partition sign-off run |
+| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 (previous synthesis run) | top sign-off run |
+| partition setup / hold, SS, routed | no negative slack | +29.7 / -3.6 ps (one scan input) | partition sign-off run |
+| top setup / hold, SS, routed | no negative slack | not measured yet | top sign-off run |
+| flat setup / hold across both levels | no negative slack | not measured yet | `make flat-timing` |
+| clock insertion, core / control | 600 / 715 ps | not measured yet | `make clock-insertion` |
+| skew across both levels | 100 ps | not measured yet | `make clock-insertion` |
+| port-register skew, partition | 47 ps (5%) | 65 ps at SS | partition sign-off run |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.52% (VSS) / not measured yet | sign-off runs |
+| IR drop at the sensor's pins | 1.5% | not measured yet | `make sensor-ir` |
+| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 63.8% routed, 1.288 | partition sign-off run |
+| channels between partitions | at most 12 um | 8.04 um | `make top-check` |
+| SLVT share | at most 32% | partition 7.3% (2,149 of 29,443 cells, routed), top not measured yet | count on the routed database, `make top-check` |
+| DRC, LVS | clean | partition clean; top not measured yet | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
-- The table's write-back loop meets the period by 0.9 ps with ideal clocks. The bank skew that
-  its budget allows (about 15 ps) is not yet in, so the clock tree may push it negative.
+- The top's tree and placement repair leave setup at -49.7 ps and hold at -3.2 ps (flow's estimate after the tree), and repair at global route is skipped (`flow/dmc_top/config.mk`).
+- The partition inserts 4,641 hold buffers (23% of its synthesized cells), mostly on scan shift paths
+  between neighbours that hang on different clock-gate branches.
+- The partition's source hold gates run two buffer levels ahead of its tree, which keeps the drop
+  inputs' hold buffers off the outer edge but puts their registers 65 ps before the mean, more
+  than the 47 ps allowed for port registers.
 - Under an insert-heavy load bank 0's sweep slows (review row D5), so entries of way 0 can
   expire later than their lifetime in rounds suggests. No fix is made yet.
 - The sweep's rule that drops a write-back after a lookup wrote the same entry has no bench run
   that reaches it from the ports.
-- At the top, paths from the partitions' views show more slack than a period, which is not
-  explained yet.
-- The partition is 17% under its planned cell count at the largest allowed queue depth, and the
-  top 35% over its plan (within its ceiling).
+- Synthesis of the same RTL gave 19,425 and 19,433 cells in two runs, so a rebuild from scratch
+  can differ slightly from the recorded layout.
 
 ## Building and testing
 
@@ -59,11 +67,15 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 17 min 43 s on a 15-core development machine (commit e894381, with an empty HOME). It
-runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the
-partition's flow through placement with the floorplan and scan-chain checks (each of which is
-also run on a bad input that it must refuse), and the sign-off command's early checks of the
-constraints at both levels. Other targets:
+It took 18 min 34 s on a 15-core development machine (commit 847239b, with an empty HOME). It
+runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
+levels, the four-state check, the partition's flow through placement with the floorplan and
+scan-chain checks (each check of the project's own is also run on a bad input that it must
+refuse), and the sign-off command's early checks of the constraints at both levels, the top's
+against views of the placed partition. `make signoff` builds both levels to GDS, runs the
+sign-off command on each and then every check of the project's own. Plain `make` builds both
+levels and collects their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC)
+in `build/handoff/`. Other targets:
 
 | target | what it builds |
 |---|---|
@@ -71,12 +83,16 @@ constraints at both levels. Other targets:
 | `make capture-place`, `capture-detail` | the partition to global, then detailed placement, with scan |
 | `make capture-check`, `capture-check-cases` | floorplan and scan targets of the placed partition, and the bad cases |
 | `make capture-timing` | setup at SS after detailed placement |
-| `make capture-views` | the partition's abstract (LEF) and timing views |
-| `make top-place-repair`, `top-timing`, `top-image` | the top through placement repair, its timing and pictures |
+| `make capture-final`, `capture-views` | the partition to GDS, then its abstract (LEF) and a timing view per corner |
+| `make top-final`, `top-check`, `top-check-cases` | the top to GDS, and its floorplan check with the bad case |
+| `make flat-timing`, `clock-insertion` | flat timing and clock insertion across both levels, in sta |
+| `make scan-shift`, `four-state`, `sensor-ir` | scan shift through every chain, the four-state run, the drop at the sensor |
+| `make capture-signoff`, `top-signoff` | the sign-off command's whole run of one level |
 | `tb/run_bench.sh` | the bench outside the sign-off command |
 
-The build goes to `build/` (a link to a cache folder on the development machines). Flow runs
-use 4 threads (`NUM_CORES`).
+The build goes to `build/` (a link to a cache folder on the development machines). The
+partition's flow runs on 4 threads (`NUM_CORES`), the top's on 8 (`TOP_NUM_CORES`); its detailed
+route takes over an hour on 4.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5 and Icarus
