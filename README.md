@@ -8,9 +8,9 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
-| partition, routed | top, routed |
+| partition, routed | top, placed (previous run) |
 |---|---|
-| ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
+| ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top placed](doc/images/dmc_top_placed.png) |
 
 **Status: not signed off.** Both levels are built from committed files through clock trees,
 routing, fill and GDS, and each has had a whole run of the sign-off command. The RTL is frozen
