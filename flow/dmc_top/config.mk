@@ -118,3 +118,9 @@ export PRE_FINAL_REPORT_TCL = $(DMC_TOP_DIR)/final_rc.tcl
 # endpoints of the framer's header registers without moving the worst (-37.7 ps), so the top goes to
 # detailed routing with the timing of its tree stage, and the misses stand in the sign-off run.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# GDS
+# The partitions' layout comes from their own GDS. The thermal sensor is a black box with no layout
+# here, as the SRAM models are.
+export ADDITIONAL_GDS  = $(CAPTURE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = (fakeram.*|thermal_sensor)
