@@ -26,4 +26,8 @@ dmc_capture, LVT tree          global route       -        -        -     failed
 dmc_capture, gates 2 ahead     clock tree         met      0        +9.1  -        -   7,677    clock_trees.rst
 dmc_capture, gates 2 ahead     global route       +7.2     0        -     0        -   7,677    capture_signoff.rst
 dmc_capture, 854cb4d           sign-off, routed   +29.7    0        -3.6  0        0   7,608    capture_signoff.rst
+dmc_top, 2db655f               clock tree         -49.7    -200     -3.2  -        -   -        top_signoff.rst
+dmc_top, 2db655f               global route       -        -        -     0        -   -        top_signoff.rst
+dmc_top, 2db655f               sign-off, routed   -242.3   -        -66.7 0        194 -        top_signoff.rst
+both levels, flat              sta, routed        -238.8   -        -67.9 -        -   -        top_signoff.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================

@@ -8,9 +8,9 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
-| partition, routed | top, placed (previous run) |
+| partition, routed | top, routed |
 |---|---|
-| ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top placed](doc/images/dmc_top_placed.png) |
+| ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
 **Status: not signed off.** Both levels are built from committed files through clock trees,
 routing, fill and GDS, and each has had a whole run of the sign-off command. The RTL is frozen
@@ -19,12 +19,15 @@ pass, among them bench, coverage, mutants, gate-level runs, equivalence, crossin
 LVS, power and corners; setup at every corner; the project's scan shift and four-state checks.
 What is open: at the partition, a 0.52% VSS drop against 0.5%, a 3.6 ps hold miss at one scan
 input and 65 ps of port-register skew (all three from choices recorded in `runs/`); at the top,
-the routed top's sign-off run, flat timing and clock insertion, and the drop at the sensor, because the top's first detailed route was still running (about 200 markers left by the edges of the east partitions and at the sensor). Every open item stands in `signoff/pending` with its figure and cause.
+setup (-242 ps) and hold (-67 ps at FF) with parasitics, 194 routing markers and one short at the
+east partitions' edge and at the sensor's pins, clock slew on the framer's header registers, and
+across both levels the flat timing (-239 ps setup, -68 ps hold), the 600 ps insertion cap (690 ps)
+and the 100 ps skew limit (377 ps). Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Partition figures are from the sign-off run of commit 854cb4d (`runs/capture_signoff.rst`), top
-figures from no run yet (`runs/top_signoff.rst`), bench and mutant figures from the runs named.
+figures from the layout of commit 2db655f (`runs/top_signoff.rst`), bench and mutant figures from the runs named.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,22 +36,31 @@ figures from no run yet (`runs/top_signoff.rst`), bench and mutant figures from 
 | coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.7% | `signoff` coverage, both levels |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19, partition 28 / 18 | `signoff` mutants, both levels |
 | partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,422 | partition sign-off run |
-| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 (previous synthesis run) | top sign-off run |
+| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 | top sign-off run |
 | partition setup / hold, SS, routed | no negative slack | +29.7 / -3.6 ps (one scan input) | partition sign-off run |
-| top setup / hold, SS, routed | no negative slack | not measured yet | top sign-off run |
-| flat setup / hold across both levels | no negative slack | not measured yet | `make flat-timing` |
-| clock insertion, core / control | 600 / 715 ps | not measured yet | `make clock-insertion` |
-| skew across both levels | 100 ps | not measured yet | `make clock-insertion` |
+| top setup / hold, routed | no negative slack | -242 ps (SS) / -67 ps (FF) | top sign-off run |
+| flat setup / hold across both levels | no negative slack | -238.8 ps (SS) / -67.9 ps (FF) | `make flat-timing` |
+| clock insertion, core / control | 600 / 715 ps | 690.4 / 494.3 ps at SS (partitions 434 to 549 ps) | `make clock-insertion` |
+| skew across both levels | 100 ps | 376.7 ps core, 38.2 ps control (SS) | `make clock-insertion` |
 | port-register skew, partition | 47 ps (5%) | 65 ps at SS | partition sign-off run |
-| static IR drop, partition / top | 0.5% / 2.0% | 0.52% (VSS) / not measured yet | sign-off runs |
-| IR drop at the sensor's pins | 1.5% | not measured yet | `make sensor-ir` |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.52% (VSS) / passes, without the partitions' own load | sign-off runs |
+| IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.59% VSS | `make sensor-ir` |
 | partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 63.8% routed, 1.288 | partition sign-off run |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | partition 7.3% (2,149 of 29,443 cells, routed), top not measured yet | count on the routed database, `make top-check` |
-| DRC, LVS | clean | partition clean; top not measured yet | sign-off runs |
+| SLVT share | at most 32% | partition 7.3% (2,149 of 29,443 cells, routed), top 9.3% (43,635 cells) | count on the routed database, `make top-check` |
+| DRC, LVS | clean | partition clean; top LVS one short, DRC in `runs/top_signoff.rst` | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
-- The top's tree and placement repair leave setup at -49.7 ps and hold at -3.2 ps (flow's estimate after the tree), and repair at global route is skipped (`flow/dmc_top/config.mk`).
+- The framer's header registers hang on tree buffers that the tree builder put into the east edge
+  strip and the flow moved back, so they arrive up to 690 ps with 352 ps of slew. They cause the
+  top's worst setup, hold and insertion figures.
+- The top skips repair at global route (it stalled on those header registers), so hold at FF misses
+  at 4,673 endpoints.
+- Routing leaves markers where the east partitions' drop pins meet the edge strip and at the
+  sensor's M5 pins under its blockage; the west partitions have none.
+- The top's IR run carries no partition load (the sign-off command takes a hardened block's power
+  from its own run only once that passes); the partition's 22.8 mW is now given in
+  `signoff/dmc_top.toml` for the next run.
 - The partition inserts 4,641 hold buffers (23% of its synthesized cells), mostly on scan shift paths
   between neighbours that hang on different clock-gate branches.
 - The partition's source hold gates run two buffer levels ahead of its tree, which keeps the drop
