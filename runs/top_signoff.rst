@@ -72,11 +72,13 @@ The top's scan shift check (``scripts/scan_shift.py``, partitions as stubs) pass
 Sign-off
 --------
 
-``signoff run signoff/dmc_top.toml -j 8 --record``, with the partition's routed views. At the time
-of this record the run had judged: pass for lock, size, design, bench, coverage; pass on every item
-but the stale pending row for placement, grid, equivalence, parasitics, corners, power, macros,
-gate-level runs and ir (the top's static drop passes with the bump feed points of
-``scripts/bump_sources.tcl``, but without the partitions' load, see below); and these misses:
+``signoff run signoff/dmc_top.toml -j 8 --record``, with the partition's routed views, took 33
+minutes (drc on 216 of the die's 1,080 windows). Every check ran. Pass: lock, size, design, bench,
+coverage, mutants (26 of 30 and 19 of 20), gate-level runs, equivalence, rtl, placement, macros,
+grid, power, ir, corners, parasitics, sdc, constrained, exceptions, goals (500 lookups per 1000
+cycles); some of these were reported as failed only because their pending rows had nothing left
+under them, and those rows are gone. The top's static drop passes with the bump feed points of
+``scripts/bump_sources.tcl``, but without the partitions' load (below). The misses:
 
 - slack: setup -242.3 ps at SS, ``u_capture3/return_valid`` to ``u_framer/beat_data[218]``
   (209 endpoints), and hold at SS (-11.8 ps, 20 endpoints), TT (-43.5 ps, 532) and FF (-66.7 ps,
@@ -85,9 +87,19 @@ gate-level runs and ir (the top's static drop passes with the bump feed points o
   (575 ps, ``scan_mode`` with no buffer tree) and ``u_framer/beat_data[218]/D`` (559 ps);
 - routing and lvs: the 194 markers above, among them an M6 short of VSS to ``net15502`` at
   (346.9, 223.1) um;
+- clocks: clock-pin slew up to 345 ps at TT against 60 ps (93 of 5,504 pins, the framer's header
+  registers), and one port register, ``u_framer/header[251]``, 87 ps after the mean at SS against 47;
+- drc: 25 judged markers, all where the router left its markers (V5 spacing and M5 bends at the
+  sensor's pins, M6 spacing and bends at the east partitions' edge); 132,007 markers in 17 rules
+  that stock blocks break too are not judged;
+- levels: the partition's own run is open, and its GDS was written again after that run;
 - structure: ``csr_bresp[0]`` and ``csr_rresp[1:0]`` are constant (the slave answers OKAY or SLVERR);
   crossings: the two reset synchronizers had no entry. Both are now listed in
   ``signoff/dmc_top.toml`` with their reasons.
+
+Figures of the run (``runs/signoff.csv``): 21,628 cells at synthesis, 5,386 um2 of cells, 474 mm of
+wire, 52.9 mW on the bench workload at TT (without the partitions' own power), setup -242.3 ps and
+hold -66.7 ps, 34,834 timed endpoints.
 
 The power run notes that the partitions' power was only what their Liberty states, because the
 command takes a hardened block's power from its own run once that run passes. The partition's

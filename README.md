@@ -48,7 +48,7 @@ figures from the layout of commit 2db655f (`runs/top_signoff.rst`), bench and mu
 | partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 63.8% routed, 1.288 | partition sign-off run |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
 | SLVT share | at most 32% | partition 7.3% (2,149 of 29,443 cells, routed), top 9.3% (43,635 cells) | count on the routed database, `make top-check` |
-| DRC, LVS | clean | partition clean; top LVS one short, DRC in `runs/top_signoff.rst` | sign-off runs |
+| DRC, LVS | clean | partition clean; top 25 judged DRC markers and one short (VSS to a signal, M6) | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
 - The framer's header registers hang on tree buffers that the tree builder put into the east edge
