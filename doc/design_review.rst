@@ -27,7 +27,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
        asserted, so the control registers take their reset at every core edge.
      - Testbench runs ``test=review`` and ``test=resets``: AXI4-Lite read and write in the first cycle after
        each reset, in mid-traffic and in every cycle of a transfer (passes). The project's four-state Icarus
-       run: every control output known during and after reset (planned).
+       run (``make four-state``): every control output known during and after reset (passes).
    * - R2
      - During a storm of one flow, every lookup hit and rewrote the same way, and the sweep of each other
        bank was cancelled by the next lookup of that set and retried for ever. No entry aged, and a flow whose
@@ -66,7 +66,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - After the unit reset the sweeps clear all 2,048 sets of the four banks, and no candidate is popped until
        the clear is done.
      - Testbench run ``test=review``: mirror a flow, reset the unit, send the flow again and expect it
-       mirrored (passes). Sign-off gate-level runs from three random starts and from all ones (planned).
+       mirrored (passes). Sign-off gate-level runs from three random starts and from all ones (pass at both
+       levels, once the RTL's assertions wait for a first reset).
    * - R6
      - A toggle-register divider with a bypass mux adds about 230 ps behind the divider. Balanced like the other
        top registers, the control registers land at 730 to 830 ps, over the 715 ps cap. On an early tap,
@@ -74,8 +75,10 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - high
      - The control clock is a clock gate at the root of the control subtree, enabled every second cycle from
        a toggle register on the balanced tree, with ``scan_mode`` as test enable.
-     - Flat clock report of the project: insertion to every control register and skew against the core
-       registers at every corner (planned). Sign-off timing of the top, clocks (planned).
+     - Flat clock report of the project (``make clock-insertion``): control registers at 456 to 494 ps at
+       SS, under the 715 ps cap, and 38 ps of skew (passes for the control clock). The core clock misses
+       its cap and skew on the framer's header registers (fails). Sign-off timing of the top, clocks
+       (fails on the same registers).
    * - R7
      - The write-back loop was budgeted at 610 ps. Hold repair at the bank pins adds up to 110 ps at SS, and
        the loop runs the full bank height, about 200 um and 110 ps. About 330 ps of logic with its derate
@@ -84,16 +87,18 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - Every term is budgeted in the specification. Hold padding goes on the register legs ahead of the
        muxes, a pin channel is left between paired banks, and the loop may use LVT cells.
      - Top flow, placed timing of the loop at SS with scan, OCV and uncertainty: +0.9 ps after placement
-       repair with ideal clocks, every term in the run record of both levels placed. Hold at FF after the
-       clock tree (planned). Sign-off timing of the top, setup and hold (planned).
+       repair with ideal clocks, every term in the run record of both levels placed. Sign-off timing of the
+       routed top: setup misses by 242 ps and hold by 67 ps at FF, not on the loop but on the framer's
+       registers; the loop's own slack with parasitics is not read out yet. Hold padding on the register
+       legs is not enforced by the flow yet (open).
    * - R8
      - At 1.3 to 1.5 W/mm2 the top's drop came to 2.2 to 2.5% against its 2.0% share with one feed point per
        bump at 50 um pitch, and the sensor's 1.5% failed when its pins fell between bumps.
      - medium
      - Each bump is modelled by several feed points on the M9 straps under its pad, and one bump of each rail
        sits near the sensor. The split of 0.5% and 2.0% stands.
-     - Sign-off IR check of the partition and the top, and the project's script for the drop at the sensor's
-       pins (planned).
+     - Sign-off IR check of the partition (0.52% on VSS against 0.5%, fails) and the top (passes), and the
+       project's script for the drop at the sensor's pins (0.42% and 0.59% against 1.5%, passes).
    * - S1
      - The output FIFO refused new mirrors as soon as its macro held one beat, until the macro was empty. A
        stall of 100 cycles with one passing event every 20 cycles lost four of five packets, and a receiver
@@ -112,7 +117,10 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - The top's run carries each partition's power from the partition's own workload run, drawn at its M6
        supply pins. Sign-off takes a hardened block's power from its own run by default, and the project
        checks that every macro of the top has a load.
-     - Sign-off IR check of the top, and the project's check of the macro loads (planned).
+     - Sign-off IR check of the top (passes), but the sign-off command did not take the partitions' power
+       from their own run, which is open, so the partitions' load is missing from it. The partition's
+       22.8 mW is now given in the top's configuration for the next run (open). The project's check of
+       the macro loads is not written yet (open).
    * - S3
      - A unit reset between the two beats of a packet left beat 0 at the traffic manager's receiver, which
        delimits packets by ``tlast``. The first beat after the reset was taken as beat 1 of that packet, so the
@@ -141,8 +149,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - low
      - The partitions of a side are centered on the die's horizontal center line with an 8 um channel, 12 um
        from the north and south edges.
-     - The project's floorplan check in CI (channel width, pin sides, keep-outs) and the top's floorplan run
-       (planned).
+     - The project's floorplan check in CI (channel width, pin sides, keep-outs), and ``make top-check`` on
+       the routed top: channels of 8.04 um (passes).
    * - D3
      - The AXI4-Lite ready and valid outputs are masked by the synchronized control reset, which comes from a
        flop on the core clock and can change at a core edge between two control edges. Timing then sees one core
@@ -154,8 +162,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
        control-clock register with a whole control cycle. The outputs then fall at the fourth edge that
        samples a unit reset and at the fifth, at worst, that samples a control reset alone. A master abandons
        every transfer open at a reset anyway.
-     - Testbench runs check the edges at which the outputs fall after each reset. Sign-off timing of the top,
-       ``func`` at SS, paths to ``csr_*`` outputs (planned).
+     - Testbench runs check the edges at which the outputs fall after each reset. Sign-off timing of the top:
+       the control clock meets setup by 51 ps at SS in the flat run (passes).
    * - D4
      - At full load a stall of about 10 cycles ends with the staging buffer full while up to eight beats of
        packets granted before the stall still arrive, one per cycle. Each of them must be written into the
