@@ -89,8 +89,13 @@ CAPTURE_VIEW = $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views
 	ODB_FILE=$(abspath $(CAPTURE_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(CAPTURE_RESULTS))/6_final.spef \
 	TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc VIEW_DIR=$(abspath $(CAPTURE_RESULTS)) DMC_TIMING_VIEW=1
 
-capture-views: capture-final
-	$(MAKE) --no-print-directory $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture_$(corner).lib)
+# The views and the top take the partition's final database as it stands: ORFS merges the GDS again
+# at every 'finish', which would leave the top beside a GDS that the partition's sign-off run has not
+# judged. make capture-final rebuilds the partition itself.
+capture-views: $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture_$(corner).lib)
+
+$(CAPTURE_RESULTS)/6_final.odb:
+	$(CAPTURE_FLOW) finish
 
 $(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/6_final.odb
 	$(CAPTURE_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=6_views_slow
@@ -236,15 +241,15 @@ SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timin
 	four-state four-state-cases capture-check capture-check-cases
 
 .PHONY: signoff capture-signoff top-signoff
-signoff: capture-final capture-views top-final
+signoff: capture-views $(TOP_RESULTS)/6_final.odb
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-capture-signoff: capture-final
+capture-signoff: $(CAPTURE_RESULTS)/6_final.odb
 	signoff run signoff/dmc_capture.toml -j 8 --out build/signoff/dmc_capture
 
-top-signoff: top-final
+top-signoff: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/dmc_top.toml -j 8 --out build/signoff/dmc_top

@@ -70,6 +70,11 @@ static drop                  0.52%
 DRC                          0 judged markers (13,213 in rules that stock blocks break too)
 ============================ ===========
 
+A third run, after the GDS had been merged again by a later 'finish' of the flow, ends SIGNOFF OPEN:
+24 checks pass (record too) and the same four are open. ``make capture-views`` and the top's steps
+now take the final database as it stands, so they no longer merge the partition's GDS again behind
+its sign-off run.
+
 The scan shift check (``scripts/scan_shift.py``) passes on the final netlist: 8 chains of 637 and
 638 flops, 5,100 in all, and refuses the cut and inverted cases. Not run on the partition alone:
 the flat timing and the clock insertion checks, which read both levels.

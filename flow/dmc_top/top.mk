@@ -51,6 +51,10 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# Steps after the top's GDS take its final database as it stands, as for the partition
+$(TOP_RESULTS)/6_final.odb: | top-views
+	$(TOP_FLOW) finish
+
 # Placed timing at the slow corner in the functional mode of sign-off, by path group, and the table's
 # write-back loop term by term (TOP_STAGE=3_6_place_repair_timing for the repaired placement)
 TOP_STAGE ?= 3_3_place_gp
@@ -68,10 +72,10 @@ top-clean:
 	rm -rf $(TOP_WORK_HOME)/*/asap7/dmc_top/$(TOP_VARIANT)
 
 # Floorplan targets of the routed top, and the case that the check must refuse
-top-check: top-final
+top-check: $(TOP_RESULTS)/6_final.odb
 	CHECK_ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/check_top.tcl
 
-top-check-cases: top-final
+top-check-cases: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(WORK_HOME)/cases
 	IN_ODB=$(TOP_RESULTS)/6_final.odb OUT_ODB=$(WORK_HOME)/cases/top_channel_wide.odb \
 		$(OPENROAD) tests/cases/top_channel_wide.tcl
@@ -83,7 +87,7 @@ TOP_VIEW = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
 	ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(TOP_RESULTS))/6_final.spef \
 	TIMING_SDC=$(CURDIR)/constraints/dmc_top_func.sdc VIEW_DIR=$(abspath $(TOP_RESULTS)) DMC_TIMING_VIEW=1
 
-top-views-out: top-final
+top-views-out: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(foreach corner,slow typical fast,$(TOP_RESULTS)/dmc_top_$(corner).lib)
 
 $(TOP_RESULTS)/dmc_top_slow.lib $(TOP_RESULTS)/dmc_top.lef &: $(TOP_RESULTS)/6_final.odb
