@@ -14,8 +14,8 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 
 **Status: not signed off.** Both levels are built from committed files through clock trees,
 routing, fill and GDS, and each has had a whole run of the sign-off command. The RTL is frozen
-(specification, introduction). What is closed: at the partition, 23 of the sign-off command's checks
-pass, among them bench, coverage, mutants, gate-level runs, equivalence, crossings, routing, DRC,
+(specification, introduction). What is closed: at the partition, 24 of the sign-off command's checks
+pass (its run ends SIGNOFF OPEN), among them bench, coverage, mutants, gate-level runs, equivalence, crossings, routing, DRC,
 LVS, power and corners; setup at every corner; the project's scan shift and four-state checks.
 What is open: at the partition, a 0.52% VSS drop against 0.5%, a 3.6 ps hold miss at one scan
 input and 65 ps of port-register skew (all three from choices recorded in `runs/`); at the top,
@@ -61,8 +61,13 @@ Known weak points, found by the runs or by reasoning:
 - The top's IR run carries no partition load (the sign-off command takes a hardened block's power
   from its own run only once that passes); the partition's 22.8 mW is now given in
   `signoff/dmc_top.toml` for the next run.
-- The partition inserts 4,641 hold buffers (23% of its synthesized cells), mostly on scan shift paths
-  between neighbours that hang on different clock-gate branches.
+- The partition inserts 4,641 hold buffers (23% of its synthesized cells) and the top 8,670. The worst
+  endpoints before repair were scan inputs and the ring macros' data inputs; the rest is not sorted
+  by cause yet.
+- `make signoff` and plain `make` have not run from a clean checkout in one go. Their steps were run
+  one by one in the session recorded in `runs/`, and `make handoff` ran on that build.
+- The write-back loop (review R7) is not read out term by term on the routed top, and the flow does
+  not yet keep hold padding off the bank pins.
 - The partition's source hold gates run two buffer levels ahead of its tree, which keeps the drop
   inputs' hold buffers off the outer edge but puts their registers 65 ps before the mean, more
   than the 47 ps allowed for port registers.
