@@ -38,6 +38,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+# No source line numbers in the netlist, so that moved RTL lines leave it unchanged
+export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
 # Pins are placed with the floorplan through FOOTPRINT_TCL, which makes the flow skip its own pin placer.
@@ -72,10 +74,16 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DMC_MACRO_CLOCK_PINS = fakeram*/clk
-export DMC_MACRO_CLOCK_LEAD = 1
-# The drop inputs' first registers sit behind the three source hold gates. Their input hold counts from
-# the mean clock arrival with no outside delay and 5% derates on both sides, so these gates run two
-# buffer levels (about 70 ps) ahead of the tree.
-export DMC_GATE_CLOCK_LEAD = *u_source*u_hold_gate* 2
+export DMC_MACRO_CLOCK_LEAD = 0
+# The tree is balanced over registers and macros. The drop inputs' first registers and the macros' inputs
+# meet hold with delay cells on their register legs, one HB4xp67 for most of them where three or four of
+# the smallest buffers would stand. Scan chains are stitched again in clock-leaf order after the tree
+# (scan_reorder.tcl), so that shift hops rarely see skew.
+export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_cells.tcl
 # SLVT clock buffers: the partition's latency comes on top of the top's trunk within the 600 ps cap.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# Leaf clusters of up to 30 registers within 60 um take a level off the gated trees, so the registers
+# behind the source and ring gates meet the ungated ones with little skew.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets -buf_list "$(CTS_BUF_LIST)"

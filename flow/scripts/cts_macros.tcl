@@ -86,7 +86,29 @@ proc dmc_clock_lead {iterm leaf lead root_name} {
   set box [$inst getBBox]
   set side [expr {$px - [$box xMin] < [$box xMax] - $px ? -2 : 2}]
   if {![[$inst getMaster] isBlock]} { set side 0 }
-  $stage setLocation [expr {round($px + $side * $dbu)}] [expr {round($py)}]
+  set x [expr {round($px + $side * $dbu)}]
+
+  # A macro's stage drives the macro's clock pin every cycle. It goes under the nearest M5 supply
+  # strap within 4 um, where its rails meet the grid, since the first partition run read its worst
+  # static drop on a stage 3 um from the strap.
+  if {[[$inst getMaster] isBlock]} {
+    set best ""
+    foreach net_name {VDD VSS} {
+      set supply [$block findNet $net_name]
+      if {$supply eq "NULL"} continue
+      foreach swire [$supply getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+          if {[$wire yMin] > $py || [$wire yMax] < $py} continue
+          set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          if {abs($center - $x) > 4 * $dbu || ($center > [$box xMin] && $center < [$box xMax])} continue
+          if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
+        }
+      }
+    }
+    if {$best ne ""} { set x [expr {$best - [[$stage getMaster] getWidth] / 2}] }
+  }
+  $stage setLocation $x [expr {round($py)}]
   $stage setPlacementStatus PLACED
   return [list $name [$tap getName]]
 }

@@ -300,6 +300,18 @@ foreach index [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $index] domain members
   set port [dict get $ports $index]
   set net [dict get $port in_net]
+
+  # Port buffer
+  # Ports were buffered before the chains existed, so a scan input without loads then got none.
+  if {[llength [$net getBTerms]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$index"]
+    set buffered [odb::dbNet_create $block "scan_in_buffer_${index}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [dict get $port in_box]
+    scan_place $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net $buffered
+  }
   set wire 0
   set previous {}
   foreach name $members {

@@ -1,0 +1,203 @@
+# Scan chains in clock-leaf order, after the clock tree and ahead of its timing repair
+# A shift hop between two leaves of the tree sees their skew, and between the gated trees of two
+# sources that was enough for most hops to need a hold buffer. Each chain keeps its flops and its ends,
+# and visits them one leaf net at a time: leaves by nearest neighbour from the chain's scan input,
+# flops within a leaf likewise. A synchronizer's first stage stays in front of its second stage.
+
+proc reorder_is_buffer {inst} {
+  if {[[$inst getMaster] isBlock]} { return 0 }
+  return [regexp {^(BUF|HB\d)} [[$inst getMaster] getName]]
+}
+
+proc reorder_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc reorder_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan input of the next flop on a net, or an empty string
+proc reorder_next {net} {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
+      if {$found ne ""} {
+        utl::error FLW 950 "scan_reorder: [$net getName] feeds two scan inputs"
+      }
+      set found $iterm
+    }
+  }
+  return $found
+}
+
+# Units in visiting order: nearest unfinished unit of the nearest unfinished leaf
+proc reorder_path {units start_x start_y} {
+  set leaves [dict create]
+  foreach unit $units {
+    dict lappend leaves [lindex $unit 0] $unit
+  }
+  set x $start_x
+  set y $start_y
+  set path {}
+  while {[dict size $leaves]} {
+    set best ""
+    set best_distance 0
+    dict for {leaf members} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach unit $members {
+        set sum_x [expr {$sum_x + [lindex $unit 1]}]
+        set sum_y [expr {$sum_y + [lindex $unit 2]}]
+      }
+      set distance [expr {abs($sum_x / [llength $members] - $x) + abs($sum_y / [llength $members] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set members [dict get $leaves $best]
+    dict unset leaves $best
+    while {[llength $members]} {
+      set pick 0
+      set pick_distance ""
+      for {set i 0} {$i < [llength $members]} {incr i} {
+        lassign [lindex $members $i] - unit_x unit_y
+        set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+        if {$pick_distance eq "" || $distance < $pick_distance} {
+          set pick $i
+          set pick_distance $distance
+        }
+      }
+      set unit [lindex $members $pick]
+      set members [lreplace $members $pick $pick]
+      lappend path $unit
+      lassign $unit - x y
+    }
+  }
+  return $path
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set sync_first {*u_*sync*/stage1*}
+
+set reordered 0
+set total_before 0
+set total_after 0
+set hops_before 0
+set hops_after 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+
+  # Chain start: the scan input net behind the port's buffers
+  set net [$bterm getNet]
+  set start_si ""
+  while {$net ne "NULL"} {
+    set start_si [reorder_next $net]
+    if {$start_si ne ""} break
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [reorder_is_buffer [$iterm getInst]]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    set net [[reorder_output $next] getNet]
+  }
+  if {$start_si eq ""} continue
+  set start_net $net
+
+  # Members in their present order, up to the load that leads to scan_out
+  set members {}
+  set si $start_si
+  while {$si ne ""} {
+    set inst [$si getInst]
+    lappend members $inst
+    set qn [[$inst findITerm QN] getNet]
+    if {$qn eq "NULL"} break
+    set si [reorder_next $qn]
+  }
+  set end_net [[[lindex $members end] findITerm QN] getNet]
+  set end_load ""
+  foreach iterm [$end_net getITerms] {
+    if {[$iterm isInputSignal] && [reorder_is_buffer [$iterm getInst]]} {
+      set walk [$iterm getInst]
+      while {$walk ne ""} {
+        set out [[reorder_output $walk] getNet]
+        if {[lsearch -glob [lmap port [$out getBTerms] {$port getName}] "scan_out\\\[$index\\\]"] >= 0} {
+          set end_load $iterm
+          break
+        }
+        set walk_next ""
+        foreach load [$out getITerms] {
+          if {[$load isInputSignal] && [reorder_is_buffer [$load getInst]]} { set walk_next [$load getInst] }
+        }
+        set walk $walk_next
+      }
+    }
+    if {$end_load ne ""} break
+  }
+  if {$end_load eq ""} {
+    utl::error FLW 951 "scan_reorder: chain $index does not end on a buffer of scan_out\[$index\]"
+  }
+
+  # Units keyed by the leaf net of their clock pin
+  set units {}
+  for {set i 0} {$i < [llength $members]} {incr i} {
+    set inst [lindex $members $i]
+    set unit [list $inst]
+    if {[string match $sync_first [$inst getName]] && $i + 1 < [llength $members]} {
+      incr i
+      lappend unit [lindex $members $i]
+    }
+    lassign [reorder_center $inst] x y
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lappend units [list $leaf $x $y $unit]
+  }
+
+  # Wire and leaf changes along the chain, before and after
+  set previous_leaf ""
+  set previous ""
+  foreach unit $units {
+    if {$previous ne ""} {
+      set total_before [expr {$total_before + abs([lindex $unit 1] - [lindex $previous 1]) + abs([lindex $unit 2] - [lindex $previous 2])}]
+      if {[lindex $unit 0] ne [lindex $previous 0]} { incr hops_before }
+    }
+    set previous $unit
+  }
+
+  lassign [reorder_center [$start_si getInst]] start_x start_y
+  set path [reorder_path $units $start_x $start_y]
+  set previous ""
+  foreach unit $path {
+    if {$previous ne ""} {
+      set total_after [expr {$total_after + abs([lindex $unit 1] - [lindex $previous 1]) + abs([lindex $unit 2] - [lindex $previous 2])}]
+      if {[lindex $unit 0] ne [lindex $previous 0]} { incr hops_after }
+    }
+    set previous $unit
+  }
+
+  # Stitch again
+  foreach inst $members {
+    [$inst findITerm SI] disconnect
+  }
+  $end_load disconnect
+  set net $start_net
+  foreach unit $path {
+    foreach inst [lindex $unit 3] {
+      [$inst findITerm SI] connect $net
+      set qn [$inst findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        $qn connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      }
+      set net [$qn getNet]
+    }
+  }
+  $end_load connect $net
+  incr reordered
+}
+utl::info FLW 952 [format "scan_reorder: %d chains, wire %.0f um before and %.0f um after, leaf changes %d before and %d after" \
+  $reordered [expr {double($total_before) / $dbu}] [expr {double($total_after) / $dbu}] $hops_before $hops_after]
