@@ -11,7 +11,7 @@ MACRO thermal_sensor
     USE CLOCK ;
     PORT
       LAYER M5 ;
-      RECT 12.000 0.000 12.024 0.240 ;
+      RECT 11.988 0.000 12.012 0.312 ;
     END
   END clk
   PIN start
@@ -19,7 +19,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 10.560 0.000 10.584 0.240 ;
+      RECT 10.548 0.000 10.572 0.312 ;
     END
   END start
   PIN code_valid
@@ -27,7 +27,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 10.080 0.000 10.104 0.240 ;
+      RECT 10.068 0.000 10.092 0.312 ;
     END
   END code_valid
   PIN temp_code[0]
@@ -35,7 +35,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 9.600 0.000 9.624 0.240 ;
+      RECT 9.588 0.000 9.612 0.312 ;
     END
   END temp_code[0]
   PIN temp_code[1]
@@ -43,7 +43,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 9.120 0.000 9.144 0.240 ;
+      RECT 9.108 0.000 9.132 0.312 ;
     END
   END temp_code[1]
   PIN temp_code[2]
@@ -51,7 +51,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 8.640 0.000 8.664 0.240 ;
+      RECT 8.628 0.000 8.652 0.312 ;
     END
   END temp_code[2]
   PIN temp_code[3]
@@ -59,7 +59,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 8.160 0.000 8.184 0.240 ;
+      RECT 8.148 0.000 8.172 0.312 ;
     END
   END temp_code[3]
   PIN temp_code[4]
@@ -67,7 +67,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 7.680 0.000 7.704 0.240 ;
+      RECT 7.668 0.000 7.692 0.312 ;
     END
   END temp_code[4]
   PIN temp_code[5]
@@ -75,7 +75,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 7.200 0.000 7.224 0.240 ;
+      RECT 7.188 0.000 7.212 0.312 ;
     END
   END temp_code[5]
   PIN temp_code[6]
@@ -83,7 +83,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 6.720 0.000 6.744 0.240 ;
+      RECT 6.708 0.000 6.732 0.312 ;
     END
   END temp_code[6]
   PIN temp_code[7]
@@ -91,7 +91,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 6.240 0.000 6.264 0.240 ;
+      RECT 6.228 0.000 6.252 0.312 ;
     END
   END temp_code[7]
   PIN temp_code[8]
@@ -99,7 +99,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 5.760 0.000 5.784 0.240 ;
+      RECT 5.748 0.000 5.772 0.312 ;
     END
   END temp_code[8]
   PIN temp_code[9]
@@ -107,7 +107,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 5.280 0.000 5.304 0.240 ;
+      RECT 5.268 0.000 5.292 0.312 ;
     END
   END temp_code[9]
   PIN volt_code[0]
@@ -115,7 +115,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 13.440 0.000 13.464 0.240 ;
+      RECT 13.428 0.000 13.452 0.312 ;
     END
   END volt_code[0]
   PIN volt_code[1]
@@ -123,7 +123,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 13.920 0.000 13.944 0.240 ;
+      RECT 13.908 0.000 13.932 0.312 ;
     END
   END volt_code[1]
   PIN volt_code[2]
@@ -131,7 +131,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 14.400 0.000 14.424 0.240 ;
+      RECT 14.388 0.000 14.412 0.312 ;
     END
   END volt_code[2]
   PIN volt_code[3]
@@ -139,7 +139,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 14.880 0.000 14.904 0.240 ;
+      RECT 14.868 0.000 14.892 0.312 ;
     END
   END volt_code[3]
   PIN volt_code[4]
@@ -147,7 +147,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 15.360 0.000 15.384 0.240 ;
+      RECT 15.348 0.000 15.372 0.312 ;
     END
   END volt_code[4]
   PIN volt_code[5]
@@ -155,7 +155,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 15.840 0.000 15.864 0.240 ;
+      RECT 15.828 0.000 15.852 0.312 ;
     END
   END volt_code[5]
   PIN volt_code[6]
@@ -163,7 +163,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 16.320 0.000 16.344 0.240 ;
+      RECT 16.308 0.000 16.332 0.312 ;
     END
   END volt_code[6]
   PIN volt_code[7]
@@ -171,7 +171,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 16.800 0.000 16.824 0.240 ;
+      RECT 16.788 0.000 16.812 0.312 ;
     END
   END volt_code[7]
   PIN volt_code[8]
@@ -179,7 +179,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 17.280 0.000 17.304 0.240 ;
+      RECT 17.268 0.000 17.292 0.312 ;
     END
   END volt_code[8]
   PIN volt_code[9]
@@ -187,7 +187,7 @@ MACRO thermal_sensor
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-      RECT 17.760 0.000 17.784 0.240 ;
+      RECT 17.748 0.000 17.772 0.312 ;
     END
   END volt_code[9]
   PIN VDD
@@ -220,30 +220,30 @@ MACRO thermal_sensor
     LAYER M4 ;
       RECT 0.000 0.000 24.000 18.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 5.208 0.312 ;
-      RECT 5.376 0.000 5.688 0.312 ;
-      RECT 5.856 0.000 6.168 0.312 ;
-      RECT 6.336 0.000 6.648 0.312 ;
-      RECT 6.816 0.000 7.128 0.312 ;
-      RECT 7.296 0.000 7.608 0.312 ;
-      RECT 7.776 0.000 8.088 0.312 ;
-      RECT 8.256 0.000 8.568 0.312 ;
-      RECT 8.736 0.000 9.048 0.312 ;
-      RECT 9.216 0.000 9.528 0.312 ;
-      RECT 9.696 0.000 10.008 0.312 ;
-      RECT 10.176 0.000 10.488 0.312 ;
-      RECT 10.656 0.000 11.928 0.312 ;
-      RECT 12.096 0.000 13.368 0.312 ;
-      RECT 13.536 0.000 13.848 0.312 ;
-      RECT 14.016 0.000 14.328 0.312 ;
-      RECT 14.496 0.000 14.808 0.312 ;
-      RECT 14.976 0.000 15.288 0.312 ;
-      RECT 15.456 0.000 15.768 0.312 ;
-      RECT 15.936 0.000 16.248 0.312 ;
-      RECT 16.416 0.000 16.728 0.312 ;
-      RECT 16.896 0.000 17.208 0.312 ;
-      RECT 17.376 0.000 17.688 0.312 ;
-      RECT 17.856 0.000 24.000 0.312 ;
+      RECT 0.000 0.000 5.148 0.312 ;
+      RECT 5.412 0.000 5.628 0.312 ;
+      RECT 5.892 0.000 6.108 0.312 ;
+      RECT 6.372 0.000 6.588 0.312 ;
+      RECT 6.852 0.000 7.068 0.312 ;
+      RECT 7.332 0.000 7.548 0.312 ;
+      RECT 7.812 0.000 8.028 0.312 ;
+      RECT 8.292 0.000 8.508 0.312 ;
+      RECT 8.772 0.000 8.988 0.312 ;
+      RECT 9.252 0.000 9.468 0.312 ;
+      RECT 9.732 0.000 9.948 0.312 ;
+      RECT 10.212 0.000 10.428 0.312 ;
+      RECT 10.692 0.000 11.868 0.312 ;
+      RECT 12.132 0.000 13.308 0.312 ;
+      RECT 13.572 0.000 13.788 0.312 ;
+      RECT 14.052 0.000 14.268 0.312 ;
+      RECT 14.532 0.000 14.748 0.312 ;
+      RECT 15.012 0.000 15.228 0.312 ;
+      RECT 15.492 0.000 15.708 0.312 ;
+      RECT 15.972 0.000 16.188 0.312 ;
+      RECT 16.452 0.000 16.668 0.312 ;
+      RECT 16.932 0.000 17.148 0.312 ;
+      RECT 17.412 0.000 17.628 0.312 ;
+      RECT 17.892 0.000 24.000 0.312 ;
       RECT 0.000 0.312 24.000 0.888 ;
       RECT 0.000 0.888 1.656 17.112 ;
       RECT 2.304 0.888 5.688 17.112 ;

@@ -10,10 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Clock buffers outside the center column
-# The tree's long-wire repair once put a buffer of the framer's gated net into the east edge strip, so
-# that the net crossed the partition, where no horizontal track is left. Every tree buffer that stands
-# west or east of the partitions' inner edges is moved into the lookup strip at its height. Only the
-# H and the trunk, which are built by hand, run there.
+# Only the H and the trunk, which are built by hand, should run west or east of the partitions' inner
+# edges. A tree buffer there means that its registers were placed there, so it is reported and left
+# where the tree builder put it.
 set inner {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dmc_capture"} {
@@ -24,19 +23,14 @@ foreach inst [$block getInsts] {
 set inner [lsort -integer $inner]
 set west_edge [lindex $inner 3]
 set east_edge [lindex $inner 4]
-set strip_left [expr {round(($west_edge + $east_edge) / 2 - 15 * $dbu)}]
-set strip_right [expr {round(($west_edge + $east_edge) / 2 + 15 * $dbu)}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [dmc_driver $net]
-  if {$driver eq "" || ![dmc_is_buffer $driver]} continue
-  if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ni {PLACED SUGGESTED}} continue
+  if {$driver eq "" || ![dmc_is_buffer $driver] || [$driver isDoNotTouch]} continue
   lassign [$driver getLocation] x y
   if {$x > $west_edge && $x < $east_edge} continue
-  set new_x [expr {$x <= $west_edge ? $strip_left : $strip_right}]
-  $driver setLocation $new_x $y
-  utl::info FLW 987 [format "clock_balance: %s moved from x %.1f to %.1f um" [$driver getName] \
-    [expr {double($x) / $dbu}] [expr {double($new_x) / $dbu}]]
+  utl::warn FLW 987 [format "clock_balance: tree buffer %s at (%.1f, %.1f) um, outside the center column" \
+    [$driver getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 set ::pad_cell BUFx4_ASAP7_75t_L
 

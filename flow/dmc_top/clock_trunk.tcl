@@ -31,6 +31,11 @@ proc dmc_output_net {inst} {
 set mux [dmc_find_inst {*u_clock_mux*u_mux}]
 set ctrl_gate [dmc_find_inst {*u_clock_reset*u_ctrl_gate*u_icg}]
 set root [dmc_output_net $mux]
+
+# The root mux is an AO22 cell that synthesis took in RVT. Its SLVT twin takes about 10 ps off the
+# whole tree at SS.
+set fast_mux [[ord::get_db] findMaster [regsub {_(R|L)$} [[$mux getMaster] getName] _SL]]
+if {$fast_mux ne "NULL"} { $mux swapMaster $fast_mux }
 set ctrl_root [dmc_output_net $ctrl_gate]
 
 # Macros off the clock

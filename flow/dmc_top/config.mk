@@ -51,6 +51,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) \
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_ARGS           = -noabc
 export ADDER_MAP_FILE       =
+# No source line numbers in the netlist, so that moved RTL lines leave it unchanged
+export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
 # Width: a 6 um edge strip, a partition, the center column and again a partition and a strip.
@@ -79,7 +81,7 @@ export POST_PDN_TCL         = $(DMC_TOP_DIR)/sensor_blockage.tcl
 # Scan: the top's own flops are swapped after the floorplan and stitched by location after global
 # placement, on scan_in[35:32] and scan_out[35:32]. The partitions bring their own chains.
 export POST_FLOORPLAN_TCL    = $(DMC_ROOT)/flow/scripts/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(DMC_ROOT)/flow/scripts/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(DMC_TOP_DIR)/place_strips.tcl
 export SCAN_CHAIN_COUNT      = 4
 
 # Placement
@@ -107,6 +109,8 @@ export POST_CTS_TCL           = $(DMC_TOP_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export DMC_MACRO_CLOCK_LEAD = 1
+# Delay cells for hold, after the tree and at global route (flow/scripts/hold_cells.tcl)
+export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Reports
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.
@@ -114,10 +118,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(DMC_TOP_DIR)/final_rc.tcl
 
 # Global route
-# Repair at global route is skipped. In the first routed run it spent over 20 minutes on hold
-# endpoints of the framer's header registers without moving the worst (-37.7 ps), so the top goes to
-# detailed routing with the timing of its tree stage, and the misses stand in the sign-off run.
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(DMC_FLOW_SCRIPTS)/hold_cells.tcl
 
 # GDS
 # The partitions' layout comes from their own GDS. The thermal sensor is a black box with no layout

@@ -65,6 +65,9 @@ set sensor [find_macro thermal_sensor {^u_sensor$}]
 set sensor_width [um [[$sensor getMaster] getWidth]]
 set sensor_height [um [[$sensor getMaster] getHeight]]
 set sensor_x [expr {$center_x - $sensor_width / 2}]
+# Its signal pins stand at multiples of 0.048 um from its left edge, so the left edge goes on an M5 track
+# (0.012 + 0.048 k), at most 24 nm from the center line.
+set sensor_x [expr {0.012 + 0.048 * round(($sensor_x - 0.012) / 0.048)}]
 set sensor_y [expr {$die_height - 40.0 - $sensor_height / 2}]
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0 -exact
 $sensor setPlacementStatus FIRM
@@ -73,6 +76,25 @@ set sensor_box [list [expr {$sensor_x - $keep_out}] [expr {$sensor_y - $keep_out
   [expr {$sensor_x + $sensor_width + $keep_out}] [expr {$sensor_y + $sensor_height + $keep_out}]]
 puts [format "floorplan: u_sensor center at (%.3f, %.3f)" \
   [expr {$sensor_x + $sensor_width / 2}] [expr {$sensor_y + $sensor_height / 2}]]
+
+# Sensor pin corridor
+# The keep-out in front of the signal pins must carry no supply strap, so that every pin can be left on
+# M5 and M6. pdngen leaves out straps under an obstruction, so one covers the corridor until the grid is
+# built, and sensor_blockage.tcl takes it away again.
+set pin_left ""
+set pin_right ""
+foreach mterm [[$sensor getMaster] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set box [$mterm getBBox]
+  set pin_left [expr {$pin_left eq "" ? [$box xMin] : min($pin_left, [$box xMin])}]
+  set pin_right [expr {$pin_right eq "" ? [$box xMax] : max($pin_right, [$box xMax])}]
+}
+set corridor_margin 0.2
+set corridor [list [expr {$sensor_x + [um $pin_left] - $corridor_margin}] [expr {$sensor_y - $keep_out}] \
+  [expr {$sensor_x + [um $pin_right] + $corridor_margin}] $sensor_y]
+set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+  {*}[lmap value $corridor {expr {round($value * $dbu)}}]]
+puts [format "floorplan: sensor pin corridor (%.3f, %.3f) to (%.3f, %.3f)" {*}$corridor]
 
 # Table banks
 # Two banks on each side of the lookup strip, all with their pins toward it, so the west pair is

@@ -14,9 +14,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The vertical straps stand mirror-symmetric about the die's center line, so that both edge strips have
+# their pair in the middle and the same room beside the partitions' drop pins. With a fixed offset the
+# east strip had its M5 pair 0.25 um from the east partitions' pins, and the router broke M4 and M6
+# spacing there while the west was clean.
+proc symmetric_offset {width spacing pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+  set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  set pair [expr {2 * $width + $spacing}]
+  # The offset places the first strap's center line
+  set offset [expr {fmod(($die_width - $pair) / 2 - $core_left + $width / 2, $pitch / 2)}]
+  return [format %.3f $offset]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [symmetric_offset 0.12 0.072 5.4]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 \
+  -offset [symmetric_offset 0.544 0.48 10.8]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
