@@ -218,21 +218,60 @@ ci:
 
 include flow/dmc_top/top.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the constraints
+# Hand-off to chip integration: the views of both levels, the top's routed database, the partition
+# budgets and the sensor's views, from each level's final database as it stands
 HANDOFF ?= build/handoff
+HANDOFF_BUDGETS = $(HANDOFF)/budgets
+HANDOFF_SENSOR = $(HANDOFF)/thermal_sensor
 
-.PHONY: handoff
+.PHONY: handoff handoff-views partition-budgets handoff-check handoff-check-cases
 handoff: capture-views top-views-out
-	for level in dmc_capture dmc_top; do \
-		results=$(WORK_HOME)/results/asap7/$$level/base; \
+	$(MAKE) --no-print-directory handoff-views partition-budgets handoff-check
+
+# ASAP7 has one set of extraction rules, so the flow's own extraction serves every corner, and it is
+# handed off once under each corner's name. The flow's timing views all name their library after the
+# design, which clashes when a tool loads two corners at once, so the copies take the corner's name too.
+handoff-views:
+	for entry in dmc_capture:$(CAPTURE_RESULTS) dmc_top:$(TOP_RESULTS); do \
+		level=$${entry%%:*}; \
+		results=$${entry#*:}; \
+		rm -rf $(HANDOFF)/$$level; \
 		mkdir -p $(HANDOFF)/$$level; \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 		cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib \
-			$$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
+		for corner in slow typical fast; do \
+			cp $$results/6_final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+			sed "1s/^library ($$level)/library ($${level}_$$corner)/" $$results/$${level}_$$corner.lib \
+				> $(HANDOFF)/$$level/$${level}_$$corner.lib; \
+			cp $$results/$${level}_$${corner}_latency.txt $(HANDOFF)/$$level/; \
+		done; \
+		cp $$results/$$level.lef $(HANDOFF)/$$level/; \
 		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/dmc_top/dmc_top.odb
+	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_DEF=$(HANDOFF)/dmc_top/dmc_top.def $(OPENROAD) scripts/handoff_def.tcl
+	rm -rf $(HANDOFF_SENSOR)
+	mkdir -p $(HANDOFF_SENSOR)
+	cp views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib views/thermal_sensor_ff.lib \
+		views/thermal_sensor.v tb/thermal_sensor_stimulus_pkg.sv views/thermal_sensor.rst $(HANDOFF_SENSOR)/
+
+# One SDC per partition instance from the routed top at SS, compared port by port with the flat run
+partition-budgets:
+	rm -rf $(HANDOFF_BUDGETS)
+	mkdir -p $(HANDOFF_BUDGETS)
+	FLAT_CORNER=ss FLAT_MODE=func FLAT_REPORTS=$(HANDOFF_BUDGETS) $(FLAT_STA) scripts/partition_port_slack.tcl
+	FLOW_HOME=$(FLOW_HOME) BUDGET_TOP_NETLIST=$(TOP_RESULTS)/6_final.v BUDGET_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		BUDGET_CAPTURE_VIEWS=$(CAPTURE_VIEWS) BUDGET_FLAT_SLACK=$(HANDOFF_BUDGETS)/port_slack_func_ss.tsv \
+		BUDGET_OUT=$(HANDOFF_BUDGETS) sta -no_init -no_splash -exit scripts/partition_budgets.tcl
+
+# Every view opened once in fresh sessions of the tools that chip integration uses, and a package
+# with a truncated Liberty view that the check must refuse
+handoff-check:
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(NUM_CORES) scripts/handoff_check.sh $(HANDOFF)
+
+handoff-check-cases:
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(NUM_CORES) HANDOFF_CASES=$(HANDOFF)-cases \
+		tests/cases/handoff_truncated_liberty.sh $(HANDOFF)
 
 # Whole sign-off of both levels, then the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
