@@ -49,7 +49,8 @@
       "+test=stalls",
       "+test=mixed",
       "+test=lines",
-      "+test=table"
+      "+test=table",
+      "+test=inserts"
     ]
   },
   "spec": "doc/specification.rst",

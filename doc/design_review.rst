@@ -36,9 +36,11 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - A hit on an entry of age 0 writes nothing. A sweep write-back is dropped only when a lookup wrote the
        same entry after the sweep read it, and the sweep then moves on.
      - Testbench run ``test=storm``: a single-flow storm on one pipe while an older entry must expire, which
-       must be mirrored again after its lifetime. Known gap: the rule that drops the sweep's write-back when a
-       lookup has written the held entry cannot be provoked from the ports, because the sweep's pointer and
-       timing are not visible there, and no run covers it.
+       must be mirrored again after its lifetime (passes). Testbench run ``test=table``: at ``LIFETIME`` 2, eight
+       flows, two in each bank, are refreshed in the cycle after the sweep reads them at age 1. A probe 1.5
+       rounds later hits only if the sweep dropped its write-back, so it counts the drops at the ports: 2 in
+       each of the four banks (passes). The send times were found on the RTL and must be found again when its
+       timing changes. A copy of the RTL without the drop for one of the eight sets, run by hand, fails this run.
    * - R3
      - A miss was inserted in cycle 1, while the token and room verdict came in cycle 3. A flow first seen with
        an empty bucket, or during a stream stall, was inserted, dropped, and then suppressed for good.
@@ -176,15 +178,22 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - Testbench run ``test=stalls``: full load with a receiver ready at random, all refusals counted as
        ``BUSY`` (passes).
    * - D5
-     - The victim rule (first invalid way, else the oldest, ties to the lowest way) sends inserts to way 0
-       whenever ways tie. Under an insert-heavy load bank 0's write-backs take its idle cycles, so its sweep
-       slows. At full load with every lookup a new flow, one bank-0 sweep round took 14,752 cycles against
-       8,256 for the other banks (unit-level simulation of the table). With new flows into one set, bank 0 is
-       written on most lookups until the other ways age. The entries of way 0 then expire up to about 1.8
+     - The victim rule (first invalid way, else the oldest, ties to the lowest way) sent inserts to way 0
+       whenever ways tied. Under an insert-heavy load bank 0's write-backs took its idle cycles, so its sweep
+       slowed. At full load with every lookup a new flow, one bank-0 sweep round took 14,752 cycles against
+       8,256 for the other banks (unit-level simulation of the table). With new flows into one set, bank 0 was
+       written on most lookups until the other ways aged. The entries of way 0 then expired up to about 1.8
        times later than their lifetime in rounds suggests.
      - medium
-     - Open. Rotating the tie-break origin, or letting the candidate arbiter skip a pop once a sweep has been
-       refused many times, would fix it, but both change the plan and neither is made yet. The specification
-       gives no firm round bound under an insert-heavy load (Sweep and clear).
-     - No run yet. The reference model uses its round bound only for loads whose lookups rarely write a
-       bank, and no testbench run predicts expiry under an insert-heavy load.
+     - Ties now rotate. A two-bit origin register, reset to way 0, moves on with every insert, and ties among
+       free ways and among equally old ways go to the first way counted from it. Pair bits decoded from the
+       register enter the age compares as their carry-in and the free-way terms as one OR, so the write-back
+       loop keeps its depth. The specification bounds a round under an insert-heavy load at 11,703 cycles and
+       an unrefreshed entry's life at ``LIFETIME`` x 11,703 cycles (Sweep and clear), and the model follows the
+       origin and predicts the way of every insert into a set without live entries.
+     - Testbench run ``test=inserts``: new flows at full rate on three pipes, spread over all sets and then
+       narrowed to 64, while the fourth probes 16 tracked flows at ``LIFETIME`` 1 (about one lookup in eight).
+       The longest round seen is 7,166 to 7,168 cycles for each bank and the longest life 7,166 to 7,168
+       cycles for each way, each known only to within about 520 cycles, against 11,703 (passes). A copy of
+       the RTL with the origin held at 0, run by hand, fails this run on a tracked entry still live 11,772
+       cycles after its insert. Placed timing of the loop with the rotation is not run yet.

@@ -19,7 +19,7 @@ given in the interface specification, and the design review's findings are in th
 The RTL is frozen as of commit 854cb4d, after the first whole sign-off run of the routed partition and
 coverage of 100% of lines and branches at the partition and 100% of lines and 99.7% of branches at the
 top. A later change to the RTL needs a reason from a report, a review or a failing test, and its commit
-names that reason.
+names that reason. The rotating tie order of the victim choice is such a change (design review, D5).
 
 Levels and names
 ================
@@ -207,8 +207,8 @@ cycles count from the input register.
      - Read data. An entry is live when its valid bit is set and its age is below ``LIFETIME``. It matches when
        live and tag and reason are equal. A hit with age not 0 rewrites the entry with age 0, and a hit with
        age 0 writes nothing. A miss whose token and room checks passed writes the new entry into the victim way,
-       which is the first way that is not live, else the oldest (highest age), ties to the lowest way. Any other
-       miss writes nothing.
+       which is the first way that is not live, else the oldest (highest age). Both are counted in tie order
+       (see below). Any other miss writes nothing.
    * - 2
      - Hit registered. The verdict is now determined: suppressed when hit and not forced, else rate-limited
        without a token, else busy without room, else mirrored.
@@ -227,6 +227,18 @@ up again as new next time. Forced events look up and write like the others.
 Since a refresh writes the same word as a new entry (valid, age 0, tag, reason of the candidate), all the write
 data and the address come from the input register. Only the bank enables and the selects between lookup and
 sweep depend on the read data, which keeps the write-back loop short (see Sizes and budgets).
+
+Ties in the victim choice are broken by a tie order that starts at the way held in a two-bit origin register
+and counts upwards, wrapping from way 3 to way 0. The origin is 0 after the unit reset and moves on by one way
+with every insert, and not with hits or refused misses. For example, with the origin at way 2 and ways 1 and 3
+not live, the new entry goes to way 3, and if all four ways are live with ages 3, 5, 5 and 1, it goes to way 2.
+Without the rotation every tie went to way 0, and under a stream of new flows bank 0 took most of the writes
+and its sweep fell behind (design review, D5). Four inserts in a row into an empty set fill the four ways in
+turn, starting at the origin, and while their ages still tie a fifth insert replaces the first of them.
+
+The origin only selects precomputed pair bits (way i before way j), which are settled from the register long
+before the read data arrive. They enter each age compare as its lowest bit, where they act as a carry-in, and
+each free-way term as one OR, so the write-back loop keeps its depth.
 
 Sweep and clear
 ---------------
@@ -248,11 +260,26 @@ to that bank. While the lookups write a bank rarely, a round of it lasts 4,096 t
 so with the reset value of 16 for ``LIFETIME`` an unrefreshed entry expires after 15 to 16 rounds, about 60 to
 120 us. ``LIFETIME`` of 0 treats every entry as invalid, which turns suppression off.
 
-The lookup writes that a bank gets are not bounded, so neither is its round. Under an insert-heavy load the
-victim rule sends new entries to way 0 whenever ways tie, and bank 0's write-backs take the idle cycles that its
-sweep needs (design review, D5). At full load with every lookup a new flow, one round of bank 0 took 14,752
-cycles against 8,256 for the other banks. We give no firm bound for such a load. The entries of way 0 can then
-expire up to about 1.8 times later than their lifetime in rounds suggests, about 220 us at the reset value.
+Under an insert-heavy load, with every lookup a new flow at full rate, every lookup writes one bank. At full
+load a bank has one usable cycle in two, R/2 in a round of R cycles. The sweep takes one of them for each
+invalid entry and two for each valid one, and each lookup write to the bank takes one. With all 2,048 entries
+valid and a share s of the R/2 lookups writing the bank, R/2 = 4,096 + s R/2, so R = 8,192 / (1 - s). Since ties
+rotate, the inserts spread evenly and s is close to 25%, which gives 10,923 cycles. We allow a bank 30% of the
+inserts in any one round, so under this load
+
+* a round of every bank lasts at most 8,192 / 0.7 = 11,703 cycles (11.0 us), and at least 4,096, and
+* an unrefreshed entry of every way expires at most ``LIFETIME`` x 11,703 cycles after its last write (187,248
+  cycles, 176 us, at the reset value), because it is cleared at the ``LIFETIME``-th visit of its set after
+  that write, and at least (``LIFETIME`` - 1) x 4,096 cycles after it.
+
+The bound rests on the hash spreading the flows, so that no bank is favoured by the sets that the inserts hit.
+New flows that all fall into a few sets also spread evenly, because their ways tie and the origin rotates. A
+load built to insert only into sets whose one free way lies in one bank could still slow that bank, since the
+lookups are never held back for the sweep. The testbench's ``inserts`` run measures the rounds and lifetimes at
+the ports under both kinds of load and holds them to this bound. It runs at ``LIFETIME`` 1, where a live entry
+is always of age 0 and a lookup that hits it writes nothing, so probing a tracked flow does not disturb it. At
+that lifetime many entries are already invalid when the sweep reaches them, so its rounds come out shorter
+than those of a full table, about 7,200 cycles in that run.
 
 The macros keep their contents through a reset. After the unit reset the four sweeps therefore write zero
 entries to sets 0 to 2,047, one set per cycle in all four banks at once, which takes 2,048 cycles (design

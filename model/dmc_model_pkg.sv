@@ -11,10 +11,11 @@ package dmc_model_pkg;
   localparam int TABLE_CLEAR_CYCLES = 2048;
 
   // Sweep round: at least two cycles per entry. At most four per valid entry while the lookups write the bank
-  // rarely, which covers single events and a storm of one flow. A load in which most lookups insert gets no
-  // bound, because inserts favour bank 0 and take its sweep's cycles, so no test predicts expiry under it.
+  // rarely, which covers single events and a storm of one flow. When every lookup inserts, a bank that takes at
+  // most 30% of the inserts needs 4 * SETS / 0.7 cycles, rounded up.
   localparam longint ROUND_MIN = 2 * SETS;
   localparam longint ROUND_MAX_LOADED = 4 * SETS + 64;
+  localparam longint ROUND_MAX_INSERTS = 11703;
   localparam logic [31:0] ID_VALUE = 32'h444D_4301;
   localparam int LIFETIME_RESET = 16;
   localparam int SENSOR_INTERVAL_RESET = 1000;
@@ -209,6 +210,8 @@ package dmc_model_pkg;
   // known only as bounds: after its last write it stays valid for at least LIFETIME - 1 shortest rounds and is gone
   // after LIFETIME longest rounds. Lookups between those bounds are reported as uncertain. So is every entry that
   // the sweep may have cleared while LIFETIME was 0, and every entry of a set whose victim could not be told.
+  // Ties go to the first way counted from the tie origin, which moves on with every insert. Once the model cannot
+  // tell whether a lookup inserted, it no longer knows the origin, and every later victim is uncertain.
   class suppression_table_model;
     typedef struct {
       bit          valid;
@@ -223,6 +226,8 @@ package dmc_model_pkg;
     int     lifetime;
     longint round_min;
     longint round_max;
+    longint inserts;
+    bit     origin_known;
 
     function new(longint round_min = ROUND_MIN, longint round_max = ROUND_MAX_LOADED);
       this.round_min = round_min;
@@ -232,7 +237,17 @@ package dmc_model_pkg;
 
     function void reset();
       lifetime = LIFETIME_RESET;
+      inserts = 0;
+      origin_known = 1;
       clear();
+    endfunction
+
+    function int tie_origin();
+      return int'(inserts % WAYS);
+    endfunction
+
+    function void forget_origin();
+      origin_known = 0;
     endfunction
 
     function void write_lifetime(int value);
@@ -291,24 +306,54 @@ package dmc_model_pkg;
       return found;
     endfunction
 
-    // First invalid way, else the oldest, ties to the lowest way
+    // First way that is not live, else the oldest, both counted from the tie origin. When the choice is not
+    // certain, every entry that the table may have replaced instead is put in doubt.
     function int victim(int set, longint now, output bit certain);
+      int chosen;
       int oldest;
-      certain = !doubtful[set];
-      for (int way = 0; way < WAYS; way++) begin
+      certain = !doubtful[set] && origin_known;
+      chosen = -1;
+      for (int step = 0; step < WAYS && chosen < 0; step++) begin
+        int way;
         certainty_e state;
+        way = (tie_origin() + step) % WAYS;
         state = entry_valid(set, way, now);
-        if (state == CERTAIN_NO) return way;
+        if (state == CERTAIN_NO) chosen = way;
         if (state == UNCERTAIN) certain = 0;
       end
-      oldest = 0;
-      for (int way = 1; way < WAYS; way++) begin
+      oldest = tie_origin();
+      for (int step = 1; step < WAYS; step++) begin
+        int way;
+        way = (tie_origin() + step) % WAYS;
         if (entries[set][way].written_at < entries[set][oldest].written_at) oldest = way;
       end
-      for (int way = 0; way < WAYS; way++) begin
-        if (way != oldest && entries[set][way].written_at - entries[set][oldest].written_at < round_max) certain = 0;
+      if (chosen < 0) begin
+        chosen = oldest;
+        for (int way = 0; way < WAYS; way++) begin
+          if (way != oldest && entries[set][way].written_at - entries[set][oldest].written_at < round_max) certain = 0;
+        end
       end
-      return oldest;
+      if (!certain) begin
+        doubtful[set] = 1;
+        for (int way = 0; way < WAYS; way++) begin
+          bit maybe_free;
+          bit maybe_oldest;
+          maybe_free = entry_valid(set, way, now) == UNCERTAIN;
+          maybe_oldest = entry_valid(set, chosen, now) != CERTAIN_NO
+                         && entries[set][way].written_at - entries[set][oldest].written_at < round_max;
+          if (maybe_free || maybe_oldest) entries[set][way].doubtful = 1;
+        end
+      end
+      return chosen;
+    endfunction
+
+    function void write_entry(int set, int way, logic [31:0] hash, logic [8:0] reason, longint now);
+      entries[set][way].valid = 1;
+      entries[set][way].tag = hash_tag(hash);
+      entries[set][way].reason = reason;
+      entries[set][way].written_at = now;
+      entries[set][way].doubtful = 0;
+      inserts++;
     endfunction
 
     // One lookup with its write-back; the result is what the table holds for the flow
@@ -323,17 +368,30 @@ package dmc_model_pkg;
         entries[set][way].written_at = now;
       end
       if (hit != CERTAIN_YES && token_ok && room_ok) begin
+        // An entry that may have expired is rewritten where it was, and whether the table inserted stays open
+        if (hit == UNCERTAIN) forget_origin();
         if (way < 0) begin
           way = victim(set, now, certain);
-          if (!certain) doubtful[set] = 1;
+        end else begin
+          doubtful[set] = 1;
         end
-        entries[set][way].valid = 1;
-        entries[set][way].tag = hash_tag(hash);
-        entries[set][way].reason = reason;
-        entries[set][way].written_at = now;
-        entries[set][way].doubtful = 0;
+        write_entry(set, way, hash, reason, now);
       end
       return hit;
+    endfunction
+
+    // A lookup seen to miss and insert, from a mirrored packet of an unforced event. Its flow was not live, so the
+    // victim is chosen as if any entry of the flow were gone. Returns the way and whether it is certain.
+    function int observed_insert(logic [31:0] hash, logic [8:0] reason, longint now, output bit certain);
+      int set;
+      int way;
+      set = int'(hash_set(hash));
+      for (int index = 0; index < WAYS; index++) begin
+        if (entries[set][index].tag == hash_tag(hash) && entries[set][index].reason == reason) entries[set][index].valid = 0;
+      end
+      way = victim(set, now, certain);
+      write_entry(set, way, hash, reason, now);
+      return way;
     endfunction
   endclass
 
@@ -608,6 +666,7 @@ package dmc_model_pkg;
       lookups++;
       token = buckets[reason_bucket(reason)].token_ok(now);
       hit = table_model.lookup(prediction.hash, reason, token == CERTAIN_YES, room_ok, now);
+      if (token == UNCERTAIN && hit != CERTAIN_YES && room_ok) table_model.forget_origin();
       if (hit == UNCERTAIN && !prediction.forced) prediction.certain = 0;
       if (token == UNCERTAIN && (hit != CERTAIN_YES || prediction.forced)) prediction.certain = 0;
       prediction.outcome = verdict_rule(hit == CERTAIN_YES, prediction.forced, token == CERTAIN_YES, room_ok);

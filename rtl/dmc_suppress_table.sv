@@ -65,6 +65,8 @@ module dmc_suppress_table (
   logic [3:0][38:0] read_data;
   logic [3:0]       lookup_write;
   logic             hit;
+  logic             inserted;
+  logic [1:0]       tie_origin;
 
   logic [3:0][10:0] idle_address;
   logic [3:0]       bank_enable;
@@ -165,11 +167,25 @@ module dmc_suppress_table (
     .tag            (request_hash[31:11]),
     .reason         (request_reason),
     .lifetime       (lifetime),
+    .tie_origin     (tie_origin),
     .lookup         (cycle1_valid),
     .insert_allowed (token_available && room_available),
     .hit            (hit),
     .write_enable   (lookup_write)
   );
+
+  // Tie order origin
+  // It moves on with every new entry, so that inserts into sets whose ways tie spread over all four banks
+  // rather than piling onto bank 0 and starving its sweep.
+  assign inserted = cycle1_valid && token_available && room_available && !hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_origin <= 2'd0;
+    end else if (inserted) begin
+      tie_origin <= tie_origin + 2'd1;
+    end
+  end
 
   // Bank ports
   // The lookup reads every bank in cycle 0 and writes at most one in cycle 1, and the sweep gets all other accesses.

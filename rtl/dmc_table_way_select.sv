@@ -4,6 +4,7 @@ module dmc_table_way_select (
   input  logic [20:0]      tag,
   input  logic [8:0]       reason,
   input  logic [7:0]       lifetime,
+  input  logic [1:0]       tie_origin,
   input  logic             lookup,
   input  logic             insert_allowed,
   output logic             hit,
@@ -20,6 +21,12 @@ module dmc_table_way_select (
   logic [3:0]      first_free;
   logic [3:0]      oldest;
   logic [3:0]      victim;
+  logic            before_01;
+  logic            before_02;
+  logic            before_03;
+  logic            before_12;
+  logic            before_13;
+  logic            before_23;
   logic            older_01;
   logic            older_02;
   logic            older_03;
@@ -35,19 +42,30 @@ module dmc_table_way_select (
     assign refresh_ready[way] = lookup && live[way] && age[way] != 8'd0;
   end
 
-  // Pairwise age order, lower way wins a tie
-  assign older_01 = age[0] >= age[1];
-  assign older_02 = age[0] >= age[2];
-  assign older_03 = age[0] >= age[3];
-  assign older_12 = age[1] >= age[2];
-  assign older_13 = age[1] >= age[3];
-  assign older_23 = age[2] >= age[3];
+  // Tie order
+  // Ties go to the first way counted from tie_origin upwards. before_ij says that way i comes before way j,
+  // and it is decoded from the register alone, so it is settled long before the read data arrive.
+  assign before_01 = tie_origin != 2'd1;
+  assign before_02 = tie_origin != 2'd1 && tie_origin != 2'd2;
+  assign before_03 = tie_origin == 2'd0;
+  assign before_12 = tie_origin != 2'd2;
+  assign before_13 = tie_origin != 2'd2 && tie_origin != 2'd3;
+  assign before_23 = tie_origin != 2'd3;
 
-  // Victim: first free way, else the oldest
-  assign first_free[0] = !live[0];
-  assign first_free[1] = !live[1] && live[0];
-  assign first_free[2] = !live[2] && live[1] && live[0];
-  assign first_free[3] = !live[3] && live[2] && live[1] && live[0];
+  // Pairwise age order
+  // The tie bit is the compare's lowest bit, where it acts as a carry-in and adds no depth to the loop.
+  assign older_01 = {age[0], before_01} >= {age[1], 1'b1};
+  assign older_02 = {age[0], before_02} >= {age[2], 1'b1};
+  assign older_03 = {age[0], before_03} >= {age[3], 1'b1};
+  assign older_12 = {age[1], before_12} >= {age[2], 1'b1};
+  assign older_13 = {age[1], before_13} >= {age[3], 1'b1};
+  assign older_23 = {age[2], before_23} >= {age[3], 1'b1};
+
+  // Victim: first free way in tie order, else the oldest
+  assign first_free[0] = !live[0] && (live[1] || before_01) && (live[2] || before_02) && (live[3] || before_03);
+  assign first_free[1] = !live[1] && (live[0] || !before_01) && (live[2] || before_12) && (live[3] || before_13);
+  assign first_free[2] = !live[2] && (live[0] || !before_02) && (live[1] || !before_12) && (live[3] || before_23);
+  assign first_free[3] = !live[3] && (live[0] || !before_03) && (live[1] || !before_13) && (live[2] || !before_23);
 
   assign oldest[0] = older_01 && older_02 && older_03;
   assign oldest[1] = !older_01 && older_12 && older_13;

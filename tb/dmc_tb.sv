@@ -63,6 +63,8 @@ module dmc_tb;
     logic [7:0]  slot;
     logic [31:0] sequence_number;
     logic [63:0] cycle_time;
+    logic [31:0] hash;
+    logic [8:0]  reason;
   } received_packet_t;
 
   typedef struct packed {
@@ -205,6 +207,9 @@ module dmc_tb;
   bit          force_unsettled = 0;
   logic [31:0] next_flow = GENERATED_FLOWS;
   bit          used_hash [logic [40:0]];
+  bit          reserved_sets [SETS] = '{default: 1'b0};
+  int          narrow_sets = 0;
+  logic [10:0] narrow_base = '0;
   ready_mode_e ready_mode = READY_ALWAYS;
   int          ready_rate = 1024;
 
@@ -351,13 +356,19 @@ module dmc_tb;
     return {bucket, 5'(mix32(flow ^ 32'h7777))};
   endfunction
 
+  // Sets open to fresh flows: all but the reserved ones, or only the narrow_sets sets from narrow_base on
+  function automatic bit set_open(logic [10:0] set);
+    if (reserved_sets[set]) return 0;
+    return narrow_sets == 0 || int'(11'(set - narrow_base)) < narrow_sets;
+  endfunction
+
   // A fresh flow never shares hash and reason with an earlier one, so it always misses
   function automatic logic [31:0] fresh_flow(logic [8:0] reason);
     logic [31:0] hash;
     do begin
       next_flow++;
       hash = flow_hash(flow_key_of(next_flow), reason);
-    end while (used_hash.exists({reason, hash}));
+    end while (used_hash.exists({reason, hash}) || !set_open(hash_set(hash)));
     used_hash[{reason, hash}] = 1;
     return next_flow;
   endfunction
@@ -562,6 +573,8 @@ module dmc_tb;
     packet.slot = shim.slot;
     packet.sequence_number = shim.sequence_number;
     packet.cycle_time = shim.cycle_time;
+    packet.hash = shim.hash;
+    packet.reason = shim.reason;
     received.push_back(packet);
     if (exact_mode) begin
       expected_packet_t wanted;
@@ -1184,6 +1197,7 @@ module dmc_tb;
       "mixed": run_mixed();
       "lines": run_lines();
       "table": run_table();
+      "inserts": run_inserts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

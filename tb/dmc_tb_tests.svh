@@ -1255,12 +1255,18 @@
     expect_mirrored(3, flows[4], reason, 0, "the fifth flow after it was inserted");
   endtask
 
-  // A lookup that writes the entry which the sweep of its bank holds must make the sweep drop its write-back. With
-  // LIFETIME 2 the write-back of an entry read at age 1 would expire the entry that the lookup has just refreshed.
-  // After the clear the sweep reads set s of bank 0 about 2 * s cycles later in each round, and each lookup below
-  // shifts the sets after it, so the send times (cycles after the reset release) were found on the RTL: each meets
-  // the second pass over its flow's set in the cycle after the sweep's read. Other times only weaken the test.
-  localparam int SWEEP_FLOWS = 6;
+  // R2: a lookup that writes the entry which the sweep of its bank holds makes the sweep drop its write-back. With
+  // LIFETIME 2 an entry read at age 1 would be written back expired, over the refresh that the lookup has just made.
+  // Eight flows go into empty sets after the clear, so the tie origin puts two into each way. In an idle unit the
+  // sweeps read set s about 2 * s cycles into each round, and each lookup shifts the sets after it, so the send
+  // times (cycles after the reset release) were found on the RTL: each refresh has its cycle 0 right after the
+  // sweep's read on the flow's second visit. After a drop the sweep has moved on without ageing the entry, so the
+  // next visit leaves it live and only the one after clears it. Had the refresh come before the read, the next
+  // visit would clear it, and had it come after the write-back, it would miss. The probe 1.5 rounds after the
+  // refresh therefore hits only if the sweep dropped its write-back, which makes it the cover of the rule as well
+  // as its check. When the RTL's timing changes, these times must be found again.
+  localparam int SWEEP_FLOWS = 8;
+  localparam longint SIGNATURE_DELAY = 6200;
 
   function automatic logic [10:0] sweep_set(int index);
     return 11'(512 + 160 * index);
@@ -1268,30 +1274,55 @@
 
   function automatic longint sweep_probe_time(int index);
     case (index)
-      0: return 7179;
-      1: return 7500;
-      2: return 7823;
-      3: return 8144;
-      4: return 8467;
-      default: return 8788;
+      0: return 7167;
+      1: return 7486;
+      2: return 7807;
+      3: return 8126;
+      4: return 8449;
+      5: return 8769;
+      6: return 9088;
+      default: return 9408;
     endcase
   endfunction
 
   task automatic sweep_write_back_case();
     logic [31:0] flows [SWEEP_FLOWS];
-    logic [31:0] id;
+    logic [31:0] refreshes [SWEEP_FLOWS];
+    logic [31:0] signatures [SWEEP_FLOWS];
+    int ways [SWEEP_FLOWS];
+    int covered [WAYS];
     logic [8:0] reason;
     reason = 9'h00B;
     write_lifetime(2);
     flows[0] = flow_in_set(sweep_set(0), reason, DIRECTED_FLOWS + 32'h3000);
     for (int n = 1; n < SWEEP_FLOWS; n++) flows[n] = flow_in_set(sweep_set(n), reason, flows[n - 1]);
-    for (int n = 0; n < SWEEP_FLOWS; n++) expect_mirrored(0, flows[n], reason, 1, "a new flow before the sweep passes its set");
+    for (int n = 0; n < SWEEP_FLOWS; n++) begin
+      bit certain;
+      ways[n] = model.table_model.observed_insert(flow_hash(flow_key_of(flows[n]), reason), reason, cycle, certain);
+      if (!certain) fail($sformatf("bench: the model cannot tell the way of flow %h", flows[n]));
+      expect_mirrored(0, flows[n], reason, 1, "a new flow before the sweep passes its set");
+    end
     for (int n = 0; n < SWEEP_FLOWS; n++) begin
       while (cycle < core_release + sweep_probe_time(n)) step();
-      send_event(0, 0, flows[n], reason, id);
+      send_event(0, 0, flows[n], reason, refreshes[n]);
+    end
+    for (int n = 0; n < SWEEP_FLOWS; n++) begin
+      while (cycle < core_release + sweep_probe_time(n) + SIGNATURE_DELAY) step();
+      send_event(0, 0, flows[n], reason, signatures[n]);
     end
     step(SETTLE_CYCLES);
-    for (int n = 0; n < SWEEP_FLOWS; n++) expect_mirrored(1, flows[n], reason, 0, "a flow refreshed as the sweep passed its set");
+    for (int way = 0; way < WAYS; way++) covered[way] = 0;
+    for (int n = 0; n < SWEEP_FLOWS; n++) begin
+      if (was_mirrored(refreshes[n])) fail($sformatf("R2: flow %h expired before its refresh", flows[n]));
+      if (was_mirrored(signatures[n])) begin
+        fail($sformatf("R2: flow %h of way %0d expired a round early, so the sweep of its bank did not drop its write-back",
+                       flows[n], ways[n]));
+      end else begin
+        covered[ways[n]]++;
+      end
+    end
+    $display("R2: the sweep dropped its write-back for %0d, %0d, %0d and %0d refreshed flows in banks 0 to 3", covered[0],
+             covered[1], covered[2], covered[3]);
     write_lifetime(LIFETIME_RESET);
   endtask
 
@@ -1303,4 +1334,193 @@
     full_set_case(11'h6A3);
     drain();
     check_conservation(zero_snapshot(), EXPECT_ANY, "table");
+  endtask
+
+  // Insert-heavy load (design review, D5): every lookup a new flow at full rate, on pipes 0 to 2, first spread over
+  // all sets and then narrowed to a few. Pipe 3 probes 16 tracked flows, each alone in a reserved set. With
+  // LIFETIME 1 a live entry is always of age 0, so a probe that hits writes nothing and leaves the entry as it was,
+  // and the first probe that misses shows that the entry's bank has swept its set. The miss inserts the flow again,
+  // into the way that the model gives, so two entries of one flow in one way bracket a sweep round of that bank.
+
+  localparam int TRACKED_FLOWS = 16;
+  localparam int PROBE_PERIOD = 256;
+  localparam int INSERTS_RATE = 80;
+  localparam int SPREAD_CYCLES = 60000;
+  localparam int NARROW_CYCLES = 20000;
+  localparam int NARROW_SETS = 64;
+  localparam logic [10:0] NARROW_BASE = 11'd1000;
+  localparam logic [8:0] REASON_TRACKED = 9'h0F3;
+  localparam int MIN_ROUND_SAMPLES = 5;
+
+  typedef struct {
+    int          flow_index;
+    logic [31:0] id;
+    longint      sent;
+  } probe_t;
+
+  probe_t probes [$];
+  bit     probing = 0;
+
+  function automatic logic [10:0] tracked_set(int index);
+    return 11'(64 + 128 * index);
+  endfunction
+
+  // The cycle counter is 0 in the cycle after edge release + 2 and is taken in lookup cycle 4
+  function automatic longint lookup_cycle(received_packet_t packet);
+    return longint'(packet.cycle_time) + core_release + 2 - 4;
+  endfunction
+
+  task automatic send_probes(logic [31:0] flows [TRACKED_FLOWS]);
+    while (probing) begin
+      for (int index = 0; index < TRACKED_FLOWS; index++) begin
+        probe_t probe;
+        probe.flow_index = index;
+        probe.sent = cycle;
+        send_event(3, index % SOURCES, flows[index], REASON_TRACKED, probe.id);
+        probes.push_back(probe);
+        step(PROBE_PERIOD / TRACKED_FLOWS);
+      end
+    end
+  endtask
+
+  task automatic run_inserts();
+    logic [31:0] flows [TRACKED_FLOWS];
+    received_packet_t tracked [logic [31:0]];
+    int tracked_way [logic [31:0]];
+    longint latency_min;
+    longint latency_max;
+    longint unmirrored_probes;
+    longint round_seen [WAYS];
+    longint round_upper [WAYS];
+    int round_samples [WAYS];
+    longint life_seen [WAYS];
+    longint life_upper [WAYS];
+    int life_samples [WAYS];
+    counter_set_t now;
+    cycle_limit = 100000;
+    power_on_reset();
+    write_lifetime(1);
+    for (int index = 0; index < TRACKED_FLOWS; index++) begin
+      reserved_sets[tracked_set(index)] = 1;
+      flows[index] = flow_in_set(tracked_set(index), REASON_TRACKED, DIRECTED_FLOWS + 32'h4000 + 32'(index << 12));
+    end
+
+    // load and probes
+    probing = 1;
+    fork
+      send_probes(flows);
+      begin
+        start_generators(INSERTS_RATE, 4'b0111);
+        step(SPREAD_CYCLES);
+        narrow_sets = NARROW_SETS;
+        narrow_base = NARROW_BASE;
+        step(NARROW_CYCLES);
+        stop_generators();
+        probing = 0;
+      end
+    join
+    narrow_sets = 0;
+    drain();
+    read_counters(now);
+    if (now.busy != 0 || now.rate_limited != 0) fail("inserts: events were refused with unlimited tokens and a ready stream");
+
+    // Every mirrored event inserted, in stream order, so the model follows the tie origin. A tracked flow misses
+    // only when its set holds no live entry, so its way must be certain.
+    foreach (received[index]) begin
+      int way;
+      bit certain;
+      if (model.table_model.inserts != longint'(received[index].sequence_number)) fail("inserts: the model lost count of the inserts");
+      way = model.table_model.observed_insert(received[index].hash, received[index].reason, lookup_cycle(received[index]), certain);
+      if (received[index].lane >= lane_of(3, 0)) begin
+        if (!certain) fail($sformatf("inserts: the model cannot tell the way of tracked event %h", received[index].id));
+        tracked[received[index].id] = received[index];
+        tracked_way[received[index].id] = way;
+      end
+    end
+
+    // Probe latency from the probes that were mirrored
+    latency_min = cycle_limit;
+    latency_max = 0;
+    unmirrored_probes = 0;
+    foreach (probes[index]) begin
+      if (tracked.exists(probes[index].id)) begin
+        longint latency;
+        latency = lookup_cycle(tracked[probes[index].id]) - probes[index].sent;
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+      end else begin
+        unmirrored_probes++;
+      end
+    end
+    if (longint'(now.suppressed) != unmirrored_probes) begin
+      fail($sformatf("inserts: %0d events were suppressed and %0d probes were not mirrored", now.suppressed, unmirrored_probes));
+    end
+
+    // Entries of each tracked flow: inserted at start, seen live up to alive, gone at end. Its lifetime lies
+    // between alive - start and end - start, and a round between two entries of one way is bracketed alike.
+    for (int way = 0; way < WAYS; way++) begin
+      round_seen[way] = 0;
+      round_upper[way] = 0;
+      round_samples[way] = 0;
+      life_seen[way] = 0;
+      life_upper[way] = 0;
+      life_samples[way] = 0;
+    end
+    for (int flow_index = 0; flow_index < TRACKED_FLOWS; flow_index++) begin
+      bit open;
+      int way;
+      longint start;
+      longint alive;
+      int last_way;
+      longint last_alive;
+      longint last_end;
+      open = 0;
+      last_way = -1;
+      foreach (probes[index]) begin
+        if (probes[index].flow_index != flow_index) continue;
+        if (!tracked.exists(probes[index].id)) begin
+          if (!open) fail($sformatf("inserts: probe %h hit before its flow was inserted", probes[index].id));
+          alive = probes[index].sent + latency_min;
+          if (alive - start > ROUND_MAX_INSERTS) begin
+            fail($sformatf("inserts: an entry of way %0d was live %0d cycles after its insert", way, alive - start));
+          end
+        end else begin
+          longint finish;
+          finish = lookup_cycle(tracked[probes[index].id]);
+          if (open) begin
+            if (alive - start > life_seen[way]) life_seen[way] = alive - start;
+            if (finish - start > life_upper[way]) life_upper[way] = finish - start;
+            life_samples[way]++;
+            if (last_way == way) begin
+              if (alive - last_end > ROUND_MAX_INSERTS) begin
+                fail($sformatf("inserts: bank %0d took %0d cycles or more for a sweep round", way, alive - last_end));
+              end
+              if (finish - last_alive < ROUND_MIN) begin
+                fail($sformatf("inserts: bank %0d swept a set twice within %0d cycles", way, finish - last_alive));
+              end
+              if (alive - last_end > round_seen[way]) round_seen[way] = alive - last_end;
+              if (finish - last_alive > round_upper[way]) round_upper[way] = finish - last_alive;
+              round_samples[way]++;
+            end
+            last_way = way;
+            last_alive = alive;
+            last_end = finish;
+          end
+          open = 1;
+          way = tracked_way[probes[index].id];
+          start = finish;
+          alive = start;
+        end
+      end
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      if (round_samples[way] < MIN_ROUND_SAMPLES) fail($sformatf("inserts: only %0d sweep rounds of bank %0d were bracketed", round_samples[way], way));
+      $display("inserts: bank %0d, %0d rounds bracketed, the longest %0d to %0d cycles; way %0d, %0d entries, the longest live %0d to %0d cycles",
+               way, round_samples[way], round_seen[way], round_upper[way], way, life_samples[way], life_seen[way], life_upper[way]);
+    end
+    $display("inserts: probe latency %0d to %0d cycles, bound %0d cycles for a round and for a lifetime at LIFETIME 1", latency_min,
+             latency_max, ROUND_MAX_INSERTS);
+    for (int way = 0; way < WAYS; way++) $display("FIGURE sweep_round_bank%0d %0d", way, round_seen[way]);
+    for (int way = 0; way < WAYS; way++) $display("FIGURE lifetime_way%0d %0d", way, life_seen[way]);
+    check_conservation(zero_snapshot(), EXPECT_ANY, "inserts");
   endtask

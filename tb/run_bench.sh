@@ -20,6 +20,7 @@ runs=(
   "+test=mixed"
   "+test=lines"
   "+test=table"
+  "+test=inserts"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

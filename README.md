@@ -71,10 +71,12 @@ Known weak points, found by the runs or by reasoning:
 - The partition's source hold gates run two buffer levels ahead of its tree, which keeps the drop
   inputs' hold buffers off the outer edge but puts their registers 65 ps before the mean, more
   than the 47 ps allowed for port registers.
-- Under an insert-heavy load bank 0's sweep slows (review row D5), so entries of way 0 can
-  expire later than their lifetime in rounds suggests. No fix is made yet.
-- The sweep's rule that drops a write-back after a lookup wrote the same entry has no bench run
-  that reaches it from the ports.
+- Ties in the victim choice now rotate over the ways (review row D5), and the bench's `inserts` run
+  holds sweep rounds and entry lifetimes to the specification's bound. The routed timing of the
+  write-back loop with this change has not been run.
+- The bench's `table` run reaches the sweep's rule that drops a write-back after a lookup wrote the
+  same entry with send times found on the RTL, so they must be found again when the RTL's timing
+  changes.
 - Synthesis of the same RTL gave 19,425 and 19,433 cells in two runs, so a rebuild from scratch
   can differ slightly from the recorded layout.
 
