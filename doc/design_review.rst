@@ -196,4 +196,7 @@ sign-off run that covers it, and says "planned" where that run has not been made
        The longest round seen is 7,166 to 7,168 cycles for each bank and the longest life 7,166 to 7,168
        cycles for each way, each known only to within about 520 cycles, against 11,703 (passes). A copy of
        the RTL with the origin held at 0, run by hand, fails this run on a tracked entry still live 11,772
-       cycles after its insert. Placed timing of the loop with the rotation is not run yet.
+       cycles after its insert. The change was read against the specification apart from its writing: an
+       SBY proof (smtbmc, z3) shows the way select's hit and write enables equal to a reference written from
+       the specification's rule for every age, lifetime and origin, and the same proof fails on the old
+       module. The routed loop is read in the run record of the second top run (``make loop-report``).

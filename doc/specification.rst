@@ -816,9 +816,13 @@ synthesis sets both figures, and ``CAND_DEPTH`` is then chosen between 8 and 32 
 23,500 cells. Each queue entry is 52 flops.
 
 The first synthesis at the SS corner gave 15,338 cells at a depth of 8, 16,601 at 16 and 19,425 at 32, and the
-top's own logic 21,638 cells. ``CAND_DEPTH`` is therefore 32, the nearest the plan, which leaves the partition
-4,075 cells (17%) under its planned size; the top is 35% over its plan and within its ceiling. No function was
-added or removed to move either figure.
+top 21,638 cells. ``CAND_DEPTH`` is therefore 32, the nearest the plan. The sizes that the design has are the
+measured ones from the frozen RTL: 19,433 cells for a partition (three of them the ring macros) and 21,460 for
+the top (ten of them the partitions, banks, FIFO and sensor). The partition's figure moved from 19,425 when the
+simulation assertions went behind ``ifndef SYNTHESIS``, which changed no logic but renumbered the netlist that
+the mapper reads, and the top's when the victim's tie order began to rotate (design review, D5). A rebuild of
+the same RTL gives the same netlist. The partition is 4,067 cells (17%) under the plan of 23,500 and the top
+34% over its plan of 16,000, within its ceiling. No function was added or removed to move either figure.
 
 At an average of 0.14 um2 per cell (scan flops are 0.36 um2, logic cells 0.06 to 0.13 um2), 23,500 cells take
 about 3,290 um2. With the three ring macros (3,511 um2) the partition needs 6,800 um2 at 53% utilization, or

@@ -326,8 +326,8 @@
     expect_event(3, 1, DIRECTED_FLOWS + 32'h201, 9'h001, VERDICT_MIRRORED, "a new flow after LIFETIME 0");
     expect_event(3, 0, DIRECTED_FLOWS + 32'h201, 9'h001, VERDICT_SUPPRESSED, "a flow written after LIFETIME 0");
 
-    // Four ways of one set hold four flows. After two rounds every entry has aged, a hit makes way 0 the youngest,
-    // and a fifth flow must take the oldest way and leave way 0 alone.
+    // Four ways of one set hold four flows. After two rounds every entry has aged, a hit makes the first flow's
+    // way the youngest, and a fifth flow must take the oldest way and leave the first flow alone.
     flows[0] = DIRECTED_FLOWS + 32'h300;
     while (!model.table_model.set_empty(int'(hash_set(flow_hash(flow_key_of(flows[0]), 9'h002))))) flows[0]++;
     set = hash_set(flow_hash(flow_key_of(flows[0]), 9'h002));
