@@ -158,11 +158,17 @@ FLAT_STA = FLOW_HOME=$(FLOW_HOME) \
 	FLAT_CAPTURE_NETLIST=$(CAPTURE_RESULTS)/6_final.v FLAT_CAPTURE_SPEF=$(CAPTURE_RESULTS)/6_final.spef \
 	sta -no_init -no_splash -exit
 
-.PHONY: flat-timing flat-timing-cases clock-insertion clock-insertion-cases
+.PHONY: flat-timing flat-timing-cases clock-insertion clock-insertion-cases loop-report
 flat-timing:
 	status=0; for corner in ss ff; do for mode in func shift; do \
 		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_OUT)/timing $(FLAT_STA) scripts/flat_timing.tcl || status=1; \
 	done; done; exit $$status
+
+# The write-back loop and the sensor's interface, path by path, at SS and FF
+loop-report:
+	for corner in ss ff; do \
+		FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_OUT)/loop $(FLAT_STA) scripts/loop_report.tcl || exit 1; \
+	done
 
 clock-insertion:
 	status=0; for corner in ss ff tt; do \
@@ -275,7 +281,7 @@ handoff-check-cases:
 
 # Whole sign-off of both levels, then the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
-SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timing clock-insertion \
+SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timing clock-insertion loop-report \
 	flat-timing-cases clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases \
 	four-state four-state-cases capture-check capture-check-cases
 

@@ -29,8 +29,8 @@ set core [at_mean_arrival core_clk]
 set drop_inputs [get_ports {ing_valid ing_data* adm_valid adm_data* egr_valid egr_data*}]
 set_input_delay {*}$core -max 450 $drop_inputs
 # The top sees these pins through the partition's view, with the derates of its own trunk and H that
-# no common clock path takes back (about 35 ps at FF). The padding for that goes on the registers'
-# legs here, so the top needs no hold buffers in its edge strips.
+# no common clock path takes back (about 35 ps at FF). The padding for that goes on the
+# registers' legs here, so the top needs few hold buffers in its edge strips.
 set_input_delay {*}$core -min -40 $drop_inputs
 
 # Top interface and scan ports on the inner edge

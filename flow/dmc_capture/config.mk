@@ -74,7 +74,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DMC_MACRO_CLOCK_PINS = fakeram*/clk
-export DMC_MACRO_CLOCK_LEAD = 0
+# A macro's stage stands beside its clock pin, 46 to 81 um from the nearest leaf, and that wire put the
+# macros 30 to 40 ps after the registers around them. One level ahead brings them back to the mean.
+export DMC_MACRO_CLOCK_LEAD = 1
 # The tree is balanced over registers and macros. The drop inputs' first registers and the macros' inputs
 # meet hold with delay cells on their register legs, one HB4xp67 for most of them where three or four of
 # the smallest buffers would stand. Scan chains are stitched again in clock-leaf order after the tree
@@ -82,8 +84,5 @@ export DMC_MACRO_CLOCK_LEAD = 0
 export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_cells.tcl
 # SLVT clock buffers: the partition's latency comes on top of the top's trunk within the 600 ps cap.
-# Leaf clusters of up to 30 registers within 60 um take a level off the gated trees, so the registers
-# behind the source and ring gates meet the ungated ones with little skew.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets -buf_list "$(CTS_BUF_LIST)"
+# The stock leaf clusters keep the clock-pin slew within its limit (larger ones took it to 99 ps at TT).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL

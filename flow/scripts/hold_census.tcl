@@ -1,7 +1,7 @@
 # Hold buffers of a database by cause and by place
 # Each buffer that hold repair inserted (hold*) is followed through buffers to its endpoint and back to
-# its source, and counted as a drop input, another input port, a scan shift hop, a macro input or a
-# register-to-register path. HOLD_CENSUS_ODB names the database, HOLD_CENSUS_EDGE the distance (um)
+# its source, and counted as a drop input, another input port, a scan shift hop, an SRAM or block input
+# or a register-to-register path. HOLD_CENSUS_ODB names the database, HOLD_CENSUS_EDGE the distance (um)
 # from the die edge that counts as the outer edge.
 
 read_db $::env(HOLD_CENSUS_ODB)
@@ -87,7 +87,14 @@ foreach inst [$block getInsts] {
   } elseif {[string match *dbBTerm* $endpoint]} {
     set cause "output port"
   } elseif {[[[$endpoint getInst] getMaster] isBlock]} {
-    set cause "macro input"
+    set master [[[$endpoint getInst] getMaster] getName]
+    if {[string match fakeram* $master]} {
+      set cause "SRAM input"
+    } elseif {$source ne "" && [string match *dbBTerm* $source]} {
+      set cause "drop input"
+    } else {
+      set cause "$master input"
+    }
   } elseif {[[$endpoint getMTerm] getName] eq "SI"} {
     set cause "scan shift hop"
   } elseif {$source ne "" && [string match *dbBTerm* $source]} {

@@ -35,6 +35,25 @@ proc reorder_next {net} {
   return $found
 }
 
+# Scan input reached from a net, straight or through buffers that serve only that hop (the flow
+# buffers long hops). Returns the scan input and those buffers, or an empty list.
+proc reorder_follow {net {depth 0}} {
+  set si [reorder_next $net]
+  if {$si ne ""} { return [list $si {}] }
+  if {$depth > 20} { return {} }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![reorder_is_buffer [$iterm getInst]]} continue
+    set inst [$iterm getInst]
+    set out [[reorder_output $inst] getNet]
+    if {$out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]]} continue
+    set found [reorder_follow $out [expr {$depth + 1}]]
+    if {[llength $found]} {
+      return [list [lindex $found 0] [concat [list $inst] [lindex $found 1]]]
+    }
+  }
+  return {}
+}
+
 # Units in visiting order: nearest unfinished unit of the nearest unfinished leaf
 proc reorder_path {units start_x start_y} {
   set leaves [dict create]
@@ -87,6 +106,7 @@ set dbu [$block getDefUnits]
 set sync_first {*u_*sync*/stage1*}
 
 set reordered 0
+set removed_buffers 0
 set total_before 0
 set total_after 0
 set hops_before 0
@@ -112,30 +132,34 @@ foreach bterm [$block getBTerms] {
 
   # Members in their present order, up to the load that leads to scan_out
   set members {}
+  set hop_buffers {}
   set si $start_si
   while {$si ne ""} {
     set inst [$si getInst]
     lappend members $inst
     set qn [[$inst findITerm QN] getNet]
     if {$qn eq "NULL"} break
-    set si [reorder_next $qn]
+    set found [reorder_follow $qn]
+    if {![llength $found]} break
+    lassign $found si buffers
+    lappend hop_buffers {*}$buffers
   }
   set end_net [[[lindex $members end] findITerm QN] getNet]
   set end_load ""
   foreach iterm [$end_net getITerms] {
-    if {[$iterm isInputSignal] && [reorder_is_buffer [$iterm getInst]]} {
-      set walk [$iterm getInst]
-      while {$walk ne ""} {
-        set out [[reorder_output $walk] getNet]
-        if {[lsearch -glob [lmap port [$out getBTerms] {$port getName}] "scan_out\\\[$index\\\]"] >= 0} {
-          set end_load $iterm
-          break
-        }
-        set walk_next ""
-        foreach load [$out getITerms] {
-          if {[$load isInputSignal] && [reorder_is_buffer [$load getInst]]} { set walk_next [$load getInst] }
-        }
-        set walk $walk_next
+    if {![$iterm isInputSignal] || ![reorder_is_buffer [$iterm getInst]]} continue
+    set queue [list [$iterm getInst]]
+    set seen 0
+    while {[llength $queue] && [incr seen] < 200} {
+      set queue [lassign $queue walk]
+      set out [[reorder_output $walk] getNet]
+      if {$out eq "NULL"} continue
+      if {[lsearch -exact [lmap port [$out getBTerms] {$port getName}] "scan_out\[$index\]"] >= 0} {
+        set end_load $iterm
+        break
+      }
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [reorder_is_buffer [$load getInst]]} { lappend queue [$load getInst] }
       }
     }
     if {$end_load ne ""} break
@@ -185,6 +209,12 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm SI] disconnect
   }
   $end_load disconnect
+  incr removed_buffers [llength $hop_buffers]
+  foreach inst $hop_buffers {
+    set out [[reorder_output $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+  }
   set net $start_net
   foreach unit $path {
     foreach inst [lindex $unit 3] {
@@ -199,5 +229,5 @@ foreach bterm [$block getBTerms] {
   $end_load connect $net
   incr reordered
 }
-utl::info FLW 952 [format "scan_reorder: %d chains, wire %.0f um before and %.0f um after, leaf changes %d before and %d after" \
-  $reordered [expr {double($total_before) / $dbu}] [expr {double($total_after) / $dbu}] $hops_before $hops_after]
+utl::info FLW 952 [format "scan_reorder: %d chains, %d hop buffers removed, wire %.0f um before and %.0f um after, leaf changes %d before and %d after" \
+  $reordered $removed_buffers [expr {double($total_before) / $dbu}] [expr {double($total_after) / $dbu}] $hops_before $hops_after]
