@@ -60,12 +60,18 @@ module dmc_cand_queue #(
   assign count = 6'(entries);
 
   // The top counts pushes and never pops an empty queue
-  // Checked only once a reset has been seen, since registers power up at random values.
+  // Checked only after a reset of at least eight cycles. Registers power up at random values, and the
+  // reset registers can give a short low pulse at power-up that clears only part of the logic.
 `ifndef SYNTHESIS
-  logic checks_on = 1'b0;
+  logic       checks_on = 1'b0;
+  logic [3:0] reset_cycles = 4'd0;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (reset_cycles != 4'd15)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles >= 4'd8)
       checks_on <= 1'b1;
     if (rst_n && checks_on && pop_q)
       assert (entries != '0);

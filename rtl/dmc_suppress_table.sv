@@ -131,13 +131,19 @@ module dmc_suppress_table (
   end
 
   // Lookups at least two cycles apart
-  // Checked only once a reset has been seen, since registers power up at random values and rst_n is
-  // itself a register.
+  // Checked only after a reset of at least eight cycles. Registers power up at random values, and the
+  // reset registers can give a short low pulse at power-up that clears only part of the logic.
 `ifndef SYNTHESIS
-  logic checks_on = 1'b0;
+  logic       checks_on = 1'b0;
+  logic [3:0] reset_cycles = 4'd0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd15) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles >= 4'd8) begin
       checks_on <= 1'b1;
     end
     if (rst_n && checks_on && cycle0_valid) begin
