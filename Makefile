@@ -279,6 +279,14 @@ handoff-check-cases:
 	FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(NUM_CORES) HANDOFF_CASES=$(HANDOFF)-cases \
 		tests/cases/handoff_truncated_liberty.sh $(HANDOFF)
 
+# Pictures of both routed levels for the README
+.PHONY: images
+images:
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(CAPTURE_RESULTS)/6_final.odb IMAGE_FILE=doc/images/dmc_capture_routed.png \
+		IMAGE_WIDTH=420 openroad -gui -no_init flow/scripts/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=doc/images/dmc_top_routed.png \
+		IMAGE_WIDTH=600 openroad -gui -no_init flow/scripts/routed_image.tcl
+
 # Whole sign-off of both levels, then the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
 SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timing clock-insertion loop-report \
