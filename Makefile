@@ -73,8 +73,22 @@ capture-cts: capture-detail
 capture-route: capture-cts
 	$(CAPTURE_FLOW) route
 
+# ECO on the routed database (flow/scripts/eco_repair.tcl): the last slew, hold and setup misses, with
+# the routed parasitics. It writes the filled database again, and the flow's final report, netlist,
+# SPEF and GDS follow from it.
+define eco_stage
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_ODB=$(abspath $(2))/6_1_fill.odb DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts
+	$(1) do-6_report do-gds
+endef
+
 capture-final: capture-route
 	$(CAPTURE_FLOW) finish
+
+# The ECO stage on the partition stops in detailed routing (DRT-1231) and is not part of the build yet
+.PHONY: capture-eco
+capture-eco: $(CAPTURE_RESULTS)/6_final.odb
+	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 
 # Setup at the slow corner after detailed placement, in the functional mode of sign-off
 capture-timing: capture-detail

@@ -100,7 +100,11 @@ implant-layer obstructions end 45 nm lower; no routing layer and no pin differs.
 from seed 2 on the ring's simulation assertion at 2 ns, during the power-up reset: a short low pulse
 of the partition's reset register switched the check on while the rest of the logic still held its
 random state. The three simulation assertions now wait for a reset of eight cycles (the interface
-specification asks for sixteen); the gate-level runs were repeated on their own (below).
+specification asks for sixteen); ``signoff run --only gatesim`` on the same layout then passed 22 of
+22. The top's whole run was made without ``--record``, so its ``record`` check compares with the
+figures of the first top run and fails. The top's ``clocks`` check is open on clock-pin slew: 100.95
+ps at TT on ``u_table/request_hash[25]`` and 61 other top register pins, against 60 ps; its port
+registers pass. Sensor-pin drop (``make sensor-ir``): 0.42% VDD, 0.61% VSS.
 
 Flat timing, clock insertion and the write-back loop
 ---------------------------------------------------
@@ -121,9 +125,9 @@ Every sink is now under the 600 ps cap (526 ps against 690 ps). The skew misses:
 clock stage, one level ahead, comes 83 ps before the next-earliest sink, and the top's registers
 (mean 457 ps) sit 30 to 50 ps before the partitions, because the top was balanced to the first
 partition run's internal latency (210.2 ps) and the final partition has 223.7 ps, besides the
-routed H. Each partition spreads 65 ps. The control clock meets (21 ps of skew). The clock slew
-reported on ``clk_lead_u_sensor/A`` (134.9 ps) is the input of the sensor's stage; the sensor's own
-clock pin is not over the 30 ps limit in this report.
+routed H. Each partition spreads 65 ps. The control clock meets (21 ps of skew). The highest clock
+slew in the report is 134.9 ps at the input of the sensor's clock stage (``clk_lead_u_sensor/A``);
+the report does not list the sensor's own clock pin, whose 30 ps limit is not checked here.
 
 ``make loop-report`` at SS: the write-back loop misses setup by 9.2 ps, from ``u_bank3`` read data to
 ``u_bank0``'s write data. Its terms: the bank's read (239.8 ps with the 10% derate), compare, victim
@@ -132,11 +136,29 @@ choice and write mux to the pin at 1,306.3 ps, against a bank-0 clock 78 ps earl
 logic fits; the bank-to-bank skew takes the budget's 15 ps many times over. The sensor's interface
 meets with room at SS (outputs +1,087 ps, inputs +1,284 ps) and FF (hold +262 and +27.9 ps).
 
+ECO on the routed databases
+---------------------------
+
+``flow/scripts/eco_repair.tcl`` reads a level's final database with its SPEF for both corners (the
+flow's slack then equalled sign-off's: +10.05 and +2.73 ps at the partition), starts an incremental
+global route, repairs slew, setup and hold with only new and resized cells free to move, routes the
+changed nets again and writes the filled database for the flow's final report. Two attempts:
+
+- Partition: 4 slew buffers and 2 hold cells, 6 cells in all. Detailed routing of the touched nets
+  stopped with ``DRT-1231``, "Pin u_arbiter/line_count[158]/SE does not have access point", on a
+  flop 44 um from the nearest new cell. Routing again every net of cells within 2 um of a new cell,
+  and all nets of that flop, made it stop in pin access with the same error and no pin named.
+- Top: 78 slew buffers, 17 resized cells and 5 hold cells; 3,392 nets to route again. It stopped
+  with ``DRT-1231`` on ``u_fifo/g_stage[0].entry[192]/D``, also untouched.
+
+The cause is not found. The targets ``capture-eco`` and ``top-eco`` run the stage; they are not part
+of the build.
+
 What is not done
 ----------------
 
-- No ECO stage yet for the last misses: one partition net's slew, the top's seven setup and nine
-  hold endpoints, its 60 slew pins and the one routing marker.
+- The last misses (one partition net's slew, the top's seven setup and nine hold endpoints, its 60
+  slew pins and the one routing marker) wait for an ECO stage that completes.
 - The top's clock tree is not balanced again to the final partition, and the banks' and FIFO's clock
   stages are not matched to each other, which the skew and the loop need.
 - ``make signoff`` did not run from a clean checkout; each step was run by hand on the build above.

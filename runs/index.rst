@@ -30,4 +30,12 @@ dmc_top, 2db655f               clock tree         -49.7    -200     -3.2  -     
 dmc_top, 2db655f               global route       -        -        -     0        -   -        top_signoff.rst
 dmc_top, 2db655f               sign-off, routed   -242.3   -        -66.7 0        194 -        top_signoff.rst
 both levels, flat              sta, routed        -238.8   -        -67.9 -        -   -        top_signoff.rst
+dmc_capture, p1 (no leads)     clock tree         met      0        +8.1  -        -   -        clock_trees.rst
+dmc_capture, p1e (clusters 30) global route       met      0        -     0        -   -        clock_trees.rst
+dmc_capture, rc1               sign-off, routed   -12.4    -        +0.4  0        0   -        closure_second_run.rst
+dmc_capture, rc2 (base)        sign-off, routed   +10.1    0        +2.7  0        0   7,503    closure_second_run.rst
+dmc_top, t2 (old views)        clock tree         -24.1    -55      -27.5 -        -   -        clock_trees.rst
+dmc_top, base (fe9ad81 RTL)    global route       -2.3     -2       -     0        -   -        hold.rst
+dmc_top, base (fe9ad81 RTL)    sign-off, routed   -14.5    -        -6.6  0        1   -        closure_second_run.rst
+both levels, flat, second run  sta, routed        -12.7    -        +2.8  -        -   -        closure_second_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================

@@ -51,6 +51,10 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/6_final.odb
+	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
+
 # Steps after the top's GDS take its final database as it stands, as for the partition
 $(TOP_RESULTS)/6_final.odb: | top-views
 	$(TOP_FLOW) finish

@@ -13,72 +13,67 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
 **Status: not signed off.** Both levels are built from committed files through clock trees,
-routing, fill and GDS, and each has had a whole run of the sign-off command. The RTL is frozen
-(specification, introduction). What is closed: at the partition, 24 of the sign-off command's checks
-pass (its run ends SIGNOFF OPEN), among them bench, coverage, mutants, gate-level runs, equivalence, crossings, routing, DRC,
-LVS, power and corners; setup at every corner; the project's scan shift and four-state checks.
-What is open: at the partition, a 0.52% VSS drop against 0.5%, a 3.6 ps hold miss at one scan
-input and 65 ps of port-register skew (all three from choices recorded in `runs/`); at the top,
-setup (-242 ps) and hold (-67 ps at FF) with parasitics, 194 routing markers and one short at the
-east partitions' edge and at the sensor's pins, clock slew on the framer's header registers, and
-across both levels the flat timing (-239 ps setup, -68 ps hold), the 600 ps insertion cap (690 ps)
-and the 100 ps skew limit (377 ps). Every open item stands in `signoff/pending` with its figure and cause.
+routing, fill and GDS, and each has had a whole run of the sign-off command on the layout of
+commit 066767b (RTL of fe9ad81). The RTL is frozen (specification, introduction); the changes
+since are the victim's rotating tie order (design review, D5) and simulation-only assertion
+timing. What is closed: at the partition, every check of the sign-off command but `electrical`
+(setup, hold, clocks, port-register skew, IR, routing, DRC, LVS, bench, coverage, mutants,
+gate-level runs, equivalence); at the top, hold and setup within 15 ps, IR, DRC, LVS, bench,
+coverage, mutants and equivalence; across both levels flat hold and the 600 ps insertion cap;
+the project's scan shift, four-state, floorplan, sensor-pin drop and hand-off checks. What is
+open stands in `signoff/pending` with its figure and cause: one partition net over the slew limit,
+the top's 7 setup and 9 hold endpoints (-14.5 and -6.6 ps), 60 top pins over the slew limit, one
+router marker at the sensor keep-out, clock-pin slew on 62 top registers, the top's abstract of an
+earlier partition run, flat setup (-12.7 ps) and the 100 ps skew limit (193.6 ps, 111 ps without the
+FIFO macro).
 
 ## Targets and results
 
-Partition figures are from the sign-off run of commit 854cb4d (`runs/capture_signoff.rst`), top
-figures from the layout of commit 2db655f (`runs/top_signoff.rst`), bench and mutant figures from the runs named.
+Figures are from the second routed run of both levels (`runs/closure_second_run.rst`), built from
+commit 066767b: the partition's sign-off run, the top's sign-off run, and the project's scripts on
+those layouts. Bench and mutant figures are from the runs named.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
-| bench runs on RTL | all pass | 10 of 10 | `signoff` bench, both levels |
+| sweep round, entry life under inserts | 11,703 cycles | 7,168 / 7,168 (every bank, every way) | bench, run `test=inserts` |
+| bench runs on RTL | all pass | 15 of 15 items (top), 13 of 13 (partition) | `signoff` bench, both levels |
 | coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.7% | `signoff` coverage, both levels |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19, partition 28 / 18 | `signoff` mutants, both levels |
-| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,422 | partition sign-off run |
-| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,638 | top sign-off run |
-| partition setup / hold, SS, routed | no negative slack | +29.7 / -3.6 ps (one scan input) | partition sign-off run |
-| top setup / hold, routed | no negative slack | -242 ps (SS) / -67 ps (FF) | top sign-off run |
-| flat setup / hold across both levels | no negative slack | -238.8 ps (SS) / -67.9 ps (FF) | `make flat-timing` |
-| clock insertion, core / control | 600 / 715 ps | 690.4 / 494.3 ps at SS (partitions 434 to 549 ps) | `make clock-insertion` |
-| skew across both levels | 100 ps | 376.7 ps core, 38.2 ps control (SS) | `make clock-insertion` |
-| port-register skew, partition | 47 ps (5%) | 65 ps at SS | partition sign-off run |
-| static IR drop, partition / top | 0.5% / 2.0% | 0.52% (VSS) / passes, without the partitions' own load | sign-off runs |
-| IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.59% VSS | `make sensor-ir` |
-| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 63.8% routed, 1.288 | partition sign-off run |
+| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,433 | partition synthesis |
+| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,460 | top synthesis |
+| die area, partition / top | 12,970 / 102,400 um2 | 12,964 / 102,379 um2 | outlines |
+| partition setup / hold, routed | no negative slack | +10.1 ps (SS) / +2.7 ps (FF) | partition sign-off run |
+| top setup / hold, routed | no negative slack | -14.5 ps (SS, 7 endpoints) / -6.6 ps (FF, 6) | top sign-off run |
+| flat setup / hold across both levels | no negative slack | -12.7 ps (SS) / +2.8 ps (FF) | `make flat-timing` |
+| write-back loop, setup at SS | no negative slack | -9.2 ps (bank 0's clock 78 ps before bank 3's) | `make loop-report` |
+| clock insertion, core / control | 600 / 715 ps | 525.6 / 469.8 ps at SS | `make clock-insertion` |
+| skew across both levels | 100 ps | 193.6 ps core (111 ps without the FIFO macro), 20.8 ps control | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 21.3 ps / passes | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 43.9 ps, top 100.95 ps (62 pins over) | sign-off runs |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.48% / passes with the partitions' load | sign-off runs |
+| IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
+| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62% routed, 1.288 | partition flow |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | partition 7.3% (2,149 of 29,443 cells, routed), top 9.3% (43,635 cells) | count on the routed database, `make top-check` |
-| DRC, LVS | clean | partition clean; top 25 judged DRC markers and one short (VSS to a signal, M6) | sign-off runs |
+| SLVT share | at most 32% | top 11.4% of 30,218 cells | `make top-check` |
+| hold cells, partition / top | (none) | 3,811 / 1,024 (7,745 / 8,670 before) | `flow/scripts/hold_census.tcl` |
+| DRC, LVS | clean | partition clean; top DRC and LVS pass, one router marker | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
-- The framer's header registers hang on tree buffers that the tree builder put into the east edge
-  strip and the flow moved back, so they arrive up to 690 ps with 352 ps of slew. They cause the
-  top's worst setup, hold and insertion figures.
-- The top skips repair at global route (it stalled on those header registers), so hold at FF misses
-  at 4,673 endpoints.
-- Routing leaves markers where the east partitions' drop pins meet the edge strip and at the
-  sensor's M5 pins under its blockage; the west partitions have none.
-- The top's IR run carries no partition load (the sign-off command takes a hardened block's power
-  from its own run only once that passes); the partition's 22.8 mW is now given in
-  `signoff/dmc_top.toml` for the next run.
-- The partition inserts 4,641 hold buffers (23% of its synthesized cells) and the top 8,670. The worst
-  endpoints before repair were scan inputs and the ring macros' data inputs; the rest is not sorted
-  by cause yet.
-- `make signoff` and plain `make` have not run from a clean checkout in one go. Their steps were run
-  one by one in the session recorded in `runs/`, and `make handoff` ran on that build.
-- The write-back loop (review R7) is not read out term by term on the routed top, and the flow does
-  not yet keep hold padding off the bank pins.
-- The partition's source hold gates run two buffer levels ahead of its tree, which keeps the drop
-  inputs' hold buffers off the outer edge but puts their registers 65 ps before the mean, more
-  than the 47 ps allowed for port registers.
-- Ties in the victim choice now rotate over the ways (review row D5), and the bench's `inserts` run
-  holds sweep rounds and entry lifetimes to the specification's bound. The routed timing of the
-  write-back loop with this change has not been run.
-- The bench's `table` run reaches the sweep's rule that drops a write-back after a lookup wrote the
-  same entry with send times found on the RTL, so they must be found again when the RTL's timing
-  changes.
-- Synthesis of the same RTL gave 19,425 and 19,433 cells in two runs, so a rebuild from scratch
-  can differ slightly from the recorded layout.
+- The top was balanced to the first partition run of this pass (internal latency 210.2 ps at SS);
+  the final partition has 223.7 ps, so the top's registers sit 30 to 50 ps before the partitions'.
+  The FIFO macro's clock stage, one level ahead, comes 83 ps before any other sink, and the four
+  banks' stages differ by up to 78 ps, which costs the write-back loop its setup.
+- An ECO stage on the routed database (`flow/scripts/eco_repair.tcl`, `make capture-eco`,
+  `make top-eco`) is written but does not complete: the partition's detailed route stops with
+  DRT-1231 (a pin without an access point) on a cell that the ECO did not touch. It is not part
+  of the build.
+- The top's whole sign-off run was made without `--record`, so its `record` check fails on the
+  figures of the previous run; the partition's run recorded its figures.
+- The partition's macro clock stage beside `u_header_lo` still has the worst drop (0.48%); the
+  change meant to put it under an M5 strap did not move it.
+- `make signoff` and plain `make` have not run from a clean checkout in one go. Their steps were
+  run one by one in the session recorded in `runs/`.
 
 ## Building and testing
 
@@ -86,7 +81,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 17 min 38 s on a 15-core development machine (commit 302bb23, with an empty HOME). It
+It took 21 min 16 s on a 15-core development machine shared with two layout runs (commit 45517c1, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
