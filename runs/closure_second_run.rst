@@ -127,7 +127,10 @@ clock stage, one level ahead, comes 83 ps before the next-earliest sink, and the
 partition run's internal latency (210.2 ps) and the final partition has 223.7 ps, besides the
 routed H. Each partition spreads 65 ps. The control clock meets (21 ps of skew). The highest clock
 slew in the report is 134.9 ps at the input of the sensor's clock stage (``clk_lead_u_sensor/A``);
-the report does not list the sensor's own clock pin, whose 30 ps limit is not checked here.
+the report does not list the sensor's own clock pin. An sta query on the same flat design read its
+slew as 16.4 ps at SS, 12.6 ps at TT and 12.5 ps at FF, under the 30 ps limit, which the sensor's Liberty
+view sets on that pin and the sign-off command's slew check applies (the sensor is not among its
+misses).
 
 ``make loop-report`` at SS: the write-back loop misses setup by 9.2 ps, from ``u_bank3`` read data to
 ``u_bank0``'s write data. Its terms: the bank's read (239.8 ps with the 10% derate), compare, victim
