@@ -9,10 +9,12 @@ supply on M8 and M9, and its abstract blocks every layer from M1 to M9 over the 
 routes nothing across it. The chip connects the signal pins on the four edges and the VDD and VSS straps on
 M9.
 
-Layout figures below are from the current routed databases, the partition's layout of commit 854cb4d and
-the top's of commit 2db655f. Timing, clock and power figures name the run they come from, in the run
-records "Partition routed and signed off, first whole run" and "Top routed, first whole sign-off run and
-flat timing". The release run rebuilds both levels, and these figures will then be refreshed.
+Every layout, timing, clock and power figure below is from the second routed run of both levels, the
+layout of commit 066767b, and from the hand-off package that ``make handoff`` built from its databases. The
+run record "Second routed run of both levels" gives the sign-off runs of both levels and the flat reports,
+and the hand-off check of that layout is described under Hand-off package. For the partition this is the
+second and final of its two runs in that pass. The release run rebuilds both levels, and these figures will
+then be refreshed.
 
 Pins
 ====
@@ -109,8 +111,9 @@ center column and north to a hub at the die center, from which an H reaches the 
 
 The chip's tree must treat the ``core_clk`` pin as a sink with the unit's own insertion delay behind it. The
 unit's timing views carry that insertion in their arcs, and the mean over the top's registers is written
-beside them (``dmc_top_<corner>_latency.txt``, 448.0 ps at SS, 353.6 ps at TT and 303.7 ps at FF). The flat
-clock report over both levels (``make clock-insertion``, recorded in the top's run record) gives:
+beside them (``dmc_top_<corner>_latency.txt``, 453.9 ps at SS, 357.9 ps at TT and 306.6 ps at FF). The flat
+clock report over both levels (``make clock-insertion``, recorded in the run record "Second routed run of
+both levels") gives:
 
 .. list-table::
    :header-rows: 1
@@ -120,25 +123,27 @@ clock report over both levels (``make clock-insertion``, recorded in the top's r
      - SS
      - TT
      - FF
-   * - all 25,746 core-clock registers and macros
-     - 496.7
-     - 393.7
-     - 339.5
-   * - the top's registers
-     - 453.0
-     - 356.8
-     - 305.8
+   * - all 25,748 core-clock registers and macros
+     - 489.4
+     - 389.1
+     - 336.2
+   * - the top's 5,336 registers and macros
+     - 457.3
+     - 360.1
+     - 308.1
    * - partition registers, per partition
-     - 499.6 to 514.3
-     - 395.6 to 409.0
-     - 340.9 to 353.7
+     - 487.8 to 505.6
+     - 387.7 to 403.7
+     - 335.0 to 350.0
    * - control-clock registers
-     - 469.6
-     - 361.6
-     - 303.7
+     - 458.0
+     - 354.3
+     - 299.1
 
-The earliest sink is the output FIFO macro at 313.7 ps (SS) and the latest are the framer's header registers
-at up to 690.4 ps, which break the 600 ps cap and the 100 ps skew limit (see What is not signed off).
+Every sink is under the 600 ps cap. The earliest is the output FIFO macro at 332.1 ps (SS), whose clock
+stage runs one level ahead, and the latest are registers of ``u_capture1`` at 525.6 ps, so the core clock
+spreads 193.6 ps against the 100 ps skew limit (see What is not signed off). The control clock spreads
+20.8 ps.
 
 The control clock is the core clock divided by two inside the unit, and its rising edges fall on every
 second core edge. ``ctrl_clken`` is a registered core-clock output that is high in every core cycle that ends
@@ -169,8 +174,9 @@ Supply
 ======
 
 VDD and VSS are the unit's M9 straps, 1.6 um wide, running north to south from y = 1.07 to 289.18 um. The
-straps of each rail are 12.5 um apart, with a VSS strap 3.2 um west of every VDD strap. M8 straps of the same size cross them, and M7 straps reach down
-to the partitions' M6 supply pins. The grid is written by the top's power-grid script.
+straps of each rail are 12.5 um apart, with a VSS strap 3.2 um west of every VDD strap. M8 straps of the
+same size cross them, and M7 straps reach down to the partitions' M6 supply pins. The grid is written by the
+top's power-grid script.
 
 The unit's IR analysis feeds each rail from bumps of 16 um pads on a 50 um grid, 35 bumps per rail: VDD at x
 = 12.5 + 50k um, VSS at x = 37.5 + 50k um (k = 0 to 6), both at y = 50, 100, 150, 200 and 250 um. The
@@ -183,30 +189,31 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (whole sign-off runs)
+   * - Figure (sign-off runs of the second routed run)
      - Value
      - Limit
-   * - top power, bench workload at TT, without the partitions
-     - 52.9 mW
+   * - unit power, bench workload at TT, with the partitions
+     - 142.4 mW
      -
    * - partition power, same workload, each
-     - 22.8 mW
+     - 22.9 mW
      -
-   * - current per rail at 0.7 V, both levels, estimate
-     - about 206 mA
+   * - current per rail at 0.7 V, estimate
+     - about 203 mA
      -
-   * - static drop at the top, VDD / VSS, without the partitions' load
-     - 0.82% / 1.32%
+   * - static drop at the top, VDD / VSS, with the partitions' load
+     - 1.11% / 1.66%
      - 2.0%
    * - static drop inside a partition, VDD / VSS
-     - 0.49% / 0.52%
+     - 0.48% / 0.48%
      - 0.5%
    * - static drop at the sensor's pins, VDD / VSS (``make sensor-ir``)
-     - 0.42% / 0.59%
+     - 0.42% / 0.61%
      - 1.5%
 
-The current per rail adds the two runs, since the top's run carried no power for the partitions, so
-91 mW of the 144 mW rest on the partition's own run.
+The top's run loads each partition with 22.8 mW, a figure set in the top's sign-off configuration, because
+the sign-off command reads a block's power from the block's own run only once that run passes. The
+partition's own run gives 22.9 mW, so the unit's power is about 0.4 mW low.
 
 Thermal sensor
 ==============
@@ -218,7 +225,8 @@ this puts the sensor on the thermal map's spot.
 
 Inside the unit the sensor's 4 um keep-out (x = 160.36 to 192.36 um, y = 237.25 to 263.25 um) is free of
 cells, routing blockages keep every signal from crossing it, leaving only a corridor in front of its pins on
-the south edge, and no clock net crosses it on any layer. The sensor is fed from M6 straps at 2.7 um pitch over it, down to its M5 bars,
+the south edge, and no clock net crosses it on any layer. The sensor's own clock arrives through that
+corridor. The sensor is fed from M6 straps at 2.7 um pitch over it, down to its M5 bars,
 and draws 1.5 mA. Since the unit's abstract blocks every layer, the chip cannot route over the sensor, and
 its own M9 connections above the unit carry only supply. Views and their figures are in the package folder
 ``thermal_sensor``.
@@ -247,19 +255,16 @@ clock domains or levels.
    * - ``scan_in[32]``, ``scan_out[32]``
      - top, control-clock registers
      - 175, inverted
-   * - ``scan_in[33]`` and ``[35]``, ``scan_out[33]`` and ``[35]``
+   * - ``scan_in[35:33]``, ``scan_out[35:33]``
      - top, core-clock registers
-     - 1,776, not inverted
-   * - ``scan_in[34]``, ``scan_out[34]``
-     - top, core-clock registers
-     - 1,777, inverted
+     - 1,777 each, inverted
 
 An inverted chain returns the complement of what was shifted in, because the kit's scan flops drive an
 inverted output. The lengths come from the project's scan shift simulation (``make scan-shift``) on the final
-netlists, recorded in both run records. The partition chains were shifted in the partition's own netlist, and
-at the top through stubs of one stage. Scan ports have 2,000 ps of input and output delay on ``scan_clk`` in
-the shift mode, and in the functional mode they keep the drop and stream budgets, so that their hold is
-timed.
+netlists of the second routed run, which passed on both levels. The partition chains were shifted in the
+partition's own netlist, and at the top through stubs of one stage. Scan ports have 2,000 ps of input and
+output delay on ``scan_clk`` in the shift mode, and in the functional mode they keep the drop and stream
+budgets, so that their hold is timed.
 
 Hand-off package
 ================
@@ -300,8 +305,8 @@ partition's Liberty and times the partition alone under each of its own constrai
 KLayout reads both GDS and compares their outlines with the LEF, and Icarus compiles the sensor model. The
 check fails on a missing, empty or unreadable view, or a view that no session opened, and
 ``make handoff-check-cases`` shows it refusing a package whose partition Liberty is cut off half way. On the
-current databases it passes and reads 34 files. It reports worst setup and hold at SS of -242.3 and -11.8 ps
-for the top in the functional mode, +29.7 and -3.6 ps for the partition alone.
+databases of the second routed run it passes and reads 34 files. It reports worst setup and hold at SS of
+-14.5 and +11.8 ps for the top in the functional mode, +10.1 and +16.2 ps for the partition alone.
 
 Partition budgets
 -----------------
@@ -314,8 +319,8 @@ timing adds again for the driving cell, and each port's load is the top's capaci
 the top does not time in the functional mode (``scan_en``) keep the specification's share.
 
 ``budgets.txt`` compares each port group with the specification's share (Partition budgets) and with the
-worst slack through those ports in the flat run. On the current databases 9 of the 112 setup budgets exceed
-the share:
+worst slack through those ports in the flat run. On the databases of the second routed run 9 of the 112
+setup budgets exceed the share:
 
 .. list-table::
    :header-rows: 1
@@ -327,28 +332,30 @@ the share:
      - Flat setup slack (ps)
    * - ``return_valid``, all four
      - 550
-     - 787 to 927
-     - -57 to -239
-   * - ``return_data``, ``u_capture0``, ``u_capture1``
+     - 686 to 733
+     - -13 to +42
+   * - ``cand_valid``, ``u_capture0``, ``u_capture1``
      - 550
-     - 626, 642
-     - +106, +83
+     - 589, 665
+     - +129, +33
    * - ``cfg_rdata``, ``u_capture2``
      - 550
-     - 599
-     - +51
-   * - ``adm_data``, ``u_capture0``, ``u_capture1``
-     - 450
-     - 460, 460
-     - +246, +247
+     - 552
+     - +60
+   * - ``scan_in``, ``u_capture2``, ``u_capture3``
+     - 500
+     - 510, 513
+     - +70, +68
 
 The ``return_valid`` budgets carry the top's worst setup path into the framer. Timed alone under its budgets
-at SS, the partition's worst setup is -46.1, -163.8, -137.4 and -271.5 ps for ``u_capture0`` to
-``u_capture3``, and its worst hold -75.6, -70.4, -66.1 and -59.7 ps. Port by port, the inner ports agree
-with the flat run within about 50 ps. The drop and scan inputs come out about 80 ps better for setup and
-40 ps worse for hold than in the flat run, since their delays come from the chip, and the top's constraints
-count them from the mean clock arrival. With the partitions by their timing views that is the mean of the top's registers. The flat run
-takes a register nearest the mean of all registers, which lies about 80 ps later.
+at SS, the partition's worst setup is +1.9, +10.1, +10.1 and +10.1 ps for ``u_capture0`` to ``u_capture3``,
+and its worst hold +9.5, +9.2, +0.9 and +5.3 ps. Port group by port group, the inner ports agree with the
+flat run within about 70 ps, most of them within 25 ps. The drop and scan inputs come out about 70 to 80 ps
+better for setup and 25 to 30 ps worse for hold than in the flat run. Their delays come from the chip, and
+the top's constraints count them from the mean clock arrival, which with the partitions by their timing
+views is the mean of the top's registers. The flat run takes a register nearest the mean of all registers,
+which lies about 35 ps later at SS (489.4 against 453.9 ps). That accounts for about half of the setup
+difference, and the rest was not traced.
 
 Estimates
 =========
@@ -363,14 +370,13 @@ These figures rest on views that are not signed-off models and are estimates:
 * The IR analysis loads each SRAM with the power estimates of the requirements (3 mW per 256x128, 2 mW per
   256x64, 4 mW per 2048x39 and 3 mW for the 64x256), so every drop figure above is an estimate.
 * The sensor's views are written from the sensor team's figures, the same at every corner.
-* The current per rail adds two runs, as described under Supply.
+* The top's run loads each partition with a fixed 22.8 mW, as described under Supply.
 
 What is not signed off
 ======================
 
-Neither level has a run of the sign-off command that ends in SIGNOFF PASS. The open items stand in the
-project's pending list with their figures. The table reflects the current state and will be updated at
-release.
+Neither level has a run of the sign-off command that ends in SIGNOFF PASS. The table gives the items of the
+project's pending list after the second routed run, with its figures, and will be updated at release.
 
 .. list-table::
    :header-rows: 1
@@ -378,26 +384,33 @@ release.
 
    * - Item
      - State and cause
-   * - partition IR drop
-     - VSS 0.52% against 0.5%, beside the ring macros' clock stage; the grid is not reinforced yet
-   * - partition hold
-     - 3.6 ps short at SS on ``scan_in[2]``, which reaches its first scan flop without a port buffer
-   * - partition port registers
-     - up to 65 ps before the mean against 47 ps, because the source hold gates run two levels ahead
+   * - partition slew
+     - 38 pins over the 320 ps slew limit at SS (357 ps) and 69 at FF (374 ps), all driven by one placement
+       repair buffer (``place3003``, ``BUFx10``) on 91 mux selects. The flow's repair works on estimated wires
+       and the routed net is longer, and no ECO on the routed database has split it yet.
    * - top setup and hold
-     - setup -242 ps at SS from ``u_capture3/return_valid`` into the framer, behind the framer's late header
-       clock; hold -67 ps at FF on 4,673 endpoints, since repair at global route was skipped
+     - setup -14.5 ps at SS on 7 endpoints (``u_capture0/return_valid`` to ``u_framer/header[193]``); hold
+       -6.6 ps at FF on 6 endpoints in the functional mode and 9 in the shift mode, where the top's
+       ``scan_in`` ports run straight into the partitions' ``scan_in`` pins
    * - top slew
-     - 112 pins over the 320 ps limit at SS, worst the control gate's test enable (``scan_mode`` unbuffered)
-   * - top routing, DRC and LVS
-     - 194 router markers at the east partitions' edge and at the sensor's M5 pins, among them one M6 short of
-       VSS to a signal at (346.9, 223.1) um
+     - 60 pins over the 320 ps limit at SS, worst ``wire10665/A`` at 405 ps, long-wire buffers of the routed
+       nets between the partitions' inner pins and the lookup strip
+   * - top routing
+     - one M2 spacing marker of net ``_04708_`` against the sensor keep-out's blockage at (192.37, 244.43) um,
+       which the router left after 60 iterations
+   * - top abstract check
+     - the top was routed against the abstract of the partition's first run of the second pass, whose
+       implant-layer obstructions end 45 nm lower than the final partition's; no routing layer differs
    * - top clocks
-     - clock-pin slew up to 345 ps at TT against 60 ps on the framer's header registers
-   * - flat timing
-     - setup -238.8 ps at SS, hold -67.9 ps at FF across both levels
-   * - clock insertion and skew
-     - 690.4 ps against 600 ps and 376.7 ps against 100 ps at SS, from the framer's header registers; each
-       partition alone spreads 100 ps
+     - clock-pin slew up to 100.95 ps at TT against 60 ps on 62 of 5,506 top register pins (worst
+       ``u_table/request_hash[25]``), from long leaf wires of the top's lookup-strip trees; port-register
+       skew passes
    * - levels
-     - the partition's own run is open, so the top's check of its levels stays open
+     - the partition's whole run is open (electrical), so the top's check of its levels stays open
+   * - flat timing
+     - setup -12.7 ps at SS in the functional mode (``u_framer/header[193]``); hold passes at SS and FF in
+       both modes (worst +2.8 ps, FF functional)
+   * - clock insertion and skew
+     - insertion 332 to 526 ps against the 600 ps cap, but skew 193.6 ps against 100 ps at SS, from the FIFO
+       macro (332 ps, its clock stage one level ahead) and the top's registers (mean 457 ps) against the
+       partitions' (488 to 506 ps); without the FIFO macro the spread is 111 ps
