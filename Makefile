@@ -78,16 +78,12 @@ capture-route: capture-cts
 # SPEF and GDS follow from it.
 define eco_stage
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_ODB=$(abspath $(2))/6_1_fill.odb DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts
+		ECO_ODB=$(abspath $(2))/6_1_fill.odb DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts DMC_ECO_REROUTE_ALL=1
 	$(1) do-6_report do-gds
 endef
 
 capture-final: capture-route
 	$(CAPTURE_FLOW) finish
-
-# The ECO stage on the partition stops in detailed routing (DRT-1231) and is not part of the build yet
-.PHONY: capture-eco
-capture-eco: $(CAPTURE_RESULTS)/6_final.odb
 	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 
 # Setup at the slow corner after detailed placement, in the functional mode of sign-off
@@ -110,6 +106,7 @@ capture-views: $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture
 
 $(CAPTURE_RESULTS)/6_final.odb:
 	$(CAPTURE_FLOW) finish
+	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 
 $(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/6_final.odb
 	$(CAPTURE_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=6_views_slow

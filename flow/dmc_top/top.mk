@@ -51,6 +51,7 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# The same ECO at the top has not yet run to its end, so it is not part of the build
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/6_final.odb
 	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))

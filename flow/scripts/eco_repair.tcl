@@ -108,7 +108,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 996 "eco_repair: $rerouted nets routed again"
 
-global_route -end_incremental
+# With DMC_ECO_REROUTE_ALL set, every signal wire goes and the whole block is routed again from a new
+# global route, since a routed database kept whole left pins without access (DRT-1231).
+if {[info exists ::env(DMC_ECO_REROUTE_ALL)] && $::env(DMC_ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  global_route -congestion_iterations 30
+} else {
+  global_route -end_incremental
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1
 if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
