@@ -109,6 +109,12 @@ registers pass. Sensor-pin drop (``make sensor-ir``): 0.42% VDD, 0.61% VSS.
 Flat timing, clock insertion and the write-back loop
 ---------------------------------------------------
 
+With the partition's ECO database the scripts read: flat setup -16.0 ps at SS
+(``u_framer/header[193]``) and hold -3.3 ps at FF on a scan hop inside ``u_capture1``
+(``g_entry[1].stored[49]/SI``), which passes by 3.6 ps in the partition alone; core insertion 332.1
+to 521.4 ps and skew 189.3 ps at SS (partitions 439 to 521 ps, the top 332 to 484 ps). The figures
+below are from the run before the ECO.
+
 ``make flat-timing``: setup -12.7 ps at SS (``u_framer/header[193]``), hold passes in every corner
 and mode (worst +2.8 ps at FF func, a partition scan hop), against -238.8 and -67.9 ps before.
 
@@ -144,24 +150,43 @@ ECO on the routed databases
 
 ``flow/scripts/eco_repair.tcl`` reads a level's final database with its SPEF for both corners (the
 flow's slack then equalled sign-off's: +10.05 and +2.73 ps at the partition), starts an incremental
-global route, repairs slew, setup and hold with only new and resized cells free to move, routes the
-changed nets again and writes the filled database for the flow's final report. Two attempts:
+global route, repairs slew, setup and hold with only new and resized cells free to move, routes
+again and writes the filled database for the flow's final report and GDS.
 
-- Partition: 4 slew buffers and 2 hold cells, 6 cells in all. Detailed routing of the touched nets
-  stopped with ``DRT-1231``, "Pin u_arbiter/line_count[158]/SE does not have access point", on a
-  flop 44 um from the nearest new cell. Routing again every net of cells within 2 um of a new cell,
-  and all nets of that flop, made it stop in pin access with the same error and no pin named.
-- Top: 78 slew buffers, 17 resized cells and 5 hold cells; 3,392 nets to route again. It stopped
+- Partition, touched nets only: 4 slew buffers and 2 hold cells. Detailed routing stopped with
+  ``DRT-1231``, "Pin u_arbiter/line_count[158]/SE does not have access point", on a flop 44 um from
+  the nearest new cell. Routing again every net of cells within 2 um of a new cell, and all nets of
+  that flop, made it stop in pin access with the same error and no pin named.
+- Top, touched nets only: 78 slew buffers, 17 resized cells and 5 hold cells, 3,392 nets. It stopped
   with ``DRT-1231`` on ``u_fifo/g_stage[0].entry[192]/D``, also untouched.
+- Partition, every signal wire destroyed and a new global route (``DMC_ECO_REROUTE_ALL``): pin access
+  passed and detailed routing ended with 0 violations after about an hour on 6 threads, beside the
+  top's attempt. This is now the last step of ``make capture-final``.
+- Top, the same: pin access passed; it was stopped in its first routing iteration so that the
+  session could land, and ``make top-eco`` stays out of the build.
 
-The cause is not found. The targets ``capture-eco`` and ``top-eco`` run the stage; they are not part
-of the build.
+The partition's sign-off run on the ECO's database passes every check; the first run of it failed
+only on the pending row for ``electrical``, which no longer had a miss under it. With the row removed
+the whole run reads::
+
+    slack      setup/func/SS pass 0.012599 ns, u_regs/request_word[1] to u_regs/cfg_rdata[20]
+    slack      hold/func/FF pass 0.003647 ns, g_source[1].u_source/held_data[329] to u_crc/message[4]/SI
+    clocks     port_skew/func/SS/core_clk pass 0.019979 ns (at most 0.04705)
+    clocks     slew/func/TT pass 41.015 ps (at most 60)
+    ir         drop/VDD pass 0.48157 % (at most 0.5)
+    electrical slew/func/SS pass 0 pins over; worst _23700_/B1 0.2864 ns (at most 0.32)
+    power      total pass 22.89 mW on the run test=workload, mode func, corner TT
+    SIGNOFF PASS dmc_capture: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run with this partition (its GDS merged again, its routing unchanged) moved to -17.8 ps of
+setup on 8 endpoints and -12.7 ps of hold at FF on the scan inputs into the partitions, since the
+partition's views changed after the top's own repair.
 
 What is not done
 ----------------
 
-- The last misses (one partition net's slew, the top's seven setup and nine hold endpoints, its 60
-  slew pins and the one routing marker) wait for an ECO stage that completes.
+- The top's last misses (seven setup and nine hold endpoints, 60 slew pins, the one routing marker)
+  wait for the ECO at the top to run to its end.
 - The top's clock tree is not balanced again to the final partition, and the banks' and FIFO's clock
   stages are not matched to each other, which the skew and the loop need.
 - ``make signoff`` did not run from a clean checkout; each step was run by hand on the build above.

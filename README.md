@@ -12,26 +12,26 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: not signed off.** Both levels are built from committed files through clock trees,
-routing, fill and GDS, and each has had a whole run of the sign-off command on the layout of
-commit 066767b (RTL of fe9ad81). The RTL is frozen (specification, introduction); the changes
-since are the victim's rotating tie order (design review, D5) and simulation-only assertion
-timing. What is closed: at the partition, every check of the sign-off command but `electrical`
-(setup, hold, clocks, port-register skew, IR, routing, DRC, LVS, bench, coverage, mutants,
-gate-level runs, equivalence); at the top, hold and setup within 15 ps, IR, DRC, LVS, bench,
-coverage, mutants and equivalence; across both levels flat hold and the 600 ps insertion cap;
-the project's scan shift, four-state, floorplan, sensor-pin drop and hand-off checks. What is
-open stands in `signoff/pending` with its figure and cause: one partition net over the slew limit,
-the top's 7 setup and 9 hold endpoints (-14.5 and -6.6 ps), 60 top pins over the slew limit, one
-router marker at the sensor keep-out, clock-pin slew on 62 top registers, the top's abstract of an
-earlier partition run, flat setup (-12.7 ps) and the 100 ps skew limit (193.6 ps, 111 ps without the
-FIFO macro).
+**Status: not signed off.** The partition `dmc_capture` is signed off: its whole run of the
+sign-off command gives `SIGNOFF PASS` (28 checks) on the layout that `make capture-final` builds at
+commit db44c8c, the last step of which is an ECO on the routed database. The top `dmc_top` is not:
+its run on the same partition ends open. Both levels are built from committed files through clock
+trees, routing, fill and GDS. The RTL is frozen (specification, introduction); the changes since are
+the victim's rotating tie order (design review, D5) and simulation-only assertion timing. At the
+top, IR, DRC, LVS, bench, coverage, mutants, gate-level runs and equivalence pass, and every sink of
+both levels is under the 600 ps insertion cap. The project's scan shift, four-state, floorplan,
+sensor-pin drop and hand-off checks pass. What is open stands in `signoff/pending` with its figure
+and cause: the top's 8 setup endpoints (-17.8 ps) and its scan-input hold (-12.7 ps at FF), 60 top
+pins over the slew limit, one router marker at the sensor keep-out, clock-pin slew on 62 top
+registers, the top's abstract of an earlier partition run, flat setup and hold (-16.0 and -3.3 ps)
+and the 100 ps skew limit (189.3 ps).
 
 ## Targets and results
 
-Figures are from the second routed run of both levels (`runs/closure_second_run.rst`), built from
-commit 066767b: the partition's sign-off run, the top's sign-off run, and the project's scripts on
-those layouts. Bench and mutant figures are from the runs named.
+Figures are from the second routed run of both levels (`runs/closure_second_run.rst`): the
+partition's sign-off run on its ECO database (commit db44c8c), the top's sign-off run of the layout of
+commit 066767b with that partition, and the project's scripts on those layouts. Bench and mutant
+figures are from the runs named.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,14 +43,15 @@ those layouts. Bench and mutant figures are from the runs named.
 | partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,433 | partition synthesis |
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,460 | top synthesis |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,964 / 102,379 um2 | outlines |
-| partition setup / hold, routed | no negative slack | +10.1 ps (SS) / +2.7 ps (FF) | partition sign-off run |
-| top setup / hold, routed | no negative slack | -14.5 ps (SS, 7 endpoints) / -6.6 ps (FF, 6) | top sign-off run |
-| flat setup / hold across both levels | no negative slack | -12.7 ps (SS) / +2.8 ps (FF) | `make flat-timing` |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks | partition sign-off run |
+| partition setup / hold, routed | no negative slack | +12.6 ps (SS) / +3.6 ps (FF) | partition sign-off run |
+| top setup / hold, routed | no negative slack | -17.8 ps (SS, 8 endpoints) / -12.7 ps (FF, 6) | top sign-off run |
+| flat setup / hold across both levels | no negative slack | -16.0 ps (SS) / -3.3 ps (FF, a partition scan hop) | `make flat-timing` |
 | write-back loop, setup at SS | no negative slack | -9.2 ps (bank 0's clock 78 ps before bank 3's) | `make loop-report` |
-| clock insertion, core / control | 600 / 715 ps | 525.6 / 469.8 ps at SS | `make clock-insertion` |
-| skew across both levels | 100 ps | 193.6 ps core (111 ps without the FIFO macro), 20.8 ps control | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 21.3 ps / passes | sign-off runs |
-| clock-pin slew at TT | 60 ps | partition 43.9 ps, top 100.95 ps (62 pins over) | sign-off runs |
+| clock insertion, core / control | 600 / 715 ps | 521.4 / 469.8 ps at SS | `make clock-insertion` |
+| skew across both levels | 100 ps | 189.3 ps core (106 ps without the FIFO macro), 20.8 ps control | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 20.0 ps / passes | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 41.0 ps, top 100.95 ps (62 pins over) | sign-off runs |
 | static IR drop, partition / top | 0.5% / 2.0% | 0.48% / passes with the partitions' load | sign-off runs |
 | IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
 | partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62% routed, 1.288 | partition flow |
@@ -64,12 +65,10 @@ Known weak points, found by the runs or by reasoning:
   the final partition has 223.7 ps, so the top's registers sit 30 to 50 ps before the partitions'.
   The FIFO macro's clock stage, one level ahead, comes 83 ps before any other sink, and the four
   banks' stages differ by up to 78 ps, which costs the write-back loop its setup.
-- An ECO stage on the routed database (`flow/scripts/eco_repair.tcl`, `make capture-eco`,
-  `make top-eco`) is written but does not complete: the partition's detailed route stops with
-  DRT-1231 (a pin without an access point) on a cell that the ECO did not touch. It is not part
-  of the build.
-- The top's whole sign-off run was made without `--record`, so its `record` check fails on the
-  figures of the previous run; the partition's run recorded its figures.
+- The ECO stage (`flow/scripts/eco_repair.tcl`) routes the whole block again from a new global route,
+  because routing only the touched nets stopped with DRT-1231 on untouched pins. It took about an hour
+  for the partition; at the top (`make top-eco`) it has not yet run to its end and is not part of the
+  build.
 - The partition's macro clock stage beside `u_header_lo` still has the worst drop (0.48%); the
   change meant to put it under an M5 strap did not move it.
 - `make signoff` and plain `make` have not run from a clean checkout in one go. Their steps were
