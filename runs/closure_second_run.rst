@@ -178,9 +178,13 @@ the whole run reads::
     power      total pass 22.89 mW on the run test=workload, mode func, corner TT
     SIGNOFF PASS dmc_capture: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's run with this partition (its GDS merged again, its routing unchanged) moved to -17.8 ps of
-setup on 8 endpoints and -12.7 ps of hold at FF on the scan inputs into the partitions, since the
-partition's views changed after the top's own repair.
+The top's run with this partition (its GDS merged again, its routing unchanged) ends ``SIGNOFF OPEN``
+(23 checks pass; open: macros, routing, slack, clocks, electrical, levels). Setup moved to -17.8 ps
+on 8 endpoints and hold to -12.7 ps at FF on the scan inputs into the partitions, since the
+partition's views changed after the top's own repair. Its ``levels`` check ran while the
+partition's passing run was still going and found no judged partition GDS; run alone afterwards
+(``signoff run --only levels``) it passes, so its pending row is removed. The top's other checks
+were not repeated after that row change.
 
 What is not done
 ----------------
