@@ -14,17 +14,25 @@ dmc_capture,synth_cells,19430
 dmc_capture,timed_endpoints,22026
 dmc_capture,wire_length_um,187233
 dmc_top,bench_cycles,21097
+dmc_top,bench_lifetime_way0,7168
+dmc_top,bench_lifetime_way1,7166
+dmc_top,bench_lifetime_way2,7166
+dmc_top,bench_lifetime_way3,7168
 dmc_top,bench_lookups_per_kcycle,500
-dmc_top,cell_area_um2,5385.87
+dmc_top,bench_sweep_round_bank0,7166
+dmc_top,bench_sweep_round_bank1,7166
+dmc_top,bench_sweep_round_bank2,7166
+dmc_top,bench_sweep_round_bank3,7168
+dmc_top,cell_area_um2,4459.99
 dmc_top,core_area_um2,100995
 dmc_top,die_area_um2,102379
 dmc_top,excepted_endpoints,8
 dmc_top,exceptions,8
-dmc_top,hold_slack_ns,-0.066675
+dmc_top,hold_slack_ns,-0.012729
 dmc_top,max_delays_ns,0.941
 dmc_top,period_ns,0.941
-dmc_top,power_mw,52.8567
-dmc_top,setup_slack_ns,-0.242336
-dmc_top,synth_cells,21628
-dmc_top,timed_endpoints,34834
-dmc_top,wire_length_um,473884
+dmc_top,power_mw,142.429
+dmc_top,setup_slack_ns,-0.017789
+dmc_top,synth_cells,21450
+dmc_top,timed_endpoints,34842
+dmc_top,wire_length_um,468979

@@ -80,7 +80,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 21 min 16 s on a 15-core development machine shared with two layout runs (commit 45517c1, with an empty HOME). It
+It took 19 min 12 s on a 15-core development machine shared with a sign-off run (commit ddc0ed4, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
