@@ -38,4 +38,7 @@ dmc_top, t2 (old views)        clock tree         -24.1    -55      -27.5 -     
 dmc_top, base (fe9ad81 RTL)    global route       -2.3     -2       -     0        -   -        hold.rst
 dmc_top, base (fe9ad81 RTL)    sign-off, routed   -14.5    -        -6.6  0        1   -        closure_second_run.rst
 both levels, flat, second run  sta, routed        -12.7    -        +2.8  -        -   -        closure_second_run.rst
+dmc_capture, ECO (base)        sign-off, PASS     +12.6    0        +3.6  0        0   -        closure_second_run.rst
+dmc_top, base + ECO partition  sign-off, routed   -17.8    -        -12.7 0        1   -        closure_second_run.rst
+both levels, flat, ECO part.   sta, routed        -16.0    -        -3.3  -        -   -        closure_second_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
