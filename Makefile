@@ -5,7 +5,7 @@
 all: handoff
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 4
+NUM_CORES := 8
 export NUM_CORES
 
 WORK_HOME := build/flow

@@ -104,7 +104,7 @@ in `build/handoff/`. Other targets:
 | `tb/run_bench.sh` | the bench outside the sign-off command |
 
 The build goes to `build/` (a link to a cache folder on the development machines). The
-partition's flow runs on 4 threads (`NUM_CORES`), the top's on 8 (`TOP_NUM_CORES`); its detailed
+flows of both levels run on 8 threads (`NUM_CORES`, `TOP_NUM_CORES`), so that a rebuild repeats; the top's detailed
 route takes over an hour on 4.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD and
