@@ -5,6 +5,9 @@
 # gate. If the top's registers come later instead, the stages go ahead of the H.
 
 source [file join $::env(DMC_FLOW_SCRIPTS) cts_macros.tcl]
+if {[info exists ::env(DMC_LEAF_SLEW)] && $::env(DMC_LEAF_SLEW) ne ""} {
+  source [file join $::env(DMC_FLOW_SCRIPTS) clock_leaf_split.tcl]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -80,6 +83,10 @@ proc dmc_register_latency {clock} {
   return [dmc_mean $values]
 }
 
+# DMC_CLOCK_BALANCE_OFFSET (ps) is added to the partitions' side: the measured difference between the
+# estimate here and the routed, flat result (see config.mk).
+set ::dmc_balance_offset [expr {[info exists ::env(DMC_CLOCK_BALANCE_OFFSET)] ? $::env(DMC_CLOCK_BALANCE_OFFSET) : 0.0}]
+
 proc dmc_partition_latency {internal} {
   set values {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -90,7 +97,7 @@ proc dmc_partition_latency {internal} {
     }
     lappend values $time
   }
-  return [expr {[dmc_mean $values] + $internal}]
+  return [expr {[dmc_mean $values] + $internal + $::dmc_balance_offset}]
 }
 
 proc dmc_update {} {
@@ -130,8 +137,8 @@ foreach inst [$block getInsts] {
   utl::info FLW 986 [format "clock_balance: %-18s at (%6.1f, %6.1f) %6.1f ps" $name \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dmc_arrival [get_pins $name/Y]]]
 }
-utl::info FLW 982 [format "clock_balance: core registers %.1f ps, partition registers %.1f ps (internal %.1f ps)" \
-  $top $partitions $internal]
+utl::info FLW 982 [format "clock_balance: core registers %.1f ps, partition registers %.1f ps (internal %.1f ps, offset %.1f ps)" \
+  $top $partitions $internal $::dmc_balance_offset]
 
 # Core tree against the partitions
 # A pad stage costs about 30 ps at SS (measured in the first runs). Stages go on one side only, and

@@ -161,4 +161,11 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [join $clock_nets " "]]
+# CTS_ARGS replaces the flow's cluster settings, so they are repeated here as flags.
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend ::env(CTS_ARGS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend ::env(CTS_ARGS) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 utl::info FLW 973 "clock_trunk: [llength $::dmc_trunk_insts] trunk cells, [llength $::dmc_macro_clock] macro clock pins off, [llength $clock_nets] nets for the tree builder"

@@ -91,6 +91,9 @@ export PLACE_DENSITY          = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Repair, as for the partition
+# Routed nets came out longer than their estimates: the second run left 60 pins over the 320 ps slew
+# limit at SS after routing. Repair keeps 20% margin.
+export SLEW_MARGIN       = 20
 export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
@@ -109,6 +112,20 @@ export POST_CTS_TCL           = $(DMC_TOP_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export DMC_MACRO_CLOCK_LEAD = 1
+# The clock gates hang on a shallow tree of their own, so a macro goes on the nearest leaf that drives
+# registers (in the second run the FIFO's macro took a gate leaf and came 150 ps before the registers).
+export DMC_MACRO_REGISTER_LEAVES = 1
+# The four banks share one stage at the centre of their clock pins and one stage each beside the pin,
+# so that the write-back loop between banks sees no skew from separate branches (the second run had
+# 21 ps between bank 0 and bank 3, and the loop missed by 9.2 ps at SS).
+export DMC_MACRO_CLOCK_GROUP = *u_bank*
+# Balance target: in the second run the top's registers came 20 ps earlier routed than estimated here,
+# and in flat timing the partitions' registers came another 18 ps later than their views' mean says,
+# so the top's registers came 37 ps before the partitions' mean. The target carries that difference.
+export DMC_CLOCK_BALANCE_OFFSET = 40
+# Leaves with more than 45 ps of slew at SS on estimated wires are cut in groups, each with its own
+# buffer (flow/scripts/clock_leaf_split.tcl); the limit is 60 ps at TT.
+export DMC_LEAF_SLEW = 45
 # Delay cells for hold, after the tree and at global route (flow/scripts/hold_cells.tcl)
 export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

@@ -76,6 +76,10 @@ utl::info FLW 990 "place_strips: $moved cells moved from the edge strips into th
 # and east return pins, and their one gated clock then needed long leaf wires (84 ps at SS) and came
 # 80 ps after the core registers. They are drawn into the lookup strip south of the die center, with
 # their clock gates, and the tree builder then finds them in one place.
+# The registers of u_clock_reset (reset synchronizers, the control-clock phase) stood beside their ports
+# at the southwest corner, 300 um of clock wire from the hub, and came 50 to 70 ps after the core
+# registers on estimates (trial runs of the third pass). They go into the strip too; their inputs are
+# resets with a one-cycle bound and no hold check, and ctrl_clken, whose output budget allows the wire.
 set banks {}
 foreach inst [$block getInsts] {
   if {[string match fakeram7_2048x39 [[$inst getMaster] getName]]} {
@@ -92,7 +96,8 @@ set strip_top [expr {([$die yMin] + [$die yMax]) / 2}]
 set drawn 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {^u_framer/(header|beat_data|header_due|u_header_gate|u_beat_gate)} $name]} continue
+  if {![regexp {^u_framer/(header|beat_data|header_due|u_header_gate|u_beat_gate)} $name] &&
+      ![regexp {^u_clock_reset/.*\$_} $name]} continue
   lassign [$inst getLocation] x y
   set new_x [expr {min(max($x, $strip_left), $strip_right)}]
   set new_y [expr {min(max($y, $strip_bottom), $strip_top)}]
@@ -101,6 +106,6 @@ foreach inst [$block getInsts] {
     incr drawn
   }
 }
-utl::info FLW 991 "place_strips: $drawn framer registers and gates drawn into the lookup strip"
+utl::info FLW 991 "place_strips: $drawn framer and clock-reset registers and gates drawn into the lookup strip"
 
 source [file join $::env(DMC_FLOW_SCRIPTS) connect_supplies.tcl]

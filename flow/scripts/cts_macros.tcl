@@ -25,8 +25,12 @@ proc dmc_input_net {inst} {
   return ""
 }
 
-# Nets below a root through buffers that drive at least one non-buffer sink, and their drivers
+# Nets below a root through buffers that drive at least one non-buffer sink, and their drivers.
+# With DMC_MACRO_REGISTER_LEAVES set, a net whose only other sinks are clock gates is no leaf: the
+# tree builder hangs the gates on a shallow tree of their own, whose leaves come a whole gated tree
+# before the registers.
 proc dmc_leaf_nets {root} {
+  set registers_only [expr {[info exists ::env(DMC_MACRO_REGISTER_LEAVES)] && $::env(DMC_MACRO_REGISTER_LEAVES)}]
   set leaves {}
   set queue [list $root]
   while {[llength $queue]} {
@@ -40,7 +44,7 @@ proc dmc_leaf_nets {root} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
-      } else {
+      } elseif {!$registers_only || ![string match ICG* [[$inst getMaster] getName]]} {
         set leaf 1
       }
     }
@@ -113,8 +117,116 @@ proc dmc_clock_lead {iterm leaf lead root_name} {
   return [list $name [$tap getName]]
 }
 
+# Nearest leaf of a root's tree to a point
+proc dmc_nearest_leaf {root px py} {
+  set best ""
+  set best_distance 0
+  foreach leaf [dmc_leaf_nets $root] {
+    lassign $leaf net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set macro_lead [expr {[info exists ::env(DMC_MACRO_CLOCK_LEAD)] ? $::env(DMC_MACRO_CLOCK_LEAD) : 0}]
+
+# Macros that share one clock stage (DMC_MACRO_CLOCK_GROUP, a pattern of instance names): a group stage
+# at the centre of their clock pins taps the tree one level above the others' lead, and drives one
+# stage beside each pin. Their clocks then share every stage but the last, so that paths between
+# them see no skew from the tree and no derate on separate branches.
+set group_pattern [expr {[info exists ::env(DMC_MACRO_CLOCK_GROUP)] ? $::env(DMC_MACRO_CLOCK_GROUP) : ""}]
+set group {}
+set single {}
 foreach entry $::dmc_macro_clock {
+  if {$group_pattern ne "" && [string match $group_pattern [lindex $entry 0]]} {
+    lappend group $entry
+  } else {
+    lappend single $entry
+  }
+}
+if {[llength $group] > 1} {
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach entry $group {
+    lassign $entry inst_name pin root_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lassign [$iterm getAvgXY] ok px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+    lappend pins $iterm
+  }
+  set cx [expr {round(double($sx) / [llength $group])}]
+  set cy [expr {round(double($sy) / [llength $group])}]
+  lassign [dmc_nearest_leaf [$block findNet $root_name] $cx $cy] leaf leaf_distance
+  if {$leaf eq ""} {
+    utl::error FLW 964 "cts_macros: no leaf of $root_name's tree for the group $group_pattern"
+  }
+  set leaf_driver [dmc_driver $leaf]
+  set tap [dmc_input_net $leaf_driver]
+  for {set level 0} {$level <= $macro_lead} {incr level} {
+    if {$tap eq "" || [$tap getName] eq $root_name} break
+    set above [dmc_driver $tap]
+    if {$above eq "" || ![dmc_is_buffer $above]} break
+    set tap [dmc_input_net $above]
+  }
+  set group_cell BUFx12f_ASAP7_75t_SL
+  set group_inst [odb::dbInst_create $block [[ord::get_db] findMaster $group_cell] clk_lead_group]
+  set group_net [odb::dbNet_create $block clk_lead_group_net]
+  $group_net setSigType CLOCK
+  foreach port [$group_inst getITerms] {
+    if {[$port isInputSignal]} { $port connect $tap }
+    if {[$port isOutputSignal]} { $port connect $group_net }
+  }
+  $group_inst setLocation $cx $cy
+  $group_inst setPlacementStatus PLACED
+  # One stage beside each pin, on the side away from the macro's body and under the nearest M5 strap,
+  # as dmc_clock_lead places it
+  set pin_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set name clk_lead_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set stage [odb::dbInst_create $block $pin_master $name]
+    set stage_net [odb::dbNet_create $block ${name}_net]
+    $stage_net setSigType CLOCK
+    foreach port [$stage getITerms] {
+      if {[$port isInputSignal]} { $port connect $group_net }
+      if {[$port isOutputSignal]} { $port connect $stage_net }
+    }
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $stage_net
+    lassign [$iterm getAvgXY] ok px py
+    set box [$inst getBBox]
+    set x [expr {round($px + ($px - [$box xMin] < [$box xMax] - $px ? -2 : 2) * $dbu)}]
+    set best ""
+    foreach net_name {VDD VSS} {
+      set supply [$block findNet $net_name]
+      if {$supply eq "NULL"} continue
+      foreach swire [$supply getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+          if {[$wire yMin] > $py || [$wire yMax] < $py} continue
+          set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          if {abs($center - $x) > 4 * $dbu || ($center > [$box xMin] && $center < [$box xMax])} continue
+          if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
+        }
+      }
+    }
+    if {$best ne ""} { set x [expr {$best - [$pin_master getWidth] / 2}] }
+    $stage setLocation $x [expr {round($py)}]
+    $stage setPlacementStatus PLACED
+    utl::info FLW 965 "cts_macros: [$inst getName]/[[$iterm getMTerm] getName] behind $name and clk_lead_group\
+      on [$tap getName], [expr {$macro_lead + 1}] levels above [$leaf getName]\
+      ([format %.1f [expr {double($leaf_distance) / $dbu}]] um from the pins' centre)"
+  }
+}
+
+foreach entry $single {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
