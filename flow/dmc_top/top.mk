@@ -48,17 +48,20 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
+# The last step is the ECO on the routed database (flow/scripts/eco_repair.tcl), as for the partition
 top-final: top-route
 	$(TOP_FLOW) finish
+	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
-# The same ECO at the top has not yet run to its end, so it is not part of the build
+# The ECO alone, again on the top's final database as it stands
 .PHONY: top-eco
-top-eco: $(TOP_RESULTS)/6_final.odb
+top-eco:
 	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
 # Steps after the top's GDS take its final database as it stands, as for the partition
 $(TOP_RESULTS)/6_final.odb: | top-views
 	$(TOP_FLOW) finish
+	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
 # Placed timing at the slow corner in the functional mode of sign-off, by path group, and the table's
 # write-back loop term by term (TOP_STAGE=3_6_place_repair_timing for the repaired placement)
