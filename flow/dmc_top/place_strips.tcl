@@ -5,6 +5,10 @@
 # table cells into the east strip through the gap between the partitions, and their nets and clock
 # branch then crossed a partition. Every other cell there goes to the centre of the pins that its nets
 # reach, inside the center column, and the detailed placer legalizes it later.
+# The same holds for the 8 um channels between the two partitions of a side: 28 framer cells stood
+# there after global placement in a trial of the third pass, the detailed placer then moved them into
+# the east strip, and one beat register's data net ran 240 um (468 ps of slew, setup -82.8 ps routed).
+# So every cell west of the west partitions' inner edge or east of the east ones' is moved.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -37,7 +41,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
-  if {$y < $bottom || $y > $top || ($x >= $west_outer && $x < $east_outer)} continue
+  if {$y < $bottom || $y > $top || ($x >= $west_inner && $x < $east_inner)} continue
   if {[strip_port_cell $inst]} continue
   if {[string match scan_*_buffer* [$inst getName]]} continue
 
@@ -68,7 +72,7 @@ foreach inst [$block getInsts] {
   $inst setLocation $new_x $new_y
   incr moved
 }
-utl::info FLW 990 "place_strips: $moved cells moved from the edge strips into the center column"
+utl::info FLW 990 "place_strips: $moved cells moved from the edge strips and partition channels into the center column"
 
 # Framer registers
 # The header and beat registers take the return buses of all four partitions and feed the FIFO and the
