@@ -128,6 +128,64 @@ proc dmc_input {inst_name pin} {
 
 set_propagated_clock [all_clocks]
 dmc_update
+
+# Ungated registers against gated ones (DMC_BALANCE_UNGATED)
+# The tree builder hangs the top's clock gates on a shallow tree of their own and builds a tree below
+# each gate, and the registers behind the gates came 50 to 60 ps after the ungated ones on the register
+# tree (trial t5 of the third pass: 1,447 registers at 480 to 520 ps, the rest at 530 to 590 ps). Pad
+# stages go ahead of the register tree's root until the two means are within half a stage.
+proc dmc_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [dmc_driver $net]
+    if {$driver eq ""} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    if {![dmc_is_buffer $driver]} { return 0 }
+    set net [dmc_input_net $driver]
+    if {$net eq ""} { return 0 }
+  }
+  return 0
+}
+
+proc dmc_gated_latencies {} {
+  set gated {}
+  set ungated {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {$master eq "dmc_capture" || [string match ICG* $master] || [string match fakeram* $master]} continue
+    set time [dmc_arrival $pin]
+    if {$time eq ""} continue
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {$iterm eq "NULL"} continue
+    if {[dmc_gated $iterm]} { lappend gated $time } else { lappend ungated $time }
+  }
+  return [list [dmc_mean $gated] [llength $gated] [dmc_mean $ungated] [llength $ungated]]
+}
+
+if {[info exists ::env(DMC_BALANCE_UNGATED)] && $::env(DMC_BALANCE_UNGATED)} {
+  set regs_net [$block findNet clk_core_root_net_regs]
+  if {$regs_net eq "NULL"} {
+    utl::error FLW 988 "clock_balance: no net clk_core_root_net_regs"
+  }
+  set regs_root [dmc_driver $regs_net]
+  lassign [dmc_gated_latencies] gated_mean gated_count ungated_mean ungated_count
+  utl::info FLW 989 [format "clock_balance: gated registers %.1f ps (%d), ungated %.1f ps (%d)" \
+    $gated_mean $gated_count $ungated_mean $ungated_count]
+  set stages 0
+  set step 30.0
+  while {$stages < 4 && $gated_mean - $ungated_mean > $step / 2} {
+    incr stages
+    dmc_pad [list [$regs_root findITerm A]] clk_pad_regs_$stages
+    dmc_update
+    set before $ungated_mean
+    lassign [dmc_gated_latencies] gated_mean gated_count ungated_mean ungated_count
+    set step [expr {max(5.0, $ungated_mean - $before)}]
+  }
+  utl::info FLW 979 [format "clock_balance: %d stages ahead of the register tree, gated %.1f ps, ungated %.1f ps" \
+    $stages $gated_mean $ungated_mean]
+}
+
 set top [dmc_register_latency core_clk]
 set partitions [dmc_partition_latency $internal]
 foreach inst [$block getInsts] {

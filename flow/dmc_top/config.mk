@@ -119,6 +119,13 @@ export DMC_MACRO_REGISTER_LEAVES = 1
 # so that the write-back loop between banks sees no skew from separate branches (the second run had
 # 21 ps between bank 0 and bank 3, and the loop missed by 9.2 ps at SS).
 export DMC_MACRO_CLOCK_GROUP = *u_bank*
+# The registers behind the top's clock gates came 50 to 60 ps after the ungated ones (trials t4 and t5
+# of the third pass), so clock_balance.tcl first pads the register tree's root until the two meet.
+export DMC_BALANCE_UNGATED = 1
+# The table's pending and request registers have small gated trees of three levels behind their gates,
+# and came last (560 to 584 ps routed in trial t4, against a mean of 524 ps): their gates run one
+# level ahead.
+export DMC_GATE_CLOCK_LEAD = {*u_table*u_pending_gate*} 1 {*u_table*u_request_gate*} 1
 # Balance target: in the second run the top's registers came 20 ps earlier routed than estimated here,
 # and in flat timing the partitions' registers came another 18 ps later than their views' mean says,
 # so the top's registers came 37 ps before the partitions' mean. The target carries that difference.
