@@ -155,3 +155,95 @@ The trial tops ran on the old partition views, so their partition latencies are 
   beat registers and their gates into the lookup strip south of the die centre, after global
   placement, brought the group to 468.6 to 481.5 ps against a core mean of 486 ps.
 - The root mux (AO22x2 RVT) takes 35 to 43 ps. Its SLVT twin took the H legs from 304.5 to 287.5 ps.
+
+Third pass: the top's tree against the final partition views
+------------------------------------------------------------
+
+The second routed top was balanced to the partition views of the first partition run (210.2 ps
+internal latency) and routed against them; the final partition gives 220.1 ps. Its flat clock
+insertion (``runs/closure_second_run.rst``) showed four causes, each read from the routed top with
+the slow corner alone loaded (a scratch probe of arrival and slew at every clock pin):
+
+- The FIFO macro's clock came 150 ps before the registers (354.5 ps routed, registers 490.4 ps mean).
+  ``cts_macros.tcl`` hung it on the nearest leaf of the core tree, and that leaf belonged to the
+  shallow tree on which the tree builder hangs the top's 22 clock gates (``clknet_leaf_2`` drove
+  four ICG cells), one gated tree ahead of the registers.
+- The four bank clocks each hung on their own leaf, 448.6 to 469.9 ps routed: bank 0 was clocked
+  21 ps before bank 3, on separate branches below ``clkbuf_1_1_0``, and the write-back loop (bank 3
+  read data to bank 0 write data) missed by 9.2 ps at SS.
+- The top's registers came 20 ps earlier routed than ``clock_balance.tcl`` had estimated (509.9 ps
+  at the tree stage, 490.4 ps routed), and in flat timing the partitions' registers came about
+  18 ps later than their views' mean says; the top's registers were 37 ps before the partitions'.
+- Clock-pin slew over 60 ps: 71 register pins at SS routed (102.6 ps worst), on the leaves of the
+  small gated trees of ``u_table`` (``request_clk``, ``pending_clk``) and of the control tree. The
+  tree builder put their leaf buffers beside the root, and one leaf spanned 45 x 56 um of M2 and M3.
+  The reset synchronizers of ``u_clock_reset`` stood beside their ports at the southwest corner, on
+  a branch 300 um long, 45 ps after the mean on estimates.
+
+Changes (all top only; the partition's path through ``cts_macros.tcl`` is unchanged):
+
+- ``DMC_MACRO_REGISTER_LEAVES``: a macro goes on the nearest leaf that drives registers.
+- ``DMC_MACRO_CLOCK_GROUP = *u_bank*``: one BUFx12f stage at the centre of the four bank clock pins,
+  one level above the other macros' lead, and one BUFx8 stage beside each pin. The banks share every
+  stage but the last.
+- ``flow/scripts/clock_leaf_split.tcl`` (``DMC_LEAF_SLEW = 45``): a leaf whose estimated slew at SS
+  is over 45 ps is cut along its sinks' longer side into as many groups as its slew is over, each
+  with a copy of the leaf buffer at its centre from the same parent net; up to three passes.
+- ``place_strips.tcl`` draws the registers of ``u_clock_reset`` into the lookup strip with the
+  framer's (resets have a one-cycle bound and no hold check; ``ctrl_clken`` has a 470 ps budget).
+- ``DMC_CLOCK_BALANCE_OFFSET = 40``: the balance aims the top's registers 40 ps after the
+  partitions' estimate, the measured 37 ps of the second run.
+- ``SLEW_MARGIN = 20`` in the top's repair, since 60 pins came over 320 ps after routing.
+- After t4 was routed: ``DMC_BALANCE_UNGATED``, which pads the register tree's root (the sink of
+  ``clk_core_root`` that drives ``clk_core_root_net_regs``) until the registers behind clock gates
+  and the ungated ones meet, and ``DMC_GATE_CLOCK_LEAD`` for the table's pending and request gates
+  (one level ahead), whose small three-level trees came last.
+
+Tree stage of trial variants at SS, estimated wires, from the same synthesis and floorplan (third
+pass); the second run's row is its tree stage on the same probe:
+
+================== ================= ============== ============ ========= ================
+variant            top registers     banks          FIFO macro   slew > 60 worst pin slew
+                   mean (min-max)                                 pins      (ps)
+================== ================= ============== ============ ========= ================
+second run         509.9 (461-555)   475.5-494.9    369.3        53        95.0
+t3a: groups,       539.1 (504-612)   523.9-529.4    529.7        55        138.7
+register leaves,
+offset 40
+t3b: + clusters    548.8 (504-602)   529.0-534.5    514.9        -         133.3
+of 12 within 30 um
+t3c: + leaf split  539.6 (504-611)   523.9-529.4    529.7        1         67.9
+(one pass)
+t4: + reset regs   544.6 (489-597)   491.0-496.5    487.1        0         37.5
+in the strip, three
+passes, slew margin
+t5: + pending and  550.9 (489-587)   491.0-496.5    487.1        0         37.5
+request gates one
+level ahead
+t6: + ungated      546.3 (503-572)   543.8-549.3    540.0        0         37.5
+registers padded to
+the gated ones
+================== ================= ============== ============ ========= ================
+
+t4 routed (before its ECO, slow corner, the flow's SPEF): register clock-pin slew at most 45.7 ps
+(none over 60); the four bank clocks 467.7 to 471.5 ps and the FIFO macro 474.1 ps; the top's
+registers 473.7 to 584.4 ps, mean 524.2 ps, in two groups: 1,447 at 470 to 520 ps (on the register
+tree, no clock gate) and the rest at 530 to 585 ps (behind gates), with the table's pending and
+request registers last (560 to 584 ps). The partitions' clock pins came at 301 to 305 ps routed
+against 283 to 285 ps estimated. In t6 the first pass of the balance read the gated registers at
+489.4 ps (4,065) and the ungated at 423.3 ps (1,442) and put three stages ahead of the register
+tree (gated 489.3, ungated 501.6 ps), then two ahead of ``clk_core_root``.
+
+The tree builder's own cluster settings (t3b, ``-sink_clustering_size 12
+-sink_clustering_max_diameter 30``) left the same leaves and put 953 hold cells in the tree
+stage's repair against 14 for t3a; they were not kept. The partitions' clock pins stood at 283 to
+285 ps in every variant. t4's tree stage ended at setup -1.1 ps and hold +3.3 ps (flow's margin 10
+ps), and its global route had no overflow, with setup -29.9 ps on ``u_framer/beat_data[230]`` after
+the repair there. t6's tree stage ended at setup -1.5 ps and hold +7.9 ps.
+
+t4 routed with 0 violations after detailed routing, but its setup was -82.8 ps (31 endpoints of
+the framer's header and beat registers) and one beat register's data pin had 468.8 ps of slew: 28
+framer cells that global placement had put in the 8 um channels between the east and the west
+partitions were legalized into the east edge strip, and their nets ran 240 um. ``place_strips.tcl``
+now moves every cell west of the west partitions' inner edge or east of the east ones' into the
+center column, as it did for the strips alone.
