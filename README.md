@@ -13,18 +13,15 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
 **Status: not signed off.** The partition `dmc_capture` is signed off: its whole run of the
-sign-off command gives `SIGNOFF PASS` (28 checks) on the layout that `make capture-final` builds at
-commit db44c8c, the last step of which is an ECO on the routed database. The top `dmc_top` is not:
-its run on the same partition ends open. Both levels are built from committed files through clock
-trees, routing, fill and GDS. The RTL is frozen (specification, introduction); the changes since are
-the victim's rotating tie order (design review, D5) and simulation-only assertion timing. At the
-top, IR, DRC, LVS, bench, coverage, mutants, gate-level runs and equivalence pass, and every sink of
-both levels is under the 600 ps insertion cap. The project's scan shift, four-state, floorplan,
-sensor-pin drop and hand-off checks pass. What is open stands in `signoff/pending` with its figure
-and cause: the top's 8 setup endpoints (-17.8 ps) and its scan-input hold (-12.7 ps at FF), 60 top
-pins over the slew limit, one router marker at the sensor keep-out, clock-pin slew on 62 top
-registers, the top's abstract of an earlier partition run, flat setup and hold (-16.0 and -3.3 ps)
-and the 100 ps skew limit (189.3 ps).
+sign-off command gives `SIGNOFF PASS` (28 checks), and a rebuild from an empty build folder
+(`make signoff` in a fresh clone, third routed run, `runs/closure_third_run.rst`) gave the same
+layout figures and the same `SIGNOFF PASS`. The top `dmc_top` is not signed off: the table below is
+from the second routed run (top `SIGNOFF OPEN`), and the third run, whose top was built from nothing
+with a new clock tree (`runs/clock_trees.rst`, "Third pass") and ends with an ECO on the routed
+database, had not finished its top sign-off when this was written. The RTL is frozen
+(specification, introduction); the changes since are the victim's rotating tie order (design
+review, D5) and simulation-only assertion timing. What is open stands in `signoff/pending` with its
+figure and cause, from the second run.
 
 ## Targets and results
 
@@ -71,8 +68,9 @@ Known weak points, found by the runs or by reasoning:
   build.
 - The partition's macro clock stage beside `u_header_lo` still has the worst drop (0.48%); the
   change meant to put it under an M5 strap did not move it.
-- `make signoff` and plain `make` have not run from a clean checkout in one go. Their steps were
-  run one by one in the session recorded in `runs/`.
+- `make signoff` from a clean checkout: the third run started on an empty build; its top was
+  restarted three times on later commits of the top's flow, each time from nothing (see its record).
+  Plain `make` has not run from a clean checkout.
 
 ## Building and testing
 
@@ -80,7 +78,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 19 min 12 s on a 15-core development machine shared with a sign-off run (commit ddc0ed4, with an empty HOME). It
+It took 18 min 33 s on a 15-core development machine shared with a flow run (commit c0926e2, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
