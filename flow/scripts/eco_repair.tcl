@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(DMC_FLOW_SDC)
 set_propagated_clock [all_clocks]
-source [file join $::env(DMC_FLOW_SCRIPTS) hold_cells.tcl]
 # The kit has one set of extraction rules, so every corner takes the same SPEF.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -40,6 +39,10 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp
+# The delay cells are freed only for the hold repair: freed before the slew repair, they served it as
+# wire repeaters (the third run's top: an HB1xp67 on a 130 um net, 305 ps and 605 ps of slew once
+# routed, and setup -157 ps in flat timing).
+source [file join $::env(DMC_FLOW_SCRIPTS) hold_cells.tcl]
 repair_timing -hold -hold_margin 5
 
 # New and resized cells are legalized around the others
