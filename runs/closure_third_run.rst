@@ -72,3 +72,74 @@ build/signoff/early_capture``, in the clean checkout, while the top's ECO ran) e
 Its figures equal those of the second run's passing partition. The clean checkout has no copy of the
 specification's lock beside it, so ``lock`` is not applicable there; ``signoff lock`` in the
 development checkout reads ``LOCK PASS`` (0 of 2 locked files missing or changed).
+
+The ECO's detailed route of the whole top (every signal wire destroyed, new global route) ended with
+0 violations; it took about 60 minutes on 8 threads.
+
+Sign-off of both levels in make signoff
+---------------------------------------
+
+The partition's run inside ``make signoff`` read the same as the early one above::
+
+    SIGNOFF PASS dmc_capture: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's run::
+
+    OPEN  electrical   1 of 13 items passed
+    OPEN  slack        33 of 36 items passed
+    FAIL  macros       19 of 20 items passed   (nothing fails under the pending row: remove the row)
+    FAIL  routing      6 of 7 items passed     (nothing fails under the pending row: remove the row)
+    FAIL  clocks       13 of 14 items passed   (nothing fails under the pending row: remove the row)
+    PASS  drc, lvs, ir, levels, goals, sdc, bench, coverage, mutants, gatesim, equiv, rtl, ...
+    FAIL  record       23 of 25 items passed
+            fail cell_area_um2: 4584.2, recorded as 4460 (within 89.2)
+            fail setup_slack_ns: -0.16007, recorded as -0.017789 (within 0.0188)
+    SIGNOFF FAIL dmc_top (not signed off): 23 passed; failed: macros, routing, clocks, record;
+      open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Items of the open and passing checks that this pass worked on::
+
+    slack      setup/func/SS fail -0.16007 ns, u_capture0/return_valid to u_framer/header[182]; 60 of 17087 endpoints
+    slack      output_setup/func/SS fail -0.018982 ns, u_fifo/g_stage[3].entry[212] to scan_out[33]
+    slack      hold/shift/FF fail -0.006023 ns, csr_arvalid to u_csr/state[0]; 4 endpoints
+    slack      hold/func/FF pass +2.2 ps; setup at TT +90.0 ps, at FF +186.4 ps
+    electrical slew/func/SS fail 53 pins over; worst _24754_/A2 0.8086 ns, wire12729/Y 0.7918 ns (at most 0.32)
+    clocks     slew/func/TT pass 45.269 ps (at most 60); 0 of 5506 pins over
+    clocks     port_skew/func/SS/core_clk pass 0.035087 ns (at most 0.04705)
+    routing    router_violations 0; drc 0; ir 1.66% (at most 2)
+
+So the routing marker, the clock-pin slew and the abstract mismatch of the second run are gone, and
+those three pending rows were removed after the run. The setup and slew misses have one cause, found
+in the flat report: the ECO's slew repair ran with the delay cells freed for the hold repair, took
+HB1xp67 as the repeater on the event-data nets across the center column (``wire12720``: 305.2 ps,
+605 ps of slew on the routed net), and timed the new nets without parasitics, so it read +0.6 ps.
+``flow/scripts/eco_repair.tcl`` now frees the delay cells only for the hold repair (commit f140ff7);
+the partition's ECO had placed no delay cell as a repeater (its netlist has none), so its result is
+not affected. The shift-mode hold on the AXI4-Lite inputs is a check that the flow's own repair, which
+works on the functional constraints with scan left free, does not see.
+
+Project scripts in make signoff
+-------------------------------
+
+``make flat-timing`` (fails)::
+
+    flat timing func ss: setup  core_clk  -157.3  u_framer/header[182]$_DFF_P_/D
+    flat timing func ss: hold   core_clk    21.4  u_table/u_registers/counter[0][18]$_SDFFCE_PN0P_/SI
+    flat timing func ff: hold   core_clk     2.2  u_table/u_bank3/u_ram/addr_in[10]
+    flat timing shift ff: hold  scan_clk     7.2  u_table/u_bank0/u_ram/addr_in[8]
+
+``make clock-insertion`` (passes at every corner)::
+
+    core_clk  all           25748    427.3    510.5    480.3
+    core_clk  macros           17    478.2    499.5    486.6
+    core_clk  top            5336    439.4    508.5    486.1
+    core_clk  u_capture0     5103    427.3    491.7    471.9
+    core_clk  u_capture2     5103    446.1    510.5    490.7
+    core_clk skew 83.2 ps (limit 100) at SS; 71.3 ps at TT; 66.2 ps at FF
+    ctrl_clk skew 21.4 ps at SS
+
+``make loop-report`` at SS: the write-back loop misses setup by 24.8 ps (bank 0 read data to bank 3's
+write data). The two bank clocks now share every stage down to ``clk_lead_group`` and differ only in
+their own last stage (40.7 and 38.4 ps late and early); the miss is now the loop's own logic: the bank's read (239.8 ps with the 10% derate), compare and write mux, 883 ps from
+clock to pin, against 836 ps in the second run. The sensor's interface meets at SS and FF (hold
++35.9 ps at FF on its inputs).

@@ -41,4 +41,10 @@ both levels, flat, second run  sta, routed        -12.7    -        +2.8  -     
 dmc_capture, ECO (base)        sign-off, PASS     +12.6    0        +3.6  0        0   -        closure_second_run.rst
 dmc_top, base + ECO partition  sign-off, routed   -17.8    -        -12.7 0        1   -        closure_second_run.rst
 both levels, flat, ECO part.   sta, routed        -16.0    -        -3.3  -        -   -        closure_second_run.rst
+dmc_top, t6 (third pass)       clock tree         -1.5     -3       +7.9  -        -   -        clock_trees.rst
+dmc_top, t4 (channel cells)    routed, flow       -82.8    -        +6.5  -        0   -        clock_trees.rst
+dmc_capture, make signoff      sign-off, PASS     +12.6    0        +3.6  0        0   -        closure_third_run.rst
+dmc_top, make signoff          global route       +0.6     0        +10.0 0        -   -        closure_third_run.rst
+dmc_top, make signoff (ECO)    sign-off, routed   -160.1   -        -6.0  0        0   -        closure_third_run.rst
+both levels, flat, 3rd run     sta, routed        -157.3   -        +2.2  -        -   -        closure_third_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================

@@ -12,65 +12,67 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: not signed off.** The partition `dmc_capture` is signed off: its whole run of the
-sign-off command gives `SIGNOFF PASS` (28 checks), and a rebuild from an empty build folder
-(`make signoff` in a fresh clone, third routed run, `runs/closure_third_run.rst`) gave the same
-layout figures and the same `SIGNOFF PASS`. The top `dmc_top` is not signed off: the table below is
-from the second routed run (top `SIGNOFF OPEN`), and the third run, whose top was built from nothing
-with a new clock tree (`runs/clock_trees.rst`, "Third pass") and ends with an ECO on the routed
-database, had not finished its top sign-off when this was written. The RTL is frozen
-(specification, introduction); the changes since are the victim's rotating tie order (design
-review, D5) and simulation-only assertion timing. What is open stands in `signoff/pending` with its
-figure and cause, from the second run.
+**Status: not signed off.** The partition `dmc_capture` is signed off: `make signoff` in a fresh
+clone with an empty build folder (third routed run, `runs/closure_third_run.rst`) rebuilt it to the
+same layout as the second run, and the sign-off command's whole run gives `SIGNOFF PASS` (28 checks).
+The top `dmc_top` is not: in the same run its sign-off ends `SIGNOFF FAIL`. Three of the failed
+checks (macros, routing, clocks) fail only on pending rows that no longer had a miss under them and
+were removed after the run; `record` fails because the top's figures moved from the recorded second
+run. What is still open is setup (-160.1 ps on 60 endpoints) and slew (53 pins), both from one fault
+of the top's ECO stage: its slew repair used HB1xp67 delay cells as wire repeaters. The fault is fixed
+in `flow/scripts/eco_repair.tcl` (commit f140ff7) but the build has not run again with it. The shift
+mode also misses hold by 6.0 ps on four AXI4-Lite input paths. The RTL is frozen (specification,
+introduction); the changes since are the victim's rotating tie order (design review, D5) and
+simulation-only assertion timing. Open items stand in `signoff/pending` with figure and cause.
 
 ## Targets and results
 
-Figures are from the second routed run of both levels (`runs/closure_second_run.rst`): the
-partition's sign-off run on its ECO database (commit db44c8c), the top's sign-off run of the layout of
-commit 066767b with that partition, and the project's scripts on those layouts. Bench and mutant
-figures are from the runs named.
+Figures are from the third routed run (`runs/closure_third_run.rst`): `make signoff` from an empty
+build, the partition at commit 6f46e8c and the top at commit c0926e2 (flow files only; the
+partition's flow is the same at both), and the project's scripts on those layouts. Bench and mutant
+figures are from the same sign-off runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
 | sweep round, entry life under inserts | 11,703 cycles | 7,168 / 7,168 (every bank, every way) | bench, run `test=inserts` |
-| bench runs on RTL | all pass | 15 of 15 items (top), 13 of 13 (partition) | `signoff` bench, both levels |
+| bench runs on RTL | all pass | 15 of 15 items (top), all (partition) | `signoff` bench, both levels |
 | coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.7% | `signoff` coverage, both levels |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19, partition 28 / 18 | `signoff` mutants, both levels |
-| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,433 | partition synthesis |
-| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,460 | top synthesis |
-| die area, partition / top | 12,970 / 102,400 um2 | 12,964 / 102,379 um2 | outlines |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19 (86.7% / 95%), partition 28 / 18 (93.3% / 90%) | `signoff` mutants, both levels |
+| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,430 logic and registers (19,433 with the ring macros) | partition sign-off |
+| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
+| die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
 | partition sign-off | SIGNOFF PASS | PASS, 28 checks | partition sign-off run |
+| top sign-off | SIGNOFF PASS | FAIL (open: slack, electrical; record; three stale pending rows) | top sign-off run |
 | partition setup / hold, routed | no negative slack | +12.6 ps (SS) / +3.6 ps (FF) | partition sign-off run |
-| top setup / hold, routed | no negative slack | -17.8 ps (SS, 8 endpoints) / -12.7 ps (FF, 6) | top sign-off run |
-| flat setup / hold across both levels | no negative slack | -16.0 ps (SS) / -3.3 ps (FF, a partition scan hop) | `make flat-timing` |
-| write-back loop, setup at SS | no negative slack | -9.2 ps (bank 0's clock 78 ps before bank 3's) | `make loop-report` |
-| clock insertion, core / control | 600 / 715 ps | 521.4 / 469.8 ps at SS | `make clock-insertion` |
-| skew across both levels | 100 ps | 189.3 ps core (106 ps without the FIFO macro), 20.8 ps control | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 20.0 ps / passes | sign-off runs |
-| clock-pin slew at TT | 60 ps | partition 41.0 ps, top 100.95 ps (62 pins over) | sign-off runs |
-| static IR drop, partition / top | 0.5% / 2.0% | 0.48% / passes with the partitions' load | sign-off runs |
+| top setup / hold, routed | no negative slack | -160.1 ps (SS, 60 endpoints) / -6.0 ps (FF, shift, 4); functional hold +2.2 ps | top sign-off run |
+| flat setup / hold across both levels | no negative slack | -157.3 ps (SS) / +2.2 ps (FF) | `make flat-timing` |
+| write-back loop, setup at SS | no negative slack | -24.8 ps (bank clocks now share all but their last stage) | `make loop-report` |
+| clock insertion, core / control | 600 / 715 ps | 510.5 / 494.4 ps at SS | `make clock-insertion` |
+| skew across both levels | 100 ps | 83.2 ps core at SS (71.3 TT, 66.2 FF), 21.4 ps control | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 20.0 ps / 35.1 ps | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 41.0 ps, top 45.3 ps | sign-off runs |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.48% / 1.66% with the partitions' load | sign-off runs |
 | IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
 | partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62% routed, 1.288 | partition flow |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | top 11.4% of 30,218 cells | `make top-check` |
-| hold cells, partition / top | (none) | 3,811 / 1,024 (7,745 / 8,670 before) | `flow/scripts/hold_census.tcl` |
-| DRC, LVS | clean | partition clean; top DRC and LVS pass, one router marker | sign-off runs |
+| SLVT share | at most 32% | top 10.8% of 31,007 cells | `make top-check` |
+| router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
-- The top was balanced to the first partition run of this pass (internal latency 210.2 ps at SS);
-  the final partition has 223.7 ps, so the top's registers sit 30 to 50 ps before the partitions'.
-  The FIFO macro's clock stage, one level ahead, comes 83 ps before any other sink, and the four
-  banks' stages differ by up to 78 ps, which costs the write-back loop its setup.
-- The ECO stage (`flow/scripts/eco_repair.tcl`) routes the whole block again from a new global route,
-  because routing only the touched nets stopped with DRT-1231 on untouched pins. It took about an hour
-  for the partition; at the top (`make top-eco`) it has not yet run to its end and is not part of the
-  build.
-- The partition's macro clock stage beside `u_header_lo` still has the worst drop (0.48%); the
-  change meant to put it under an M5 strap did not move it.
-- `make signoff` from a clean checkout: the third run started on an empty build; its top was
-  restarted three times on later commits of the top's flow, each time from nothing (see its record).
-  Plain `make` has not run from a clean checkout.
+- The top's ECO fault above. A second ECO with the fixed script, on the third run's top, was started
+  at the end of the session (`runs/closure_third_run.rst`); its outcome is recorded there only if it
+  finished.
+- The write-back loop's logic takes 883 ps from bank clock to bank pin at SS against a 941 ps period
+  (-24.8 ps); the bank clock skew that cost it before is gone.
+- The top's clock balance carries a measured offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps) between the
+  tree stage's estimate and the routed, flat result; it comes from one run and is not derived.
+- The ECO stage routes the whole block again from a new global route (about an hour at either level),
+  because routing only the touched nets stopped with DRT-1231 on untouched pins.
+- The partition's macro clock stage beside `u_header_lo` still has its worst drop (0.48%); the change
+  meant to put it under an M5 strap did not move it.
+- `make signoff`'s top was restarted three times on later commits of the top's flow while the
+  partition ran (each time from an empty top folder); plain `make` has not run from a clean checkout.
 
 ## Building and testing
 
