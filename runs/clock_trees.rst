@@ -215,14 +215,14 @@ of 12 within 30 um
 t3c: + leaf split  539.6 (504-611)   523.9-529.4    529.7        1         67.9
 (one pass)
 t4: + reset regs   544.6 (489-597)   491.0-496.5    487.1        0         37.5
-in the strip, three
-passes, slew margin
+in the strip,
+3 passes, margin
 t5: + pending and  550.9 (489-587)   491.0-496.5    487.1        0         37.5
 request gates one
 level ahead
 t6: + ungated      546.3 (503-572)   543.8-549.3    540.0        0         37.5
-registers padded to
-the gated ones
+registers padded
+to the gated ones
 ================== ================= ============== ============ ========= ================
 
 t4 routed (before its ECO, slow corner, the flow's SPEF): register clock-pin slew at most 45.7 ps

@@ -42,9 +42,8 @@ clock tree          gated registers 489.7 ps, ungated 423.5 ps; 3 stages ahead o
                     548.1 ps against partitions 546.2 ps), 1 ahead of the control gate;
                     22 leaves cut; setup met, hold +8.4 ps after the repair
 global route        no overflow; setup +0.6 ps and hold +10.0 ps after the repair
-=================== ===================================================================
 detailed route      0 violations after 62 minutes on 8 threads
-final report        setup -78.3 ps and hold -3.0 ps on the routed parasitics; 21 pins over
+routed, ECO's read setup -78.3 ps and hold -3.0 ps on the routed parasitics; 21 pins over
                     the 320 ps slew limit, the worst 489.3 ps at ``_24453_/C``
 ECO, repair         18 slew buffers in 21 nets and 1 resized cell; setup repair from 75
                     endpoints to +0.6 ps (90 resized cells, none new); 20 hold cells for
@@ -56,7 +55,7 @@ partitions' return data stand beside the west partitions' inner pins, those for 
 east pins, and the nets between them cross the 130 um of the center column with an AO22 driver and no
 buffer (``_11034_``, from ``_24452_`` at x = 111 um to ``_24453_`` at x = 240 um). Placement's repair
 left them under the limit on estimated wires with the 20% margin; routed, they came to 489 ps. The
-ECO buffers them on the routed parasitics.
+ECO buffers them on the routed parasitics, with the fault described under the top's sign-off below.
 
 Partition sign-off
 ------------------
