@@ -43,7 +43,7 @@ clock tree          gated registers 489.7 ps, ungated 423.5 ps; 3 stages ahead o
                     22 leaves cut; setup met, hold +8.4 ps after the repair
 global route        no overflow; setup +0.6 ps and hold +10.0 ps after the repair
 detailed route      0 violations after 62 minutes on 8 threads
-routed, ECO's read setup -78.3 ps and hold -3.0 ps on the routed parasitics; 21 pins over
+routed              setup -78.3 ps and hold -3.0 ps on the routed parasitics (the ECO's read); 21 pins over
                     the 320 ps slew limit, the worst 489.3 ps at ``_24453_/C``
 ECO, repair         18 slew buffers in 21 nets and 1 resized cell; setup repair from 75
                     endpoints to +0.6 ps (90 resized cells, none new); 20 hold cells for
@@ -142,3 +142,11 @@ write data). The two bank clocks now share every stage down to ``clk_lead_group`
 their own last stage (40.7 and 38.4 ps late and early); the miss is now the loop's own logic: the bank's read (239.8 ps with the 10% derate), compare and write mux, 883 ps from
 clock to pin, against 836 ps in the second run. The sensor's interface meets at SS and FF (hold
 +35.9 ps at FF on its inputs).
+
+``make signoff`` ended at 17:47 with ``make signoff: failed: top-signoff flat-timing`` (exit 2); its
+last start, at c0926e2, took 3 h 45 min (the top's flow with its ECO about 2 h 45 min, then every
+step). Every other step passed: ``capture-signoff`` (PASS), ``top-check`` (channels 8.04 um, SLVT
+10.8% of 31,007 cells) and its bad case, ``clock-insertion`` and its cases, ``loop-report``,
+``flat-timing-cases``, ``sensor-ir`` (0.417% VDD, 0.606% VSS) and its case, ``scan-shift`` (the
+partition's 8 chains, 5,100 stages; the top's 36, 5,538 stages) and its cut and inverted cases,
+``four-state`` and its cases, ``capture-check`` and its cases.
