@@ -71,6 +71,8 @@ Known weak points, found by the runs or by reasoning:
   because routing only the touched nets stopped with DRT-1231 on untouched pins.
 - The partition's macro clock stage beside `u_header_lo` still has its worst drop (0.48%); the change
   meant to put it under an M5 strap did not move it.
+- The integration notes (`doc/integration.rst`) and the hand-off package still carry the second
+  run's figures; `make handoff` has not run on the third run's databases.
 - `make signoff`'s top was restarted three times on later commits of the top's flow while the
   partition ran (each time from an empty top folder); plain `make` has not run from a clean checkout.
 
