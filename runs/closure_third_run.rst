@@ -150,3 +150,36 @@ step). Every other step passed: ``capture-signoff`` (PASS), ``top-check`` (chann
 ``flat-timing-cases``, ``sensor-ir`` (0.417% VDD, 0.606% VSS) and its case, ``scan-shift`` (the
 partition's 8 chains, 5,100 stages; the top's 36, 5,538 stages) and its cut and inverted cases,
 ``four-state`` and its cases, ``capture-check`` and its cases.
+
+Second ECO on the third run's top (not part of make signoff)
+------------------------------------------------------------
+
+The fixed ``eco_repair.tcl`` of commit f140ff7 ran once more on a copy of the third run's final top
+(variant ``eco2``, ``make top-eco TOP_VARIANT=eco2``, 6 threads, 18:04 end). It found 44 slew
+violations and 57 setup endpoints (-160.1 ps) on the routed parasitics, inserted 36 buffers, resized
+45 cells and 4 hold cells, and routed the whole top again with 0 violations. Checked with
+``signoff run signoff/dmc_top.toml --only slack,electrical,routing`` and ``make flat-timing`` /
+``make loop-report`` on it:
+
+- setup -186.3 ps at SS (5 endpoints, ``u_framer/beat_data[230]``), flat -183.8 ps; shift hold
+  -1.8 ps at FF on one endpoint; functional hold passes (flat +3.6 ps at FF);
+- 84 pins over the slew limit at SS (worst ``_24449_/A2`` 868 ps), 17 over the capacitance limit;
+- routing passes; the write-back loop now meets at SS (+2.3 ps).
+
+Its new repeater ``wire12777`` is again an HB1xp67: the ECO's session never barred
+``DONT_USE_CELLS`` at all (the flow's scripts each call ``set_dont_use``; ``load_design`` does not),
+so every cell of the kit, the delay cells included, was free to the slew repair whatever the order.
+``eco_repair.tcl`` now bars the list after loading (commit after this record's first version). That
+fix has not run; the build's top is the third run's, and its misses stand in ``signoff/pending``.
+
+Release runs
+------------
+
+``signoff run signoff/dmc_capture.toml --release -j 6`` in the development checkout, on the same
+partition layout (the development build's, whose figures equal the clean build's), with the lock
+compared::
+
+    SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made: its sign-off run above fails, and a release run applies stricter
+bars on top of the same checks.

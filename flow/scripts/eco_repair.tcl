@@ -10,6 +10,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(DMC_FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The flow's own steps bar DONT_USE_CELLS each in its script; a session of its own must do so too.
+# Without it the third run's top ECO took HB1xp67 delay cells as wire repeaters (305 ps, 605 ps of
+# slew, setup -157 ps in flat timing), and a second ECO with only the later freeing did the same.
+set_dont_use $::env(DONT_USE_CELLS)
 # The kit has one set of extraction rules, so every corner takes the same SPEF.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

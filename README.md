@@ -19,8 +19,9 @@ The top `dmc_top` is not: in the same run its sign-off ends `SIGNOFF FAIL`. Thre
 checks (macros, routing, clocks) fail only on pending rows that no longer had a miss under them and
 were removed after the run; `record` fails because the top's figures moved from the recorded second
 run. What is still open is setup (-160.1 ps on 60 endpoints) and slew (53 pins), both from one fault
-of the top's ECO stage: its slew repair used HB1xp67 delay cells as wire repeaters. The fault is fixed
-in `flow/scripts/eco_repair.tcl` (commit f140ff7) but the build has not run again with it. The shift
+of the top's ECO stage: its session never barred the flow's `DONT_USE_CELLS`, so its slew repair
+used HB1xp67 delay cells as wire repeaters. The fault is fixed in `flow/scripts/eco_repair.tcl`, but
+the build has not run again with it (a second ECO with an earlier, partial fix made setup -186.3 ps). The shift
 mode also misses hold by 6.0 ps on four AXI4-Lite input paths. The RTL is frozen (specification,
 introduction); the changes since are the victim's rotating tie order (design review, D5) and
 simulation-only assertion timing. Open items stand in `signoff/pending` with figure and cause.
@@ -60,9 +61,9 @@ figures are from the same sign-off runs.
 | router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
-- The top's ECO fault above. A second ECO with the fixed script, on the third run's top, was started
-  at the end of the session (`runs/closure_third_run.rst`); its outcome is recorded there only if it
-  finished.
+- The top's ECO fault above; the second ECO and the fix are recorded in `runs/closure_third_run.rst`.
+- Release 1.0 is not made: the partition's `signoff run --release` passes (29 checks); the top's
+  sign-off fails, so its release run was not made.
 - The write-back loop's logic takes 883 ps from bank clock to bank pin at SS against a 941 ps period
   (-24.8 ps); the bank clock skew that cost it before is gone.
 - The top's clock balance carries a measured offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps) between the
