@@ -169,8 +169,9 @@ violations and 57 setup endpoints (-160.1 ps) on the routed parasitics, inserted
 Its new repeater ``wire12777`` is again an HB1xp67: the ECO's session never barred
 ``DONT_USE_CELLS`` at all (the flow's scripts each call ``set_dont_use``; ``load_design`` does not),
 so every cell of the kit, the delay cells included, was free to the slew repair whatever the order.
-``eco_repair.tcl`` now bars the list after loading (commit after this record's first version). That
-fix has not run; the build's top is the third run's, and its misses stand in ``signoff/pending``.
+``eco_repair.tcl`` now bars the list after loading (commit 0714c16). That fix has not run; it also
+changes the partition's ECO, which until now ran with every cell free (its netlist holds no delay cell
+as a repeater), so a rebuild of the partition may differ from the signed-off one; the build's top is the third run's, and its misses stand in ``signoff/pending``.
 
 Release runs
 ------------
