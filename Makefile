@@ -312,8 +312,10 @@ signoff: capture-views $(TOP_RESULTS)/6_final.odb
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (make signoff from an empty build).
+SIGNOFF_FLAGS ?=
 capture-signoff: $(CAPTURE_RESULTS)/6_final.odb
-	signoff run signoff/dmc_capture.toml -j 8 --out build/signoff/dmc_capture
+	signoff run signoff/dmc_capture.toml -j 8 --out build/signoff/dmc_capture $(SIGNOFF_FLAGS)
 
 top-signoff: $(TOP_RESULTS)/6_final.odb
-	signoff run signoff/dmc_top.toml -j 8 --out build/signoff/dmc_top
+	signoff run signoff/dmc_top.toml -j 8 --out build/signoff/dmc_top $(SIGNOFF_FLAGS)

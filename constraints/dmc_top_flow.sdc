@@ -58,7 +58,11 @@ set_input_delay {*}$core -min 0 [get_ports mirror_tready]
 # AXI4-Lite
 set csr_inputs [get_ports {csr_awaddr* csr_awvalid csr_wdata* csr_wstrb* csr_wvalid csr_bready csr_araddr* csr_arvalid csr_rready}]
 set_input_delay {*}$ctrl -max 850 $csr_inputs
-set_input_delay {*}$ctrl -min 0 $csr_inputs
+# In shift mode sign-off times these inputs against the scan clock at the mean of every register, and
+# takes back no common clock path, where functional mode takes back about 24 ps of the control tree at
+# FF: the third run's routed top met functional hold on csr_arvalid to u_csr/state[0] by 11.5 ps and
+# missed shift hold by 6.0 ps. The flow sees only the functional budget, so it asks 25 ps more of it.
+set_input_delay {*}$ctrl -min -25 $csr_inputs
 
 set csr_outputs [get_ports {csr_awready csr_wready csr_bresp* csr_bvalid csr_arready csr_rdata* csr_rresp* csr_rvalid}]
 set_output_delay {*}$ctrl -max 850 $csr_outputs
