@@ -136,6 +136,13 @@ export DMC_LEAF_SLEW = 45
 # Delay cells for hold, after the tree and at global route (flow/scripts/hold_cells.tcl)
 export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# ECO on the routed database (flow/scripts/eco_repair.tcl): the clock nets keep their wires and the
+# router follows the session's own guides, and setup is repaired to 15 ps, since the routing after the
+# repair moves the write-back loop (trial eco3 on the third run's top: repair read +0.6 ps, a new global
+# route of the whole top then gave -74.0 ps on bank 0's read data).
+export DMC_ECO_KEEP_GUIDES = 1
+export DMC_ECO_SETUP_MARGIN = 15
+
 # Reports
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.
 export SKIP_REPORT_METRICS = 1

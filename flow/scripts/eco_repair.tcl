@@ -42,7 +42,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+# DMC_ECO_SETUP_MARGIN (ps) asks the setup repair for room against the routing that follows.
+set setup_margin 0
+if {[info exists ::env(DMC_ECO_SETUP_MARGIN)] && $::env(DMC_ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(DMC_ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # The delay cells are freed only for the hold repair: freed before the slew repair, they served it as
 # wire repeaters (the third run's top: an HB1xp67 on a 130 um net, 305 ps and 605 ps of slew once
 # routed, and setup -157 ps in flat timing).
@@ -117,13 +122,27 @@ utl::info FLW 996 "eco_repair: $rerouted nets routed again"
 
 # With DMC_ECO_REROUTE_ALL set, every signal wire goes and the whole block is routed again from a new
 # global route, since a routed database kept whole left pins without access (DRT-1231).
+# With DMC_ECO_KEEP_GUIDES set as well, the clock nets keep their wires and the router follows this
+# session's guides: a new global route of the whole top moved the routed write-back loop by 50 ps and
+# its clock nets with it (ECO trial eco3 on the third run's top, setup -74.0 ps after the repair read
+# +0.6 ps).
+set keep_guides [expr {[info exists ::env(DMC_ECO_KEEP_GUIDES)] && $::env(DMC_ECO_KEEP_GUIDES)}]
 if {[info exists ::env(DMC_ECO_REROUTE_ALL)] && $::env(DMC_ECO_REROUTE_ALL)} {
+  set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$keep_guides && [$net getSigType] eq "CLOCK"} {
+      set name [$net getName]
+      set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+      if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq $pins} continue
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
   }
+  utl::info FLW 997 "eco_repair: wires of $destroyed nets destroyed"
   global_route -end_incremental
-  global_route -congestion_iterations 30
+  if {!$keep_guides} {
+    global_route -congestion_iterations 30
+  }
 } else {
   global_route -end_incremental
 }
