@@ -142,6 +142,9 @@ export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # route of the whole top then gave -74.0 ps on bank 0's read data).
 export DMC_ECO_KEEP_GUIDES = 1
 export DMC_ECO_SETUP_MARGIN = 15
+# The nets that the ECO's repair makes are timed on placement estimates, not on wire load models
+# (trial eco4: a new repeater read as meeting, and two framer paths missed by 57.7 and 52.9 ps).
+export DMC_ECO_ESTIMATE_NEW_NETS = 1
 
 # Reports
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.

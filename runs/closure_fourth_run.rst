@@ -1,0 +1,66 @@
+Fourth routed run: make signoff on an empty build, with the ECO fixed
+=====================================================================
+
+This run builds both levels from committed files with ``make signoff`` in a fresh clone whose
+``build/`` is an empty folder, runs the sign-off command on each level with ``--record`` and every
+script of the project's own. Its changes against the third run (``runs/closure_third_run.rst``) are
+all in the ECO on the routed database and in the top's flow constraints:
+
+- the ECO's own session bars the flow's ``DONT_USE_CELLS`` (commit 0714c16), and frees the delay cells
+  only for its hold repair (commit f140ff7); in the third run its slew repair had used HB1xp67 delay
+  cells as wire repeaters (setup -160.1 ps, 53 slew pins);
+- the top's flow SDC asks 25 ps more hold of the AXI4-Lite inputs (commit 9b76e3e), for the shift
+  mode's hold miss of 6.0 ps that the flow's functional repair did not see (below);
+- the top's ECO keeps its clock wires and routes along its own session's guides, and repairs setup to
+  15 ps (commit cd7246c, trials ``eco3`` and ``eco4`` below); the partition's ECO is unchanged by
+  this commit.
+
+Shift-mode hold on the AXI4-Lite inputs
+---------------------------------------
+
+In the third run the top missed hold by 6.0 ps at FF in the shift mode on ``csr_arvalid`` to
+``u_csr/state[0]``, and met it by 11.5 ps on the same path in the functional mode. Read in one
+OpenROAD session on the third run's layout and SPEF (FF) with the sign-off SDC of each mode, the
+difference is the credit for the common clock path: in the functional mode the input's reference
+register (``u_csr/cfg_addr[9]``) and the capturing register share the control tree down to
+``clkbuf_1_0_0_ctrl_clk_regs``, and 24.4 ps of clock reconvergence pessimism is taken back; in the
+shift mode the sign-off SDC counts these inputs against the scan clock's mean register, and no
+pessimism is taken back. A first idea, counting the shift-mode inputs from the control registers'
+own mean, was tried in that session and made it worse (-12.3 ps, still no credit) and was dropped.
+The flow repairs only the functional mode, so its SDC now asks 25 ps more hold of these inputs
+(``constraints/dmc_top_flow.sdc``); the sign-off SDCs are unchanged.
+
+ECO trials on the third run's top (not part of make signoff)
+------------------------------------------------------------
+
+Both trials start from the third run's routed top before its ECO (``5_route.odb`` of the clean
+build, finished again with the flow's ``do-finish``), against the third run's partition views, on 8
+threads, and were checked with ``signoff run signoff/dmc_top.toml --only slack,electrical`` and
+``make flat-timing loop-report``.
+
+``eco3`` (commit 08f916d: the ECO with ``DONT_USE_CELLS`` barred, AXI4-Lite hold budget). On the
+routed parasitics the ECO read setup -78.3 ps (75 endpoints, ``u_framer/header[194]``), hold
+-11.5 ps (``u_csr/state[0]``, the new budget) and 21 slew violations. It inserted 19 buffers in 21
+nets, resized 90 cells (setup +0.6 ps on its own reading), added 36 hold cells (+5.1 ps), destroyed
+every signal wire and routed the whole top again from a new global route, with 0 violations. Sign-off
+of the result::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.073951 ns, u_table/u_bank0/u_ram/rd_out[34] to u_table/u_bank3/u_ram/wd_in[29]; 208 of 17087 endpoints miss
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 18 pins over; worst scan_enable_3_0/A 0.429 ns (at most 0.32), _24633_/A2 0.3954 ns
+
+The framer's paths and the shift-mode hold now meet (hold at FF in both modes passes). Every failing
+setup endpoint starts at bank 0's read data (51 to bank 1, 50 to bank 3, 46 to bank 2, 32 to the
+sweep, 23 to bank 0 itself): the write-back loop, 933 ps from bank clock to pin against 883 ps in the
+third run. Its first stage, ``rd_out[34]`` with 20 loads and 39.9 fF, to the OR2 after it, takes
+166.6 ps. The ECO's repair had read the loop at +0.6 ps on the parasitics of the first routing; the new
+global route of the whole top moved the loop's nets and cost 75 ps, and the slew pins over the limit
+are nets that the same new routing lengthened (``scan_enable_3_0`` was not over before). In flat
+timing the partition's scan hop ``u_capture1/u_arbiter/line_count[36]`` missed hold by 0.9 ps at FF,
+after the clock nets, rerouted with everything else, moved the partitions' clock arrival.
+
+The cause is the ECO's new global route, which the stage used since DRT-1231 had stopped a route of
+only the touched nets. ``eco4`` (commit cd7246c) keeps the clock nets' wires, destroys the other signal
+wires and routes them along the guides of the ECO session's own incremental global route, without a
+new global route; and it repairs setup to 15 ps, for what routing still moves.
