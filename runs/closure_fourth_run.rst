@@ -64,3 +64,31 @@ The cause is the ECO's new global route, which the stage used since DRT-1231 had
 only the touched nets. ``eco4`` (commit cd7246c) keeps the clock nets' wires, destroys the other signal
 wires and routes them along the guides of the ECO session's own incremental global route, without a
 new global route; and it repairs setup to 15 ps, for what routing still moves.
+
+``eco4`` (commit cd7246c). The repair read the same misses, inserted 19 buffers in 21 nets, resized
+123 cells with 20 pin swaps to +15.7 ps on its own reading, and added 36 hold cells (+5.1 ps). It
+destroyed the wires of 29,345 signal nets, kept the clock nets', and routed along the session's guides:
+11,172 violations after the first pass, 1,022 after the second, 0 at the end (about 65 minutes from
+load to routed database on 8 threads). Sign-off of the result::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.057661 ns (at least 0), u_capture1/return_valid to u_framer/beat_data[214]$_DFF_P_/D; 25 of 17087 endpoints miss, by 0.234 ns in all
+
+Hold passes at both corners in both modes (worst +3.3 ps), and so does every slew and capacitance
+item. The 25 setup endpoints are two framer registers (-57.7 and -52.9 ps) and 22 bank pins of the
+write-back loop, now from bank 3's read data (-15.6 ps at worst). ``make flat-timing`` on it::
+
+    flat timing func ss: setup  core_clk  -56.0  u_framer/beat_data[214]$_DFF_P_/D
+    flat timing func ff: hold   core_clk   -0.3  mirror_tdata[86]
+    flat timing shift ss / shift ff: PASS (hold +31.8 / +7.6 ps)
+
+(``make loop-report`` did not run on it: make stopped at the failed flat timing.) The framer path's
+last three stages are ``_25088_`` (AO221, 139.4 ps into 28.8 fF), ``_25090_`` (OA21, 136.9 ps) and
+``wire12717``, a BUFx2 (LVT) repeater that the ECO's slew repair placed and that drives 20.8 fF once
+routed. The repair timed every net it made by the kit's wire load models, which have no wire
+(OpenROAD's EST-0027 in the log), so the new repeater and the shortened driver net read as meeting.
+Commit 73cd241 has the top's ECO estimate the nets that its repair makes from their placement, while
+every other net keeps the routed SPEF. The flat hold miss on ``mirror_tdata[86]`` is against the
+mean of every register of both levels, which lies later than the top's own mean that the flow's
+repair and the top's sign-off count from.

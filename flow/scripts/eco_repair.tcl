@@ -14,17 +14,18 @@ set_propagated_clock [all_clocks]
 # Without it the third run's top ECO took HB1xp67 delay cells as wire repeaters (305 ps, 605 ps of
 # slew, setup -157 ps in flat timing), and a second ECO with only the later freeing did the same.
 set_dont_use $::env(DONT_USE_CELLS)
-# With DMC_ECO_ESTIMATE_NEW_NETS set, the nets that the repair makes or changes are estimated from
-# their placement; the others keep the SPEF read below. Without it the resizer timed them by wire load
-# models, which in this kit have no wire: in trial eco4 a new BUFx2 repeater of the slew repair read
-# as meeting and drove 20.8 fF once routed, and u_framer/beat_data[214] came out at -57.7 ps after the
-# repair had read +15.7 ps.
-if {[info exists ::env(DMC_ECO_ESTIMATE_NEW_NETS)] && $::env(DMC_ECO_ESTIMATE_NEW_NETS)} {
-  estimate_parasitics -placement
-}
 # The kit has one set of extraction rules, so every corner takes the same SPEF.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+# With DMC_ECO_ESTIMATE_NEW_NETS set, the nets that the repair makes or changes are estimated from
+# their placement, while the others keep the SPEF. Without it the resizer timed them by wire load
+# models, which in this kit have no wire: in trial eco4 a new BUFx2 repeater of the slew repair read
+# as meeting and drove 20.8 fF once routed, and u_framer/beat_data[214] came out at -57.7 ps after the
+# repair had read +15.7 ps. Only the source is set: estimate_parasitics before the SPEF stopped the
+# repair with EST-0104 (inconsistent parasitics state) in the fourth run.
+if {[info exists ::env(DMC_ECO_ESTIMATE_NEW_NETS)] && $::env(DMC_ECO_ESTIMATE_NEW_NETS)} {
+  est::set_parasitics_src placement
 }
 
 # Nets and masters before the repair
