@@ -92,3 +92,45 @@ Commit 73cd241 has the top's ECO estimate the nets that its repair makes from th
 every other net keeps the routed SPEF. The flat hold miss on ``mirror_tdata[86]`` is against the
 mean of every register of both levels, which lies later than the top's own mean that the flow's
 repair and the top's sign-off count from.
+
+Command and commits
+-------------------
+
+::
+
+    git clone <repository> repo && cd repo && ln -s <empty folder> build
+    make signoff SIGNOFF_FLAGS=--record
+
+- Started at commit 08f916d on an empty build (19:01). The checkout was fast-forwarded to cd7246c
+  (18 minutes in, while the partition's flow ran and before the top's began) and to 73cd241 (while
+  the top's finish ran, before its ECO). Both commits change only the top's ECO settings and
+  branches of ``eco_repair.tcl`` that only the top's settings open.
+- The top's ECO stopped at once with EST-0104 (inconsistent parasitics state: ``estimate_parasitics``
+  before the SPEF, commit 73cd241), and ``make signoff`` ended there (21:47, exit 2). The checkout
+  was fast-forwarded to 8c4887e, which sets only the parasitics source, and the ECO was run again on
+  the top's unchanged pre-ECO database with ``make top-eco`` (21:55); ``make signoff
+  SIGNOFF_FLAGS=--record`` then ran again on the built databases.
+- Both levels run on 8 threads (``NUM_CORES``, ``TOP_NUM_CORES``).
+
+Partition
+---------
+
+The partition's flow read the same as in the second and third runs before its ECO: setup +10.05 ps,
+hold +2.73 ps. Its ECO, now with ``DONT_USE_CELLS`` barred in its session, again inserted 4 slew
+buffers and 2 hold cells, but two of the slew buffers came out as BUFx16f where the third run had
+BUFx24 (``load_slew7210``, ``wire7213``), and the ECO routed every signal net again from a new global
+route, as the partition's ECO still does. Its clock latency from the pin is 221.23 ps at SS
+(220.11 ps in the third run). A release run of this partition in the development checkout
+(``signoff run signoff/dmc_capture.toml --release -j 4``, lock compared) fails on setup::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.008104 ns (at least 0), u_regs/request_word[1]$_DFF_P_/QN to u_regs/cfg_rdata[20]$_SDFF_PN0_/D; 3 of 10590 endpoints miss
+    FAIL  record       15 of 16 items passed
+            fail setup_slack_ns: -0.008104, recorded as 0.012599 (within 0.0188)
+    SIGNOFF FAIL dmc_capture (not signed off): 27 passed; failed: slack, record
+
+Hold passes (+2.2 ps at FF), and so does every other check. The three endpoints are the register
+read mux of ``u_regs``; the ECO found no setup miss on the first routing (+10.05 ps) and the new
+global route of the whole partition took 18 ps from them. This is the same cause as in trial
+``eco3`` at the top: the ECO's own new routing moves slack by tens of picoseconds after its repair
+has judged it.

@@ -47,4 +47,6 @@ dmc_capture, make signoff      sign-off, PASS     +12.6    0        +3.6  0     
 dmc_top, make signoff          global route       +0.6     0        +10.0 0        -   -        closure_third_run.rst
 dmc_top, make signoff (ECO)    sign-off, routed   -160.1   -        -6.0  0        0   -        closure_third_run.rst
 both levels, flat, 3rd run     sta, routed        -157.3   -        +2.2  -        -   -        closure_third_run.rst
+dmc_top, eco3 (3rd run + ECO)  sign-off, routed   -74.0    -        +5.2  0        -   -        closure_fourth_run.rst
+dmc_top, eco4 (keep guides)    sign-off, routed   -57.7    -        +3.3  0        -   -        closure_fourth_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================

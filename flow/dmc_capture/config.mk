@@ -86,3 +86,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_cells.tcl
 # SLVT clock buffers: the partition's latency comes on top of the top's trunk within the 600 ps cap.
 # The stock leaf clusters keep the clock-pin slew within its limit (larger ones took it to 99 ps at TT).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+# ECO on the routed database (flow/scripts/eco_repair.tcl), as the top's: the clock nets keep their
+# wires, the router follows the ECO session's own guides, setup is repaired to 15 ps and the nets that
+# the repair makes are timed on placement estimates. In the fourth run the partition's ECO routed every
+# net again from a new global route and setup fell from +10.05 ps (its own reading) to -8.1 ps on the
+# u_regs read mux; the same ECO with these settings on the same routed partition (trial peco) gave
+# +24.3 ps setup and +5.2 ps hold in sign-off, with electrical and routing passing.
+export DMC_ECO_KEEP_GUIDES = 1
+export DMC_ECO_SETUP_MARGIN = 15
+export DMC_ECO_ESTIMATE_NEW_NETS = 1
