@@ -12,9 +12,10 @@ M9.
 Every layout, timing, clock and power figure below is from the second routed run of both levels, the
 layout of commit 066767b, and from the hand-off package that ``make handoff`` built from its databases. The
 run record "Second routed run of both levels" gives the sign-off runs of both levels and the flat reports,
-and the hand-off check of that layout is described under Hand-off package. For the partition this is the
-second and final of its two runs in that pass. The release run rebuilds both levels, and these figures will
-then be refreshed.
+and the hand-off check of that layout is described under Hand-off package. Two later runs rebuilt both
+levels from an empty build (run records "Third routed run" and "Fourth routed run"); their figures are
+not carried into these notes yet, except in What is not signed off, which is from the fourth run. No
+release has been made.
 
 Pins
 ====
@@ -375,8 +376,9 @@ These figures rest on views that are not signed-off models and are estimates:
 What is not signed off
 ======================
 
-Neither level has a run of the sign-off command that ends in SIGNOFF PASS. The table gives the items of the
-project's pending list after the second routed run, with its figures, and will be updated at release.
+Neither level's run of the sign-off command ends in SIGNOFF PASS in the fourth routed run, the last
+``make signoff`` from an empty build. The table gives the project's pending list after that run; the run
+record "Fourth routed run" has the tool's lines.
 
 .. list-table::
    :header-rows: 1
@@ -384,33 +386,26 @@ project's pending list after the second routed run, with its figures, and will b
 
    * - Item
      - State and cause
-   * - partition slew
-     - 38 pins over the 320 ps slew limit at SS (357 ps) and 69 at FF (374 ps), all driven by one placement
-       repair buffer (``place3003``, ``BUFx10``) on 91 mux selects. The flow's repair works on estimated wires
-       and the routed net is longer, and no ECO on the routed database has split it yet.
-   * - top setup and hold
-     - setup -14.5 ps at SS on 7 endpoints (``u_capture0/return_valid`` to ``u_framer/header[193]``); hold
-       -6.6 ps at FF on 6 endpoints in the functional mode and 9 in the shift mode, where the top's
-       ``scan_in`` ports run straight into the partitions' ``scan_in`` pins
-   * - top slew
-     - 60 pins over the 320 ps limit at SS, worst ``wire10665/A`` at 405 ps, long-wire buffers of the routed
-       nets between the partitions' inner pins and the lookup strip
+   * - partition setup
+     - -8.1 ps at SS on 3 endpoints of the register read mux (``u_regs/request_word[1]`` to
+       ``u_regs/cfg_rdata[20]``); the ECO on the routed partition read +10.05 ps and its new routing of the
+       whole partition took 18 ps. The partition's ECO now routes along its own guides with a 15 ps setup
+       margin, which on the same routed partition gave +24.3 ps setup and +5.2 ps hold, not yet in a full
+       build. The third run's partition, built before the ECO barred the flow's unused cells, passed.
+   * - top setup
+     - -6.7 ps at SS on 2 framer endpoints (``u_capture2/return_valid`` to ``u_framer/beat_data[220]``);
+       hold passes in both modes at every corner, and no pin is over the slew or capacitance limits
+   * - top equivalence
+     - the sign-off command reads 1 register (``u_csr.csr_rdata[25]``) as differing from the synthesized
+       netlist and 18 (``u_rate_limiter.timer[1]``, ``g_bucket[1].refill``) from the RTL. The ECO's own
+       changes were traced and change no function, and gate-level simulation passes; the cause was not found
    * - top routing
-     - one M2 spacing marker of net ``_04708_`` against the sensor keep-out's blockage at (192.37, 244.43) um,
-       which the router left after 60 iterations
-   * - top abstract check
-     - the top was routed against the abstract of the partition's first run of the second pass, whose
-       implant-layer obstructions end 45 nm lower than the final partition's; no routing layer differs
-   * - top clocks
-     - clock-pin slew up to 100.95 ps at TT against 60 ps on 62 of 5,506 top register pins (worst
-       ``u_table/request_hash[25]``), from long leaf wires of the top's lookup-strip trees; port-register
-       skew passes
+     - one M6 short of ``net6531`` against ``u_capture0``'s obstruction at (106.24, 186.57) um after the ECO
    * - levels
-     - the partition's whole run is open (electrical), so the top's check of its levels stays open
+     - the partition's run fails, so the top's check of its levels fails
    * - flat timing
-     - setup -12.7 ps at SS in the functional mode (``u_framer/header[193]``); hold passes at SS and FF in
-       both modes (worst +2.8 ps, FF functional)
-   * - clock insertion and skew
-     - insertion 332 to 526 ps against the 600 ps cap, but skew 193.6 ps against 100 ps at SS, from the FIFO
-       macro (332 ps, its clock stage one level ahead) and the top's registers (mean 457 ps) against the
-       partitions' (488 to 506 ps); without the FIFO macro the spread is 111 ps
+     - setup -22.9 ps at SS inside ``u_capture3`` (``u_regs/request_valid``), the same register paths as the
+       partition's miss; hold passes at SS and FF in both modes (worst +3.5 ps, FF functional)
+   * - records
+     - the figures of both levels moved from those recorded for the last passing partition and the second
+       run's top

@@ -134,3 +134,119 @@ read mux of ``u_regs``; the ECO found no setup miss on the first routing (+10.05
 global route of the whole partition took 18 ps from them. This is the same cause as in trial
 ``eco3`` at the top: the ECO's own new routing moves slack by tens of picoseconds after its repair
 has judged it.
+
+Top
+---
+
+Flow's figures, slow corner, before the ECO (the ECO's read of the routed parasitics): setup
+-63.7 ps (142 endpoints, ``u_framer/beat_data[228]``), hold -5.8 ps, 26 slew pins over the limit.
+The ECO (``make top-eco``, commit 8c4887e) inserted 23 buffers in 26 nets, resized 63 cells, cloned
+one, swapped pins on 7, and repaired setup to +20.5 ps on its own reading (the new nets estimated from
+their placement); 8 hold cells took hold to +5.2 ps. It destroyed the wires of 32,366 signal nets and
+routed along its own guides; the router ended with 1 violation after 64 passes (an M6 short of
+``net6531`` against ``u_capture0``'s obstruction at (106.24, 186.57) um).
+
+Sign-off of both levels in make signoff
+---------------------------------------
+
+Partition (``--record``)::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.008104 ns (at least 0), u_regs/request_word[1]$_DFF_P_/QN to u_regs/cfg_rdata[20]$_SDFF_PN0_/D; 3 of 10590 endpoints miss
+    SIGNOFF FAIL dmc_capture (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Hold +2.2 ps (FF), port-register skew 21.3 ps, clock-pin slew 41.6 ps at TT, IR 0.48%, 22.89 mW,
+0 router and DRC markers.
+
+Top (``--record``)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.006682 ns (at least 0), u_capture2/return_valid to u_framer/beat_data[220]$_DFF_P_/D; 2 of 17087 endpoints miss
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 1 of 5507 registers' next states differ from the synthesised netlist: u_csr.csr_rdata[25]
+    FAIL  routing      5 of 6 items passed
+            fail rules/Short/M6: 1 in routing/violations.txt: inst:u_capture0 and net6531 at 106.239 186.572 um
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 18 of 5518 registers' next states differ from the RTL: u_csr.csr_rdata[25], u_rate_limiter.timer[1][0], ... and 13 more
+    PASS  lvs, drc, macros, ir, gatesim, clocks, bench, coverage, mutants, crossings, structure, ...
+    SIGNOFF FAIL dmc_top (not signed off): 23 passed; failed: equiv, rtl, routing, slack, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Top figures: setup -6.7 ps (SS), +132.7 ps (TT), +201.7 ps (FF); hold +4.6 ps at FF in both modes;
+0 slew pins over the limit (53 in the third run); clock-pin slew 50.1 ps at TT; port-register skew
+30.5 ps; IR 1.66% with the partitions' load; 141.9 mW; 30,780 placed cells, 71.5% utilization.
+
+So the ECO's delay-cell repeaters, the slew misses and the shift-mode hold of the third run are gone,
+and the write-back loop meets (below). New in this run are the equivalence misses: the ECO's 50
+changed input pins were traced one by one against the pre-ECO database (``5_route.odb``): pin swaps
+on commutative inputs (AO22 B1/B2, OR4 A/C, OA221 A1/A2, OA211 B/C), one OA211 clone whose loads are
+exactly the original's, VT swaps and buffers that lead back to their nets; none changes a function,
+and gate-level simulation passes (22 items). The cone of ``u_rate_limiter.timer[1][0]`` (12 levels) is
+the same before and after the ECO, and the synthesized netlist is byte for byte the third run's, whose
+``equiv`` and ``rtl`` passed; so a step between synthesis and routing is suspected, most likely the
+gate cloning or pin swapping of the flow's own timing repair. The cause was not found in this session.
+
+Project scripts in make signoff
+-------------------------------
+
+``make flat-timing`` (fails)::
+
+    flat timing func ss: setup  core_clk  -22.9  u_capture3/u_regs/request_valid$_SDFF_PN0_/D
+    flat timing func ss: hold   core_clk   14.4  u_table/grant_source[0]$_DFF_P_/SI
+    flat timing func ff: hold   core_clk    3.5  u_capture0/u_crc/message[4]$_DFF_P_/SI
+    flat timing shift ss / ff: PASS (hold +31.6 / +8.2 ps)
+
+``make clock-insertion`` (passes)::
+
+    clock insertion ss: core_clk insertion min 439.9 max 517.4 mean 488.1 ps over 25748 sinks (limit 600)
+    clock insertion ss: core_clk skew 77.5 ps (limit 100); ctrl_clk skew 27.7 ps
+    clock insertion tt: core_clk skew 67.8 ps; ff: 66.2 ps
+
+``make loop-report`` at SS: bank read data to bank inputs +24.1 ps (the write-back loop meets;
+-24.8 ps in the third run), sensor outputs +1,077.2 ps, sensor inputs +1,133.7 ps; hold on the sensor's
+inputs +93.8 ps at SS.
+
+Every other step passed: ``top-check`` (channels 8.04 um, SLVT 11.1% of 30,777 cells) and its bad case,
+``clock-insertion`` and its cases, ``loop-report``, ``flat-timing-cases``, ``sensor-ir`` (0.417% VDD,
+0.605% VSS) and its case, ``scan-shift`` (the partition's 8 chains, 5,100 stages; the top's 36, 5,538
+stages) and its cut and inverted cases, ``four-state`` and its cases, ``capture-check`` and its cases.
+``make signoff`` ended at 00:05 with ``make signoff: failed: capture-signoff top-signoff flat-timing``
+(exit 2); its second start, after the top's ECO, took 70 minutes.
+
+``--record`` wrote the run's figures into the clean checkout's ``runs/signoff.csv``. They were not
+taken into the repository: neither level passes, so the file keeps the last passing partition's and the
+second run's top figures, and ``signoff/pending`` lists both record checks.
+
+Partition ECO trial after the run (``peco``, not part of make signoff)
+----------------------------------------------------------------------
+
+The partition's routed database of this run, before its ECO (``5_route.odb`` finished again), with the
+top's ECO settings given in the environment (clock wires kept, its own guides, setup margin 15 ps, new
+nets estimated), on 8 threads. The ECO inserted the same 4 slew buffers, 3 buffers for setup and 2 hold
+cells (9 cells), destroyed 25,090 signal nets' wires and routed with 0 violations. ``signoff run
+signoff/dmc_capture.toml --only slack,electrical,routing``::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    figures: wire_length_um=1.8686e+05 period_ns=0.941 setup_slack_ns=0.024348 hold_slack_ns=0.005189
+
+These settings are now the partition's (``flow/dmc_capture/config.mk``, commit 3161d8c). The partition
+of the next build will differ from this run's, so the top must be built again against it; the other
+checks were not run on the trial.
+
+Release runs
+------------
+
+None was made: neither level's sign-off passes. The partition's ``--release`` run in the development
+checkout on this run's partition (lock compared) ended ``SIGNOFF FAIL`` on slack and record, as above.
+
+Next
+----
+
+- One clean ``make signoff`` with the partition's new ECO settings, started first in a session.
+- The top's ``equiv`` and ``rtl`` misses: compare the netlists of each stage between synthesis and the
+  routed top for ``u_rate_limiter.timer[1]`` and ``u_csr.csr_rdata[25]``, and try the flow's timing
+  repair without gate cloning and pin swapping.
+- The top's M6 short beside ``u_capture0`` after the ECO's route, and the two framer endpoints
+  (-6.7 ps).

@@ -49,4 +49,8 @@ dmc_top, make signoff (ECO)    sign-off, routed   -160.1   -        -6.0  0     
 both levels, flat, 3rd run     sta, routed        -157.3   -        +2.2  -        -   -        closure_third_run.rst
 dmc_top, eco3 (3rd run + ECO)  sign-off, routed   -74.0    -        +5.2  0        -   -        closure_fourth_run.rst
 dmc_top, eco4 (keep guides)    sign-off, routed   -57.7    -        +3.3  0        -   -        closure_fourth_run.rst
+dmc_capture, make signoff 4th  sign-off, routed   -8.1     -        +2.2  0        0   -        closure_fourth_run.rst
+dmc_capture, peco (ECO trial)  sign-off, routed   +24.3    -        +5.2  0        -   -        closure_fourth_run.rst
+dmc_top, make signoff (4th)    sign-off, routed   -6.7     -        +4.6  0        1   -        closure_fourth_run.rst
+both levels, flat, 4th run     sta, routed        -22.9    -        +3.5  -        -   -        closure_fourth_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
