@@ -16,6 +16,13 @@ proc reorder_output {inst} {
   return ""
 }
 
+proc reorder_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return ""
+}
+
 proc reorder_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -144,28 +151,36 @@ foreach bterm [$block getBTerms] {
     lassign $found si buffers
     lappend hop_buffers {*}$buffers
   }
-  set end_net [[[lindex $members end] findITerm QN] getNet]
-  set end_load ""
-  foreach iterm [$end_net getITerms] {
-    if {![$iterm isInputSignal] || ![reorder_is_buffer [$iterm getInst]]} continue
-    set queue [list [$iterm getInst]]
-    set seen 0
-    while {[llength $queue] && [incr seen] < 200} {
-      set queue [lassign $queue walk]
-      set out [[reorder_output $walk] getNet]
-      if {$out eq "NULL"} continue
-      if {[lsearch -exact [lmap port [$out getBTerms] {$port getName}] "scan_out\[$index\]"] >= 0} {
-        set end_load $iterm
-        break
-      }
-      foreach load [$out getITerms] {
-        if {[$load isInputSignal] && [reorder_is_buffer [$load getInst]]} { lappend queue [$load getInst] }
-      }
-    }
-    if {$end_load ne ""} break
+  # Chain end: the input of the first buffer, walking back from scan_out[k], whose input net is shared
+  # (the last flop's QN, or a repair buffer's output that also drives logic). Only the buffers behind
+  # it serve the scan output alone, so only that input may move to the new last flop.
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if {$out_port eq "NULL"} {
+    utl::error FLW 951 "scan_reorder: no scan_out\[$index\]"
   }
-  if {$end_load eq ""} {
+  set end_load ""
+  set net [$out_port getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![reorder_is_buffer [$driver getInst]]} break
+    set input [reorder_input [$driver getInst]]
+    if {$input eq ""} break
+    set end_load $input
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+  }
+  set end_net [[[lindex $members end] findITerm QN] getNet]
+  if {$end_load eq "" || [$end_load getNet] eq "NULL"} {
     utl::error FLW 951 "scan_reorder: chain $index does not end on a buffer of scan_out\[$index\]"
+  }
+  # The walk must come back to the present last flop, or the chain is not the one that was read
+  set walk [$end_load getNet]
+  while {$walk ne $end_net} {
+    set driver [$walk getFirstOutput]
+    if {$driver eq "NULL" || ![reorder_is_buffer [$driver getInst]]} {
+      utl::error FLW 953 "scan_reorder: scan_out\[$index\] is not reached from the chain's last flop [[lindex $members end] getName]"
+    }
+    set walk [[reorder_input [$driver getInst]] getNet]
   }
 
   # Units keyed by the leaf net of their clock pin
