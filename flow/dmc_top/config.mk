@@ -137,12 +137,13 @@ export DMC_LEAF_SLEW = 45
 export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ECO on the routed database (flow/scripts/eco_repair.tcl): the clock nets keep their wires and the
-# router follows the session's own guides, and setup is repaired to 25 ps, since the routing after the
+# router follows the session's own guides, and setup is repaired to 40 ps, since the routing after the
 # repair moves the write-back loop (trial eco3 on the third run's top: repair read +0.6 ps, a new global
 # route of the whole top then gave -74.0 ps on bank 0's read data; trial eco4, along the guides, read
-# +15.7 ps and gave -15.6 ps on bank 3's).
+# +15.7 ps and gave -15.6 ps on bank 3's). The fourth run's ECO, asked for 25 ps, read +20.5 ps and
+# sign-off found -6.7 ps on u_framer/beat_data[220]: 27.2 ps lost to its routing, so 40 ps.
 export DMC_ECO_KEEP_GUIDES = 1
-export DMC_ECO_SETUP_MARGIN = 25
+export DMC_ECO_SETUP_MARGIN = 40
 # The nets that the ECO's repair makes are timed on placement estimates, not on wire load models
 # (trial eco4: a new repeater read as meeting, and two framer paths missed by 57.7 and 52.9 ps).
 export DMC_ECO_ESTIMATE_NEW_NETS = 1

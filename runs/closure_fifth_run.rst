@@ -1,0 +1,64 @@
+Fifth routed run: make signoff on an empty build, with the scan reorder fixed
+============================================================================
+
+This run builds both levels from committed files with ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone whose ``build/`` is an empty folder. Its changes against the fourth run
+(``runs/closure_fourth_run.rst``):
+
+- the partition's ECO takes the top's ECO settings (commit 3161d8c: clock wires kept, routing along
+  its own session's guides, setup repaired to 15 ps, new nets timed on placement estimates); on the
+  fourth run's routed partition the trial ``peco`` passed sign-off slack, electrical and routing;
+- the scan reorder after the clock tree rewires only buffers that serve ``scan_out`` alone (commit
+  e3ee740, below), the cause of the fourth run's ``equiv`` and ``rtl`` misses at the top.
+
+Cause of the fourth run's equiv and rtl misses
+----------------------------------------------
+
+The sign-off command's ``equiv`` check was run alone (``signoff run --only equiv`` with a copy of
+``signoff/dmc_top.toml`` whose ``files.odb`` names one stage's database) on the fourth run's top at
+each stage:
+
+=================== ==========================================================================
+database            equiv
+=================== ==========================================================================
+``3_place.odb``     PASS, 6 of 6 items
+``4_cts.odb``       FAIL, ``u_csr.csr_rdata[25]``
+``5_1_grt.odb``     FAIL, ``u_csr.csr_rdata[25]``
+``5_route.odb``     FAIL, ``u_csr.csr_rdata[25]``
+``6_final.odb``     FAIL, ``u_csr.csr_rdata[25]``
+=================== ==========================================================================
+
+So the change came in the clock tree stage, not in the timing repair or the ECO that the fourth run's
+record suspected. The fan-in cone of that register's D pin, evaluated from the written netlists of
+``3_place.odb`` and ``4_cts.odb`` on 4,096 random input patterns with the cells' Liberty functions,
+has the same 17 leaves but one: after the tree it reads ``u_sensor_ctrl/codes_valid`` where before it
+read ``u_sensor_ctrl/voltage[9]``. ``voltage[9]`` was the last register of scan chain 34; its QN fed
+``load_slew10639``, a buffer of the placement's repair that drives both the CSR read mux and, through
+wire repeaters, ``scan_out_buffer_34``. The scan reorder after the tree (``flow/scripts/scan_reorder.tcl``)
+found the chain's end as the first buffer on the last register's net that leads to ``scan_out``, which
+was that shared buffer, and moved its input to the chain's new last register (``codes_valid``): the
+CSR read of ``voltage[9]`` then returned ``codes_valid``. Gate-level simulation did not read that
+register field at a time when the two differed.
+
+The ``rtl`` misses of the same run (``u_rate_limiter.timer[1][*]`` differing, ``timer[0][16..31]`` and
+``g_bucket[1].refill`` without partners) followed from it: synthesis names the timer registers
+``timer[0][0..127]`` and ``timer[1][0..127]`` (two words of eight buckets), so the RTL's
+``timer[1][k]`` (bucket 1) shares its name with the netlist's bucket 8; with one register's function
+changed, the check's pairing of renamed registers did not find the right partners.
+
+The fix (commit e3ee740) finds the chain's end walking back from the ``scan_out`` port through
+buffers whose input net has no other load, and moves only that input; it stops with FLW-953 if the
+walk does not come back to the chain's present last register. Checked on the fourth run's
+``3_place.odb`` with the reorder run alone in OpenROAD and the sign-off command's checks on the
+result:
+
+================================ ======================================= =========================
+reorder script                   ``signoff --only equiv``                ``signoff --only rtl``
+================================ ======================================= =========================
+before the fix (commit 9ebd3f0)  FAIL, ``u_csr.csr_rdata[25]``, 36 s     not run
+after the fix (commit e3ee740)   PASS, 6 of 6 items, 29 s                PASS, 6 of 6 items, 97 s
+================================ ======================================= =========================
+
+The partition's clock tree stage of this run had already run with the old script when the fix was
+made; ``signoff --only equiv`` on its ``4_cts.odb`` passes (6 of 6 items), and where no chain end
+shares a buffer the old and the new search pick the same input.
