@@ -62,3 +62,13 @@ after the fix (commit e3ee740)   PASS, 6 of 6 items, 29 s                PASS, 6
 The partition's clock tree stage of this run had already run with the old script when the fix was
 made; ``signoff --only equiv`` on its ``4_cts.odb`` passes (6 of 6 items), and where no chain end
 shares a buffer the old and the new search pick the same input.
+
+Gate-level simulation ran on the fourth run's top and passed, because every code that the testbench
+gave the sensor had its top voltage bit at 1 (700 and 655), the same as the valid flag that the faulty
+netlist read in its place. The testbench's sensor case now also reads codes whose bits alternate
+(``10'h155`` and ``10'h2aa`` for voltage and temperature), so that every code bit is read both high and
+low (commit after e3ee740). ``+test=functions`` passes on the RTL; the sign-off command's ``gatesim``
+alone on the fourth run's ``6_final.odb`` now fails::
+
+    FAIL  gatesim      21 of 22 items passed, 186 s
+            fail final/test=functions: fails from seed1, seed2, seed3, ones: BENCH FAIL: SENSOR_CODES with alternate bits at 0210 reads 835500aa, expected 815500aa (cycle 57829, test functions)

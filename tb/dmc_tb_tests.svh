@@ -546,6 +546,20 @@
     expect_alarm(0, "far below the low threshold");
     csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd655, 6'd0, 10'd200}, "SENSOR_CODES after new codes");
 
+    // codes with every bit high once and low once, since the valid flag and a code's top bit were both 1
+    // in the codes above
+    thermal_sensor_stimulus_pkg::voltage_code = 10'h155;
+    set_temperature('h0aa);
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'h155, 6'd0, 10'h0aa}, "SENSOR_CODES with alternate bits");
+    thermal_sensor_stimulus_pkg::voltage_code = 10'h2aa;
+    set_temperature('h2aa);
+    expect_alarm(1, "at the alternate bits' high code");
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'h2aa, 6'd0, 10'h2aa}, "SENSOR_CODES with the other alternate bits");
+    thermal_sensor_stimulus_pkg::voltage_code = 10'd655;
+    set_temperature(200);
+    expect_alarm(0, "back far below the low threshold");
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd655, 6'd0, 10'd200}, "SENSOR_CODES after the alternate bits");
+
     // thresholds that overlap: a code meeting both sets the alarm
     write_thresholds(300, 500);
     set_temperature(450);
