@@ -368,8 +368,10 @@ These figures rest on views that are not signed-off models and are estimates:
   the suppression write-back loop and the macros' hold.
 * The SRAMs have no layout in the GDS (the cells are empty), so DRC and LVS around them rest on their LEF
   abstracts.
-* The IR analysis loads each SRAM with the power estimates of the requirements (3 mW per 256x128, 2 mW per
-  256x64, 4 mW per 2048x39 and 3 mW for the 64x256), so every drop figure above is an estimate.
+* The power and IR analyses add the estimates of the requirements (3 mW per 256x128, 2 mW per 256x64, 4 mW
+  per 2048x39, 3 mW for the 64x256 and 1.05 mW for the sensor) to the power that each macro's Liberty view
+  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the fourth run, for example. The
+  unit's and each partition's power and every drop figure above are therefore estimates, on the high side.
 * The sensor's views are written from the sensor team's figures, the same at every corner.
 * The top's run loads each partition with a fixed 22.8 mW, as described under Supply.
 
