@@ -72,3 +72,47 @@ alone on the fourth run's ``6_final.odb`` now fails::
 
     FAIL  gatesim      21 of 22 items passed, 186 s
             fail final/test=functions: fails from seed1, seed2, seed3, ones: BENCH FAIL: SENSOR_CODES with alternate bits at 0210 reads 835500aa, expected 815500aa (cycle 57829, test functions)
+
+Command and commits
+-------------------
+
+::
+
+    git clone <repository> repo && cd repo && ln -s <empty folder> build
+    make signoff SIGNOFF_FLAGS=--record
+
+Started at commit 9ebd3f0 on an empty build (00:45). The checkout was fast-forwarded to e3ee740 (the
+scan reorder fix, 20 minutes in, after the partition's clock tree stage and before the top's flow began),
+to 7b2cccb (the top's ECO margin, below) and 7ff8bb1 (the testbench's sensor codes) before the top's
+flow began, and to later commits that change only documents, ``signoff/pending`` and
+``runs/signoff.csv`` before the sign-off steps. Both levels run on 8 threads.
+
+Partition
+---------
+
+The partition's flow read the same as in the fourth run before its ECO (setup +10.05 ps, hold
++2.73 ps, 4 slew violations), the same layout from the same commits. Its ECO, now with the top's
+settings, inserted 4 slew buffers, 3 setup buffers (+31.9 ps on its own reading, asked for 15 ps) and
+2 hold cells (+6.0 ps), kept the clock wires, destroyed the wires of 25,090 signal nets and routed
+along its own guides to 0 violations. This is the trial ``peco`` of the fourth run's record, repeated
+in the build. Its clock latency from the pin is 224.05 ps at SS.
+
+The sign-off command on it, in the development checkout with the layout of this build
+(``signoff run signoff/dmc_capture.toml --record -j 4``) passed every check but the two pending rows
+that nothing failed under any more (``dmc_capture:slack`` and ``dmc_capture:record``), which were then
+removed::
+
+    FAIL  slack        36 of 37 items passed, 282 s
+            fail pending/*: nothing fails under the pending row dmc_capture:slack: remove the row
+    figures: ... setup_slack_ns=0.024348 hold_slack_ns=0.005189 timed_endpoints=22026 ...
+
+==================================== ============ ============
+figure                               fourth run   fifth run
+==================================== ============ ============
+setup at SS (ps)                     -8.1         +24.3
+hold at FF (ps)                      +2.2         +5.2
+port-register skew (ps)              21.3         20.6
+clock-pin slew at TT (ps)            41.6         43.6
+static IR drop                       0.48%        0.48%
+power (mW)                           22.89        22.89
+==================================== ============ ============
