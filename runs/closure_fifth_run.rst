@@ -116,3 +116,11 @@ clock-pin slew at TT (ps)            41.6         43.6
 static IR drop                       0.48%        0.48%
 power (mW)                           22.89        22.89
 ==================================== ============ ============
+
+End of the run
+--------------
+
+The machine that ran it was shut down at about 03:30, while the top was in its detailed route (global
+route had ended at about 03:20); every run on it stopped, and its build folder was lost with the
+machine. No figure of the top comes from this run. The partition's figures above stand for its layout,
+which the sixth run (``runs/closure_sixth_run.rst``) builds again from the same commits.

@@ -53,4 +53,5 @@ dmc_capture, make signoff 4th  sign-off, routed   -8.1     -        +2.2  0     
 dmc_capture, peco (ECO trial)  sign-off, routed   +24.3    -        +5.2  0        -   -        closure_fourth_run.rst
 dmc_top, make signoff (4th)    sign-off, routed   -6.7     -        +4.6  0        1   -        closure_fourth_run.rst
 both levels, flat, 4th run     sta, routed        -22.9    -        +3.5  -        -   -        closure_fourth_run.rst
+dmc_capture, make signoff 5th  sign-off, PASS     +24.3    -        +5.2  0        0   -        closure_fifth_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
