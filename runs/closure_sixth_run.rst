@@ -19,3 +19,30 @@ Started at commit f87d697 on an empty build (03:45 UTC). The checkout was fast-f
 ``runs/signoff.csv``; the Makefile, the flow and the sources are those of f87d697 throughout. Both
 levels run on 8 threads. Continuous integration (``.ci/run`` in a fresh clone with an empty HOME) ran
 beside it at 758728b and passed in 16 min 40 s.
+
+Partition
+---------
+
+The partition's flow took 34 minutes from synthesis to its pre-ECO database (03:45 to 04:29) and read
+as in the fourth and fifth runs: setup +10.05 ps, hold +2.73 ps, 4 slew violations. Its ECO inserted
+4 slew buffers, 3 setup buffers and 2 hold cells, routed 1,141 nets again around the new cells,
+destroyed the wires of 25,090 signal nets and routed along its own guides to 0 violations (detailed
+route 44 minutes); its views were written at 05:18. Its clock latency from the pin is 224.05 ps at SS,
+172.21 ps at TT and 144.32 ps at FF, the fifth run's to the hundredth of a picosecond.
+
+A release run of this partition in the development checkout, with its ``build/`` pointing at this
+run's partition (``signoff run signoff/dmc_capture.toml --release -j 4``, lock compared), passes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 50 s
+    PASS  lvs          7 of 7 items passed, 74 s
+    PASS  routing      6 of 6 items passed, 257 s
+    PASS  rtl          7 of 7 items passed, 300 s
+    PASS  electrical   13 of 13 items passed, 325 s
+    PASS  slack        36 of 36 items passed, 325 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_lookups_per_kcycle=500 bench_cycles=21097 synth_cells=19430 die_area_um2=12961 core_area_um2=12029 cell_area_um2=3924.7 wire_length_um=1.8686e+05 power_mw=22.89 period_ns=0.941 setup_slack_ns=0.024348 hold_slack_ns=0.005189 timed_endpoints=22026 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal the fifth run's (``runs/signoff.csv``), so the partition's layout repeats from an
+empty build.
