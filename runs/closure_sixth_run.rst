@@ -46,3 +46,36 @@ run's partition (``signoff run signoff/dmc_capture.toml --release -j 4``, lock c
 
 The figures equal the fifth run's (``runs/signoff.csv``), so the partition's layout repeats from an
 empty build.
+
+Top
+---
+
+The top's flow began at 05:19, once the partition's views were written, and reached its pre-ECO
+database at 06:21 (synthesis to the tree 13 minutes, global route 6, detailed route 38, with 0
+overflow at global route). The flow's figures at SS before the ECO (the ECO's read of the routed
+parasitics): setup -41.4 ps (276 endpoints, ``u_framer/header[172]``), hold -3.95 ps
+(``u_capture0/scan_in[0]``), 25 slew pins over the limit; the fourth run read -63.7 ps with the fourth
+run's partition.
+
+The ECO (``flow/scripts/eco_repair.tcl``, setup margin 40 ps since 7b2cccb) inserted 21 slew buffers
+in 24 nets; for setup it resized 199 cells (33 up, 166 to a faster threshold), inserted 7 buffers,
+cloned 2 cells and swapped pins on 20, and read +31.0 ps on its own reading (4 endpoints stayed under
+the 40 ps margin, the worst ``u_capture2/adm_valid``); 12 hold buffers took hold to +5.0 ps. With 224
+cells new or resized, it destroyed the wires of 28,599 signal nets, kept the clock wires and routed
+along its own guides to 0 violations in 42 minutes (07:09).
+
+Before ``make signoff`` reached the top's sign-off, the sign-off command's ``slack``, ``routing`` and
+``equiv`` checks were run on this top in the development checkout (``--only slack,routing,equiv -j 4``),
+to know which pending rows still had a miss under them::
+
+    PASS  equiv        6 of 6 items passed, 76 s
+    FAIL  slack        36 of 37 items passed, 163 s
+            fail pending/*: nothing fails under the pending row dmc_top:slack: remove the row
+    FAIL  routing      6 of 7 items passed, 316 s
+            fail pending/*: nothing fails under the pending row dmc_top:routing: remove the row
+    figures: wire_length_um=4.7523e+05 period_ns=0.941 setup_slack_ns=0.00439 hold_slack_ns=0.004345
+
+Both rows were removed (commit 12fb485) and pulled into the run's checkout before its top sign-off
+began. The ECO's reading of +31.0 ps became +4.4 ps at sign-off: its own new routing took 26.6 ps,
+against 27.2 ps in the fourth run, which is what the margin of 40 ps was set for. ``equiv`` passes on
+the routed top for the first time since the third run, with the scan reorder's fix.
