@@ -9,13 +9,12 @@ supply on M8 and M9, and its abstract blocks every layer from M1 to M9 over the 
 routes nothing across it. The chip connects the signal pins on the four edges and the VDD and VSS straps on
 M9.
 
-Every layout, timing, clock and power figure below is from the second routed run of both levels, the
-layout of commit 066767b, and from the hand-off package that ``make handoff`` built from its databases. The
-run record "Second routed run of both levels" gives the sign-off runs of both levels and the flat reports,
-and the hand-off check of that layout is described under Hand-off package. Two later runs rebuilt both
-levels from an empty build (run records "Third routed run" and "Fourth routed run"); their figures are
-not carried into these notes yet, except in What is not signed off, which is from the fourth run. No
-release has been made.
+Every layout, timing, clock and power figure below is from the sixth routed run of both levels
+(run record "Sixth routed run"): ``make signoff`` from an empty build of commit f87d697, the sign-off
+runs of both levels in it and in ``--release`` runs on the same layouts, the project's scripts on those
+layouts, and the hand-off package that ``make handoff`` built from its databases. No release has been
+made: both levels pass the sign-off command, but flat timing across them misses setup on one endpoint
+(What is not signed off).
 
 Pins
 ====
@@ -112,9 +111,8 @@ center column and north to a hub at the die center, from which an H reaches the 
 
 The chip's tree must treat the ``core_clk`` pin as a sink with the unit's own insertion delay behind it. The
 unit's timing views carry that insertion in their arcs, and the mean over the top's registers is written
-beside them (``dmc_top_<corner>_latency.txt``, 453.9 ps at SS, 357.9 ps at TT and 306.6 ps at FF). The flat
-clock report over both levels (``make clock-insertion``, recorded in the run record "Second routed run of
-both levels") gives:
+beside them (``dmc_top_<corner>_latency.txt``, 485.3 ps at SS, 378.4 ps at TT and 320.7 ps at FF). The flat
+clock report over both levels (``make clock-insertion``, in the run record "Sixth routed run") gives:
 
 .. list-table::
    :header-rows: 1
@@ -125,26 +123,30 @@ both levels") gives:
      - TT
      - FF
    * - all 25,748 core-clock registers and macros
-     - 489.4
-     - 389.1
-     - 336.2
-   * - the top's 5,336 registers and macros
-     - 457.3
-     - 360.1
-     - 308.1
+     - 494.5
+     - 391.9
+     - 337.6
+   * - the top's 5,336 registers
+     - 488.9
+     - 380.7
+     - 322.3
+   * - the 17 macros of both levels
+     - 495.5
+     - 397.5
+     - 345.6
    * - partition registers, per partition
-     - 487.8 to 505.6
-     - 387.7 to 403.7
-     - 335.0 to 350.0
+     - 485.2 to 508.4
+     - 384.9 to 406.3
+     - 332.1 to 352.7
    * - control-clock registers
-     - 458.0
-     - 354.3
-     - 299.1
+     - 459.3
+     - 354.8
+     - 299.4
 
-Every sink is under the 600 ps cap. The earliest is the output FIFO macro at 332.1 ps (SS), whose clock
-stage runs one level ahead, and the latest are registers of ``u_capture1`` at 525.6 ps, so the core clock
-spreads 193.6 ps against the 100 ps skew limit (see What is not signed off). The control clock spreads
-20.8 ps.
+Every sink is under the 600 ps cap. The earliest are ring registers of ``u_capture2`` at 439.7 ps (SS) and
+the latest are registers of ``u_capture0`` at 529.8 ps, so the core clock spreads 90.1 ps against the 100 ps
+skew limit (77.3 ps at TT, 71.9 ps at FF). The control clock spreads 22.1 ps. The clock's slew on the tree
+is at most 159.5 ps at SS (``clk_split_11/A``), and at every register's clock pin at most 50.7 ps at TT.
 
 The control clock is the core clock divided by two inside the unit, and its rising edges fall on every
 second core edge. ``ctrl_clken`` is a registered core-clock output that is high in every core cycle that ends
@@ -190,7 +192,7 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off runs of the second routed run)
+   * - Figure (sign-off runs of the sixth routed run)
      - Value
      - Limit
    * - unit power, bench workload at TT, with the partitions
@@ -203,7 +205,7 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
      - about 203 mA
      -
    * - static drop at the top, VDD / VSS, with the partitions' load
-     - 1.11% / 1.66%
+     - 1.12% / 1.66%
      - 2.0%
    * - static drop inside a partition, VDD / VSS
      - 0.48% / 0.48%
@@ -212,9 +214,8 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
      - 0.42% / 0.61%
      - 1.5%
 
-The top's run loads each partition with 22.8 mW, a figure set in the top's sign-off configuration, because
-the sign-off command reads a block's power from the block's own run only once that run passes. The
-partition's own run gives 22.9 mW, so the unit's power is about 0.4 mW low.
+The top's run loads each partition with 22.89 mW, the partition's own figure from its passing run, set in
+the top's sign-off configuration so that it also holds for a top run made before the partition's.
 
 Thermal sensor
 ==============
@@ -262,7 +263,7 @@ clock domains or levels.
 
 An inverted chain returns the complement of what was shifted in, because the kit's scan flops drive an
 inverted output. The lengths come from the project's scan shift simulation (``make scan-shift``) on the final
-netlists of the second routed run, which passed on both levels. The partition chains were shifted in the
+netlists of the sixth routed run, which passed on both levels. The partition chains were shifted in the
 partition's own netlist, and at the top through stubs of one stage. Scan ports have 2,000 ps of input and
 output delay on ``scan_clk`` in the shift mode, and in the functional mode they keep the drop and stream
 budgets, so that their hold is timed.
@@ -306,8 +307,8 @@ partition's Liberty and times the partition alone under each of its own constrai
 KLayout reads both GDS and compares their outlines with the LEF, and Icarus compiles the sensor model. The
 check fails on a missing, empty or unreadable view, or a view that no session opened, and
 ``make handoff-check-cases`` shows it refusing a package whose partition Liberty is cut off half way. On the
-databases of the second routed run it passes and reads 34 files. It reports worst setup and hold at SS of
--14.5 and +11.8 ps for the top in the functional mode, +10.1 and +16.2 ps for the partition alone.
+databases of the sixth routed run it passes and reads 34 files. It reports worst setup and hold at SS of
++4.2 and +12.4 ps for the top in the functional mode, +22.9 and +19.6 ps for the partition alone.
 
 Partition budgets
 -----------------
@@ -320,8 +321,8 @@ timing adds again for the driving cell, and each port's load is the top's capaci
 the top does not time in the functional mode (``scan_en``) keep the specification's share.
 
 ``budgets.txt`` compares each port group with the specification's share (Partition budgets) and with the
-worst slack through those ports in the flat run. On the databases of the second routed run 9 of the 112
-setup budgets exceed the share:
+worst slack through those ports in the flat run. On the databases of the sixth routed run 8 of the 112
+setup budgets exceed the share (``scan_en`` keeps the share):
 
 .. list-table::
    :header-rows: 1
@@ -333,30 +334,22 @@ setup budgets exceed the share:
      - Flat setup slack (ps)
    * - ``return_valid``, all four
      - 550
-     - 686 to 733
-     - -13 to +42
-   * - ``cand_valid``, ``u_capture0``, ``u_capture1``
+     - 632 to 690
+     - +24.5 to +91.4
+   * - ``cand_valid``, ``u_capture0``
      - 550
-     - 589, 665
-     - +129, +33
-   * - ``cfg_rdata``, ``u_capture2``
-     - 550
-     - 552
-     - +60
-   * - ``scan_in``, ``u_capture2``, ``u_capture3``
+     - 570
+     - +104.5
+   * - ``scan_in``, ``u_capture0``, ``u_capture1``, ``u_capture3``
      - 500
-     - 510, 513
-     - +70, +68
+     - 529 to 560
+     - +112.0 to +139.3
 
-The ``return_valid`` budgets carry the top's worst setup path into the framer. Timed alone under its budgets
-at SS, the partition's worst setup is +1.9, +10.1, +10.1 and +10.1 ps for ``u_capture0`` to ``u_capture3``,
-and its worst hold +9.5, +9.2, +0.9 and +5.3 ps. Port group by port group, the inner ports agree with the
-flat run within about 70 ps, most of them within 25 ps. The drop and scan inputs come out about 70 to 80 ps
-better for setup and 25 to 30 ps worse for hold than in the flat run. Their delays come from the chip, and
-the top's constraints count them from the mean clock arrival, which with the partitions by their timing
-views is the mean of the top's registers. The flat run takes a register nearest the mean of all registers,
-which lies about 35 ps later at SS (489.4 against 453.9 ps). That accounts for about half of the setup
-difference, and the rest was not traced.
+The ``return_valid`` budgets carry the top's worst setup paths into the framer. The one negative flat
+slack through any port group is ``cfg_valid`` of ``u_capture3``, -17.2 ps, with a budget of 379.4 ps, inside
+its 500 ps share: the top delivers that signal with a 434 ps slew, which the partition's timing view does not
+model (What is not signed off). Timed alone under its budgets at SS, the partition's worst setup is +60.6,
++33.5, +54.4 and +3.2 ps for ``u_capture0`` to ``u_capture3``, and its worst hold +24.5 ps for each.
 
 Estimates
 =========
@@ -370,17 +363,19 @@ These figures rest on views that are not signed-off models and are estimates:
   abstracts.
 * The power and IR analyses add the estimates of the requirements (3 mW per 256x128, 2 mW per 256x64, 4 mW
   per 2048x39, 3 mW for the 64x256 and 1.05 mW for the sensor) to the power that each macro's Liberty view
-  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the fourth run, for example. The
+  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the sixth run (3.0 mW from its view and 4 mW
+  estimated), for example. The
   unit's and each partition's power and every drop figure above are therefore estimates, on the high side.
 * The sensor's views are written from the sensor team's figures, the same at every corner.
-* The top's run loads each partition with a fixed 22.8 mW, as described under Supply.
+* The top's run loads each partition with the fixed 22.89 mW of its own passing run, as described under
+  Supply.
 
 What is not signed off
 ======================
 
-Neither level's run of the sign-off command ends in SIGNOFF PASS in the fourth routed run, the last
-``make signoff`` from an empty build. The table gives the project's pending list after that run; the run
-record "Fourth routed run" has the tool's lines.
+Both levels end in SIGNOFF PASS in the sixth routed run, in ``make signoff`` and in ``--release`` runs with
+the locked limits compared. The unit is not signed off as a whole, because the project's flat timing across
+both levels fails. The run record "Sixth routed run" has the tool's lines.
 
 .. list-table::
    :header-rows: 1
@@ -388,26 +383,14 @@ record "Fourth routed run" has the tool's lines.
 
    * - Item
      - State and cause
-   * - partition setup
-     - -8.1 ps at SS on 3 endpoints of the register read mux (``u_regs/request_word[1]`` to
-       ``u_regs/cfg_rdata[20]``); the ECO on the routed partition read +10.05 ps and its new routing of the
-       whole partition took 18 ps. The partition's ECO now routes along its own guides with a 15 ps setup
-       margin, which on the same routed partition gave +24.3 ps setup and +5.2 ps hold, not yet in a full
-       build. The third run's partition, built before the ECO barred the flow's unused cells, passed.
-   * - top setup
-     - -6.7 ps at SS on 2 framer endpoints (``u_capture2/return_valid`` to ``u_framer/beat_data[220]``);
-       hold passes in both modes at every corner, and no pin is over the slew or capacitance limits
-   * - top equivalence
-     - the sign-off command reads 1 register (``u_csr.csr_rdata[25]``) as differing from the synthesized
-       netlist and 18 (``u_rate_limiter.timer[1]``, ``g_bucket[1].refill``) from the RTL. The ECO's own
-       changes were traced and change no function, and gate-level simulation passes; the cause was not found
-   * - top routing
-     - one M6 short of ``net6531`` against ``u_capture0``'s obstruction at (106.24, 186.57) um after the ECO
-   * - levels
-     - the partition's run fails, so the top's check of its levels fails
    * - flat timing
-     - setup -22.9 ps at SS inside ``u_capture3`` (``u_regs/request_valid``), the same register paths as the
-       partition's miss; hold passes at SS and FF in both modes (worst +3.5 ps, FF functional)
-   * - records
-     - the figures of both levels moved from those recorded for the last passing partition and the second
-       run's top
+     - setup -17.2 ps at SS in the functional mode on one endpoint, ``u_capture3/u_regs/request_valid``, from
+       ``u_csr/cfg_addr[12]`` through the top's ``AND3x1`` ``_35407_``, which drives 26.9 fF to the partition
+       pin ``cfg_valid`` with a 434 ps slew; inside the partition that pin's hold cell (``HB4xp67``) then takes
+       247 ps. The partition's timing view gives the pin a scalar setup constraint and no slew limit, so the
+       top's flow and sign-off see +129.1 ps at the pin; 23 partition input pins get more than 320 ps from the
+       top. Hold passes at SS and FF in both modes (worst +4.3 ps at FF), and shift mode passes. A slew limit
+       on the view's input pins, so that the top's repair buffers those nets, has not been built.
+   * - margins
+     - the top's setup (+4.4 ps), hold (+4.3 ps) and write-back loop (+5.5 ps) meet with little to spare,
+       and the flat core-clock skew is 90.1 ps against 100 ps

@@ -12,26 +12,27 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: not signed off.** The fourth routed run (`runs/closure_fourth_run.rst`) ran `make signoff`
-in a fresh clone with an empty build folder, and neither level's sign-off passes. The partition
-`dmc_capture` misses setup by 8.1 ps on three register-read paths, which its ECO's new routing of the
-whole block took from +10.05 ps; it was signed off in the third run (28 checks) before the ECO's
-session barred the flow's `DONT_USE_CELLS`. The top `dmc_top` misses setup by 6.7 ps on two framer
-endpoints, has one M6 router short beside `u_capture0`, and its `equiv` and `rtl` checks read 1 and 18
-registers as differing, whose cause was not found (the ECO's own changes were traced and change no
-function; gate-level simulation passes). Everything else of the third run's misses is closed: the
-ECO's delay-cell repeaters, the 53 slew pins, the shift-mode hold on the AXI4-Lite inputs and the
-write-back loop (now +24.1 ps). After the run the partition's ECO took the top's ECO settings, which
-on the same routed partition gave setup +24.3 ps and hold +5.2 ps (trial `peco`); the build has not
-run with them. Release 1.0 is not made. The RTL is frozen (specification, introduction). Open items
-stand in `signoff/pending` with figure and cause.
+**Status: both levels signed off; the unit is not signed off as a whole.** The sixth routed run
+(`runs/closure_sixth_run.rst`) ran `make signoff` in a fresh clone with an empty build folder, and
+the sign-off command gives SIGNOFF PASS at `dmc_capture` and at `dmc_top` on its layouts, in
+`--release` runs too (lock compared). One project check fails: flat timing across both levels misses
+setup by 17.2 ps at SS on one endpoint, `u_capture3/u_regs/request_valid`. Its cause is found: the top
+drives that partition pin (`cfg_valid`) through a long wire with a 434 ps slew, under which the
+partition's input hold cell takes 247 ps, and the partition's timing view neither limits the slew at
+its pins nor lets its setup constraint depend on it, so the top's flow and sign-off see +129.1 ps at
+that pin, 146 ps more than the flat run. 23 partition input pins get more than 320 ps from the top. The fix (a slew limit on the
+partition view's input pins, so that the top's repair buffers those nets) needs a new top build and
+has not run. Release 1.0 is therefore not declared. The RTL is frozen (specification, introduction).
+Open items stand in `signoff/pending` with figure and cause.
 
 ## Targets and results
 
-Figures are from the fourth routed run (`runs/closure_fourth_run.rst`): `make signoff
-SIGNOFF_FLAGS=--record` from an empty build at commits 08f916d to 8c4887e (the later commits change
-only the ECO's settings, as the record says), and the project's scripts on those layouts. Bench and
-mutant figures are from the same sign-off runs.
+Figures are from the sixth routed run (`runs/closure_sixth_run.rst`): `make signoff
+SIGNOFF_FLAGS=--record` from an empty build of commit f87d697 (later commits during the run change
+only documents, `signoff/pending`, `runs/signoff.csv` and the top's partition power in its sign-off
+configuration), the project's scripts on those layouts, and the `--release` runs of both levels in
+the development checkout on the same layouts. Bench and mutant figures are from the same sign-off
+runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,35 +44,36 @@ mutant figures are from the same sign-off runs.
 | partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,430 logic and registers (19,433 with the ring macros) | partition sign-off |
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
-| partition sign-off | SIGNOFF PASS | FAIL (slack; 26 passed) | partition sign-off run |
-| top sign-off | SIGNOFF PASS | FAIL (slack, equiv, rtl, routing, levels; 23 passed) | top sign-off run |
-| partition setup / hold, routed | no negative slack | -8.1 ps (SS, 3 endpoints) / +2.2 ps (FF) | partition sign-off run |
-| top setup / hold, routed | no negative slack | -6.7 ps (SS, 2 endpoints) / +4.6 ps (FF, both modes) | top sign-off run |
-| flat setup / hold across both levels | no negative slack | -22.9 ps (SS, in `u_capture3`) / +3.5 ps (FF) | `make flat-timing` |
-| write-back loop, setup at SS | no negative slack | +24.1 ps | `make loop-report` |
-| clock insertion, core / control | 600 / 715 ps | 517.4 / 504.9 ps at SS | `make clock-insertion` |
-| skew across both levels | 100 ps | 77.5 ps core at SS (67.8 TT, 66.2 FF), 27.7 ps control | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 21.3 ps / 30.5 ps | sign-off runs |
-| clock-pin slew at TT | 60 ps | partition 41.6 ps, top 50.1 ps | sign-off runs |
-| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels | sign-off runs |
+| partition sign-off | SIGNOFF PASS | PASS (27 checks; release run 29) | partition sign-off and release runs |
+| top sign-off | SIGNOFF PASS | PASS (release run, TOP_RELEASE_CHECKS checks) | top release run |
+| partition setup / hold, routed | no negative slack | +24.3 ps (SS) / +5.2 ps (FF) | partition sign-off run |
+| top setup / hold, routed | no negative slack | +4.4 ps (SS) / +4.3 ps (FF, both modes) | top sign-off run |
+| flat setup / hold across both levels | no negative slack | **-17.2 ps** (SS, 1 endpoint in `u_capture3`) / +4.3 ps (FF) | `make flat-timing` |
+| write-back loop, setup at SS | no negative slack | +5.5 ps | `make loop-report` |
+| sensor interface, setup / hold | no negative slack | +1,073.5 ps (SS) / +28.4 ps (FF) | `make loop-report` |
+| clock insertion, core / control | 600 / 715 ps | 529.8 / 474.2 ps at SS | `make clock-insertion` |
+| skew across both levels | 100 ps | 90.1 ps core at SS (77.3 TT, 71.9 FF), 22.1 ps control | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 20.6 ps / 6.5 ps | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 43.6 ps, top 50.7 ps | sign-off runs |
+| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels (but see the partition input pins above) | sign-off runs |
 | static IR drop, partition / top | 0.5% / 2.0% | 0.48% / 1.66% with the partitions' load | sign-off runs |
 | IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
-| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62.4% routed, 1.288 | partition flow |
+| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62.4% routed, 1.288 | partition flow and sign-off |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | top 11.1% of 30,777 cells | `make top-check` |
-| router markers, DRC, LVS | clean | partition 0 / pass / pass; top 1 (M6 short) / pass / pass | sign-off runs |
+| SLVT share | at most 32% | top 11.5% of 30,730 cells | `make top-check` |
+| router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
+- The partition's timing view has scalar setup and hold constraints on its input pins and no slew
+  limit, so the top is timed as if every partition input had the partition flow's sharp edge; the
+  flat run is the only place the real input slew counts (the one flat miss above).
 - The ECO on the routed database moves slack after it has judged it, because it routes every signal
-  net again (routing only the touched nets stopped with DRT-1231). Along the session's own guides and
-  with a setup margin the move was about 30 ps at the top; with a new global route it was up to 75 ps.
-- The top's `equiv` and `rtl` misses have no found cause (see the run record); they appeared in the
-  fourth run with the same synthesized netlist as the third, whose checks passed.
-- The partition's ECO settings of the current commit (trial `peco`) have not run in a full build, and
-  the top was balanced to the fourth run's partition.
+  net again (routing only the touched nets stopped with DRT-1231). Along the session's own guides the
+  move was 26.6 ps at the top in this run and 27.2 ps in the fourth; the top's ECO repairs to 40 ps
+  for it, which left +4.4 ps.
+- Thin margins at the top: setup +4.4 ps, hold +4.3 ps, write-back loop +5.5 ps, flat skew 90.1 of
+  100 ps.
 - The top's clock balance carries a measured offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps) from one run.
-- The integration notes (`doc/integration.rst`) carry the second run's figures, except the list of
-  what is not signed off; `make handoff` has not run on the fourth run's databases.
 
 ## Building and testing
 
@@ -79,7 +81,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 16 min 47 s on a 15-core development machine (commit 9981a74, with an empty HOME). It
+It took 16 min 40 s on a 15-core development machine (commit 758728b, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
