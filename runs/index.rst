@@ -54,4 +54,8 @@ dmc_capture, peco (ECO trial)  sign-off, routed   +24.3    -        +5.2  0     
 dmc_top, make signoff (4th)    sign-off, routed   -6.7     -        +4.6  0        1   -        closure_fourth_run.rst
 both levels, flat, 4th run     sta, routed        -22.9    -        +3.5  -        -   -        closure_fourth_run.rst
 dmc_capture, make signoff 5th  sign-off, PASS     +24.3    -        +5.2  0        0   -        closure_fifth_run.rst
+dmc_capture, make signoff 6th  sign-off, PASS     +24.3    -        +5.2  0        0   -        closure_sixth_run.rst
+dmc_top, make signoff 6th      pre-ECO, routed    -41.4    -        -4.0  0        -   -        closure_sixth_run.rst
+dmc_top, make signoff 6th      sign-off, PASS     +4.4     -        +4.3  0        0   -        closure_sixth_run.rst
+both levels, flat, 6th run     sta, routed        -17.2    -        +4.3  -        -   -        closure_sixth_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
