@@ -79,3 +79,98 @@ Both rows were removed (commit 12fb485) and pulled into the run's checkout befor
 began. The ECO's reading of +31.0 ps became +4.4 ps at sign-off: its own new routing took 26.6 ps,
 against 27.2 ps in the fourth run, which is what the margin of 40 ps was set for. ``equiv`` passes on
 the routed top for the first time since the third run, with the scan reorder's fix.
+
+Sign-off of both levels in make signoff
+---------------------------------------
+
+Partition (``--record``), 07:10 to 07:23::
+
+    SIGNOFF PASS dmc_capture: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Top (``--record``), 07:23 to 07:50. It began a minute before the commit that removed its two stale
+pending rows reached the checkout, so it read them and failed on them alone::
+
+    PASS  equiv        6 of 6 items passed, 49 s
+    PASS  electrical   13 of 13 items passed, 76 s
+    FAIL  slack        36 of 37 items passed, 77 s
+            fail pending/*: nothing fails under the pending row dmc_top:slack: remove the row
+    PASS  lvs          7 of 7 items passed, 370 s
+    FAIL  routing      6 of 7 items passed, 477 s
+            fail pending/*: nothing fails under the pending row dmc_top:routing: remove the row
+    PASS  gatesim      22 of 22 items passed, 485 s
+    PASS  ir           2 of 2 items passed, 525 s
+    PASS  rtl          6 of 6 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 1600 s
+    PASS  clocks       13 of 13 items passed, 1616 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL dmc_top (not signed off): 26 passed; failed: routing, slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Top figures: setup +4.4 ps (SS; +112.4 ps TT, +166.6 ps FF), hold +4.3 ps at FF in both modes (the
+output FIFO macro's ``wd_in[46]``), 0 slew or capacitance pins over, clock-pin slew 50.7 ps at TT,
+port-register skew 6.5 ps (core) and 13.0 ps (control), IR 1.12% VDD and 1.66% VSS with the
+partitions' load, 142.4 mW, 30,733 placed cells, 71.5% utilization, 0 router and DRC markers.
+``make top-signoff SIGNOFF_FLAGS=--record`` was run again in the same checkout after ``make signoff``
+ended, with the pending list as committed (below).
+
+Project scripts in make signoff
+-------------------------------
+
+``make flat-timing`` (fails)::
+
+    flat timing func ss: setup  core_clk            -17.2  u_capture3/u_regs/request_valid$_SDFF_PN0_/D
+    flat timing func ss: setup  ctrl_clk             24.8  u_csr/cfg_wdata[1]$_DFF_P_/SI
+    flat timing func ss: hold   core_clk             12.4  u_fifo/mirror_tdata[96]$_DFF_P_/SI
+    flat timing func ss: FAIL (setup core_clk -17.2 ps)
+    flat timing shift ss: PASS
+    flat timing func ff: hold   core_clk              4.3  u_fifo/u_ram/u_ram/wd_in[46]
+    flat timing func ff: PASS
+    flat timing shift ff: PASS
+
+``make clock-insertion`` (passes)::
+
+    clock insertion ss: core_clk insertion min 439.7 max 529.8 mean 494.5 ps over 25748 sinks (limit 600)
+    clock insertion ss: ctrl_clk insertion min 452.2 max 474.2 mean 459.3 ps over 176 sinks (limit 715)
+    clock insertion ss: core_clk skew 90.1 ps (limit 100), earliest u_capture2/u_ring/buffer_data[172]$_DFF_P_/CLK 439.7, latest u_capture0/u_arbiter/line_count[107]$_SDFFE_PP0P_/CLK 529.8
+    clock insertion tt: core_clk skew 77.3 ps (limit 100)
+    clock insertion ff: core_clk skew 71.9 ps (limit 100)
+
+``make loop-report``::
+
+    loop report func ss: bank read data to bank inputs    worst setup slack 5.5 ps
+    loop report func ss: sensor outputs                   worst setup slack 1073.5 ps
+    loop report func ss: sensor inputs                    worst setup slack 1185.4 ps
+    loop report func ff: sensor inputs                    worst hold slack 28.4 ps
+
+Every other step passed: ``top-check`` (orientations, channels 8.04 um, SLVT 11.5% of 30,730 cells)
+and its bad case, ``flat-timing-cases``, ``clock-insertion-cases``, ``sensor-ir`` (0.417% VDD, 0.607%
+VSS) and its case, ``scan-shift`` (the partition's 8 chains, 5,100 stages; the top's 36 chains, 5,538
+stages) and its cut and inverted cases, ``four-state`` (622,004 checks) and its cases,
+``capture-check`` and its cases. ``make signoff`` ended at 08:01 with ``make signoff: failed:
+top-signoff flat-timing`` (exit 2), 4 h 16 min after it began.
+
+The flat miss
+-------------
+
+One endpoint fails (a search of every setup endpoint below 0 ps at SS in the functional mode, in sta
+with the flat design of ``scripts/flat_design.tcl``, found only this one). Its path, from the flat
+report::
+
+     1   26.9  424.2  209.4 1035.7 ^ _35407_/Y (AND3x1_ASAP7_75t_R)
+     1    0.8   48.6  247.4 1283.1 ^ u_capture3/hold7090/Y (HB4xp67_ASAP7_75t_R)
+     1   11.4   77.0   54.3 1337.4 ^ u_capture3/input467/Y (BUFx2_ASAP7_75t_L)
+                18.9    0.1 1395.8 ^ u_capture3/u_regs/request_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                             -17.2   slack (VIOLATED)
+
+``u_csr/cfg_addr[12]`` (control clock) decodes through ``_35407_`` into ``partition_cfg_valid[3]``, a
+net of 25.9 fF of wire from the top's center to ``u_capture3``'s pin ``cfg_valid``; the pin sees a 434 ps
+slew. The partition's hold cell on that input then takes 247 ps. The same path in the top's own
+timing, with the partition by its Liberty view, meets by +129.1 ps at the pin: the view's setup
+constraint on ``cfg_valid`` is a scalar (-22.2 ps rise), written from the partition's own constraints
+with a ``BUFx2`` driving each input, so the slow edge costs nothing, and the view gives the pin no
+``max_transition``, so neither the top's repair nor the sign-off command's ``electrical`` check sees a
+slew limit there. In the top's timing, 23 of the 5,660 partition input pins get more than 320 ps (the
+kit's limit on a cell input) and 173 more than 150 ps, the worst ``verdict_slot`` at 450 ps. The fix
+is to give the partition's views a slew limit on their input pins (the top's repair then buffers
+those nets), or to drive each partition input in the top with a buffer placed at the pin; it needs a
+new top build and has not run.
