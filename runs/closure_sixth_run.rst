@@ -174,3 +174,41 @@ kit's limit on a cell input) and 173 more than 150 ps, the worst ``verdict_slot`
 is to give the partition's views a slew limit on their input pins (the top's repair then buffers
 those nets), or to drive each partition input in the top with a buffer placed at the pin; it needs a
 new top build and has not run.
+
+Release runs
+------------
+
+Both in the development checkout, whose ``build/`` points at this run's databases of both levels, with
+the locked limits compared (``lock`` passes) and the pending list holding only the flat timing row.
+
+Partition, ``signoff run signoff/dmc_capture.toml --release -j 4`` (05:20 to 05:34)::
+
+    SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, ``signoff run signoff/dmc_top.toml --release -j 8`` (07:49 to 08:19), after
+``runs/signoff.csv`` took this run's top figures::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  routing      6 of 6 items passed, 555 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=142.35 period_ns=0.941 setup_slack_ns=0.00439 hold_slack_ns=0.004345 timed_endpoints=34842 exceptions=8 excepted_endpoints=8 max_delays_ns=0.941
+    SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels are signed off by the sign-off command. Release 1.0 of the unit is not declared, because the
+project's flat timing fails (above).
+
+Hand-off package
+----------------
+
+``make handoff`` ran in the run's checkout once the top's database was final (07:24 to 07:44, beside
+the sign-off steps): it wrote the top's three timing views, the package and the partition budgets, and
+its check passed::
+
+    handoff check: PASS, 34 files read
+    READ .../dmc_top/dmc_top_func.sdc: worst setup 4.2 ps, worst hold 12.4 ps at SS, clocks core_clk ctrl_clk
+    READ .../dmc_capture/dmc_capture_func.sdc: worst setup 22.9 ps, worst hold 19.6 ps at SS, clocks core_clk
+    READ .../budgets/u_capture3.sdc: worst setup 3.2 ps, worst hold 24.5 ps at SS, clocks core_clk
+
+The top's mean register latency from its clock pin is 485.33 ps at SS, 378.39 ps at TT and 320.69 ps
+at FF. ``make images`` then drew both routed levels for the README.

@@ -45,7 +45,7 @@ runs.
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
 | partition sign-off | SIGNOFF PASS | PASS (27 checks; release run 29) | partition sign-off and release runs |
-| top sign-off | SIGNOFF PASS | PASS (release run, TOP_RELEASE_CHECKS checks) | top release run |
+| top sign-off | SIGNOFF PASS | PASS (release run, 30 checks) | top release run |
 | partition setup / hold, routed | no negative slack | +24.3 ps (SS) / +5.2 ps (FF) | partition sign-off run |
 | top setup / hold, routed | no negative slack | +4.4 ps (SS) / +4.3 ps (FF, both modes) | top sign-off run |
 | flat setup / hold across both levels | no negative slack | **-17.2 ps** (SS, 1 endpoint in `u_capture3`) / +4.3 ps (FF) | `make flat-timing` |
