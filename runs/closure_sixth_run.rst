@@ -181,11 +181,11 @@ Release runs
 Both in the development checkout, whose ``build/`` points at this run's databases of both levels, with
 the locked limits compared (``lock`` passes) and the pending list holding only the flat timing row.
 
-Partition, ``signoff run signoff/dmc_capture.toml --release -j 4`` (05:20 to 05:34)::
+Partition, ``signoff run signoff/dmc_capture.toml --release -j 4`` (05:20 to 05:33)::
 
     SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Top, ``signoff run signoff/dmc_top.toml --release -j 8`` (07:49 to 08:19), after
+Top, ``signoff run signoff/dmc_top.toml --release -j 8`` (07:49 to 08:18), after
 ``runs/signoff.csv`` took this run's top figures::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -201,7 +201,7 @@ project's flat timing fails (above).
 Hand-off package
 ----------------
 
-``make handoff`` ran in the run's checkout once the top's database was final (07:24 to 07:44, beside
+``make handoff`` ran in the run's checkout once the top's database was final (07:24 to 07:30, beside
 the sign-off steps): it wrote the top's three timing views, the package and the partition budgets, and
 its check passed::
 
