@@ -62,7 +62,7 @@ in 24 nets; for setup it resized 199 cells (33 up, 166 to a faster threshold), i
 cloned 2 cells and swapped pins on 20, and read +31.0 ps on its own reading (4 endpoints stayed under
 the 40 ps margin, the worst ``u_capture2/adm_valid``); 12 hold buffers took hold to +5.0 ps. With 224
 cells new or resized, it destroyed the wires of 28,599 signal nets, kept the clock wires and routed
-along its own guides to 0 violations in 42 minutes (07:09).
+along its own guides to 0 violations in 42 minutes (07:07).
 
 Before ``make signoff`` reached the top's sign-off, the sign-off command's ``slack``, ``routing`` and
 ``equiv`` checks were run on this top in the development checkout (``--only slack,routing,equiv -j 4``),
@@ -146,8 +146,8 @@ Every other step passed: ``top-check`` (orientations, channels 8.04 um, SLVT 11.
 and its bad case, ``flat-timing-cases``, ``clock-insertion-cases``, ``sensor-ir`` (0.417% VDD, 0.607%
 VSS) and its case, ``scan-shift`` (the partition's 8 chains, 5,100 stages; the top's 36 chains, 5,538
 stages) and its cut and inverted cases, ``four-state`` (622,004 checks) and its cases,
-``capture-check`` and its cases. ``make signoff`` ended at 08:01 with ``make signoff: failed:
-top-signoff flat-timing`` (exit 2), 4 h 16 min after it began.
+``capture-check`` and its cases. ``make signoff`` ended at 08:03 with ``make signoff: failed:
+top-signoff flat-timing`` (exit 2), 4 h 18 min after it began.
 
 The flat miss
 -------------
