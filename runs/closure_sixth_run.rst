@@ -111,7 +111,12 @@ output FIFO macro's ``wd_in[46]``), 0 slew or capacitance pins over, clock-pin s
 port-register skew 6.5 ps (core) and 13.0 ps (control), IR 1.12% VDD and 1.66% VSS with the
 partitions' load, 142.4 mW, 30,733 placed cells, 71.5% utilization, 0 router and DRC markers.
 ``make top-signoff SIGNOFF_FLAGS=--record`` was run again in the same checkout after ``make signoff``
-ended, with the pending list as committed (below).
+ended (08:03 to 08:32), with the pending list of commit ff1321e (the flat timing row alone), on the
+same databases::
+
+    SIGNOFF PASS dmc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures, written to that checkout's ``runs/signoff.csv``, equal the committed file's.
 
 Project scripts in make signoff
 -------------------------------

@@ -13,14 +13,16 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
 **Status: both levels signed off; the unit is not signed off as a whole.** The sixth routed run
-(`runs/closure_sixth_run.rst`) ran `make signoff` in a fresh clone with an empty build folder, and
-the sign-off command gives SIGNOFF PASS at `dmc_capture` and at `dmc_top` on its layouts, in
-`--release` runs too (lock compared). One project check fails: flat timing across both levels misses
-setup by 17.2 ps at SS on one endpoint, `u_capture3/u_regs/request_valid`. Its cause is found: the top
-drives that partition pin (`cfg_valid`) through a long wire with a 434 ps slew, under which the
-partition's input hold cell takes 247 ps, and the partition's timing view neither limits the slew at
-its pins nor lets its setup constraint depend on it, so the top's flow and sign-off see +129.1 ps at
-that pin, 146 ps more than the flat run. 23 partition input pins get more than 320 ps from the top. The fix (a slew limit on the
+(`runs/closure_sixth_run.rst`) ran `make signoff` in a fresh clone with an empty build folder. The
+sign-off command gives SIGNOFF PASS at `dmc_capture` in it, and at `dmc_top` on its layout once the
+two pending rows that the top's run still read (slack and routing, removed a minute before it began
+reading them) were gone; both levels also pass `--release` runs with the locked limits compared. One
+project check fails: flat timing across both levels misses setup by 17.2 ps at SS on one endpoint,
+`u_capture3/u_regs/request_valid`. Its cause is found: the top drives that partition pin (`cfg_valid`)
+through a long wire with a 434 ps slew, under which the partition's input hold cell takes 247 ps, and
+the partition's timing view neither limits the slew at its pins nor lets its setup constraint depend
+on it, so the top's flow and sign-off see +129.1 ps at that pin where the flat run sees -17.2 ps at
+the register. 23 partition input pins get more than 320 ps from the top. The fix (a slew limit on the
 partition view's input pins, so that the top's repair buffers those nets) needs a new top build and
 has not run. Release 1.0 is therefore not declared. The RTL is frozen (specification, introduction).
 Open items stand in `signoff/pending` with figure and cause.
@@ -45,7 +47,7 @@ runs.
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
 | partition sign-off | SIGNOFF PASS | PASS (27 checks; release run 29) | partition sign-off and release runs |
-| top sign-off | SIGNOFF PASS | PASS (release run, 30 checks) | top release run |
+| top sign-off | SIGNOFF PASS | PASS (28 checks; release run 30) | top sign-off and release runs |
 | partition setup / hold, routed | no negative slack | +24.3 ps (SS) / +5.2 ps (FF) | partition sign-off run |
 | top setup / hold, routed | no negative slack | +4.4 ps (SS) / +4.3 ps (FF, both modes) | top sign-off run |
 | flat setup / hold across both levels | no negative slack | **-17.2 ps** (SS, 1 endpoint in `u_capture3`) / +4.3 ps (FF) | `make flat-timing` |
