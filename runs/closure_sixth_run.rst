@@ -108,7 +108,7 @@ pending rows reached the checkout, so it read them and failed on them alone::
 
 Top figures: setup +4.4 ps (SS; +112.4 ps TT, +166.6 ps FF), hold +4.3 ps at FF in both modes (the
 output FIFO macro's ``wd_in[46]``), 0 slew or capacitance pins over, clock-pin slew 50.7 ps at TT,
-port-register skew 6.5 ps (core) and 13.0 ps (control), IR 1.12% VDD and 1.66% VSS with the
+port-register skew at most 14.0 ps (core, at FF) and 13.6 ps (control), IR 1.12% VDD and 1.66% VSS with the
 partitions' load, 142.4 mW, 30,733 placed cells, 71.5% utilization, 0 router and DRC markers.
 ``make top-signoff SIGNOFF_FLAGS=--record`` was run again in the same checkout after ``make signoff``
 ended (08:03 to 08:32), with the pending list of commit ff1321e (the flat timing row alone), on the

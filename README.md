@@ -55,7 +55,7 @@ runs.
 | sensor interface, setup / hold | no negative slack | +1,073.5 ps (SS) / +28.4 ps (FF) | `make loop-report` |
 | clock insertion, core / control | 600 / 715 ps | 529.8 / 474.2 ps at SS | `make clock-insertion` |
 | skew across both levels | 100 ps | 90.1 ps core at SS (77.3 TT, 71.9 FF), 22.1 ps control | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 20.6 ps / 6.5 ps | sign-off runs |
+| port-register skew, partition / top | 47 ps (5%) | 20.6 ps / 14.0 ps (core clock, worst corner) | sign-off runs |
 | clock-pin slew at TT | 60 ps | partition 43.6 ps, top 50.7 ps | sign-off runs |
 | slew and capacitance | Liberty and 320 ps | 0 pins over at both levels (but see the partition input pins above) | sign-off runs |
 | static IR drop, partition / top | 0.5% / 2.0% | 0.48% / 1.66% with the partitions' load | sign-off runs |
