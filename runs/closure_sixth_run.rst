@@ -217,3 +217,13 @@ its check passed::
 
 The top's mean register latency from its clock pin is 485.33 ps at SS, 378.39 ps at TT and 320.69 ps
 at FF. ``make images`` then drew both routed levels for the README.
+
+Next
+----
+
+- Give the partition's timing views a slew limit on their input pins (``max_transition`` in each input
+  pin of the view that ``flow/scripts/block_views.tcl`` writes), so that the top's repair buffers the
+  nets into the partitions; check that the sign-off command's ``electrical`` check then sees the 23
+  pins over 320 ps on this run's top, rebuild the top and run flat timing again.
+- The top's margins (setup +4.4 ps, hold +4.3 ps, loop +5.5 ps) and the flat skew (90.1 of 100 ps)
+  leave little for such a change: read them again in that build.
