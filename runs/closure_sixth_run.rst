@@ -180,6 +180,19 @@ is to give the partition's views a slew limit on their input pins (the top's rep
 those nets), or to drive each partition input in the top with a buffer placed at the pin; it needs a
 new top build and has not run.
 
+A probe showed that the sign-off command sees these pins once the view carries a limit: copies of this
+run's three partition views with ``max_transition : 320;`` added to each of their 1,415 input pin
+groups (a script outside the repository; the flow's views are unchanged), given to ``signoff run
+signoff/dmc_top.toml --only electrical -D capture_views=<copies>``::
+
+    FAIL  electrical   7 of 13 items passed, 118 s
+            fail slew/func/SS: 23 pins over; worst u_capture3/verdict_slot[2] 0.4495 ns (at most 0.32), u_capture1/verdict_slot[1] 0.449 ns (at most 0.32)
+            fail slew/func/TT: 9 pins over; ...
+            fail slew/func/FF: 4 pins over; ...
+
+Whether a limit of 320 ps is enough to close the flat miss was not measured: ``cfg_valid`` of
+``u_capture3`` arrives at 434 ps, and the hold cell's delay at 320 ps was not read.
+
 Release runs
 ------------
 
