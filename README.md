@@ -83,7 +83,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 16 min 40 s on a 15-core development machine (commit 758728b, with an empty HOME). It
+It took 16 min 52 s on a 15-core development machine (commit ccdbada, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
