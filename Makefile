@@ -130,6 +130,21 @@ capture-views-placed: capture-detail
 capture-clean:
 	rm -rf $(WORK_HOME)/*/asap7/dmc_capture/$(CAPTURE_VARIANT)
 
+# The join of the views' slew parts: two parts that agree give tables and pin limits; a part whose pin
+# differs in anything but its constraint values is refused.
+VIEW_CASES = tests/cases/liberty_slew_tables
+.PHONY: view-cases
+view-cases:
+	mkdir -p $(WORK_HOME)/cases
+	python3 flow/scripts/liberty_slew_tables.py --out $(WORK_HOME)/cases/slew_tables.lib --max-transition 40 \
+		10=$(VIEW_CASES)/view_10.lib 40=$(VIEW_CASES)/view_40.lib
+	grep -q 'values("-20.00000, -5.00000")' $(WORK_HOME)/cases/slew_tables.lib
+	grep -c 'max_transition : 40.00000;' $(WORK_HOME)/cases/slew_tables.lib | grep -qx 2
+	! python3 flow/scripts/liberty_slew_tables.py --out $(WORK_HOME)/cases/slew_tables_bad.lib --max-transition 40 \
+		10=$(VIEW_CASES)/view_10.lib 40=$(VIEW_CASES)/view_40_other_pin.lib 2> $(WORK_HOME)/cases/slew_tables_bad.log
+	cat $(WORK_HOME)/cases/slew_tables_bad.log
+	grep -q "differs in 40=" $(WORK_HOME)/cases/slew_tables_bad.log
+
 # Continuous integration: the benches of both levels, the partition through placement with its checks
 # and bad cases, and the constraints of both levels before routing. The top is synthesized for its
 # early run, which times the paths into the partitions by the views of this build.
@@ -225,7 +240,7 @@ ci:
 	signoff run signoff/dmc_capture.toml --only mutants -j 8 --out $(CI_OUT)/capture-mutants
 	signoff run signoff/dmc_top.toml --only coverage -j 4 --out $(CI_OUT)/top-coverage
 	signoff run signoff/dmc_capture.toml --only coverage -j 4 --out $(CI_OUT)/capture-coverage
-	$(MAKE) --no-print-directory four-state four-state-cases
+	$(MAKE) --no-print-directory four-state four-state-cases view-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
 	$(MAKE) --no-print-directory capture-views-placed

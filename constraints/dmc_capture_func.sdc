@@ -21,9 +21,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # Drivers and loads
 # Timing views are written with DMC_TIMING_VIEW set. They leave the clock port undriven, because
-# write_timing_model would add that driver's delay to every arc of the view.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# write_timing_model would add that driver's delay to every arc of the view, and the data inputs too,
+# because the view script sets their slew itself, one value for each point of its constraint tables.
 if {![info exists ::env(DMC_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 2 [all_outputs]

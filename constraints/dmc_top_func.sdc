@@ -36,9 +36,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */thermal_sensor]
 
 # Drivers and loads
 # The hand-off timing views are written with DMC_TIMING_VIEW set. They leave the clock ports undriven,
-# because write_timing_model would add that driver's delay to every arc of the view.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# because write_timing_model would add that driver's delay to every arc of the view, and the data
+# inputs too, because the view script sets their slew itself, one value for each point of its tables.
 if {![info exists ::env(DMC_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk scan_clk}]
 }
 set_load 2 [all_outputs]

@@ -1,4 +1,5 @@
-# Abstract of a routed block: one corner's Liberty view, and with the slow corner the LEF
+# Abstract of a routed block: one corner's Liberty view, with setup and hold tables over the input
+# slew, and with the slow corner the LEF
 # Run through the flow's environment: ODB_FILE, SPEF_FILE, TIMING_SDC, VIEW_DIR and VIEW_CORNER (slow,
 # typical or fast).
 
@@ -42,8 +43,24 @@ close $stream
 # The model would carry the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
 
+# The model is written once for each input slew of the list, with that slew on every data input (the
+# SDC leaves them undriven under DMC_TIMING_VIEW), and the parts are joined into constraint tables over
+# the pin's transition, limited at 320 ps, the standard cells' own limit. A scalar view reads the same
+# setup and hold at any slew that the top drives in (liberty_slew_tables.py).
 set design $::env(DESIGN_NAME)
-write_timing_model $::env(VIEW_DIR)/${design}_$corner.lib
+set slews {10 20 40 80 160 240 320 480}
+set parts {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set part $::env(VIEW_DIR)/${design}_${corner}_slew$slew.lib
+  write_timing_model $part
+  lappend parts $slew=$part
+}
+set merge [file join [file dirname [info script]] liberty_slew_tables.py]
+puts [exec python3 $merge --out $::env(VIEW_DIR)/${design}_$corner.lib --max-transition 320 {*}$parts]
+foreach part $parts {
+  file delete [lindex [split $part =] 1]
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
