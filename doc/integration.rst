@@ -297,7 +297,12 @@ handoff`` first writes the timing views if they are older than their databases.
 
 ASAP7 has one set of extraction rules, so one extraction serves every corner and the SPEF files of a level
 are the same file under each corner's name. Each Liberty view names its library after its corner (for
-example ``dmc_capture_slow``), so corners can be loaded side by side. The constraint files take their port
+example ``dmc_capture_slow``), so corners can be loaded side by side. In each Liberty view of either level,
+the setup and hold constraints of the input pins are tables over the pin's own transition, measured at 10,
+20, 40, 80, 160, 240, 320 and 480 ps (``flow/scripts/block_views.tcl`` writes the model once per slew and
+``flow/scripts/liberty_slew_tables.py`` joins the parts), and every input pin carries a ``max_transition``
+of 320 ps, the standard cells' own limit. Drive each input within that limit: a slower edge costs time in
+the block's input cells, which the table accounts for only up to 480 ps. The constraint files take their port
 budgets from the mean clock arrival through the sign-off command's helper (``at_mean_arrival``), while the
 budget files are plain SDC.
 
