@@ -147,6 +147,12 @@ export DMC_ECO_SETUP_MARGIN = 40
 # The nets that the ECO's repair makes are timed on placement estimates, not on wire load models
 # (trial eco4: a new repeater read as meeting, and two framer paths missed by 57.7 and 52.9 ps).
 export DMC_ECO_ESTIMATE_NEW_NETS = 1
+# Threshold swaps after it (flow/scripts/eco_vt.tcl), on the routed parasitics, which they leave as
+# they are: setup to 20 ps at the flow's slow corner, hold kept at 2 ps or more at both corners. On the
+# sixth run's top (flow reading +5.5 ps, sign-off +4.4 ps) a trial asked for 30 ps swapped 171 cells, for +27.3 ps, with
+# hold unchanged at +4.3 ps.
+export DMC_VT_SETUP_MARGIN = 20
+export DMC_VT_HOLD_FLOOR = 2
 
 # Reports
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.

@@ -49,19 +49,33 @@ top-route: top-cts
 	$(TOP_FLOW) route
 
 # The last step is the ECO on the routed database (flow/scripts/eco_repair.tcl), as for the partition
+# After the routed ECO, the last setup misses are mended by threshold swaps alone, which move no cell
+# and no wire (flow/scripts/eco_vt.tcl)
+define vt_stage
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
+		ECO_ODB=$(abspath $(2))/6_1_fill.odb
+	$(1) do-6_report do-gds
+endef
+
 top-final: top-route
 	$(TOP_FLOW) finish
 	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
+	$(call vt_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
 # The ECO alone, again on the top's final database as it stands
-.PHONY: top-eco
+.PHONY: top-eco top-eco-vt
 top-eco:
 	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
+
+# The threshold-swap stage alone, on the top's final database as it stands
+top-eco-vt:
+	$(call vt_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
 # Steps after the top's GDS take its final database as it stands, as for the partition
 $(TOP_RESULTS)/6_final.odb: | top-views
 	$(TOP_FLOW) finish
 	$(call eco_stage,$(TOP_FLOW),$(TOP_RESULTS))
+	$(call vt_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
 # Placed timing at the slow corner in the functional mode of sign-off, by path group, and the table's
 # write-back loop term by term (TOP_STAGE=3_6_place_repair_timing for the repaired placement)

@@ -1,0 +1,122 @@
+# Last setup misses on the routed database, mended by threshold swaps alone
+# Run through the flow's environment after the ECO stage (make's run target). ASAP7's R, L and SL
+# flavours of a cell share one footprint and pin shapes (their LEF macros differ only in the implant
+# layers RVTN/LVTN and RVTP/LVTP), so a swap moves nothing and needs no routing: the routed parasitics
+# stay as they are and the repair's own reading is the one the extraction will give. The ECO before it
+# routes every signal net again, which moved setup by 26.6 to 27.2 ps after it had judged it.
+# It reads 6_final.odb and its SPEF, swaps on the setup paths below DMC_VT_SETUP_MARGIN (ps), refuses a
+# swap that changes a cell's footprint, fails if hold falls below DMC_VT_HOLD_FLOOR (ps) at any corner,
+# and writes ECO_ODB, which the flow's final report then takes as its filled database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(DMC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 980 [format "eco_vt: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+# The resizer's own threshold swap (repair_timing -sequence vt_swap) crashed in replaceCell with the
+# routed SPEF loaded (segmentation fault on the sixth run's top), so the swaps are made here: each round
+# takes every endpoint under the margin, and on its worst path swaps each cell that has a faster flavour
+# (R to L, L to SL) and that the flow may use (DONT_USE_CELLS bars flops, clock gates and delay cells).
+set margin $::env(DMC_VT_SETUP_MARGIN)
+proc eco_vt_usable {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+proc eco_vt_faster {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[eco_vt_usable $name] && [sta::find_liberty_cell $name] ne "NULL"} { return $name }
+      return ""
+    }
+  }
+  return ""
+}
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} break
+  set swapped 0
+  set done [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {![sta::Pin_is_driver $pin]} continue
+      set inst [sta::Pin_instance $pin]
+      if {$inst eq "NULL"} continue
+      set name [get_full_name $inst]
+      # One step a round for each cell, however many of the round's paths it lies on
+      if {[dict exists $done $name]} continue
+      set odb_inst [$block findInst $name]
+      if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch]} continue
+      # Clock cells stay as the tree was balanced
+      set out_net [$block findNet [get_full_name [sta::Pin_net $pin]]]
+      if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK"} continue
+      set faster [eco_vt_faster [[$odb_inst getMaster] getName]]
+      if {$faster eq ""} continue
+      replace_cell $inst $faster
+      dict set done $name 1
+      incr swapped
+    }
+  }
+  utl::info FLW 987 [format "eco_vt: round %d, %d endpoints under the margin, %d swaps, worst setup %.1f ps" \
+    $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$swapped == 0} break
+}
+
+# A bad case for the check below: DMC_VT_CASE_RESIZE names an instance and a master of another size
+if {[info exists ::env(DMC_VT_CASE_RESIZE)]} {
+  lassign $::env(DMC_VT_CASE_RESIZE) case_inst case_master
+  replace_cell [get_cells $case_inst] $case_master
+}
+
+# Every change must be a swap between flavours of one cell, in place
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 981 "eco_vt: new instance $name"
+  }
+  lassign [dict get $before $name] master x y
+  set now [[$inst getMaster] getName]
+  if {$now eq $master} continue
+  regsub {_ASAP7_75t_(R|L|SL)$} $master "" base_before
+  regsub {_ASAP7_75t_(R|L|SL)$} $now "" base_now
+  if {$base_before ne $base_now || [[$inst getBBox] xMin] != $x || [[$inst getBBox] yMin] != $y} {
+    utl::error FLW 982 "eco_vt: $name went from $master to $now, not a threshold swap in place"
+  }
+  incr swaps
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 983 "eco_vt: instances removed"
+}
+
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 984 [format "eco_vt: %d threshold swaps, worst setup %.1f ps" $swaps $setup_after]
+foreach scene [sta::scenes] {
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  utl::info FLW 985 [format "eco_vt: worst hold %.1f ps at corner %s" $hold $scene]
+  if {$hold < $::env(DMC_VT_HOLD_FLOOR)} {
+    utl::error FLW 986 [format "eco_vt: hold %.1f ps at %s is under the floor of %s ps" $hold $scene $::env(DMC_VT_HOLD_FLOOR)]
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(ECO_ODB)
+write_sdc -no_timestamp [file rootname $::env(ECO_ODB)].sdc
