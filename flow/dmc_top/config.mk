@@ -151,6 +151,7 @@ export DMC_ECO_ESTIMATE_NEW_NETS = 1
 # they are: setup to 20 ps at the flow's slow corner, hold kept at 2 ps or more at both corners. On the
 # sixth run's top (flow reading +5.5 ps, sign-off +4.4 ps) a trial asked for 30 ps swapped 171 cells, for +27.3 ps, with
 # hold unchanged at +4.3 ps.
+export DMC_VT_SDC = $(DMC_ROOT)/constraints/dmc_top_func.sdc
 export DMC_VT_SETUP_MARGIN = 20
 export DMC_VT_HOLD_FLOOR = 2
 

@@ -52,8 +52,10 @@ top-route: top-cts
 # After the routed ECO, the last setup misses are mended by threshold swaps alone, which move no cell
 # and no wire (flow/scripts/eco_vt.tcl)
 define vt_stage
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
-		ECO_ODB=$(abspath $(2))/6_1_fill.odb
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt DMC_VT_CORNER=slow \
+		DMC_VT_ODB=$(abspath $(2))/6_final.odb ECO_ODB=$(abspath $(2))/6_1_fill.odb
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt_check DMC_VT_CORNER=fast \
+		DMC_VT_CHECK_ONLY=1 ECO_ODB=$(abspath $(2))/6_1_fill.odb
 	$(1) do-6_report do-gds
 endef
 

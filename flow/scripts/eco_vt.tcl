@@ -4,20 +4,47 @@
 # layers RVTN/LVTN and RVTP/LVTP), so a swap moves nothing and needs no routing: the routed parasitics
 # stay as they are and the repair's own reading is the one the extraction will give. The ECO before it
 # routes every signal net again, which moved setup by 26.6 to 27.2 ps after it had judged it.
-# It reads 6_final.odb and its SPEF, swaps on the setup paths below DMC_VT_SETUP_MARGIN (ps), refuses a
-# swap that changes a cell's footprint, fails if hold falls below DMC_VT_HOLD_FLOOR (ps) at any corner,
-# and writes ECO_ODB, which the flow's final report then takes as its filled database.
+#
+# Each session loads one corner (DMC_VT_CORNER, slow or fast), as sign-off does: with both loaded, the
+# budgets that sign-off's helper takes from the mean clock arrival mix the corners (a first try read
+# -46.0 ps where sign-off read -13.0 ps). The slow session reads DMC_VT_ODB (the final database), swaps
+# on the setup paths below DMC_VT_SETUP_MARGIN (ps), refuses a change that is not a swap in place,
+# fails if hold falls below DMC_VT_HOLD_FLOOR (ps), and writes ECO_ODB. With DMC_VT_CHECK_ONLY set, a
+# fast session reads ECO_ODB and only checks hold against the floor.
+#
+# The swaps are judged against sign-off's functional constraints (DMC_VT_SDC), read alone, where the
+# flow's own differ: the top's flow SDC times scan_out by the scan clock, sign-off's functional mode by
+# the core clock's 470 ps output budget, which the seventh run's top missed by 13.0 ps (scan_out[33]).
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+set corner $::env(DMC_VT_CORNER)
+set check_only [expr {[info exists ::env(DMC_VT_CHECK_ONLY)] && $::env(DMC_VT_CHECK_ONLY)}]
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db [expr {$check_only ? $::env(ECO_ODB) : $::env(DMC_VT_ODB)}]
 set block [ord::get_db_block]
-
 set ::clock_tree_built 1
-read_sdc $::env(DMC_FLOW_SDC)
+read_sdc $::env(DMC_VT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# The swaps leave every wire, so the final SPEF serves the swapped database too.
+read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+
+proc eco_vt_hold_check {corner} {
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 985 [format "eco_vt: worst hold %.1f ps at corner %s" $hold $corner]
+  if {$hold < $::env(DMC_VT_HOLD_FLOOR)} {
+    utl::error FLW 986 [format "eco_vt: hold %.1f ps at %s is under the floor of %s ps" $hold $corner $::env(DMC_VT_HOLD_FLOOR)]
+  }
+}
+if {$check_only} {
+  utl::info FLW 988 [format "eco_vt: check of %s, worst setup %.1f ps" $::env(ECO_ODB) [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  eco_vt_hold_check $corner
+  exit 0
 }
 
 set before [dict create]
@@ -108,15 +135,9 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 984 [format "eco_vt: %d threshold swaps, worst setup %.1f ps" $swaps $setup_after]
-foreach scene [sta::scenes] {
-  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
-  utl::info FLW 985 [format "eco_vt: worst hold %.1f ps at corner %s" $hold $scene]
-  if {$hold < $::env(DMC_VT_HOLD_FLOOR)} {
-    utl::error FLW 986 [format "eco_vt: hold %.1f ps at %s is under the floor of %s ps" $hold $scene $::env(DMC_VT_HOLD_FLOOR)]
-  }
-}
+eco_vt_hold_check $corner
 report_worst_slack -max
 report_worst_slack -min
 
+# The filled database's SDC (the flow's, from the ECO before) stays as it is.
 write_db $::env(ECO_ODB)
-write_sdc -no_timestamp [file rootname $::env(ECO_ODB)].sdc
