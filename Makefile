@@ -205,7 +205,7 @@ flat-timing-cases:
 	mkdir -p $(FLAT_OUT)/cases
 	FLAT_CORNER=ff FLAT_SDC=tests/cases/flat_timing_late_partition.sdc FLAT_REPORTS=$(FLAT_OUT)/cases \
 		$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/cases/flat_timing_late_partition.log; \
-		test $$? -ne 0 && grep -E "hold +core_clk +-[0-9.]+ +u_capture1/" $(FLAT_OUT)/cases/flat_timing_late_partition.log
+		test $$? -ne 0 && grep -E "hold +u_capture1 +-[0-9.]+ +u_capture1/" $(FLAT_OUT)/cases/flat_timing_late_partition.log
 
 clock-insertion-cases:
 	mkdir -p $(FLAT_OUT)/cases

@@ -11,7 +11,8 @@ try {
   puts $report [join $flat_annotation \n]
   set failures $flat_problems
 
-  # Worst slack per path group, setup at the slow and typical corners and hold at every corner
+  # Worst slack per path group, setup at the slow and typical corners and hold at every corner, and the
+  # worst endpoint inside each partition
   set checks [dict get {ss {max min} ff {min} tt {max min}} $flat_corner]
   close [open $paths w]
   puts $report [format "%-6s %-14s %10s  %s" check group "slack (ps)" endpoint]
@@ -30,6 +31,21 @@ try {
       puts "$label: $line"
       puts $report $line
       if {$slack < 0} { lappend failures [format "%s %s %.1f ps" $name $group $slack] }
+    }
+    # Worst endpoint inside each partition, so that a miss there shows even where a top path is worse
+    foreach instance $flat_partitions {
+      set inside [get_pins -quiet -hierarchical -filter "full_name =~ $instance/*" [all_registers -data_pins]]
+      set ends [expr {[llength $inside] ? [find_timing_paths -path_delay $check -to $inside -group_path_count 1] : {}}]
+      if {![llength $ends]} {
+        lappend failures "$name $instance: no timed endpoint inside"
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [sta::time_sta_ui [$end slack]]
+      set line [format "%-6s %-14s %10.1f  %s" $name $instance $slack [get_full_name [$end pin]]]
+      puts "$label: $line"
+      puts $report $line
+      if {$slack < 0} { lappend failures [format "%s %s %.1f ps" $name $instance $slack] }
     }
     report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 1 >> $paths

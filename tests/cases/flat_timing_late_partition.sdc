@@ -1,6 +1,8 @@
 # Bad input for scripts/flat_timing.tcl: the functional constraints with u_capture1's clock 300 ps late
 # at its pin, as if its branch of the top tree were that much longer. Paths from the top into that
-# partition then miss hold, and the check must fail on an endpoint inside u_capture1.
+# partition then miss hold, and the check must fail on an endpoint inside u_capture1, reported on the
+# check's line for that partition. (In the seventh run the worst core-clock hold miss of this case was
+# an output port, mirror_tdata[220], whose budget's reference register lies in u_capture1.)
 
 source constraints/dmc_top_func.sdc
 
