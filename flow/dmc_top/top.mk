@@ -109,7 +109,8 @@ top-check-cases: $(TOP_RESULTS)/6_final.odb
 # database and its SPEF, each corner in a session of its own
 TOP_VIEW = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
 	ODB_FILE=$(abspath $(TOP_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(TOP_RESULTS))/6_final.spef \
-	TIMING_SDC=$(CURDIR)/constraints/dmc_top_func.sdc VIEW_DIR=$(abspath $(TOP_RESULTS)) DMC_TIMING_VIEW=1
+	TIMING_SDC=$(CURDIR)/constraints/dmc_top_func.sdc VIEW_DIR=$(abspath $(TOP_RESULTS)) DMC_TIMING_VIEW=1 \
+	DMC_VIEW_CLOCK_INPUTS="scan_clk scan_mode"
 
 top-views-out: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(foreach corner,slow typical fast,$(TOP_RESULTS)/dmc_top_$(corner).lib)

@@ -48,10 +48,18 @@ set_clock_latency -source 0 [all_clocks]
 # the pin's transition, limited at 320 ps, the standard cells' own limit. A scalar view reads the same
 # setup and hold at any slew that the top drives in (liberty_slew_tables.py).
 set design $::env(DESIGN_NAME)
+# Inputs that reach a clock network in this mode (DMC_VIEW_CLOCK_INPUTS: at the top, scan_clk and
+# scan_mode at the root mux) keep no slew of their own, since theirs would move the clock arcs too and
+# the parts would no longer agree outside their constraints.
 set slews {10 20 40 80 160 240 320 480}
+set data_inputs [all_inputs -no_clocks]
+if {[info exists ::env(DMC_VIEW_CLOCK_INPUTS)] && $::env(DMC_VIEW_CLOCK_INPUTS) ne ""} {
+  set held [get_ports $::env(DMC_VIEW_CLOCK_INPUTS)]
+  set data_inputs [lmap port $data_inputs {expr {[lsearch -exact $held $port] < 0 ? $port : [continue]}}]
+}
 set parts {}
 foreach slew $slews {
-  set_input_transition $slew [all_inputs -no_clocks]
+  set_input_transition $slew $data_inputs
   set part $::env(VIEW_DIR)/${design}_${corner}_slew$slew.lib
   write_timing_model $part
   lappend parts $slew=$part
