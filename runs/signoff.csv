@@ -23,16 +23,16 @@ dmc_top,bench_sweep_round_bank0,7166
 dmc_top,bench_sweep_round_bank1,7166
 dmc_top,bench_sweep_round_bank2,7166
 dmc_top,bench_sweep_round_bank3,7168
-dmc_top,cell_area_um2,4551.98
+dmc_top,cell_area_um2,4543.32
 dmc_top,core_area_um2,100995
 dmc_top,die_area_um2,102379
 dmc_top,excepted_endpoints,8
 dmc_top,exceptions,8
-dmc_top,hold_slack_ns,0.004345
+dmc_top,hold_slack_ns,0.004993
 dmc_top,max_delays_ns,0.941
 dmc_top,period_ns,0.941
-dmc_top,power_mw,142.351
-dmc_top,setup_slack_ns,0.00439
+dmc_top,power_mw,142.371
+dmc_top,setup_slack_ns,0.022145
 dmc_top,synth_cells,21450
 dmc_top,timed_endpoints,34842
-dmc_top,wire_length_um,475230
+dmc_top,wire_length_um,479774
