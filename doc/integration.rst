@@ -9,12 +9,14 @@ supply on M8 and M9, and its abstract blocks every layer from M1 to M9 over the 
 routes nothing across it. The chip connects the signal pins on the four edges and the VDD and VSS straps on
 M9.
 
-Every layout, timing, clock and power figure below is from the sixth routed run of both levels
-(run record "Sixth routed run"): ``make signoff`` from an empty build of commit f87d697, the sign-off
-runs of both levels in it and in ``--release`` runs on the same layouts, the project's scripts on those
-layouts, and the hand-off package that ``make handoff`` built from its databases. No release has been
-made: both levels pass the sign-off command, but flat timing across them misses setup on one endpoint
-(What is not signed off).
+Every layout, timing, clock and power figure below is from the seventh routed run of both levels
+(run record "Seventh routed run"): ``make signoff`` from an empty build of commit bc42a8a, with the top's
+threshold-swap stage run afterwards in that checkout (commit 2b98bac), the sign-off runs of both levels
+and ``--release`` runs on the same layouts, the project's scripts on those layouts (commit 4f08276), and
+the hand-off package that ``make handoff`` built from its databases (commit 9fa64cb). Both levels pass the
+sign-off command and every project check passes. No release has been made yet, because no single ``make
+signoff`` of the committed flow, with that stage in it, has built and passed both levels (What is not
+signed off).
 
 Pins
 ====
@@ -111,8 +113,8 @@ center column and north to a hub at the die center, from which an H reaches the 
 
 The chip's tree must treat the ``core_clk`` pin as a sink with the unit's own insertion delay behind it. The
 unit's timing views carry that insertion in their arcs, and the mean over the top's registers is written
-beside them (``dmc_top_<corner>_latency.txt``, 485.3 ps at SS, 378.4 ps at TT and 320.7 ps at FF). The flat
-clock report over both levels (``make clock-insertion``, in the run record "Sixth routed run") gives:
+beside them (``dmc_top_<corner>_latency.txt``, 479.4 ps at SS, 373.0 ps at TT and 315.5 ps at FF). The flat
+clock report over both levels (``make clock-insertion``, in the run record "Seventh routed run") gives:
 
 .. list-table::
    :header-rows: 1
@@ -123,30 +125,30 @@ clock report over both levels (``make clock-insertion``, in the run record "Sixt
      - TT
      - FF
    * - all 25,748 core-clock registers and macros
-     - 494.5
-     - 391.9
-     - 337.6
+     - 484.3
+     - 382.3
+     - 328.2
    * - the top's 5,336 registers
-     - 488.9
-     - 380.7
-     - 322.3
+     - 482.8
+     - 375.2
+     - 317.1
    * - the 17 macros of both levels
-     - 495.5
-     - 397.5
-     - 345.6
+     - 485.9
+     - 388.3
+     - 336.7
    * - partition registers, per partition
-     - 485.2 to 508.4
-     - 384.9 to 406.3
-     - 332.1 to 352.7
+     - 477.3 to 490.8
+     - 376.6 to 390.5
+     - 323.5 to 337.5
    * - control-clock registers
-     - 459.3
-     - 354.8
-     - 299.4
+     - 456.4
+     - 351.6
+     - 296.4
 
-Every sink is under the 600 ps cap. The earliest are ring registers of ``u_capture2`` at 439.7 ps (SS) and
-the latest are registers of ``u_capture0`` at 529.8 ps, so the core clock spreads 90.1 ps against the 100 ps
-skew limit (77.3 ps at TT, 71.9 ps at FF). The control clock spreads 22.1 ps. The clock's slew on the tree
-is at most 159.5 ps at SS (``clk_split_11/A``), and at every register's clock pin at most 50.7 ps at TT.
+Every sink is under the 600 ps cap. The earliest are ring registers of ``u_capture1`` at 431.8 ps (SS) and
+the latest are registers of ``u_capture2`` at 512.2 ps, so the core clock spreads 80.4 ps against the 100 ps
+skew limit (69.7 ps at TT, 65.3 ps at FF). The control clock spreads 23.1 ps. The clock's slew on the tree
+is at most 162.1 ps at SS (``clk_split_19/A``), and at every register's clock pin at most 47.0 ps at TT.
 
 The control clock is the core clock divided by two inside the unit, and its rising edges fall on every
 second core edge. ``ctrl_clken`` is a registered core-clock output that is high in every core cycle that ends
@@ -192,7 +194,7 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off runs of the sixth routed run)
+   * - Figure (sign-off runs of the seventh routed run)
      - Value
      - Limit
    * - unit power, bench workload at TT, with the partitions
@@ -263,7 +265,7 @@ clock domains or levels.
 
 An inverted chain returns the complement of what was shifted in, because the kit's scan flops drive an
 inverted output. The lengths come from the project's scan shift simulation (``make scan-shift``) on the final
-netlists of the sixth routed run, which passed on both levels. The partition chains were shifted in the
+netlists of the seventh routed run, which passed on both levels. The partition chains were shifted in the
 partition's own netlist, and at the top through stubs of one stage. Scan ports have 2,000 ps of input and
 output delay on ``scan_clk`` in the shift mode, and in the functional mode they keep the drop and stream
 budgets, so that their hold is timed.
@@ -312,8 +314,8 @@ partition's Liberty and times the partition alone under each of its own constrai
 KLayout reads both GDS and compares their outlines with the LEF, and Icarus compiles the sensor model. The
 check fails on a missing, empty or unreadable view, or a view that no session opened, and
 ``make handoff-check-cases`` shows it refusing a package whose partition Liberty is cut off half way. On the
-databases of the sixth routed run it passes and reads 34 files. It reports worst setup and hold at SS of
-+4.2 and +12.4 ps for the top in the functional mode, +22.9 and +19.6 ps for the partition alone.
+databases of the seventh routed run it passes and reads 34 files. It reports worst setup and hold at SS of
++22.1 and +16.8 ps for the top in the functional mode, +22.9 and +19.6 ps for the partition alone.
 
 Partition budgets
 -----------------
@@ -326,7 +328,7 @@ timing adds again for the driving cell, and each port's load is the top's capaci
 the top does not time in the functional mode (``scan_en``) keep the specification's share.
 
 ``budgets.txt`` compares each port group with the specification's share (Partition budgets) and with the
-worst slack through those ports in the flat run. On the databases of the sixth routed run 8 of the 112
+worst slack through those ports in the flat run. On the databases of the seventh routed run 8 of the 112
 setup budgets exceed the share (``scan_en`` keeps the share):
 
 .. list-table::
@@ -339,22 +341,21 @@ setup budgets exceed the share (``scan_en`` keeps the share):
      - Flat setup slack (ps)
    * - ``return_valid``, all four
      - 550
-     - 632 to 690
-     - +24.5 to +91.4
-   * - ``cand_valid``, ``u_capture0``
+     - 638 to 677
+     - +25.0 to +73.1
+   * - ``cand_valid``, ``u_capture0``, ``u_capture1``
      - 550
-     - 570
-     - +104.5
-   * - ``scan_in``, ``u_capture0``, ``u_capture1``, ``u_capture3``
+     - 557 to 633
+     - +51.8 to +108.6
+   * - ``scan_in``, ``u_capture2``, ``u_capture3``
      - 500
-     - 529 to 560
-     - +112.0 to +139.3
+     - 540 to 544
+     - +123.8 to +134.1
 
-The ``return_valid`` budgets carry the top's worst setup paths into the framer. The one negative flat
-slack through any port group is ``cfg_valid`` of ``u_capture3``, -17.2 ps, with a budget of 379.4 ps, inside
-its 500 ps share: the top delivers that signal with a 434 ps slew, which the partition's timing view does not
-model (What is not signed off). Timed alone under its budgets at SS, the partition's worst setup is +60.6,
-+33.5, +54.4 and +3.2 ps for ``u_capture0`` to ``u_capture3``, and its worst hold +24.5 ps for each.
+The ``return_valid`` budgets carry the top's worst setup paths into the framer. No flat slack through any
+port group is negative; the smallest is +20.2 ps through ``adm_valid`` of ``u_capture1``. Timed alone under
+its budgets at SS, the partition's worst setup is +35.0, +51.2, +60.6 and +60.6 ps for ``u_capture0`` to
+``u_capture3``, and its worst hold +24.5 ps for each.
 
 Estimates
 =========
@@ -368,7 +369,7 @@ These figures rest on views that are not signed-off models and are estimates:
   abstracts.
 * The power and IR analyses add the estimates of the requirements (3 mW per 256x128, 2 mW per 256x64, 4 mW
   per 2048x39, 3 mW for the 64x256 and 1.05 mW for the sensor) to the power that each macro's Liberty view
-  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the sixth run (3.0 mW from its view and 4 mW
+  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the seventh run (3.0 mW from its view and 4 mW
   estimated), for example. The
   unit's and each partition's power and every drop figure above are therefore estimates, on the high side.
 * The sensor's views are written from the sensor team's figures, the same at every corner.
@@ -378,9 +379,10 @@ These figures rest on views that are not signed-off models and are estimates:
 What is not signed off
 ======================
 
-Both levels end in SIGNOFF PASS in the sixth routed run, in ``make signoff`` and in ``--release`` runs with
-the locked limits compared. The unit is not signed off as a whole, because the project's flat timing across
-both levels fails. The run record "Sixth routed run" has the tool's lines.
+Both levels end in SIGNOFF PASS in the seventh routed run, and every project check passes: flat timing at
+SS, TT and FF in both modes (worst setup +20.2 ps, worst hold +5.0 ps), clock insertion and skew, the
+write-back loop (+22.1 ps) and the sensor's interface, the drop at the sensor's pins, scan shift and the
+four-state run. The run record "Seventh routed run" has the tool's lines. What keeps the unit from release:
 
 .. list-table::
    :header-rows: 1
@@ -388,14 +390,10 @@ both levels fails. The run record "Sixth routed run" has the tool's lines.
 
    * - Item
      - State and cause
-   * - flat timing
-     - setup -17.2 ps at SS in the functional mode on one endpoint, ``u_capture3/u_regs/request_valid``, from
-       ``u_csr/cfg_addr[12]`` through the top's ``AND3x1`` ``_35407_``, which drives 26.9 fF to the partition
-       pin ``cfg_valid`` with a 434 ps slew; inside the partition that pin's hold cell (``HB4xp67``) then takes
-       247 ps. The partition's timing view gives the pin a scalar setup constraint and no slew limit, so the
-       top's flow and sign-off see +129.1 ps at the pin; 23 partition input pins get more than 320 ps from the
-       top. Hold passes at SS and FF in both modes (worst +4.3 ps at FF), and shift mode passes. A slew limit
-       on the view's input pins, so that the top's repair buffers those nets, has not been built.
+   * - one whole run
+     - the top's last stage, threshold swaps on the routed database, was added after that run's ``make
+       signoff`` and run in its checkout by hand (17 cells); the top's sign-off and every project script
+       were then run again on the result. No single ``make signoff`` of the committed flow has yet built
+       and passed both levels from an empty build.
    * - margins
-     - the top's setup (+4.4 ps), hold (+4.3 ps) and write-back loop (+5.5 ps) meet with little to spare,
-       and the flat core-clock skew is 90.1 ps against 100 ps
+     - hold meets by +5.0 ps at the top (the output FIFO macro's input) and +5.2 ps in the partition

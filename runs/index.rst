@@ -58,4 +58,10 @@ dmc_capture, make signoff 6th  sign-off, PASS     +24.3    -        +5.2  0     
 dmc_top, make signoff 6th      pre-ECO, routed    -41.4    -        -4.0  0        -   -        closure_sixth_run.rst
 dmc_top, make signoff 6th      sign-off, PASS     +4.4     -        +4.3  0        0   -        closure_sixth_run.rst
 both levels, flat, 6th run     sta, routed        -17.2    -        +4.3  -        -   -        closure_sixth_run.rst
+dmc_capture, make signoff 7th  sign-off, PASS     +24.3    -        +5.2  0        0   -        closure_seventh_run.rst
+dmc_top, make signoff 7th      pre-ECO, routed    -45.7    -        -2.0  0        -   -        closure_seventh_run.rst
+dmc_top, make signoff 7th      sign-off, routed   -13.0    -        +5.0  0        0   -        closure_seventh_run.rst
+both levels, flat, 7th run     sta, routed        -9.8     -        +5.0  -        -   -        closure_seventh_run.rst
+dmc_top, 7th + swap stage      sign-off, PASS     +22.1    -        +5.0  0        0   -        closure_seventh_run.rst
+both levels, flat, 7th + swaps sta, routed        +20.2    -        +5.0  -        -   -        closure_seventh_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================

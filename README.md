@@ -12,29 +12,29 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: both levels signed off; the unit is not signed off as a whole.** The sixth routed run
-(`runs/closure_sixth_run.rst`) ran `make signoff` in a fresh clone with an empty build folder. The
-sign-off command gives SIGNOFF PASS at `dmc_capture` in it, and at `dmc_top` on its layout once the
-two pending rows that the top's run still read (slack and routing, removed a minute before it began
-reading them) were gone; both levels also pass `--release` runs with the locked limits compared. One
-project check fails: flat timing across both levels misses setup by 17.2 ps at SS on one endpoint,
-`u_capture3/u_regs/request_valid`. Its cause is found: the top drives that partition pin (`cfg_valid`)
-through a long wire with a 434 ps slew, under which the partition's input hold cell takes 247 ps, and
-the partition's timing view neither limits the slew at its pins nor lets its setup constraint depend
-on it, so the top's flow and sign-off see +129.1 ps at that pin where the flat run sees -17.2 ps at
-the register. 23 partition input pins get more than 320 ps from the top. The fix (a slew limit on the
-partition view's input pins, so that the top's repair buffers those nets) needs a new top build and
-has not run. Release 1.0 is therefore not declared. The RTL is frozen (specification, introduction).
-Open items stand in `signoff/pending` with figure and cause.
+**Status: both levels signed off, and every project check passes, on the seventh routed run; release
+1.0 is not yet declared.** The seventh run (`runs/closure_seventh_run.rst`) ran `make signoff` in a
+fresh clone with an empty build folder at commit bc42a8a. The partition came out byte for byte as in
+the sixth run and passes sign-off (SIGNOFF PASS, and PASS in a `--release` run with the locked limits
+compared). The top's sign-off in that run failed on setup alone (-13.0 ps on the output `scan_out[33]`,
+-1.3 ps on one framer register), and flat timing on the same port. A new last stage of the top's flow,
+threshold swaps on the routed database (`flow/scripts/eco_vt.tcl`, 17 cells, no cell or wire moved),
+was then run in that checkout with `make top-eco-vt`; the top's sign-off on the result gives SIGNOFF
+PASS (setup +22.1 ps, hold +5.0 ps), and flat timing, clock insertion, the loop report and every other
+project script pass. The sixth run's flat miss is closed at its cause: the partition's timing views now
+time setup and hold by the input pin's slew and limit it at 320 ps (`flow/scripts/liberty_slew_tables.py`).
+What is still open: the stage was added after the run, so no single `make signoff` of the committed flow
+has yet built and passed both levels from an empty build; that run (about 4 h 45 min) comes next, and
+release 1.0 waits for it. `signoff/pending` is empty. The RTL is frozen (specification, introduction).
 
 ## Targets and results
 
-Figures are from the sixth routed run (`runs/closure_sixth_run.rst`): `make signoff
-SIGNOFF_FLAGS=--record` from an empty build of commit f87d697 (later commits during the run change
-only documents, `signoff/pending`, `runs/signoff.csv` and the top's partition power in its sign-off
-configuration), the project's scripts on those layouts, and the `--release` runs of both levels in
-the development checkout on the same layouts. Bench and mutant figures are from the same sign-off
-runs.
+Figures are from the seventh routed run (`runs/closure_seventh_run.rst`): the partition from `make
+signoff SIGNOFF_FLAGS=--record` on an empty build at commit bc42a8a; the top from the same run with its
+threshold-swap stage (commit 2b98bac) run afterwards in that checkout and its sign-off (`make
+top-signoff SIGNOFF_FLAGS=--record`) and project scripts run again at commit 4f08276; the `--release`
+runs of both levels in the development checkout on those layouts. Bench and mutant figures are from the
+same sign-off runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,34 +47,36 @@ runs.
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
 | partition sign-off | SIGNOFF PASS | PASS (27 checks; release run 29) | partition sign-off and release runs |
-| top sign-off | SIGNOFF PASS | PASS (28 checks; release run 30) | top sign-off and release runs |
+| top sign-off | SIGNOFF PASS | PASS (28 checks; release run: see below) | top sign-off and release runs |
 | partition setup / hold, routed | no negative slack | +24.3 ps (SS) / +5.2 ps (FF) | partition sign-off run |
-| top setup / hold, routed | no negative slack | +4.4 ps (SS) / +4.3 ps (FF, both modes) | top sign-off run |
-| flat setup / hold across both levels | no negative slack | **-17.2 ps** (SS, 1 endpoint in `u_capture3`) / +4.3 ps (FF) | `make flat-timing` |
-| write-back loop, setup at SS | no negative slack | +5.5 ps | `make loop-report` |
-| sensor interface, setup / hold | no negative slack | +1,073.5 ps (SS) / +28.4 ps (FF) | `make loop-report` |
-| clock insertion, core / control | 600 / 715 ps | 529.8 / 474.2 ps at SS | `make clock-insertion` |
-| skew across both levels | 100 ps | 90.1 ps core at SS (77.3 TT, 71.9 FF), 22.1 ps control | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 20.6 ps / 14.0 ps (core clock, worst corner) | sign-off runs |
-| clock-pin slew at TT | 60 ps | partition 43.6 ps, top 50.7 ps | sign-off runs |
-| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels (but see the partition input pins above) | sign-off runs |
+| top setup / hold, routed | no negative slack | +22.1 ps (SS) / +5.0 ps (FF) | top sign-off run |
+| flat setup / hold across both levels | no negative slack | +20.2 ps (SS) / +5.0 ps (FF); worst inside a partition +60.6 / +7.2 ps | `make flat-timing` |
+| write-back loop, setup at SS | no negative slack | +22.1 ps | `make loop-report` |
+| sensor interface, setup / hold | no negative slack | +1,081.0 ps (SS) / +50.8 ps (FF) | `make loop-report` |
+| clock insertion, core / control | 600 / 715 ps | 512.2 / 473.1 ps at SS | `make clock-insertion` |
+| skew across both levels | 100 ps | 80.4 ps core at SS (69.7 TT, 65.3 FF), 23.1 ps control | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 20.6 ps / 21.8 ps (core clock, worst corner) | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 43.6 ps, top 47.0 ps | sign-off runs |
+| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels, partition input pins included | sign-off runs |
 | static IR drop, partition / top | 0.5% / 2.0% | 0.48% / 1.66% with the partitions' load | sign-off runs |
 | IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
 | partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62.4% routed, 1.288 | partition flow and sign-off |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | top 11.5% of 30,730 cells | `make top-check` |
+| SLVT share | at most 32% | top 11.5% of 30,562 cells | `make top-check` |
 | router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
 Known weak points, found by the runs or by reasoning:
-- The partition's timing view has scalar setup and hold constraints on its input pins and no slew
-  limit, so the top is timed as if every partition input had the partition flow's sharp edge; the
-  flat run is the only place the real input slew counts (the one flat miss above).
-- The ECO on the routed database moves slack after it has judged it, because it routes every signal
-  net again (routing only the touched nets stopped with DRT-1231). Along the session's own guides the
-  move was 26.6 ps at the top in this run and 27.2 ps in the fourth; the top's ECO repairs to 40 ps
-  for it, which left +4.4 ps.
-- Thin margins at the top: setup +4.4 ps, hold +4.3 ps, write-back loop +5.5 ps, flat skew 90.1 of
-  100 ps.
+- The routed ECO moves slack after it has judged it, because it routes every signal net again
+  (routing only the touched nets stopped with DRT-1231): 26.6, 27.2 and about 20 ps in the sixth,
+  fourth and seventh runs. The threshold-swap stage after it judges on the final wires, but can only
+  speed up cells that have a faster flavour.
+- The top's flow SDC times `scan_out` by the scan clock, while sign-off's functional constraints give
+  it the core clock's 470 ps budget, so the flow's repair never saw `scan_out[33]` (seventh run); the
+  threshold-swap stage reads sign-off's constraints for that reason, but the earlier stages don't.
+- The partition view's slew tables end at 480 ps, and the top's timing of the sixth run's failing path
+  read 24 ps more slack than flat timing at a 434 ps edge; the 320 ps pin limit bounds that error, and
+  only flat timing measures it.
+- Thin margins: hold +5.0 ps at the top (the output FIFO macro's input), +5.2 ps in the partition.
 - The top's clock balance carries a measured offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps) from one run.
 
 ## Building and testing
