@@ -85,7 +85,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 16 min 52 s on a 15-core development machine (commit ccdbada, with an empty HOME). It
+It took 17 min 41 s on a 15-core development machine (commit 40a012c, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
@@ -103,6 +103,8 @@ in `build/handoff/`. Other targets:
 | `make capture-timing` | setup at SS after detailed placement |
 | `make capture-final`, `capture-views` | the partition to GDS, then its abstract (LEF) and a timing view per corner |
 | `make top-final`, `top-check`, `top-check-cases` | the top to GDS, and its floorplan check with the bad case |
+| `make top-eco`, `top-eco-vt` | the routed ECO, and the threshold-swap stage after it, again on the top's final database |
+| `make view-cases` | the join of the timing views' slew parts, on a good and a refused input |
 | `make flat-timing`, `clock-insertion` | flat timing and clock insertion across both levels, in sta |
 | `make scan-shift`, `four-state`, `sensor-ir` | scan shift through every chain, the four-state run, the drop at the sensor |
 | `make capture-signoff`, `top-signoff` | the sign-off command's whole run of one level |
@@ -113,7 +115,7 @@ flows of both levels run on 8 threads (`NUM_CORES`, `TOP_NUM_CORES`), so that a 
 route takes over an hour on 4.
 
 Tools needed: the machine's `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5 and Icarus
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Python 3 and Icarus
 Verilog. None of them is in this repository.
 
 ## Layout of the repository
