@@ -219,4 +219,40 @@ at FF. ``make images`` then drew the top for the README (the partition's picture
 Release runs
 ------------
 
-RELEASE_RESULT
+Both in the development checkout, whose ``build/`` points at this run's databases of both levels, with the
+locked limits compared (``lock`` passes) and ``signoff/pending`` empty.
+
+Partition, ``signoff run signoff/dmc_capture.toml --release -j 4`` (13:31 to 13:45)::
+
+    SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, on the swapped layout, ``signoff run signoff/dmc_top.toml --release -j 8`` (14:17 to 14:47, commit
+40a012c, after ``runs/signoff.csv`` took the top's figures of its ``--record`` run)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  routing      6 of 6 items passed, 495 s
+    PASS  clocks       13 of 13 items passed, 1802 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... power_mw=142.37 period_ns=0.941 setup_slack_ns=0.022145 hold_slack_ns=0.004993 timed_endpoints=34842 exceptions=8 excepted_endpoints=8 max_delays_ns=0.941
+    SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Continuous integration ran beside it at 40a012c and passed in 17 min 41 s.
+
+What this run does and does not show
+------------------------------------
+
+It shows both levels signed off (also under the release bars) and every project check passing on one set
+of layouts built from an empty build. It does not show that one ``make signoff`` of the committed flow
+gives that: the top's threshold-swap stage came after the run's own ``make signoff`` had failed, and was
+run by hand in its checkout. The flow before that stage repeats from committed files (the partition came
+out byte for byte as in the sixth run), so the next whole run should reproduce this top and then add the
+same 17 swaps, but that has not been run. Release 1.0 waits for it.
+
+Next
+----
+
+- One ``make signoff SIGNOFF_FLAGS=--record`` of the current commit from an empty build, started first in
+  a session (about 4 h 45 min here), then ``--release`` at both levels; if it passes, declare release 1.0.
+- Time ``scan_out`` in the top's flow SDC as sign-off's functional mode does, so that the flow's own
+  repair sees the output budget, not only the last stage.

@@ -20,7 +20,7 @@ compared). The top's sign-off in that run failed on setup alone (-13.0 ps on the
 -1.3 ps on one framer register), and flat timing on the same port. A new last stage of the top's flow,
 threshold swaps on the routed database (`flow/scripts/eco_vt.tcl`, 17 cells, no cell or wire moved),
 was then run in that checkout with `make top-eco-vt`; the top's sign-off on the result gives SIGNOFF
-PASS (setup +22.1 ps, hold +5.0 ps), and flat timing, clock insertion, the loop report and every other
+PASS (setup +22.1 ps, hold +5.0 ps; 30 checks in a `--release` run), and flat timing, clock insertion, the loop report and every other
 project script pass. The sixth run's flat miss is closed at its cause: the partition's timing views now
 time setup and hold by the input pin's slew and limit it at 320 ps (`flow/scripts/liberty_slew_tables.py`).
 What is still open: the stage was added after the run, so no single `make signoff` of the committed flow
@@ -47,7 +47,7 @@ same sign-off runs.
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
 | partition sign-off | SIGNOFF PASS | PASS (27 checks; release run 29) | partition sign-off and release runs |
-| top sign-off | SIGNOFF PASS | PASS (28 checks; release run: see below) | top sign-off and release runs |
+| top sign-off | SIGNOFF PASS | PASS (28 checks; release run 30) | top sign-off and release runs |
 | partition setup / hold, routed | no negative slack | +24.3 ps (SS) / +5.2 ps (FF) | partition sign-off run |
 | top setup / hold, routed | no negative slack | +22.1 ps (SS) / +5.0 ps (FF) | top sign-off run |
 | flat setup / hold across both levels | no negative slack | +20.2 ps (SS) / +5.0 ps (FF); worst inside a partition +60.6 / +7.2 ps | `make flat-timing` |
