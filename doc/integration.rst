@@ -9,14 +9,13 @@ supply on M8 and M9, and its abstract blocks every layer from M1 to M9 over the 
 routes nothing across it. The chip connects the signal pins on the four edges and the VDD and VSS straps on
 M9.
 
-Every layout, timing, clock and power figure below is from the seventh routed run of both levels
-(run record "Seventh routed run"): ``make signoff`` from an empty build of commit bc42a8a, with the top's
-threshold-swap stage run afterwards in that checkout (commit 2b98bac), the sign-off runs of both levels
-and ``--release`` runs on the same layouts, the project's scripts on those layouts (commit 4f08276), and
-the hand-off package that ``make handoff`` built from its databases (commit 9fa64cb). Both levels pass the
-sign-off command and every project check passes. No release has been made yet, because no single ``make
-signoff`` of the committed flow, with that stage in it, has built and passed both levels (What is not
-signed off).
+Every layout, timing, clock and power figure below is from the eighth routed run of both levels (run
+record "Eighth routed run"), release 1.0: ``make signoff`` from an empty build of commit 96c8929, which
+rebuilt both levels to GDS (the top with its threshold-swap stage), passed the sign-off command at both
+levels and ran every project script; the ``--release`` runs of both levels on the same layouts; and the
+hand-off package that ``make handoff`` built from its databases. The layouts are those of the seventh
+routed run to the byte (DEF and netlists of both levels, the partition's LEF), whose record has the
+stage-by-stage figures.
 
 Pins
 ====
@@ -114,7 +113,7 @@ center column and north to a hub at the die center, from which an H reaches the 
 The chip's tree must treat the ``core_clk`` pin as a sink with the unit's own insertion delay behind it. The
 unit's timing views carry that insertion in their arcs, and the mean over the top's registers is written
 beside them (``dmc_top_<corner>_latency.txt``, 479.4 ps at SS, 373.0 ps at TT and 315.5 ps at FF). The flat
-clock report over both levels (``make clock-insertion``, in the run record "Seventh routed run") gives:
+clock report over both levels (``make clock-insertion``, in the run record "Eighth routed run") gives:
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +193,7 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off runs of the seventh routed run)
+   * - Figure (sign-off runs of the eighth routed run)
      - Value
      - Limit
    * - unit power, bench workload at TT, with the partitions
@@ -265,7 +264,7 @@ clock domains or levels.
 
 An inverted chain returns the complement of what was shifted in, because the kit's scan flops drive an
 inverted output. The lengths come from the project's scan shift simulation (``make scan-shift``) on the final
-netlists of the seventh routed run, which passed on both levels. The partition chains were shifted in the
+netlists of the eighth routed run, which passed on both levels. The partition chains were shifted in the
 partition's own netlist, and at the top through stubs of one stage. Scan ports have 2,000 ps of input and
 output delay on ``scan_clk`` in the shift mode, and in the functional mode they keep the drop and stream
 budgets, so that their hold is timed.
@@ -314,7 +313,7 @@ partition's Liberty and times the partition alone under each of its own constrai
 KLayout reads both GDS and compares their outlines with the LEF, and Icarus compiles the sensor model. The
 check fails on a missing, empty or unreadable view, or a view that no session opened, and
 ``make handoff-check-cases`` shows it refusing a package whose partition Liberty is cut off half way. On the
-databases of the seventh routed run it passes and reads 34 files. It reports worst setup and hold at SS of
+databases of the eighth routed run it passes and reads 34 files. It reports worst setup and hold at SS of
 +22.1 and +16.8 ps for the top in the functional mode, +22.9 and +19.6 ps for the partition alone.
 
 Partition budgets
@@ -328,7 +327,7 @@ timing adds again for the driving cell, and each port's load is the top's capaci
 the top does not time in the functional mode (``scan_en``) keep the specification's share.
 
 ``budgets.txt`` compares each port group with the specification's share (Partition budgets) and with the
-worst slack through those ports in the flat run. On the databases of the seventh routed run 8 of the 112
+worst slack through those ports in the flat run. On the databases of the eighth routed run 8 of the 112
 setup budgets exceed the share (``scan_en`` keeps the share):
 
 .. list-table::
@@ -369,7 +368,7 @@ These figures rest on views that are not signed-off models and are estimates:
   abstracts.
 * The power and IR analyses add the estimates of the requirements (3 mW per 256x128, 2 mW per 256x64, 4 mW
   per 2048x39, 3 mW for the 64x256 and 1.05 mW for the sensor) to the power that each macro's Liberty view
-  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the seventh run (3.0 mW from its view and 4 mW
+  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the eighth run (3.0 mW from its view and 4 mW
   estimated), for example. The
   unit's and each partition's power and every drop figure above are therefore estimates, on the high side.
 * The sensor's views are written from the sensor team's figures, the same at every corner.
@@ -379,10 +378,11 @@ These figures rest on views that are not signed-off models and are estimates:
 What is not signed off
 ======================
 
-Both levels end in SIGNOFF PASS in the seventh routed run, and every project check passes: flat timing at
-SS, TT and FF in both modes (worst setup +20.2 ps, worst hold +5.0 ps), clock insertion and skew, the
-write-back loop (+22.1 ps) and the sensor's interface, the drop at the sensor's pins, scan shift and the
-four-state run. The run record "Seventh routed run" has the tool's lines. What keeps the unit from release:
+Nothing that the sign-off command or a project script checks is open. Both levels end in SIGNOFF PASS in
+the eighth routed run, and every project check passes: flat timing at SS, TT and FF in both modes (worst
+setup +20.2 ps, worst hold +5.0 ps), clock insertion and skew, the write-back loop (+22.1 ps) and the
+sensor's interface, the drop at the sensor's pins, scan shift and the four-state run. The run record
+"Eighth routed run" has the tool's lines. Weak points that the integrator should know:
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +390,12 @@ four-state run. The run record "Seventh routed run" has the tool's lines. What k
 
    * - Item
      - State and cause
-   * - one whole run
-     - the top's last stage, threshold swaps on the routed database, was added after that run's ``make
-       signoff`` and run in its checkout by hand (17 cells); the top's sign-off and every project script
-       were then run again on the result. No single ``make signoff`` of the committed flow has yet built
-       and passed both levels from an empty build.
    * - margins
-     - hold meets by +5.0 ps at the top (the output FIFO macro's input) and +5.2 ps in the partition
+     - hold meets by +5.0 ps at the top (the output FIFO macro's input) and +5.2 ps in the partition;
+       setup by +22.1 ps at the top and +24.3 ps in the partition
+   * - estimates
+     - the SRAM and sensor views are typical-only or abstract (see above), so paths through them and
+       the power and drop figures rest on estimates
+   * - partition views
+     - the partition's slew tables end at 480 ps and pins are limited at 320 ps; only flat timing
+       measures the error between 320 ps and the table's end

@@ -64,4 +64,11 @@ dmc_top, make signoff 7th      sign-off, routed   -13.0    -        +5.0  0     
 both levels, flat, 7th run     sta, routed        -9.8     -        +5.0  -        -   -        closure_seventh_run.rst
 dmc_top, 7th + swap stage      sign-off, PASS     +22.1    -        +5.0  0        0   -        closure_seventh_run.rst
 both levels, flat, 7th + swaps sta, routed        +20.2    -        +5.0  -        -   -        closure_seventh_run.rst
+dmc_capture, make signoff 8th  sign-off, PASS     +24.3    -        +5.2  0        0   -        closure_eighth_run.rst
+dmc_top, make signoff 8th      pre-ECO, routed    -45.7    -        -2.0  0        -   -        closure_eighth_run.rst
+dmc_top, make signoff 8th      sign-off, PASS     +22.1    -        +5.0  0        0   -        closure_eighth_run.rst
+both levels, flat, 8th run     sta, routed        +20.2    -        +5.0  -        -   -        closure_eighth_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
+
+Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
+step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).

@@ -12,29 +12,38 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: both levels signed off, and every project check passes, on the seventh routed run; release
-1.0 is not yet declared.** The seventh run (`runs/closure_seventh_run.rst`) ran `make signoff` in a
-fresh clone with an empty build folder at commit bc42a8a. The partition came out byte for byte as in
-the sixth run and passes sign-off (SIGNOFF PASS, and PASS in a `--release` run with the locked limits
-compared). The top's sign-off in that run failed on setup alone (-13.0 ps on the output `scan_out[33]`,
--1.3 ps on one framer register), and flat timing on the same port. A new last stage of the top's flow,
-threshold swaps on the routed database (`flow/scripts/eco_vt.tcl`, 17 cells, no cell or wire moved),
-was then run in that checkout with `make top-eco-vt`; the top's sign-off on the result gives SIGNOFF
-PASS (setup +22.1 ps, hold +5.0 ps; 30 checks in a `--release` run), and flat timing, clock insertion, the loop report and every other
-project script pass. The sixth run's flat miss is closed at its cause: the partition's timing views now
-time setup and hold by the input pin's slew and limit it at 320 ps (`flow/scripts/liberty_slew_tables.py`).
-What is still open: the stage was added after the run, so no single `make signoff` of the committed flow
-has yet built and passed both levels from an empty build; that run (about 4 h 45 min) comes next, and
-release 1.0 waits for it. `signoff/pending` is empty. The RTL is frozen (specification, introduction).
+**Status: release 1.0. Both levels are signed off and every project check passes in one `make
+signoff` of the committed flow from an empty build.** The eighth routed run (`runs/closure_eighth_run.rst`)
+ran `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit 96c8929 with an empty build folder
+(4 h 25 min): the partition gives SIGNOFF PASS (27 checks), the top SIGNOFF PASS (28 checks), and flat
+timing, clock insertion, the loop report, the drop at the sensor, scan shift, the four-state run, the
+floorplan checks and every bad case pass (`make signoff: every step passed`). The `--release` runs on
+those layouts, with the locked limits and the recorded figures compared, give SIGNOFF PASS at both
+levels (partition 29 checks, top 30). The run rebuilt the seventh run's layouts exactly, the top's
+threshold-swap stage (`flow/scripts/eco_vt.tcl`, 17 cells) now inside the flow. `signoff/pending` is
+empty. The RTL is frozen (specification, introduction). The margins are thin, and the weak points below
+are still open.
+
+## Release 1.0
+
+| item | state |
+|---|---|
+| commit built and signed off | 96c8929 (`make signoff` from an empty build, eighth routed run) |
+| `dmc_capture` | SIGNOFF PASS (27 checks); `--release` SIGNOFF PASS (29 checks) |
+| `dmc_top` | SIGNOFF PASS (28 checks); `--release` SIGNOFF PASS (30 checks) |
+| project scripts | all pass, bad cases refused (`make signoff: every step passed`) |
+| hand-off package | `make handoff` on that run's databases: handoff check PASS, 34 files read |
+| continuous integration | `make ci` passes (17 min 20 s at 96c8929) |
+
+Commits after 96c8929 change the README, `runs/` and `doc/` only.
 
 ## Targets and results
 
-Figures are from the seventh routed run (`runs/closure_seventh_run.rst`): the partition from `make
-signoff SIGNOFF_FLAGS=--record` on an empty build at commit bc42a8a; the top from the same run with its
-threshold-swap stage (commit 2b98bac) run afterwards in that checkout and its sign-off (`make
-top-signoff SIGNOFF_FLAGS=--record`) and project scripts run again at commit 4f08276; the `--release`
-runs of both levels in the development checkout on those layouts. Bench and mutant figures are from the
-same sign-off runs.
+Figures are from the eighth routed run (`runs/closure_eighth_run.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on an empty build at commit 96c8929, its sign-off runs and project scripts, and the
+`--release` runs of both levels on its layouts. Bench and mutant figures are from the same sign-off runs.
+The top's and the partition's DEF and netlist, and the partition's LEF, are the seventh run's to the
+byte; that run's record (`runs/closure_seventh_run.rst`) has the stage-by-stage figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -85,7 +94,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 17 min 41 s on a 15-core development machine (commit 40a012c, with an empty HOME). It
+It took 17 min 20 s on a 15-core development machine (commit 96c8929, with an empty HOME). It
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
