@@ -5,8 +5,9 @@ The seventh run (``runs/closure_seventh_run.rst``) signed off both levels and pa
 but only after its top had been given a threshold-swap stage by hand, once its own ``make signoff`` had
 failed. This run is the whole ``make signoff`` of the committed flow, with that stage in it, from an
 empty build. Nothing in the flow, the constraints or the RTL changed between the seventh run's last
-flow commit (9fa64cb) and this run's commit; the commits between them change the README, ``runs/`` and
-the integration notes only.
+flow commit (9fa64cb) and this run's commit; the commits between them change the README, the integration
+notes, the top's layout picture, ``runs/`` (the recorded figures among them) and ``signoff/pending``
+(emptied) only.
 
 Command and commit
 ------------------
