@@ -77,7 +77,7 @@ byte; that run's record (`runs/closure_seventh_run.rst`) has the stage-by-stage 
 Known weak points, found by the runs or by reasoning:
 - The routed ECO moves slack after it has judged it, because it routes every signal net again
   (routing only the touched nets stopped with DRT-1231): 26.6, 27.2 and about 20 ps in the sixth,
-  fourth and seventh runs. The threshold-swap stage after it judges on the final wires, but can only
+  fourth and seventh runs (the eighth repeated the seventh). The threshold-swap stage after it judges on the final wires, but can only
   speed up cells that have a faster flavour.
 - The top's flow SDC times `scan_out` by the scan clock, while sign-off's functional constraints give
   it the core clock's 470 ps budget, so the flow's repair never saw `scan_out[33]` (seventh run); the
