@@ -249,6 +249,7 @@ ci:
 		--out $(CI_OUT)/top-early
 
 include flow/dmc_top/top.mk
+include eco/eco.mk
 
 # Hand-off to chip integration: the views of both levels, the top's routed database, the partition
 # budgets and the sensor's views, from each level's final database as it stands
