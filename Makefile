@@ -145,9 +145,10 @@ view-cases:
 	cat $(WORK_HOME)/cases/slew_tables_bad.log
 	grep -q "differs in 40=" $(WORK_HOME)/cases/slew_tables_bad.log
 
-# Continuous integration: the benches of both levels, the partition through placement with its checks
-# and bad cases, and the constraints of both levels before routing. The top is synthesized for its
-# early run, which times the paths into the partitions by the views of this build.
+# Continuous integration: the benches of both levels for release 1.0 and, with mutants and coverage, for
+# the shipped RTL of release 1.1, the partition through placement with its checks and bad cases, and the
+# constraints of both levels before routing. The top is synthesized for its early run, which times the
+# paths into the partitions by the views of this build.
 CI_OUT ?= build/ci
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
@@ -217,9 +218,11 @@ clock-insertion-cases:
 		test $$? -ne 0 && grep "over the SDC's 20 ps slew limit" $(FLAT_OUT)/cases/clock_insertion_slew_limit.log
 
 # Static drop at the sensor's pins from the top's sign-off ir run, and a case over the limit
+SENSOR_IR_RUN ?= build/signoff/dmc_top/ir
+
 .PHONY: sensor-ir sensor-ir-cases
 sensor-ir:
-	python3 scripts/sensor_ir.py build/signoff/dmc_top/ir --instance u_sensor --limit 1.5
+	python3 scripts/sensor_ir.py $(SENSOR_IR_RUN) --instance u_sensor --limit 1.5
 
 sensor-ir-cases:
 	! python3 scripts/sensor_ir.py tests/cases/sensor_ir_high --instance u_sensor --limit 1.5
@@ -236,10 +239,13 @@ four-state-cases:
 ci:
 	signoff run signoff/dmc_capture.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-bench
 	signoff run signoff/dmc_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-bench
-	signoff run signoff/dmc_top.toml --only mutants -j 8 --out $(CI_OUT)/top-mutants
-	signoff run signoff/dmc_capture.toml --only mutants -j 8 --out $(CI_OUT)/capture-mutants
-	signoff run signoff/dmc_top.toml --only coverage -j 4 --out $(CI_OUT)/top-coverage
-	signoff run signoff/dmc_capture.toml --only coverage -j 4 --out $(CI_OUT)/capture-coverage
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/dmc_capture_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-eco1-bench
+	signoff run signoff/dmc_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-eco1-bench
+	signoff run signoff/dmc_top_eco1.toml --only mutants -j 8 --out $(CI_OUT)/top-eco1-mutants
+	signoff run signoff/dmc_capture_eco1.toml --only mutants -j 8 --out $(CI_OUT)/capture-eco1-mutants
+	signoff run signoff/dmc_top_eco1.toml --only coverage -j 4 --out $(CI_OUT)/top-eco1-coverage
+	signoff run signoff/dmc_capture_eco1.toml --only coverage -j 4 --out $(CI_OUT)/capture-eco1-coverage
 	$(MAKE) --no-print-directory four-state four-state-cases view-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
@@ -314,21 +320,21 @@ images:
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=doc/images/dmc_top_routed.png \
 		IMAGE_WIDTH=600 openroad -gui -no_init flow/scripts/routed_image.tcl
 
-# Whole sign-off of both levels, then the project's own checks. Every step runs, and the target fails
-# at the end if any of them failed.
+# Release 1.0's sign-off of both levels, then the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed. make signoff (eco/eco.mk) signs off release 1.1.
 SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timing clock-insertion loop-report \
 	flat-timing-cases clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases \
 	four-state four-state-cases capture-check capture-check-cases
 
-.PHONY: signoff capture-signoff top-signoff
-signoff: capture-views $(TOP_RESULTS)/6_final.odb
+.PHONY: signoff-base capture-signoff top-signoff
+signoff-base: capture-views $(TOP_RESULTS)/6_final.odb
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-base: every step passed"
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (make signoff from an empty build).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (from an empty build).
 SIGNOFF_FLAGS ?=
 capture-signoff: $(CAPTURE_RESULTS)/6_final.odb
 	signoff run signoff/dmc_capture.toml -j 8 --out build/signoff/dmc_capture $(SIGNOFF_FLAGS)

@@ -5,8 +5,15 @@ DOLORES-DMC design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They
 worked concrete cases through it and reported the faults they could show, R1 to R8 below. A second review of
 the plan, after the first fixes, found the three cases S1 to S3. Rows D1 to D5 are faults found while the
-specification, the model and the testbench were written. Each row names the testbench run or the flow or
-sign-off run that covers it, and says "planned" where that run has not been made yet.
+specification, the model and the testbench were written. Rows E1 to E4 come from the review of release 1.1,
+the first functional ECO (saturating and loadable counters), whose plan was read against the requirements,
+the released design and the sign-off command's notes on ECOs before the change was made.
+
+Rows R1 to R8, S1 to S3 and D1 to D5 are covered by release 1.0's release run, the eighth routed run (run
+record "Eighth routed run"). That run is ``make signoff`` from an empty build of commit 96c8929, with the
+sign-off runs and project scripts that it makes, and the ``--release`` runs of both levels on its layouts.
+A figure from any other run names that run. Rows E1 to E4 are covered by release 1.1's own runs, which have
+not been made yet, and each of them says so.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +32,11 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - high
      - The control clock is a clock gate on the root whose enable is held high while the unit reset is
        asserted, so the control registers take their reset at every core edge.
-     - Testbench runs ``test=review`` and ``test=resets``: AXI4-Lite read and write in the first cycle after
-       each reset, in mid-traffic and in every cycle of a transfer (passes). The project's four-state Icarus
-       run (``make four-state``): every control output known during and after reset (passes).
+     - Testbench runs ``test=review`` and ``test=resets`` pass at both levels in the eighth routed run's
+       sign-off, on the RTL and in the gate-level runs. They make AXI4-Lite reads and writes in the first
+       cycle after each reset, in mid-traffic and in every cycle of a transfer. The project's four-state
+       Icarus run (``make four-state``) passes in the same run, with 622,004 checks from edge 7, inside the
+       reset, to edge 2,429 and no control output unknown.
    * - R2
      - During a storm of one flow, every lookup hit and rewrote the same way, and the sweep of each other
        bank was cancelled by the next lookup of that set and retried for ever. No entry aged, and a flow whose
@@ -35,20 +44,24 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - high
      - A hit on an entry of age 0 writes nothing. A sweep write-back is dropped only when a lookup wrote the
        same entry after the sweep read it, and the sweep then moves on.
-     - Testbench run ``test=storm``: a single-flow storm on one pipe while an older entry must expire, which
-       must be mirrored again after its lifetime (passes). Testbench run ``test=table``: at ``LIFETIME`` 2, eight
-       flows, two in each bank, are refreshed in the cycle after the sweep reads them at age 1. A probe 1.5
-       rounds later hits only if the sweep dropped its write-back, so it counts the drops at the ports: 2 in
-       each of the four banks (passes). The send times were found on the RTL and must be found again when its
-       timing changes. A copy of the RTL without the drop for one of the eight sets, run by hand, fails this run.
+     - Testbench runs ``test=storm`` and ``test=table`` pass at both levels in the eighth routed run's
+       sign-off. The storm run sends a single-flow storm on one pipe while an older entry must expire, and
+       expects that entry's flow to be mirrored again after its lifetime. The table run, at ``LIFETIME`` 2,
+       refreshes eight flows, two in each bank, in the cycle after the sweep reads them at age 1. A probe
+       1.5 rounds later hits only if the sweep dropped its write-back, so the run counts the drops at the
+       ports and expects 2 in each of the four banks. The send times were found on the RTL and must be
+       found again when its timing changes. A copy of the RTL without the drop for one of the eight sets
+       failed this run when the case was written (commit fe9ad81). That copy was run by hand once and is
+       not part of the eighth run.
    * - R3
      - A miss was inserted in cycle 1, while the token and room verdict came in cycle 3. A flow first seen with
        an empty bucket, or during a stream stall, was inserted, dropped, and then suppressed for good.
      - high
      - Token and output room are decided in cycle 0, with the lookup ahead forwarded, and gate the insertion
        in cycle 1.
-     - Testbench run ``test=review``: empty a bucket, send a new flow, refill, send the flow again and expect
-       it mirrored, and the same across a stream stall (passes).
+     - Testbench run ``test=review`` passes at both levels in the eighth routed run's sign-off. It empties
+       a bucket, sends a new flow, refills the bucket and sends the flow again, which must be mirrored, and
+       does the same across a stream stall.
    * - R4
      - After one cycle of ``mirror_tready`` low at full load, every beat needed a write and a read of the
        single-port FIFO macro. The stream stopped for about 56 cycles and then ran at half rate, with half the
@@ -57,9 +70,9 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - Once the macro holds data, reads take its port and new mirrors are admitted only into the staging
        buffer, so the macro drains at one beat per cycle. An eight-beat staging buffer takes the packets
        granted before the stall, and the output room counts it.
-     - Testbench run ``test=review``: full load with one cycle of ``tready`` low, full rate again within 64
-       cycles, a stall of 150 cycles with grants resuming once the macro has drained, and ``BUSY`` equal to
-       the refused packets (passes).
+     - Testbench run ``test=review`` passes at both levels in the eighth routed run's sign-off. At full
+       load one cycle of ``tready`` low must be followed by full rate within 64 cycles, after a stall of 150
+       cycles grants must resume once the macro has drained, and ``BUSY`` must equal the refused packets.
    * - R5
      - The macros keep their contents through a synchronous reset. After power-up the first lookup read
        unknown entries and ``mirror_tvalid`` went unknown. After a reset in mid-traffic a flow mirrored before
@@ -67,9 +80,10 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - medium
      - After the unit reset the sweeps clear all 2,048 sets of the four banks, and no candidate is popped until
        the clear is done.
-     - Testbench run ``test=review``: mirror a flow, reset the unit, send the flow again and expect it
-       mirrored (passes). Sign-off gate-level runs from three random starts and from all ones (pass at both
-       levels, once the RTL's assertions wait for a first reset).
+     - Testbench run ``test=review`` passes at both levels in the eighth routed run's sign-off. It
+       mirrors a flow, resets the unit, sends the flow again and expects it mirrored. The sign-off gate-level
+       runs of every testbench run, on the synthesized and the final netlist from three random starts and
+       from all ones, pass at both levels in the same run.
    * - R6
      - A toggle-register divider with a bypass mux adds about 230 ps behind the divider. Balanced like the other
        top registers, the control registers land at 730 to 830 ps, over the 715 ps cap. On an early tap,
@@ -77,10 +91,11 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - high
      - The control clock is a clock gate at the root of the control subtree, enabled every second cycle from
        a toggle register on the balanced tree, with ``scan_mode`` as test enable.
-     - Flat clock report of the project (``make clock-insertion``): control registers at 456 to 494 ps at
-       SS, under the 715 ps cap, and 38 ps of skew (passes for the control clock). The core clock misses
-       its cap and skew on the framer's header registers (fails). Sign-off timing of the top, clocks
-       (fails on the same registers).
+     - The flat clock report (``make clock-insertion``) of the eighth routed run puts the control
+       registers at 450.0 to 473.1 ps at SS, under the 715 ps cap, with 23.1 ps of skew. The core clock
+       reaches its sinks at 431.8 to 512.2 ps with 80.4 ps of skew (69.7 ps at TT, 65.3 ps at FF), so every
+       control register lies inside the core clock's range. The run record gives the control clock's
+       skew at SS only. The top's sign-off ``clocks`` check passes in the same run.
    * - R7
      - The write-back loop was budgeted at 610 ps. Hold repair at the bank pins adds up to 110 ps at SS, and
        the loop runs the full bank height, about 200 um and 110 ps. About 330 ps of logic with its derate
@@ -88,19 +103,26 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - medium
      - Every term is budgeted in the specification. Hold padding goes on the register legs ahead of the
        muxes, a pin channel is left between paired banks, and the loop may use LVT cells.
-     - Top flow, placed timing of the loop at SS with scan, OCV and uncertainty: +0.9 ps after placement
-       repair with ideal clocks, every term in the run record of both levels placed. Sign-off timing of the
-       routed top: setup misses by 242 ps and hold by 67 ps at FF, not on the loop but on the framer's
-       registers; the loop's own slack with parasitics is not read out yet. Hold padding on the register
-       legs is not enforced by the flow yet (open).
+     - ``make loop-report`` in the eighth routed run reads the write-back loop at +22.1 ps of setup at SS,
+       on the final netlists with scan, extracted parasitics, OCV and uncertainty (an estimate, since the
+       banks have a typical-only timing view). Flat hold at FF meets in both modes in the same run, the
+       worst +5.0 ps in the functional mode at the output FIFO macro and +7.6 ps in shift at bank 0's
+       address input. The placed figure, +0.9 ps at SS after placement repair with ideal clocks, is from
+       the run of both levels placed (run record "Both levels placed with the partition's own views").
+       Where hold repair put delay on the loop was not read in the eighth run. The last count, at the tree
+       stage of the second routed run, found no hold buffer ending at a bank input (run record "Hold
+       buffers by cause").
    * - R8
      - At 1.3 to 1.5 W/mm2 the top's drop came to 2.2 to 2.5% against its 2.0% share with one feed point per
        bump at 50 um pitch, and the sensor's 1.5% failed when its pins fell between bumps.
      - medium
      - Each bump is modelled by several feed points on the M9 straps under its pad, and one bump of each rail
        sits near the sensor. The split of 0.5% and 2.0% stands.
-     - Sign-off IR check of the partition (0.52% on VSS against 0.5%, fails) and the top (passes), and the
-       project's script for the drop at the sensor's pins (0.42% and 0.59% against 1.5%, passes).
+     - The sign-off IR checks of the eighth routed run pass at both levels. The partition drops 0.48% on
+       VDD and on VSS against 0.5%, and the top 1.12% on VDD and 1.66% on VSS against 2.0%, with the
+       partitions' load and 210 VDD and 105 VSS feed points. The project's script for the sensor's pins
+       (``make sensor-ir``) reads 0.42% on VDD and 0.61% on VSS against 1.5% in the same run (passes).
+       These drops are estimates, because the SRAM power is the requirements' estimate.
    * - S1
      - The output FIFO refused new mirrors as soon as its macro held one beat, until the macro was empty. A
        stall of 100 cycles with one passing event every 20 cycles lost four of five packets, and a receiver
@@ -110,8 +132,9 @@ sign-off run that covers it, and says "planned" where that run has not been made
        hold buffer all count. Writes get the port when the staging buffer is full. While the macro holds data
        only the staging buffer admits, so mirrors are refused until the macro is empty only after the macro
        has filled or the stream has started to drain it.
-     - Testbench run ``test=output``: the 100-cycle stall with an event every 20 cycles, and a receiver that
-       raises ``tready`` only after ``tvalid``, with no packet counted as busy (passes).
+     - Testbench run ``test=output`` passes at both levels in the eighth routed run's sign-off. It
+       makes the 100-cycle stall with one passing event every 20 cycles, and uses a receiver that raises
+       ``tready`` only after ``tvalid``, with no packet counted as busy.
    * - S2
      - The top's IR analysis had no load for the four partitions, because the power list names only the
        banks, the FIFO macro and the sensor. The top's drop was computed without most of its current.
@@ -119,10 +142,12 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - The top's run carries each partition's power from the partition's own workload run, drawn at its M6
        supply pins. Sign-off takes a hardened block's power from its own run by default, and the project
        checks that every macro of the top has a load.
-     - Sign-off IR check of the top (passes), but the sign-off command did not take the partitions' power
-       from their own run, which is open, so the partitions' load is missing from it. The partition's
-       22.8 mW is now given in the top's configuration for the next run (open). The project's check of
-       the macro loads is not written yet (open).
+     - The top's sign-off power and IR checks in the eighth routed run load each partition with
+       22.89 mW, which the top's sign-off configuration gives from the partition's passing run of the fifth
+       routed run. The partition's own run in the eighth run measures the same 22.89 mW. With that load the
+       top drops 1.12% on VDD and 1.66% on VSS against 2.0% (passes, an estimate). The project's check that
+       every macro of the top has a load has not been written (open). Each macro placed at the top has a
+       load in the top's configuration or its locked limits, which no script checks.
    * - S3
      - A unit reset between the two beats of a packet left beat 0 at the traffic manager's receiver, which
        delimits packets by ``tlast``. The first beat after the reset was taken as beat 1 of that packet, so the
@@ -130,8 +155,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - medium
      - The receiver discards a partial packet when ``core_rst_n`` is asserted (interface specification, Mirror
        stream).
-     - Testbench run ``test=output``: a unit reset between beat 0 and beat 1, and a whole first packet after
-       it (passes).
+     - Testbench run ``test=output`` passes at both levels in the eighth routed run's sign-off. It
+       asserts a unit reset between beat 0 and beat 1 and expects a whole first packet after it.
    * - D1
      - The fix of S3 alone is not enough. The reset is synchronized first, so beats can still transfer at the
        first four edges that sample ``core_rst_n`` low, and ``mirror_tvalid`` falls only at the fourth. A
@@ -141,8 +166,9 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - The receiver discards a partial packet when ``core_rst_n`` is asserted, and also every beat that it
        accepts while ``core_rst_n`` is low. The unit keeps ``mirror_tvalid`` low from the fourth edge until
        after the table clear (interface specification, Resets at the ports).
-     - Testbench run ``test=output``, with the unit reset asserted while ``tready`` is high between the two
-       beats. Every run checks that ``mirror_tvalid`` is low from the fourth edge on.
+     - Testbench run ``test=output`` passes at both levels in the eighth routed run's sign-off, with
+       the unit reset asserted while ``tready`` is high between the two beats. Every testbench run checks
+       that ``mirror_tvalid`` is low from the fourth edge on, and all of them pass in the same run.
    * - D2
      - The plan places a partition in each corner of a die 290 um high, with 6 um edge strips. Partitions of
        129 um then leave 20 um between the two partitions of a side, above the 12 um allowed for channels. The
@@ -151,8 +177,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - low
      - The partitions of a side are centered on the die's horizontal center line with an 8 um channel, 12 um
        from the north and south edges.
-     - The project's floorplan check in CI (channel width, pin sides, keep-outs), and ``make top-check`` on
-       the routed top: channels of 8.04 um (passes).
+     - ``make top-check`` on the eighth routed run's top passes, with channels of 8.04 um. The floorplan
+       check in CI reads the placed partition only, so it does not see the channels.
    * - D3
      - The AXI4-Lite ready and valid outputs are masked by the synchronized control reset, which comes from a
        flop on the core clock and can change at a core edge between two control edges. Timing then sees one core
@@ -164,8 +190,11 @@ sign-off run that covers it, and says "planned" where that run has not been made
        control-clock register with a whole control cycle. The outputs then fall at the fourth edge that
        samples a unit reset and at the fifth, at worst, that samples a control reset alone. A master abandons
        every transfer open at a reset anyway.
-     - Testbench runs check the edges at which the outputs fall after each reset. Sign-off timing of the top:
-       the control clock meets setup by 51 ps at SS in the flat run (passes).
+     - Testbench run ``test=resets`` checks the edges at which the outputs fall after each reset, and
+       passes at both levels in the eighth routed run's sign-off. In the same run the top's sign-off
+       ``slack`` check and flat timing pass in both modes at SS and FF, with the worst setup (+22.1 and
+       +20.2 ps) on core-clock paths. That run's record does not give the control clock's own slack. The
+       last recorded figure is +24.8 ps of flat setup at SS in the sixth routed run.
    * - D4
      - At full load a stall of about 10 cycles ends with the staging buffer full while up to eight beats of
        packets granted before the stall still arrive, one per cycle. Each of them must be written into the
@@ -175,8 +204,8 @@ sign-off run that covers it, and says "planned" where that run has not been made
      - None. The idle time is bounded by the beats reserved when the stall ends, it follows only stalls of
        about 9 to 15 cycles at full load, and it costs only the packets refused meanwhile, each counted as
        ``BUSY``. Avoiding it would take a staging buffer of twice the size, 2,048 more flops.
-     - Testbench run ``test=stalls``: full load with a receiver ready at random, all refusals counted as
-       ``BUSY`` (passes).
+     - Testbench run ``test=stalls`` passes at both levels in the eighth routed run's sign-off. It runs
+       full load with a receiver that is ready at random, and every refusal must be counted as ``BUSY``.
    * - D5
      - The victim rule (first invalid way, else the oldest, ties to the lowest way) sent inserts to way 0
        whenever ways tied. Under an insert-heavy load bank 0's write-backs took its idle cycles, so its sweep
@@ -191,12 +220,62 @@ sign-off run that covers it, and says "planned" where that run has not been made
        loop keeps its depth. The specification bounds a round under an insert-heavy load at 11,703 cycles and
        an unrefreshed entry's life at ``LIFETIME`` x 11,703 cycles (Sweep and clear), and the model follows the
        origin and predicts the way of every insert into a set without live entries.
-     - Testbench run ``test=inserts``: new flows at full rate on three pipes, spread over all sets and then
-       narrowed to 64, while the fourth probes 16 tracked flows at ``LIFETIME`` 1 (about one lookup in eight).
-       The longest round seen is 7,166 to 7,168 cycles for each bank and the longest life 7,166 to 7,168
-       cycles for each way, each known only to within about 520 cycles, against 11,703 (passes). A copy of
-       the RTL with the origin held at 0, run by hand, fails this run on a tracked entry still live 11,772
-       cycles after its insert. The change was read against the specification apart from its writing: an
-       SBY proof (smtbmc, z3) shows the way select's hit and write enables equal to a reference written from
-       the specification's rule for every age, lifetime and origin, and the same proof fails on the old
-       module. The routed loop is read in the run record of the second top run (``make loop-report``).
+     - Testbench run ``test=inserts`` passes in the top's sign-off of the eighth routed run. New flows
+       arrive at full rate on three pipes, spread over all sets and then narrowed to 64, while the fourth
+       pipe probes 16 tracked flows at ``LIFETIME`` 1 (about one lookup in eight). The longest round is
+       7,166 to 7,168 cycles for each bank and the longest life 7,166 to 7,168 cycles for each way, each
+       known only to within about 520 cycles, against 11,703. The routed loop meets by +22.1 ps at SS in
+       the same run (``make loop-report``). Two checks were made once, when the change was written, and
+       are not part of the eighth run. A copy of the RTL with the origin held at 0 failed ``test=inserts``
+       on a tracked entry still live 11,772 cycles after its insert (commit fe9ad81). An SBY proof (smtbmc,
+       z3) showed the way select's hit and write enables equal to a reference written from the
+       specification's rule for every age, lifetime and origin, and failed on the old module (commit
+       057cd47). Neither the copy nor the proof is kept in the repository.
+   * - E1
+     - Destroying the wires of only the changed nets and routing them again stopped with ``DRT-1231`` on
+       pins that no change touched, at both levels in the second routed run (a partition flop 44 um from
+       the nearest new cell, and ``u_fifo/g_stage[0].entry[192]/D`` at the top). Only a reroute of the
+       whole level passed, which the ECO's plan rules out, and a failed try followed by that fallback
+       would bring a clean rebuild to about 5 h 40 min.
+     - high
+     - The ECO routes in steps, each with its own estimate of rerouted nets. The first step routes the
+       touched nets. The second adds the nets that the router names and the other nets of their cells. The
+       third routes them again with every untouched net held as special wiring. A reroute of the whole
+       level is not part of the ECO, and if every step fails the miss is listed.
+     - The run record of the ECO's layout, with the nets rerouted at each route step, and the ``frozen``
+       figure ``nets_rerouted`` against its goal in the sign-off runs of ``dmc_capture_eco1`` and
+       ``dmc_top_eco1``. Release 1.1 run, not yet made, so no result is in.
+   * - E2
+     - A write of 0xFFFF_FFFD to ``LOOKUPS`` must load it, but the top's table registers keep only
+       ``cfg_wdata[7:0]`` and the partition leaves ``cfg_wdata[30:16]`` unread. The patch therefore adds
+       about 24 flops at the top and 15 in each partition. They are new clock sinks, which the ``frozen``
+       check's ``clock_tree`` item refuses, and 1.0's synthesis maps them to non-scan flops that no chain
+       holds.
+     - high
+     - The new registers are named and counted in the estimate. They are scan flops, stitched into a chain
+       of their own clock domain and hung on the nearest leaf of the existing tree, and they are listed
+       under the ``clock_tree`` exception with the reason. Insertion, skew, the scan-chain check and scan
+       shift are run again on the ECO'd databases, and the partition's entry for unread inputs is dropped.
+     - The ``frozen``, ``clocks`` and ``structure`` checks of the ECO configurations (``dmc_capture_eco1``,
+       ``dmc_top_eco1``), and the scan-chain check (``scripts/scan_chains.tcl``), scan shift (``make
+       scan-shift``) and flat clock insertion (``make clock-insertion``) on the ECO'd databases. Release 1.1
+       run, not yet made, so no result is in.
+   * - E3
+     - Take a snapshot, load ``ACCEPTED_ING`` of pipe 0 with 0xFFFF_FFFD, send six events and take another
+       snapshot. The testbench's conservation check then sees about 2^32 of growth and fails. At full load
+       without any load, ``LOOKUPS`` saturates while the verdict counters go on counting. The testbench also
+       derives ring slots from ``ACCEPTED`` modulo 256, which a load shifts.
+     - medium
+     - The interface specification states that the counting identities hold between loads and below the
+       limit. The testbench skips snapshot pairs that span a load or a saturated counter, and tracks the
+       ring slots itself.
+     - Testbench run ``test=counters`` of the patched testbench, with loads in mid-traffic, in the sign-off
+       runs of both ECO configurations. Release 1.1 run, not yet made, so no result is in.
+   * - E4
+     - The floorplan checks of CI and of ``make signoff`` read 1.0's placed partition and routed top, which
+       hold no spare cells, so they cannot see whether the ECO's spares are there.
+     - medium
+     - A spare check of its own (``scripts/check_spares.tcl``) runs on the ECO'd databases of both levels in
+       ``make signoff``, with a bad case that it must refuse. CI does not run it, and the README says so.
+     - The spare check and its bad case in release 1.1's ``make signoff``. CI does not cover this row.
+       Release 1.1 run, not yet made, so no result is in.

@@ -46,3 +46,77 @@ capture-eco-synth:
 top-eco-synth:
 	test -d $(ECO_RTL)
 	$(TOP_ECO_FLOW) $(TOP_ECO_RESULTS)/1_2_yosys.v
+
+# Layout stages of the ECO on both levels
+-include eco/eco_layout.mk
+
+# 1.0 rebuilt: the DEF and netlist of both levels and the partition's LEF have the checksums of 1.0's
+# release run (eighth routed run, commit 96c8929), in eco/base_1.0.md5.
+.PHONY: base-checksums
+base-checksums:
+	md5sum -c eco/base_1.0.md5
+
+# Sign-off of release 1.1. 1.0 is rebuilt to GDS first. The partition's ECO and its sign-off run beside
+# the top's 1.0 build, on 4 threads against the top's 8, and the top's ECO follows both. 1.0's own
+# sign-off runs stay with make signoff-base: the checksums show that its layouts are the released ones.
+ECO_THREADS ?= 4
+ECO_LOGS := build/logs/$(ECO_NAME)
+
+ECO_SCRIPT_VARS = CAPTURE_RESULTS=$(CAPTURE_ECO_RESULTS) TOP_VARIANT=$(ECO_NAME) \
+	CAPTURE_VIEWS=$(abspath $(CAPTURE_ECO_RESULTS)) FLAT_OUT=$(WORK_HOME)/flat_$(ECO_NAME) \
+	SCAN_SHIFT_WORK=$(WORK_HOME)/scan_shift_$(ECO_NAME) SENSOR_IR_RUN=build/signoff/dmc_top_$(ECO_NAME)/ir \
+	FOUR_STATE_RTL=$(ECO_SOURCES)/rtl FOUR_STATE_BUILD=build/fourstate/$(ECO_NAME)
+
+CAPTURE_ECO_STEPS = capture-eco1-signoff capture-eco1-scan-chains capture-eco1-spares
+ECO_SIGNOFF_STEPS = top-eco1-signoff top-eco1-scan-chains top-eco1-spares spares-cases top-check \
+	top-check-cases flat-timing clock-insertion loop-report flat-timing-cases clock-insertion-cases sensor-ir \
+	sensor-ir-cases scan-shift scan-shift-cases four-state four-state-cases
+
+# 1.0's checks that read its placed partition, which CI runs too
+BASE_CHECK_STEPS = base-checksums capture-check capture-check-cases
+
+.PHONY: signoff signoff-capture-eco1 capture-eco1-signoff top-eco1-signoff
+signoff:
+	mkdir -p $(ECO_LOGS)
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory capture-views
+	@$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb > $(ECO_LOGS)/top_base.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-capture-eco1 > $(ECO_LOGS)/capture_eco1.log 2>&1; capture=$$?; \
+	wait $$top; status=$$?; \
+	tail -n 5 $(ECO_LOGS)/top_base.log $(ECO_LOGS)/capture_eco1.log; \
+	test $$status -eq 0 || { echo "make signoff: the top's 1.0 build failed"; exit 1; }; \
+	test $$capture -eq 0 || echo "make signoff: the partition's ECO steps failed"; \
+	test -f $(CAPTURE_ECO_RESULTS)/dmc_capture_fast.lib || { echo "make signoff: no ECO'd partition views"; exit 1; }; \
+	$(MAKE) --no-print-directory top-eco1 || { echo "make signoff: the top's ECO failed"; exit 1; }; \
+	failed=""; test $$capture -eq 0 || failed=" signoff-capture-eco1"; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step $(ECO_SCRIPT_VARS) || failed="$$failed $$step"; \
+	done; \
+	for step in $(BASE_CHECK_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# The partition's branch: ECO, views, sign-off and its own checks; every step runs
+signoff-capture-eco1:
+	$(MAKE) --no-print-directory capture-eco1 NUM_CORES=$(ECO_THREADS)
+	$(MAKE) --no-print-directory capture-eco1-views NUM_CORES=$(ECO_THREADS)
+	@failed=""; for step in $(CAPTURE_ECO_STEPS); do \
+		$(MAKE) --no-print-directory $$step $(ECO_SCRIPT_VARS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-capture-eco1: failed:$$failed"; exit 1; fi
+
+capture-eco1-signoff:
+	signoff run signoff/dmc_capture_eco1.toml -j $(ECO_THREADS) --out build/signoff/dmc_capture_eco1 $(SIGNOFF_FLAGS)
+
+top-eco1-signoff:
+	signoff run signoff/dmc_top_eco1.toml -j 8 --out build/signoff/dmc_top_eco1 $(SIGNOFF_FLAGS)
+
+# Scan chains of the ECO'd databases: the new registers are on chains of their own domain
+.PHONY: capture-eco1-scan-chains top-eco1-scan-chains
+capture-eco1-scan-chains:
+	SCAN_ODB=$(CAPTURE_ECO_RESULTS)/6_final.odb SCAN_CHAINS=8 $(OPENROAD) scripts/scan_chains.tcl
+
+top-eco1-scan-chains:
+	SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_CHAINS=36 $(OPENROAD) scripts/scan_chains.tcl

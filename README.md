@@ -74,19 +74,27 @@ byte; that run's record (`runs/closure_seventh_run.rst`) has the stage-by-stage 
 | SLVT share | at most 32% | top 11.5% of 30,562 cells | `make top-check` |
 | router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
-Known weak points, found by the runs or by reasoning:
+Known weak points of release 1.0, each with the run that shows it:
 - The routed ECO moves slack after it has judged it, because it routes every signal net again
-  (routing only the touched nets stopped with DRT-1231): 26.6, 27.2 and about 20 ps in the sixth,
-  fourth and seventh runs (the eighth repeated the seventh). The threshold-swap stage after it judges on the final wires, but can only
-  speed up cells that have a faster flavour.
+  (routing only the touched nets stopped with DRT-1231 at both levels in the second run). Its own
+  routing took 27.2 ps in the fourth run, 26.6 ps in the sixth and about 20 ps in the seventh. The
+  eighth run rebuilt the seventh's layout to the byte, so its loss is the seventh's. The threshold-swap
+  stage after the ECO judges on the final wires, but can only speed up cells that have a faster flavour.
 - The top's flow SDC times `scan_out` by the scan clock, while sign-off's functional constraints give
-  it the core clock's 470 ps budget, so the flow's repair never saw `scan_out[33]` (seventh run); the
-  threshold-swap stage reads sign-off's constraints for that reason, but the earlier stages don't.
-- The partition view's slew tables end at 480 ps, and the top's timing of the sixth run's failing path
-  read 24 ps more slack than flat timing at a 434 ps edge; the 320 ps pin limit bounds that error, and
-  only flat timing measures it.
-- Thin margins: hold +5.0 ps at the top (the output FIFO macro's input), +5.2 ps in the partition.
-- The top's clock balance carries a measured offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps) from one run.
+  it the core clock's 470 ps budget. The flow's repair therefore never saw `scan_out[33]`, which missed
+  by 13.0 ps in the seventh run's sign-off before the threshold-swap stage. That stage reads sign-off's
+  constraints for this reason, but the earlier stages don't, and the eighth run used the same flow SDC.
+- The partition view's slew tables end at 480 ps. On the sixth run's top, the top's timing with these
+  views read the sixth run's failing path with 24 ps more slack than flat timing, at a 434 ps edge
+  (seventh run record, changes before the run). The 320 ps pin limit bounds that error, and no pin is
+  over it in the eighth run, but only flat timing measures what is left below the limit.
+- Hold margins are thin in the eighth run's sign-off at FF, +5.0 ps at the top (the output FIFO macro's
+  input, an estimate on the macro's typical-only view) and +5.2 ps in the partition.
+- The top's clock balance carries a fixed offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps), set from the
+  37 ps measured once in the second run (run record "Clock trees", third pass). No later run measured
+  the offset again. The eighth run's core skew, 80.4 ps of 100 at SS, was reached with it.
+- 1.0 has no spare cells, so any later change to its logic needs new cells in the base layers.
+  No stage of 1.0's flow places spares, and no run has counted them. Release 1.1 adds them.
 
 ## Building and testing
 
