@@ -751,6 +751,105 @@ the partition, the three source hold gates run two levels ahead, so that the dro
 from the port without buffers. This places the drop inputs' first registers up to 65 ps before the mean,
 which is more than the 47 ps that port registers may differ from it.
 
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells, so that a later functional change can be made in metal
+alone. They stand in groups on the standard-cell rows, and each group has the cells below. Every input is
+held low by the group's own tie cell and every output is left open.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Cell
+     - Master
+     - Count
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+   * - AND-OR invert
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - OR-AND invert
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+   * - NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - scan flop, where enabled
+     - ``SDFHx1_ASAP7_75t_L``
+     - 0 or 1
+
+A group is 10 cells and 0.85 um2 without the flop. Its cells are named ``spare_g<k>_<cell>``
+(``spare_g7_nand2_1``, say) and its tie net ``spare_g<k>_tie_lo``, so that the frozen check's exceptions and a
+later change find them by the prefix ``spare_``. Every spare is dont_touch except a flop, because a dont_touch
+flop stops the tree builder.
+
+The flop is the scan flop that the scan swap puts in everywhere else, so that a fix could take it into a
+chain in metal. Release 1.1 places no spare flops, because the scan chain check and the scan shift run count
+every scan flop as a chain stage and would fail on one that no chain holds. A spare flop would be on no
+chain, with its clock, data, scan input and scan enable tied low. It is then no timed register, and no
+crossing starts at it.
+
+A metal-only fix usually puts one spare gate into an existing path. The path's driver then reaches out to
+the group, and the spare drives back to the old load, so a group at a Manhattan distance d adds two legs of
+about d of wire. The kit's average signal wire has 32 ohm and 0.173 fF per um. A leg of 40 um thus adds
+6.9 fF, which costs an x1 gate at SS about 45 ps on its rising edge (``NAND2x1_ASAP7_75t_R`` takes 6.4 ps per
+fF) and the wire itself about 3 ps. With the spare's own 27 ps, a fix at 40 um costs about 120 ps at SS and
+one at 20 um about 75 ps. We allow a metal-only fix about 120 ps, an eighth of the cycle, so every point of
+the standard-cell area must have all cells of one group within 40 um. A change on a path with less slack
+is made in the base layers.
+
+The groups are spread by tiles. The core is cut into equal tiles of at most 35 um on a side, and each tile
+that holds rows gets one group, aimed at the row point nearest the centroid of its rows. The farthest point
+of a full tile is then 35 um from its center, which leaves 5 um for the spread of the group's cells and its
+offset from the aim. Where a macro leaves part of a tile beyond 36 um, one more group goes to the farthest
+such point. At the top, groups therefore stand in the edge strips, in the channels between the partitions'
+inner edges and the outer banks, and in all three bands of the center column. The 8 um channels between the
+two partitions of a side have no rows and get none.
+
+.. list-table:: Spare groups on copies of 1.0's routed databases
+   :header-rows: 1
+   :widths: 16 24 12 12 14 22
+
+   * - Level
+     - Tiles
+     - Groups
+     - Cells
+     - Area (um2)
+     - Farthest point (um)
+   * - partition
+     - 3 x 4 of 32.1 x 31.3 um
+     - 12
+     - 120
+     - 10.2
+     - 32.6
+   * - top
+     - 11 x 9 of 31.9 x 32.0 um
+     - 71
+     - 710
+     - 60.0
+     - 34.0
+
+The unit thus holds 119 groups, 48 of them in the four partitions. The spares are placed in free sites after
+the ECO's own cells and before its routing, with every other cell locked, and two empty sites are kept on
+either side of each spare, so that the pins of the cells around it stay reachable as the router found them.
+The spare check (``scripts/check_spares.tcl``) holds an ECO'd database to all of this: numbered groups with
+these contents, every spare on a row, inputs on the group's own tie and nothing else, outputs open, no spare
+pin on a net with a scan input or a port, and the 40 um reach over a 1 um sample of the standard-cell area.
+It prints the count and the area. The floorplan checks read 1.0's databases and cannot see the spares
+(design review, E4), and continuous integration does not run the spare check.
+
 Sizes and budgets
 =================
 

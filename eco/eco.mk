@@ -120,3 +120,23 @@ capture-eco1-scan-chains:
 
 top-eco1-scan-chains:
 	SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_CHAINS=36 $(OPENROAD) scripts/scan_chains.tcl
+
+# Spare groups of the ECO'd databases, and the check's bad cases: a group removed, a spare on a chain.
+# The check reads the ECO'd layouts, so continuous integration does not run it.
+.PHONY: capture-eco1-spares top-eco1-spares spares-cases
+capture-eco1-spares:
+	SPARE_ODB=$(CAPTURE_ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_spares.tcl
+
+top-eco1-spares:
+	SPARE_ODB=$(TOP_ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_spares.tcl
+
+spares-cases:
+	mkdir -p $(WORK_HOME)/cases
+	for fault in group chain; do \
+		SPARE_ODB=$(CAPTURE_ECO_RESULTS)/6_final.odb SPARE_BAD_ODB=$(WORK_HOME)/cases/spares_$$fault.odb \
+			SPARE_FAULT=$$fault $(OPENROAD) tests/cases/spares_broken.tcl || exit 1; \
+		SPARE_ODB=$(WORK_HOME)/cases/spares_$$fault.odb $(OPENROAD) scripts/check_spares.tcl \
+			> $(WORK_HOME)/cases/spares_$$fault.log; test $$? -eq 1 || exit 1; \
+	done
+	grep -q '^FAIL   groups' $(WORK_HOME)/cases/spares_group.log
+	grep -q '^FAIL   chains' $(WORK_HOME)/cases/spares_chain.log
