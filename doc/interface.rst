@@ -190,7 +190,8 @@ A held event is later either kept (``ACCEPTED_<src>`` + 1, and exactly one looku
 ``INHIBITED``, ``LOSS``, ``ACCEPTED`` or ``DOWNSCALED``, apart from events still held or in flight and those
 cleared by a unit reset. In the same way every accepted event ends in exactly one of the top's verdict counters
 ``SUPPRESSED``, ``RATE_LIMITED``, ``BUSY`` and ``MIRRORED``, and each mirrored event gives exactly one packet on
-the stream.
+the stream. These identities hold for what the counters gain between two reads, as long as none of the counters
+concerned was loaded in between and none of them has reached 0xFFFF_FFFF (see Registers).
 
 Mirror stream
 =============
@@ -267,10 +268,46 @@ control cycle after its valid is seen.
 Registers
 =========
 
-Counters are 32 bits wide and wrap. A write of any value with a full strobe clears a counter. When an increment
-falls in the cycle of the clear, the counter reads 1 afterwards. Reset values apply after the unit reset. The
-sensor registers are in the control domain and also return to their reset values after the control reset,
-while all other registers keep their values through it.
+Reset values apply after the unit reset. The sensor registers are in the control domain and also return to
+their reset values after the control reset, while all other registers keep their values through it.
+
+The event counters (``LOOKUPS`` to ``MIRRORED`` at the top, ``LOSS_<src>`` to ``DOWNSCALED`` in each partition)
+are 32 bits wide and stop at 0xFFFF_FFFF. A counter at 0xFFFF_FFFF stays there under further events until it is
+written. A write with a full strobe loads the written value, so a write of 0 clears the counter. At full load
+``LOSS_<src>`` and ``INHIBITED_<src>`` can gain one count in every core cycle and reach the limit after about
+4 s, and ``LOOKUPS`` after about 8 s. A counter that software reads later than that shows 0xFFFF_FFFF rather
+than a small count, and a load lets a test reach the limit in a few cycles.
+
+Each counter counts an event at one core edge, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Counter
+     - Edge at which an event counts
+   * - ``LOSS_<src>``, ``INHIBITED_<src>``
+     - the edge that samples the drop event
+   * - ``ACCEPTED_<src>``, ``DOWNSCALED``
+     - the edge at which the arbiter takes the event from its holding register
+   * - ``LOOKUPS`` and the verdict counters
+     - the edge that ends the lookup's cycle 3, after which the cycle counter holds the count that a mirrored
+       lookup's shim carries
+
+A read that its target samples at edge n (see Configuration bus) returns the events counted up to and including
+edge n. A write that takes effect at edge n leaves the counter at the written value V, plus one if the counter
+counts an event at edge n itself. That event counts on the loaded value, so the counter then reads V + 1, or
+0xFFFF_FFFF if V is 0xFFFF_FFFF, and 1 after a write of 0. An event counted at edge n - 1 or earlier belongs
+to the old value and is lost with it.
+
+The partition registers each event and adds it to its count at the next edge. Its read returns the count plus
+that pending event, held at 0xFFFF_FFFF, so a read with an event pending returns 0xFFFF_FFFF both when the count
+is 0xFFFF_FFFE and when it is 0xFFFF_FFFF. A load drops the pending event, which is the event of edge n - 1.
+The rule above therefore holds at both levels. ``SEQUENCE`` and the cycle counter are read-only and wrap, because
+the shim carries them modulo their width.
+
+Release 1.0's event counters wrapped from 0xFFFF_FFFF to 0, and a write of any value with a full strobe cleared
+them.
 
 Top registers
 -------------
@@ -391,7 +428,8 @@ Top registers
      - registers of pipe p (p = 0 to 3), below
 
 Every verdict counts once in ``LOOKUPS`` and once in exactly one of the four verdict counters, in the same
-cycle.
+cycle. Between two reads ``LOOKUPS`` therefore gains as much as the four verdict counters together, unless one of
+the five was loaded in between or has reached 0xFFFF_FFFF.
 
 The cycle counter is held at 0 while the top is in reset and counts every core edge from the top's first edge
 out of reset. Counting edges from the first one that samples ``core_rst_n`` high as edge 1, it reads k - 3 in
@@ -725,8 +763,10 @@ order is free.
        are refreshed and the verdict is a hit.
    * - A token refill and a consume of one bucket
      - Both apply in the same cycle, and the result is limited to ``BURST``. A full bucket stays full.
-   * - A counter increment and a software clear
-     - The counter reads 1 afterwards.
+   * - An event and a load of the same counter
+     - An event counted at the edge at which the write takes effect counts on the loaded value V, so the counter
+       reads V + 1 afterwards, or 0xFFFF_FFFF if V is 0xFFFF_FFFF. An event counted at the edge before is lost
+       with the old value.
    * - A stream stall while the output stage bypasses the macro
      - The beat on the port stays until taken. Further beats wait in the hold buffer and the staging buffer.
        When the staging buffer is full, its oldest beat is written into the macro, and from then on beats go
