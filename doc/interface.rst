@@ -273,10 +273,10 @@ their reset values after the control reset, while all other registers keep their
 
 The event counters (``LOOKUPS`` to ``MIRRORED`` at the top, ``LOSS_<src>`` to ``DOWNSCALED`` in each partition)
 are 32 bits wide and stop at 0xFFFF_FFFF. A counter at 0xFFFF_FFFF stays there under further events until it is
-written. A write with a full strobe loads the written value, so a write of 0 clears the counter. At full load
-``LOSS_<src>`` and ``INHIBITED_<src>`` can gain one count in every core cycle and reach the limit after about
-4 s, and ``LOOKUPS`` after about 8 s. A counter that software reads later than that shows 0xFFFF_FFFF rather
-than a small count, and a load lets a test reach the limit in a few cycles.
+written with a full strobe. A write with a full strobe loads the written value, so a write of 0 clears the
+counter. At full load ``LOSS_<src>`` and ``INHIBITED_<src>`` can gain one count in every core cycle and reach the
+limit after about 4 s, and ``LOOKUPS`` after about 8 s. A counter that software reads later than that shows
+0xFFFF_FFFF rather than a small count, and a load lets a test reach the limit in a few cycles.
 
 Each counter counts an event at one core edge, as follows.
 
@@ -294,17 +294,24 @@ Each counter counts an event at one core edge, as follows.
      - the edge that ends the lookup's cycle 3, after which the cycle counter holds the count that a mirrored
        lookup's shim carries
 
-A read that its target samples at edge n (see Configuration bus) returns the events counted up to and including
-edge n. A write that takes effect at edge n leaves the counter at the written value V, plus one if the counter
-counts an event at edge n itself. That event counts on the loaded value, so the counter then reads V + 1, or
-0xFFFF_FFFF if V is 0xFFFF_FFFF, and 1 after a write of 0. An event counted at edge n - 1 or earlier belongs
-to the old value and is lost with it.
+A read that its target samples at edge r (see Configuration bus) returns the events counted up to and including
+edge r. A write that its target samples at edge w takes effect one edge later, at edge m = w + 1. It leaves the
+counter at the written value V, plus one if the counter counts an event at edge m itself. That event counts on the
+loaded value, so the counter then reads V + 1, or 0xFFFF_FFFF if V is 0xFFFF_FFFF, and 1 after a write of 0. An
+event counted at edge m - 1 or earlier belongs to the old value and is lost with it.
 
 The partition registers each event and adds it to its count at the next edge. Its read returns the count plus
 that pending event, held at 0xFFFF_FFFF, so a read with an event pending returns 0xFFFF_FFFF both when the count
-is 0xFFFF_FFFE and when it is 0xFFFF_FFFF. A load drops the pending event, which is the event of edge n - 1.
-The rule above therefore holds at both levels. ``SEQUENCE`` and the cycle counter are read-only and wrap, because
+is 0xFFFF_FFFE and when it is 0xFFFF_FFFF. A load drops the pending event, which is the event of edge m - 1.
+The rule above therefore holds at both levels. At the top, lookups and verdicts count only at edges of the same
+parity as the edges at which writes take effect, so an event at the edge before a load cannot occur for a top
+counter and is seen only in the partitions. ``SEQUENCE`` and the cycle counter are read-only and wrap, because
 the shim carries them modulo their width.
+
+The counting identities (see Drop inputs and Top registers) hold only while every counter concerned reads below
+0xFFFF_FFFF. A read of 0xFFFF_FFFF cannot tell a counter that reached the limit with its last event from one that
+has lost events there, so a pair of reads in which a counter concerned reads 0xFFFF_FFFF is outside the
+identities, even when that counter reached the limit exactly.
 
 Release 1.0's event counters wrapped from 0xFFFF_FFFF to 0, and a write of any value with a full strobe cleared
 them.

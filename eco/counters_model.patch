@@ -257,7 +257,7 @@
                             counted);
          end
 +        if (check_slots && !(start.slot_known[pipe] && now.slot_known[pipe])) begin
-+          return $sformatf("pipe %0d: the ring's write slot is not known since a load of its ACCEPTED counters", pipe);
++          return $sformatf("pipe %0d: the bench does not know the ring's write slot", pipe);
 +        end
          if (check_slots) begin
 -          unmirrored = now.slot_gaps[pipe] - start.slot_gaps[pipe] + trailing(accepted_total, now.last_slot[pipe])

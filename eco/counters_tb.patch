@@ -1,6 +1,6 @@
 --- a/tb/dmc_tb.sv
 +++ b/tb/dmc_tb.sv
-@@ -73,6 +73,12 @@
+@@ -73,6 +73,26 @@
      logic [31:0] sequence_number;
    } expected_packet_t;
  
@@ -10,18 +10,36 @@
 +    logic [31:0] value;
 +  } counter_record_t;
 +
++  // Loads and reads of a counter followed edge by edge, by case
++  typedef struct {
++    int loads;
++    int loads_with_event;
++    int loads_after_event;
++    int loads_event_at_edge_only;
++    int loads_event_before_only;
++    int limit_loads_with_event;
++    int reads;
++    int reads_at_limit;
++    int reads_pending_below_limit;
++    int reads_pending_at_limit;
++  } follow_counts_t;
++
    // Run options
    real         period_ns = 0.941;
    string       test_name = "workload";
-@@ -235,6 +241,19 @@
+@@ -235,6 +255,29 @@
    longint           beat_run = 0;
    bit               beat_flag = 0;
  
-+  // Counter loads since the unit reset. The ring's next write slot of a pipe is kept as an offset from the sum of
-+  // its ACCEPTED counters, and a load of one of them leaves the offset unknown until a probe shows it again.
++  // Counter loads since the unit reset
 +  int               counter_loads = 0;
-+  logic [7:0]       slot_offset [PIPES] = '{default: '0};
-+  bit               slot_known [PIPES] = '{default: 1'b1};
++
++  // The ring's next write slot of each pipe, counted by the bench. It is 0 after the unit reset, follows the model
++  // in exact mode, and is lost with any other event until a probe's packet shows it again.
++  logic [7:0]       ring_slot [PIPES] = '{default: '0};
++  bit               ring_slot_known [PIPES] = '{default: 1'b1};
++  int               probe_pipe = -1;
++  logic [31:0]      probe_id = '0;
 +
 +  // Counter loads, reads and events by edge, for the counters run
 +  bit               counter_logging = 0;
@@ -30,10 +48,16 @@
 +  counter_record_t  counter_event_log [$];
 +  logic [15:0]      lane_counter [LANES] = '{default: '0};
 +
++  // The shaped lane has an event at a load's own edge if bit 0 of shaped_events is set, and at the edge before if
++  // bit 1 is set. Its other edges follow its rate.
++  int               shaped_lane = -1;
++  logic [1:0]       shaped_events = 2'b11;
++  longint           shaped_load_edge = -1;
++
    // AXI4-Lite observation
    bit          aw_flag = 0;
    bit          w_flag = 0;
-@@ -255,6 +274,7 @@
+@@ -255,6 +298,7 @@
    logic [1:0]  b_held_value = '0;
    logic [15:0] read_address = '0;
    logic [15:0] write_address = '0;
@@ -41,27 +65,66 @@
    bit          write_partial = 0;
    int          read_edges = -1;
    int          write_edges = -1;
-@@ -476,6 +496,11 @@
+@@ -312,6 +356,16 @@
+     return low + int'(random_word() % (high - low + 1));
+   endfunction
+ 
++  // A generated event of a lane in the next cycle
++  function automatic bit lane_drawn(int lane);
++    bit drawn;
++    drawn = lane_rate[lane] != 0 && int'(random_word() % 1024) < lane_rate[lane];
++    if (lane != shaped_lane || shaped_load_edge < 0) return drawn;
++    if (cycle + 1 == shaped_load_edge - 1) return shaped_events[1];
++    if (cycle + 1 == shaped_load_edge) return shaped_events[0];
++    return drawn;
++  endfunction
++
+   function automatic logic [127:0] flow_key_of(logic [31:0] flow);
+     return {mix32(flow ^ 32'hA5A5_0001), mix32(flow ^ 32'h5A5A_0002), mix32(flow ^ 32'h3C3C_0003), flow};
+   endfunction
+@@ -410,7 +464,7 @@
+       if (scripted[lane]) begin
+         item = first[lane];
+         present = 1;
+-      end else if (lane_rate[lane] != 0 && int'(random_word() % 1024) < lane_rate[lane]) begin
++      end else if (lane_drawn(lane)) begin
+         item.id = new_id(lane);
+         if (lane_fixed[lane]) begin
+           item.flow = lane_flow[lane];
+@@ -476,6 +530,11 @@
      end
      packets = 0;
      next_sequence = 0;
 +    counter_loads = 0;
 +    for (int pipe = 0; pipe < PIPES; pipe++) begin
-+      slot_offset[pipe] = 0;
-+      slot_known[pipe] = 1;
++      ring_slot[pipe] = 0;
++      ring_slot_known[pipe] = 1;
 +    end
      last_cycle_time = -1;
      partial_valid = 0;
      stream_held = 0;
-@@ -515,6 +540,7 @@
+@@ -515,6 +574,9 @@
          outstanding[sent.id] = sent;
          if ($test$plusargs("trace_drops")) $display("drop at %0d lane %0d id %h reason %h data %h", cycle, lane, sent.id, sent.reason, lane_data[lane][319:0]);
          sent_count[lane]++;
++        if (!exact_mode) ring_slot_known[lane / SOURCES] = 0;
++        else if (ring_slot_known[lane / SOURCES]) ring_slot[lane / SOURCES] = model.partitions[lane / SOURCES].write_slot;
 +        if (counter_logging && lane_counter[lane] != 0) counter_event_log.push_back('{cycle, lane_counter[lane], 32'h0});
        end
      end
    endfunction
-@@ -624,6 +650,16 @@
+@@ -564,6 +626,10 @@
+     if (longint'(shim.cycle_time) > cycle - core_release) fail($sformatf("cycle time %0d of event %h is in the future", shim.cycle_time, id));
+     slot_gaps[pipe] += (int'(shim.slot) - last_slot[pipe] - 1) & 255;
+     last_slot[pipe] = int'(shim.slot);
++    if (id == probe_id && probe_pipe == pipe) begin
++      ring_slot[pipe] = shim.slot + 8'd1;
++      ring_slot_known[pipe] = 1;
++    end
+     last_cycle_time = longint'(shim.cycle_time);
+     next_sequence++;
+     mirrored_count[lane]++;
+@@ -624,6 +690,16 @@
      return 3;
    endfunction
  
@@ -71,14 +134,14 @@
 +    address = {write_address[15:2], 2'b00};
 +    if (write_partial || !is_counter_address(address)) return;
 +    counter_loads++;
-+    if (address[15:12] == 4'h1 && {address[9:4], 4'h0} == OFFSET_ACCEPTED && address[3:2] != 2'd3) slot_known[int'(address[11:10])] = 0;
 +    if (counter_logging) counter_load_log.push_back('{cycle + 5, address, write_data});
++    if (shaped_lane >= 0 && lane_counter[shaped_lane] == address) shaped_load_edge = cycle + 5;
 +  endfunction
 +
    function automatic void watch_csr();
      bit aw_handshake;
      bit w_handshake;
-@@ -705,6 +741,7 @@
+@@ -705,6 +781,7 @@
        r_flag = 1;
        r_data = csr_rdata;
        r_response = csr_rresp;
@@ -86,7 +149,7 @@
      end
      if (aw_handshake) begin
        aw_open++;
-@@ -716,8 +753,12 @@
+@@ -716,8 +793,12 @@
        w_open++;
        w_flag = 1;
        write_partial = csr_wstrb != 4'hF;
@@ -100,17 +163,63 @@
      if (b_handshake) begin
        aw_open--;
        w_open--;
-@@ -1128,16 +1169,32 @@
+@@ -1122,22 +1203,78 @@
+     counters = counters_result;
+   endtask
+ 
++  // A reason for a probe of a pipe: in a bucket without a limit and on no enabled downscale line of the pipe
++  function automatic logic [8:0] probe_reason(int pipe, int attempt);
++    int found;
++    found = 0;
++    for (int bucket = 0; bucket < 16; bucket++) begin
++      for (int low = 0; low < 32 && model.buckets[bucket].unlimited(); low++) begin
++        if (model.partitions[pipe].downscale.matching_line({4'(bucket), 5'(low)}) < 0) begin
++          if (found == attempt) return {4'(bucket), 5'(low)};
++          found++;
++        end
++      end
++    end
++    return generated_reason();
++  endfunction
++
++  // Ring slot probes: events sent one at a time into the drained unit until one is mirrored. No event is taken
++  // after it, so its slot is the last one written.
++  task automatic probe_ring_slot(int pipe);
++    int source;
++    logic [8:0] reason;
++    source = 0;
++    while (source < SOURCES - 1 && model.partitions[pipe].inhibit[source]) source++;
++    for (int attempt = 0; attempt < 8 && !ring_slot_known[pipe]; attempt++) begin
++      reason = probe_reason(pipe, attempt);
++      send_event(pipe, source, fresh_flow(reason), reason, probe_id);
++      for (int waited = 0; waited < SETTLE_CYCLES && !ring_slot_known[pipe]; waited++) step();
++    end
++    if (!ring_slot_known[pipe]) fail($sformatf("bench: no probe of the ring slot of pipe %0d was mirrored", pipe));
++  endtask
++
++  initial begin
++    forever begin
++      wait (probe_pipe >= 0);
++      probe_ring_slot(probe_pipe);
++      probe_pipe = -1;
++    end
++  end
++
++  // Probes come first, so that their events are in the snapshot
+   task automatic take_snapshot(output snapshot_t snapshot);
++    for (int pipe = 0; pipe < PIPES; pipe++) begin
++      if (check_slots && !ring_slot_known[pipe]) begin
++        probe_pipe = pipe;
++        wait (probe_pipe < 0);
++      end
++    end
+     read_counters(snapshot.counters);
+     snapshot.sent = sent_count;
      snapshot.mirrored = mirrored_count;
      snapshot.slot_gaps = slot_gaps;
      snapshot.last_slot = last_slot;
-+    for (int pipe = 0; pipe < PIPES; pipe++) begin
-+      logic [7:0] accepted_sum;
-+      accepted_sum = slot_offset[pipe];
-+      for (int source = 0; source < SOURCES; source++) accepted_sum += snapshot.counters.accepted[lane_of(pipe, source)][7:0];
-+      snapshot.write_slot[pipe] = accepted_sum;
-+      snapshot.slot_known[pipe] = slot_known[pipe];
-+    end
++    snapshot.write_slot = ring_slot;
++    snapshot.slot_known = ring_slot_known;
      snapshot.packets = packets;
      snapshot.next_sequence = next_sequence;
 +    snapshot.loads = counter_loads;
@@ -136,7 +245,7 @@
      message = event_accounts::conservation(start, now, expectation, check_slots);
      if (message != "") fail($sformatf("%s: %s", phase, message));
      $display("%s: %s", phase, event_accounts::summary(start, now));
-@@ -1198,6 +1255,7 @@
+@@ -1198,6 +1335,7 @@
        "lines": run_lines();
        "table": run_table();
        "inserts": run_inserts();
@@ -155,8 +264,12 @@
    function automatic logic [15:0] moved_counter(int index);
      case (index)
        0: return ADDR_LOOKUPS;
-@@ -454,8 +454,10 @@
+@@ -452,31 +452,47 @@
+ 
+   task automatic counter_clear_cases();
      logic [31:0] data;
++    follow_counts_t counts;
++    string message;
      for (int index = 0; index < 10; index++) begin
        csr_read(moved_counter(index), data);
 -      if (data == 0) fail($sformatf("counter %h has not counted before its clear test", moved_counter(index)));
@@ -167,7 +280,48 @@
        csr_expect(moved_counter(index), 32'h0, "a counter after its clear");
      end
  
-@@ -1116,6 +1118,16 @@
+-    // A counter cleared while it counts every cycle. The clear lands at edge AW + 5 (the core edge after the second
+-    // control edge) and keeps that edge's increment, so the counter reads 1 after it; the read takes the count after
+-    // edge AR + 4. The read therefore returns AR - AW, one less if the clear dropped the increment.
++    // A counter loaded while its source sends at half rate, with the bench setting the events at the load's edge and
++    // the edge before. The loads, reads and events are replayed edge by edge through the model's counter.
+     write_control(3, 32'h0000_0004);
+-    lane_rate[lane_of(3, 2)] = 1024;
++    lane_counter[lane_of(3, 2)] = source_counter_address(3, OFFSET_INHIBITED, 2);
++    lane_rate[lane_of(3, 2)] = 512;
+     lane_fixed[lane_of(3, 2)] = 1;
+     lane_flow[lane_of(3, 2)] = DIRECTED_FLOWS + 32'h600;
+     lane_reason[lane_of(3, 2)] = 9'h001;
++    shaped_lane = lane_of(3, 2);
++    clear_counter_logs();
++    counter_logging = 1;
+     step(20);
+-    for (int n = 0; n < 4; n++) begin
+-      csr_write(source_counter_address(3, OFFSET_INHIBITED, 2), 32'h0);
+-      step(n * 7);
++    for (int n = 0; n < 8; n++) begin
++      shaped_events = 2'(n);
++      csr_write(source_counter_address(3, OFFSET_INHIBITED, 2), (n % 2 == 0) ? 32'h0 : random_word());
++      step(n * 3);
+       csr_read(source_counter_address(3, OFFSET_INHIBITED, 2), data);
+-      if (longint'(data) != ar_cycle - aw_cycle) fail($sformatf("INHIBITED reads %0d with the read %0d edges after the clear", data, ar_cycle - aw_cycle));
+     end
+     lane_rate[lane_of(3, 2)] = 0;
+     lane_fixed[lane_of(3, 2)] = 0;
+     step(4);
++    counter_logging = 0;
++    shaped_lane = -1;
++    shaped_load_edge = -1;
++    lane_counter[lane_of(3, 2)] = '0;
++    message = replay_counter(source_counter_address(3, OFFSET_INHIBITED, 2), 1, counts);
++    if (message != "") fail($sformatf("INHIBITED_EGR of pipe 3 loaded in mid-traffic: %s", message));
++    if (counts.loads_event_at_edge_only == 0 || counts.loads_event_before_only == 0) begin
++      fail("bench: no load of INHIBITED_EGR had an event at its own edge alone, or none at the edge before alone");
++    end
+     write_control(3, 32'h0);
+   endtask
+ 
+@@ -1116,6 +1132,16 @@
  
    // Downscale lines: every line of every pipe, its two registers and all three sources
  
@@ -184,7 +338,7 @@
    function automatic logic [8:0] line_reason_of(int pipe, int line);
      return 9'((line * 37 + pipe * 101 + 7) % 512);
    endfunction
-@@ -1230,17 +1242,22 @@
+@@ -1230,17 +1256,22 @@
        if (now.downscaled[pipe] - start.counters.downscaled[pipe] < 1100) fail($sformatf("pipe %0d downscaled only %0d events", pipe, now.downscaled[pipe] - start.counters.downscaled[pipe]));
      end
  
@@ -215,7 +369,7 @@
        end
      end
    endtask
-@@ -1538,3 +1555,550 @@
+@@ -1538,3 +1569,529 @@
      for (int way = 0; way < WAYS; way++) $display("FIGURE lifetime_way%0d %0d", way, life_seen[way]);
      check_conservation(zero_snapshot(), EXPECT_ANY, "inserts");
    endtask
@@ -241,17 +395,6 @@
 +    CAUSE_RATE_LIMITED,
 +    CAUSE_BUSY
 +  } cause_e;
-+
-+  typedef struct {
-+    int loads;
-+    int loads_with_event;
-+    int loads_after_event;
-+    int limit_loads_with_event;
-+    int reads;
-+    int reads_at_limit;
-+    int reads_pending_below_limit;
-+    int reads_pending_at_limit;
-+  } follow_counts_t;
 +
 +  logic [31:0] held_flow = DIRECTED_FLOWS + 32'h5100;
 +
@@ -374,15 +517,25 @@
 +  // Loads and reads of a counter whose events are logged by edge. With an event in every cycle, a load of V at edge
 +  // AW + 5 and a read sampled at edge AR + 4 find the partition's count at V + AR - AW - 1 with one event pending.
 +  // A load of 0xFFFF_FFFF - (AR - AW) therefore meets the read at 0xFFFF_FFFE plus its pending event whenever the
-+  // read follows the write as closely as the last time.
++  // read follows the write as closely as the last time. Those rounds run the partition's lane at full rate, and
++  // the others at half rate. Each round sets the lane's events at the load's edge and the edge before, so that
++  // loads with an event at one of the two edges alone tell the two edges apart.
 +  task automatic follow_loads(logic [15:0] address, int rounds);
 +    longint gap;
 +    logic [1:0] response;
 +    bit completed;
 +    gap = 12;
++    shaped_lane = -1;
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (lane_counter[lane] == address) shaped_lane = lane;
++    end
 +    for (int n = 0; n < rounds; n++) begin
 +      logic [31:0] value;
 +      logic [31:0] data;
++      if (shaped_lane >= 0) begin
++        lane_rate[shaped_lane] = (n % 4 == 0) ? 1024 : 512;
++        shaped_events = (n % 4 == 0) ? {n % 8 == 4, 1'b1} : 2'(n + n / 4);
++      end
 +      case (n % 4)
 +        0: value = COUNTER_LIMIT - 32'(gap);
 +        1: value = (n % 8 == 1) ? 32'h0 : random_word();
@@ -398,6 +551,8 @@
 +        csr_read(address, data);
 +      end
 +    end
++    shaped_lane = -1;
++    shaped_load_edge = -1;
 +  endtask
 +
 +  // The logged loads and reads of one counter against the edge model, from its first load on
@@ -431,6 +586,8 @@
 +        if (counted) counts.loads_with_event++;
 +        if (counted && loads[edge_number] == COUNTER_LIMIT) counts.limit_loads_with_event++;
 +        if (events.exists(edge_number - 1)) counts.loads_after_event++;
++        if (counted && !events.exists(edge_number - 1)) counts.loads_event_at_edge_only++;
++        if (!counted && events.exists(edge_number - 1)) counts.loads_event_before_only++;
 +        counter.clock(1, loads[edge_number], counted);
 +      end else begin
 +        counter.clock(0, 32'h0, counted);
@@ -454,9 +611,10 @@
 +    string message;
 +    message = replay_counter(address, registered, counts);
 +    if (message != "") fail($sformatf("%s: %s", name, message));
-+    $display("counters: %s, %0d loads (%0d with an event at their edge, %0d at the limit with one, %0d after one), %0d reads (%0d at the limit, %0d at 0xFFFF_FFFE and %0d at the limit with an event pending)",
-+             name, counts.loads, counts.loads_with_event, counts.limit_loads_with_event, counts.loads_after_event, counts.reads,
-+             counts.reads_at_limit, counts.reads_pending_below_limit, counts.reads_pending_at_limit);
++    $display("counters: %s, %0d loads (%0d with an event at their edge, %0d at the limit with one, %0d after one, %0d only at their edge, %0d only at the edge before), %0d reads (%0d at the limit, %0d at 0xFFFF_FFFE and %0d at the limit with an event pending)",
++             name, counts.loads, counts.loads_with_event, counts.limit_loads_with_event, counts.loads_after_event,
++             counts.loads_event_at_edge_only, counts.loads_event_before_only, counts.reads, counts.reads_at_limit,
++             counts.reads_pending_below_limit, counts.reads_pending_at_limit);
 +    if (counts.loads_with_event == 0 || counts.limit_loads_with_event == 0 || counts.reads_at_limit == 0) begin
 +      fail($sformatf("%s: bench: the loads missed a case of the rule", name));
 +    end
@@ -465,6 +623,9 @@
 +    // counter meets an event at the edge before a load
 +    if (registered && (counts.loads_after_event == 0 || counts.reads_pending_below_limit == 0 || counts.reads_pending_at_limit == 0)) begin
 +      fail($sformatf("%s: bench: no load came after an event, or no read with an event pending at 0xFFFF_FFFE and at the limit", name));
++    end
++    if (registered && (counts.loads_event_at_edge_only == 0 || counts.loads_event_before_only == 0)) begin
++      fail($sformatf("%s: bench: no load had an event at its own edge alone, or none at the edge before alone", name));
 +    end
 +  endtask
 +
@@ -519,30 +680,6 @@
 +  function automatic longint verdict_edge(received_packet_t packet);
 +    return lookup_cycle(packet) + 4;
 +  endfunction
-+
-+  // The ring's next write slot of a pipe, from one event mirrored into an idle unit
-+  task automatic learn_ring_slot(int pipe);
-+    logic [31:0] id;
-+    logic [31:0] data;
-+    logic [7:0] accepted_sum;
-+    logic [8:0] reason;
-+    int source;
-+    source = 0;
-+    while (model.partitions[pipe].inhibit[source]) source++;
-+    reason = generated_reason();
-+    send_event(pipe, source, fresh_flow(reason), reason, id);
-+    wait_for_packet(id, SETTLE_CYCLES, "a probe of the ring slot");
-+    drain();
-+    accepted_sum = 0;
-+    for (int index = 0; index < SOURCES; index++) begin
-+      csr_read(source_counter_address(pipe, OFFSET_ACCEPTED, index), data);
-+      accepted_sum += data[7:0];
-+    end
-+    foreach (received[index]) begin
-+      if (received[index].id == id) slot_offset[pipe] = received[index].slot + 8'd1 - accepted_sum;
-+    end
-+    slot_known[pipe] = 1;
-+  endtask
 +
 +  // Counters loaded in mid-traffic: near the limit they end at it, and from 0 they count again
 +  task automatic traffic_loads();
@@ -741,7 +878,7 @@
 +    csr_expect(source_counter_address(0, OFFSET_ACCEPTED, 0), COUNTER_LIMIT, "ACCEPTED_ING of pipe 0 past its limit");
 +    check_conservation(start, EXPECT_ANY, "E3, at the limit", 1);
 +
-+    // Every counter loaded high, then the counts must add up again, with the ring slots learned anew
++    // Every counter loaded high, then the counts must add up again
 +    for (int pipe = 0; pipe < PIPES; pipe++) begin
 +      for (int counter = 0; counter < 10; counter++) csr_write(window_counter_address(pipe, counter), 32'hFFFF_0000 + 32'(256 * counter));
 +    end
@@ -750,10 +887,6 @@
 +    csr_write(ADDR_RATE_LIMITED, 32'h7FFF_FF00);
 +    csr_write(ADDR_BUSY, 32'hFFFF_F000);
 +    csr_write(ADDR_MIRRORED, 32'hFFFF_E000);
-+    for (int pipe = 0; pipe < PIPES; pipe++) begin
-+      if (slot_known[pipe]) fail($sformatf("bench: the ring slot of pipe %0d is still known after loads of ACCEPTED", pipe));
-+      learn_ring_slot(pipe);
-+    end
 +    take_snapshot(loaded);
 +    write_control(1, 32'h0000_0001);
 +    write_downscale(2, 6, 1, REASON_COUNTED, 16'd3);

@@ -17,14 +17,13 @@ is then loaded with 0xFFFF_FFFE and read at the limit, once while events still c
 Loads in mid-traffic are checked edge by edge. The bench logs each load at the edge at which it takes effect
 (AW + 5), each read at the edge at which it is sampled (AR + 4) and each event at the edge at which it counts.
 It then replays them through the model's edge-level counter. ``LOSS_EGR`` and ``INHIBITED_EGR`` of pipe 0 get
-an event in every cycle. ``MIRRORED`` and ``LOOKUPS`` take their events from the packets' cycle times at full
+events at half rate, and at full rate in the rounds that aim a read at 0xFFFF_FFFE with an event pending. ``MIRRORED`` and ``LOOKUPS`` take their events from the packets' cycle times at full
 load, where every lookup is mirrored. The other kinds are loaded 8 below the limit and with 0 under traffic,
 and must reach the limit and then count again from 0.
 
 The conservation check now skips a pair of snapshots with a counter load between them or a counter at
 0xFFFF_FFFF, and fails if that happens where the test does not expect it. The bench no longer takes the ring's
-next write slot from ``ACCEPTED`` modulo 256. It keeps an offset of its own for each pipe, which a load of an
-``ACCEPTED`` counter makes unknown and a probe event into an idle unit restores. The ``functions`` and
+next write slot from ``ACCEPTED`` modulo 256 (see Second review of the test below). The ``functions`` and
 ``lines`` runs expected any write to clear a counter. They now expect the written value and then 0, and
 ``lines`` loads each counter of every window with a value and its complement.
 
@@ -62,6 +61,76 @@ On 1.0's RTL the other two failures are ``functions`` (``a counter after a load 
 expected deadbeef``) and ``lines`` (``a counter after loads of its window at 1010 reads 00000000, expected
 ffffff00``). With either fault only ``test=counters`` fails. On the patched RTL ``test=counters`` runs 25,941
 cycles in 0.7 to 0.9 s of processor time, and the twelve runs take 11 to 12 s together.
+
+Second review of the test
+-------------------------
+
+The test had two gaps. A mutant of the partition counter that on a load keeps the pending event of the edge
+before and drops the event of the load's own edge passed the earlier bench's ``counters``, ``functions`` and
+``lines`` runs. In ``dmc_event_counter.sv`` it reads::
+
+    pending <= load ? 1'b0 : increment;
+    if (load)
+      count <= (pending && load_value != 32'hFFFF_FFFF) ? load_value + 32'd1 : load_value;
+
+The followed lanes had an event in every cycle, so every load had an event at both edges and the two rules gave
+the same count. The bench now sets the followed lane's events at the load's edge and at the edge before, round by
+round, and drives the lane at half rate otherwise. The write's handshake is seen five edges before the load, so
+the bench knows the edge in time. The check fails unless some load has an event at its own edge alone and some at
+the edge before alone. The clear cases of ``functions`` now load ``INHIBITED_EGR`` of pipe 3 eight times in the
+same way and replay the edges through the model's counter, instead of comparing the count with ``AR - AW``.
+
+The bench took the ring's next write slot from the sum of ``ACCEPTED`` modulo 256 and an offset, which a
+saturated ``ACCEPTED`` counter made wrong. It now counts the slot itself. The slot is 0 after the unit reset and
+follows the model's write slot in exact mode. Any other event of the pipe makes it unknown, and a snapshot with a
+slot unknown first sends probe events into the drained unit until one is mirrored. Its packet gives the slot,
+because no event is taken after it. The probe's reason is one on no enabled downscale line and in a bucket without
+a limit. The probes are counted in the snapshot like any other event, and no counter is read for the slot.
+
+The conservation skip still drops every identity of a pair when any one counter was loaded or is at the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bench and RTL
+     - ``test=counters``
+     - ``test=functions``
+   * - this bench, RTL with the mutant
+     - fail
+     - fail
+   * - this bench, patched RTL
+     - pass
+     - pass
+
+The mutant's first failing lines are::
+
+    LOSS_EGR of pipe 0 in mid-traffic: counter 1018 read fffffffe with the read sampled at edge 373, the model ffffffff (cycle 757, test counters)
+    INHIBITED_EGR of pipe 3 loaded in mid-traffic: counter 1c28 read a05d6a03 with the read sampled at edge 55509, the model a05d6a04 (cycle 55739, test functions)
+
+On the patched RTL the followed counters of ``test=counters`` report::
+
+    counters: LOSS_EGR of pipe 0 in mid-traffic, 16 loads (10 with an event at their edge, 2 at the limit with one, 8 after one, 5 only at their edge, 3 only at the edge before), 17 reads (13 at the limit, 4 at 0xFFFF_FFFE and 5 at the limit with an event pending)
+    counters: INHIBITED_EGR of pipe 0 in mid-traffic, 16 loads (10 with an event at their edge, 2 at the limit with one, 8 after one, 5 only at their edge, 3 only at the edge before), 17 reads (13 at the limit, 4 at 0xFFFF_FFFE and 4 at the limit with an event pending)
+
+All twelve runs pass on the patched RTL in 12.1 s of processor time, and the bench builds in about 3 minutes as
+before. ``test=counters`` runs 24,699 cycles in 0.77 s. Both faults still fail ``test=counters`` alone, with the
+partition's fault at the same line as before and the top's at ``LOOKUPS three events past its limit at 0010 reads
+00000002, expected ffffffff (cycle 4753)``.
+
+We ran ``signoff run --only design,bench,coverage,mutants -j 3`` again on both ECO configurations with this bench,
+and every check passed. The figures are those of the sign-off table below: 201 of 201 lines, 88 of 88 branches
+and 29 and 19 mutants caught in the partition, and 731 of 731 lines, 323 of 324 branches and 27 and 19 mutants
+at the top. The survivors are the same ones, and none is in the counters::
+
+    PASS  mutants      2 of 2 items passed, 208 s
+            note: survivor 9 (all): .../rtl/dmc_capture.sv:162: rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of pending_valid
+            note: survivor 93 (control): .../rtl/dmc_capture_arbiter.sv:85: bit 0 of a constant inverted in 'line_ratio[i] <= 16'd1', in the logic of u_arbiter.line_next
+    PASS  mutants      2 of 2 items passed, 413 s
+            note: survivor 12 (all): .../rtl/dmc_clock_gate.sv:9: u_capture0.g_source[0].u_source.u_hold_gate.clk inverted at pin CLK of u_capture0.u_cand_queue.g_entry[25].u_entry_gate.u_icg
+            note: survivor 24 (all): .../rtl/dmc_sram_256x128.sv:11: u_capture3.u_ring.u_descriptor.write_enable stuck at 1 at pin we_in of u_capture3.u_ring.u_header_lo.u_ram
+            note: survivor 29 (all): .../rtl/dmc_mirror_framer.sv:178: u_framer.request_valid stuck at 1
+            note: survivor 99 (control): .../rtl/dmc_mirror_framer.sv:205: u_framer.request_write inverted in '!request_write', in the logic of u_framer.cycle_high
 
 Sign-off
 --------
