@@ -235,17 +235,29 @@ four-state:
 four-state-cases:
 	FLOW_HOME=$(FLOW_HOME) tests/cases/four_state_reset_removed.sh
 
-.PHONY: ci
-ci:
+# The sign-off runs of CI, two at a time
+.PHONY: ci-base-bench ci-eco1-bench ci-top-eco1-coverage ci-capture-eco1-coverage
+ci-base-bench:
 	signoff run signoff/dmc_capture.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-bench
 	signoff run signoff/dmc_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-bench
-	$(MAKE) --no-print-directory eco-sources
+
+ci-eco1-bench:
 	signoff run signoff/dmc_capture_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-eco1-bench
 	signoff run signoff/dmc_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-eco1-bench
+
+ci-top-eco1-coverage:
+	signoff run signoff/dmc_top_eco1.toml --only coverage -j 4 --out $(CI_OUT)/top-eco1-coverage
+
+ci-capture-eco1-coverage:
+	signoff run signoff/dmc_capture_eco1.toml --only coverage -j 4 --out $(CI_OUT)/capture-eco1-coverage
+
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory -j 2 ci-base-bench ci-eco1-bench
 	signoff run signoff/dmc_top_eco1.toml --only mutants -j 8 --out $(CI_OUT)/top-eco1-mutants
 	signoff run signoff/dmc_capture_eco1.toml --only mutants -j 8 --out $(CI_OUT)/capture-eco1-mutants
-	signoff run signoff/dmc_top_eco1.toml --only coverage -j 4 --out $(CI_OUT)/top-eco1-coverage
-	signoff run signoff/dmc_capture_eco1.toml --only coverage -j 4 --out $(CI_OUT)/capture-eco1-coverage
+	$(MAKE) --no-print-directory -j 2 ci-top-eco1-coverage ci-capture-eco1-coverage
 	$(MAKE) --no-print-directory four-state four-state-cases view-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early

@@ -1069,3 +1069,118 @@ Top registers and macros are balanced to the partitions' 550 ps. The control reg
 and the four H arms, with 20 ps of margin. The clock must also reach the sensor's clock pin with a transition
 below 30 ps. The measured insertion, skew and slew come from the clock tree and sign-off runs of both levels
 and the flat timing run.
+
+First functional ECO (release 1.1)
+==================================
+
+Release 1.1 changes the event counters of both levels. They stop at 0xFFFF_FFFF instead of wrapping, and
+a full-strobe write loads the written value instead of clearing. The interface specification, Registers,
+gives the rule. The change is made on the routed databases of release 1.0, so that the floorplan, the clock
+trees, the supply grid, the pins and the partition's LEF stay as they were. Release 1.0's sources, scripts
+and configurations are kept, and ``make`` still rebuilds 1.0. The RTL, model and testbench changes are
+patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/``.
+
+New registers
+-------------
+
+A load needs write data that 1.0 does not keep, so the ECO adds registers at both levels. Synthesis of 1.0
+dropped these bits because nothing read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - Level
+     - Register
+     - Bits
+     - Holds
+   * - partition
+     - ``u_regs/request_data[30:16]``
+     - 15
+     - write data of a counter load, from ``cfg_wdata[30:16]``
+   * - top
+     - ``u_table/u_registers/access_data[31:8]``
+     - 24
+     - write data of a counter load, from ``cfg_wdata[31:8]``
+
+They are scan flops on the core clock. Each is placed next to its cone, takes its clock from the leaf net of
+the neighbouring bits of the same register, and is spliced into the scan chain of a sibling bit, so that no
+scan port is added. The partition's new bits are read from inputs that 1.0 left unread, so each of the 15
+inputs gets an input buffer.
+
+Size of the patch
+-----------------
+
+The patched RTL is synthesized with 1.0's script. ``eco/eco_plan.py`` compares each register's input cone
+with 1.0's synthesis and keeps the registers whose function changed. A structural hash flags candidates
+first, and a proof drops those that only look different. The changed registers' cones are then taken from
+the new synthesis, cut wherever a net hashes like a net of 1.0's synthesis whose gate is still in the
+routed database under its name and function, so that the read mux and the load decode of 1.0 stay in use.
+The gates of the old cones that nothing reads any more are removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Partition
+     - Top
+   * - registers flagged by the hash, then proved unchanged
+     - 1,161, 809
+     - 2,583, 2,423
+   * - registers changed (counters, partition read data)
+     - 352
+     - 160
+   * - registers added
+     - 15
+     - 24
+   * - nets of 1.0 kept in the new cones
+     - 332
+     - 61
+   * - cone cells added (whole cones copied)
+     - 2,795 (3,619)
+     - 1,312 (1,383)
+   * - input buffers, spare cells
+     - 15, 120
+     - 0, 710
+   * - cells added, estimate with repair
+     - 3,000
+     - 2,100
+   * - dead cells removed
+     - 1,796
+     - about 480
+   * - nets whose pins change (route step 1)
+     - 3,605
+     - about 2,200
+
+Routing
+-------
+
+The ECO routes only the nets that it changed, by incremental global and detailed routing, with every other
+wire kept. On these databases such a route can stop with DRT-1231 on a pin that the ECO did not touch (design
+review, E1), so the route is a ladder of steps, and each step starts again from 1.0's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Step
+     - Nets routed
+     - Partition
+     - Top
+   * - 1
+     - nets whose pins changed
+     - 3,605
+     - about 2,200
+   * - 2
+     - step 1, and every net of each cell that the router named (three rounds at most)
+     - at most 3,700
+     - at most 2,300
+   * - 3
+     - the changed nets alone, with every other net held as special wiring
+     - 3,605
+     - about 2,200
+
+A whole-level reroute is not a step of this ECO. Step 3 is not written yet. The ECO's sign-off
+configurations hold ``cells_moved`` to 0, and ``cells_added`` and ``nets_rerouted`` to the estimates of the
+step that was used.

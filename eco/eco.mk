@@ -140,3 +140,13 @@ spares-cases:
 	done
 	grep -q '^FAIL   groups' $(WORK_HOME)/cases/spares_group.log
 	grep -q '^FAIL   chains' $(WORK_HOME)/cases/spares_chain.log
+
+# Exceptions of the [frozen] tables from an ECO's cell lists: the removed cells, the added flops and
+# the changed registers, which take the patched netlist's names. Run after a trial of the ECO, and
+# commit the configurations before the run that signs them off.
+.PHONY: eco1-exceptions
+eco1-exceptions:
+	python3 eco/eco_frozen.py $(ECO_CAPTURE_WORK)/cells.txt signoff/dmc_capture_eco1.toml \
+		--renamed 'u_regs.g_counter[*].u_counter.count[*]*'
+	python3 eco/eco_frozen.py $(ECO_TOP_WORK)/cells.txt signoff/dmc_top_eco1.toml \
+		--renamed 'u_table.u_registers.counter[*]*'

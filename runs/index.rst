@@ -68,7 +68,12 @@ dmc_capture, make signoff 8th  sign-off, PASS     +24.3    -        +5.2  0     
 dmc_top, make signoff 8th      pre-ECO, routed    -45.7    -        -2.0  0        -   -        closure_eighth_run.rst
 dmc_top, make signoff 8th      sign-off, PASS     +22.1    -        +5.0  0        0   -        closure_eighth_run.rst
 both levels, flat, 8th run     sta, routed        +20.2    -        +5.0  -        -   -        closure_eighth_run.rst
+dmc_capture, ECO 1.1 try 1     sign-off, routed   +26.5    -        +4.9  -        0   -        eco1_layout.rst
+dmc_capture, ECO 1.1 try 2     detailed route     -        -        -     18,923   -   -        eco1_layout.rst
+dmc_top, ECO 1.1 step 1        detailed route     -        -        -     1,724    -   -        eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
 step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).
+The ECO rows of release 1.1 are trials on the eighth run's databases. The first try's slack leaves out
+3,691 open nets, and no ECO'd database is routed clean yet (``eco1_layout.rst``).

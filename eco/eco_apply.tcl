@@ -1,0 +1,481 @@
+# Functional ECO on a routed database: the plan's cells and registers go in, changed registers are
+# rewired, dead gates go out, and the new cells are placed and repaired with every start cell fixed.
+# Run through the flow's environment (make's run target) with ECO_START_ODB, ECO_START_SPEF, ECO_PLAN,
+# ECO_OUT_ODB and ECO_NETS (the nets to route, written here), and the route step's variables
+# (eco/eco_route.tcl).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $::env(DMC_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+report_worst_slack -max
+report_worst_slack -min
+
+source $::env(ECO_PLAN)
+
+# The incremental global route opens before the first edit, so that it takes up every net that the ECO
+# makes or changes. Opened in a later session it gave no guide to the nets made here (3,691 nets left
+# open in the first try).
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# Start state
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set start_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 960 "eco_apply: no master $name"
+  }
+  return $master
+}
+
+# Nets of the plan: a routed net by its name, or a new one with the ECO's prefix
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  if {![string match "$::eco_prefix*" $name]} {
+    utl::error FLW 961 "eco_apply: net $name is not in the database"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc eco_connect {inst pin net_name} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 962 "eco_apply: [$inst getName] has no pin $pin"
+  }
+  $iterm connect [eco_net $net_name]
+}
+
+proc eco_is_buffer {inst} {
+  return [regexp {^(BUF|HB\d)} [[$inst getMaster] getName]]
+}
+
+# Port buffers
+# A port that 1.0 left unread has no buffer, and sign-off wants one at every switching port.
+set port_buffers {}
+foreach entry $eco_port_buffers {
+  lassign $entry port_name net_name
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 963 "eco_apply: no port $port_name"
+  }
+  set name "${eco_prefix}input_[regsub -all {[^A-Za-z0-9]+} $port_name _]"
+  set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect [$bterm getNet]
+  eco_connect $buffer Y $net_name
+  lappend port_buffers $buffer
+}
+
+# New registers
+# Scan flops of the family that the flow swaps in (SDFH, QN only), on their sibling's leaf clock net
+# and scan enable net
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master d_net qn_net sibling_name
+  if {![regexp {^DFFHQN(x\d+)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
+    utl::error FLW 964 "eco_apply: new register $name is a $master, not a DFFHQN flop"
+  }
+  set sibling [$block findInst $sibling_name]
+  if {$sibling eq "NULL"} {
+    utl::error FLW 965 "eco_apply: no sibling $sibling_name for $name"
+  }
+  set inst [odb::dbInst_create $block [eco_master SDFH${drive}_$flavour] $name]
+  eco_connect $inst D $d_net
+  eco_connect $inst QN $qn_net
+  [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$sibling findITerm SE] getNet]
+  lappend new_registers [list $inst $sibling]
+}
+
+# Cone cells
+set new_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master connections
+  set inst [odb::dbInst_create $block [eco_master $master] $name]
+  foreach {pin net_name} $connections {
+    eco_connect $inst $pin $net_name
+  }
+  lappend new_cells $inst
+}
+
+# Rewired pins
+set old_nets {}
+set rewired 0
+foreach entry $eco_rewire {
+  lassign $entry inst_name pin net_name patched_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 966 "eco_apply: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $net_name]
+  incr rewired
+}
+
+# Scan chains
+# The new bits of a register are spliced into the chain right after their sibling, in bit order. Every
+# stage inverts, and the chain checks take the inversion from the length.
+proc eco_scan_load {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[eco_is_buffer $inst] && $depth < 20} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out eq "NULL"} continue
+      set reaches [expr {[llength [eco_scan_load $out [expr {$depth + 1}]]] > 0}]
+      foreach bterm [$out getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { set reaches 1 }
+      }
+      if {$reaches} { lappend found $iterm }
+    }
+  }
+  return $found
+}
+
+set by_sibling [dict create]
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  dict lappend by_sibling [$sibling getName] $inst
+}
+set spliced 0
+dict for {sibling_name insts} $by_sibling {
+  set sibling [$block findInst $sibling_name]
+  set insts [lsort -command {apply {{a b} {
+    regexp {\[(\d+)\\?\][^\[]*$} [$a getName] -> x
+    regexp {\[(\d+)\\?\][^\[]*$} [$b getName] -> y
+    expr {$x - $y}
+  }}} $insts]
+  set sibling_out [[$sibling findITerm QN] getNet]
+  set loads [eco_scan_load $sibling_out]
+  if {[llength $loads] != 1} {
+    utl::error FLW 967 "eco_apply: $sibling_name has [llength $loads] scan loads, not one"
+  }
+  set scan_load [lindex $loads 0]
+  $scan_load disconnect
+  set net $sibling_out
+  foreach inst $insts {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    incr spliced
+  }
+  $scan_load connect $net
+}
+
+# Dead gates
+# Walk back from the nets that lost a register's D pin. Only logic cells whose outputs feed nothing go:
+# no clock cell, tap, filler, block, register or clock gate, and a tie only once it drives nothing.
+proc eco_removable {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isBlock]} { return 0 }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK"} { return 0 }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { return 0 }
+      }
+      if {[llength [$net getBTerms]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# Nets left without pins are destroyed only once the incremental global route has closed: destroyed
+# inside it, they crashed the global router (signal 11 in updateDirtyRoutes).
+set removed_cells {}
+set dead_nets {}
+set lost_pin_nets [dict create]
+set work $old_nets
+while {[llength $work]} {
+  set work [lassign $work net]
+  if {[catch {$net getName}]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![eco_removable $inst]} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  lappend removed_cells [list [$inst getName] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+  foreach output $outputs {
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      lappend dead_nets $output
+    }
+  }
+  foreach input $inputs {
+    dict set lost_pin_nets [$input getName] 1
+    lappend work $input
+  }
+}
+utl::info FLW 968 [format "eco_apply: %d cells, %d registers, %d port buffers added; %d pins rewired, %d flops spliced; %d dead cells removed" \
+  [llength $new_cells] [llength $new_registers] [llength $port_buffers] $rewired $spliced [llength $removed_cells]]
+
+# Placement
+# Each new cell starts at the centroid of the pins that it connects to. Cells whose neighbours are all
+# new wait for them, so the cone grows out of its registers and ports.
+remove_fillers
+set new_insts [concat $port_buffers [lmap pair $new_registers {lindex $pair 0}] $new_cells]
+set position [dict create]
+proc eco_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pending $new_insts
+for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
+  set waiting {}
+  foreach inst $pending {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[llength [$net getITerms]] > 40} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        set name [$other_inst getName]
+        if {[dict exists $position $name]} {
+          lassign [dict get $position $name] x y
+        } elseif {[dict exists $start_insts $name]} {
+          lassign [eco_center $other_inst] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [eco_center $bterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      lappend waiting $inst
+      continue
+    }
+    dict set position [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  }
+  if {[llength $waiting] == [llength $pending]} break
+  set pending $waiting
+}
+if {[llength $pending]} {
+  utl::error FLW 969 "eco_apply: [llength $pending] new cells reach no placed pin"
+}
+set core [$block getCoreArea]
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Start cells are locked while the new ones are legalized, and set back after the spares.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+proc eco_moved {block start_insts} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_insts $name]} continue
+    lassign [dict get $start_insts $name] master x y orient
+    if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y || [$inst getOrient] ne $orient} {
+      incr moved
+    }
+  }
+  return $moved
+}
+detailed_placement
+set moved [eco_moved $block $start_insts]
+if {$moved} {
+  utl::error FLW 970 "eco_apply: $moved start cells moved in legalization"
+}
+set displacement 0
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  lassign [eco_center $inst] new_x new_y
+  set displacement [expr {max($displacement, abs($new_x - $x) + abs($new_y - $y))}]
+}
+utl::info FLW 971 [format "eco_apply: %d new cells placed, largest move from the centroid %.1f um" \
+  [llength $new_insts] [expr {double($displacement) / $dbu}]]
+
+# Spares
+# eco/eco_spares.tcl places spare groups in the free sites that are left, when it is there.
+if {[info exists ::env(ECO_SPARES)] && [file exists $::env(ECO_SPARES)]} {
+  source $::env(ECO_SPARES)
+  set block [ord::get_db_block]
+}
+
+# Repair of the new cells and nets
+# Everything of 1.0 is dont_touch, so sizing and buffering stay on the change's own cells and nets.
+set touchable [dict create]
+foreach inst $new_insts {
+  dict set touchable [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $touchable [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouch_insts $inst
+  }
+}
+# A net of 1.0 that the change gave new pins stays open to the repair, which may buffer its new loads.
+set untouch_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name]} continue
+  if {[dict get $start_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} continue
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouch_nets $net
+  }
+}
+# New nets are timed on placement estimates, the others keep the routed SPEF.
+est::set_parasitics_src placement
+# The resizer stops with an error (RSZ-3006, ODB-0372) when a buffer would need a pin of a dont_touch
+# cell of 1.0 on a changed net. Such a move is refused and the repair goes on with the next command.
+proc eco_repair {args} {
+  if {[catch {{*}$args} message]} {
+    utl::warn FLW 975 "eco_apply: [lindex $args 0] stopped: [lindex [split $message \n] 0]"
+  }
+}
+eco_repair repair_design -slew_margin 10 -cap_margin 10
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+source $::env(DMC_FLOW_SCRIPTS)/hold_cells.tcl
+eco_repair repair_timing -hold -hold_margin 5
+foreach inst $untouch_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $untouch_nets {
+  $net setDoNotTouch 0
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair cells go in like the others, with the start cells still locked
+detailed_placement
+set moved [eco_moved $block $start_insts]
+if {$moved} {
+  utl::error FLW 972 "eco_apply: $moved start cells moved in the repair's legalization"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets to route
+# New nets, nets whose pins changed (rewired, new loads, spliced scan hops, clock leaves with new
+# sinks, lost pins of removed gates) and nets of cells that the repair resized
+set route_nets {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name] && [lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set route_nets [[$iterm getNet] getName] resized }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name]} {
+    dict set route_nets $name new
+  } elseif {[dict get $start_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    dict set route_nets $name changed
+  }
+}
+set file [open $::env(ECO_NETS) w]
+dict for {name why} $route_nets {
+  puts $file "$why $name"
+}
+close $file
+
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} { incr added }
+}
+set file [open $::env(ECO_CELLS) w]
+foreach entry $removed_cells {
+  puts $file "removed [lindex $entry 0] [lindex $entry 1]"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    puts $file "added [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $file
+utl::info FLW 973 [format "eco_apply: %d cells added, %d removed, %d resized; %d nets to route" \
+  $added [llength $removed_cells] $resized [dict size $route_nets]]
+
+# Changed registers take the patched netlist's names. Yosys names a flop by its kind (sync reset
+# polarity, enable), and the equivalence check pairs registers by name: with 1.0's names it paired 13
+# counter bits with the wrong partners.
+set renamed 0
+foreach entry $eco_rewire {
+  lassign $entry inst_name pin net_name patched_name
+  if {$patched_name ne $inst_name} {
+    [$block findInst $inst_name] rename $patched_name
+    incr renamed
+  }
+}
+utl::info FLW 974 "eco_apply: $renamed changed registers renamed as in the patched netlist"
+
+write_db $::env(ECO_OUT_ODB)
+
+# Route step of the ladder, in this session
+source [file join [file dirname [info script]] eco_route.tcl]

@@ -1,0 +1,88 @@
+# Release 1.1 on the routed databases of both levels, included by eco/eco.mk
+# Each level takes 1.0's final database as it stands (ECO_CAPTURE_BASE, ECO_TOP_BASE), and each stage
+# starts from the database that the one before it saved under ECO_LAYOUT_WORK.
+
+ECO_LAYOUT_WORK ?= build/$(ECO_NAME)/layout
+ECO_CAPTURE_BASE ?= $(WORK_HOME)/results/asap7/dmc_capture/base
+ECO_TOP_BASE ?= $(TOP_WORK_HOME)/results/asap7/dmc_top/base
+ECO_CAPTURE_WORK = $(abspath $(ECO_LAYOUT_WORK))/dmc_capture
+ECO_TOP_WORK = $(abspath $(ECO_LAYOUT_WORK))/dmc_top
+ECO_CAPTURE_VIEWS ?= $(abspath $(CAPTURE_ECO_RESULTS))
+
+# Plan
+# The proof reads every Liberty file of the level's slow corner, as the flow lists them.
+define eco_plan
+	mkdir -p $(3)
+	python3 eco/eco_plan.py --base $(2)/1_2_yosys.v --patched $(4)/1_2_yosys.v --final $(2)/6_final.v \
+		$$($(1) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p' | tr ' ' '\n' | sed '/^$$/d; s/^/--liberty /') \
+		$(5) --prefix $(ECO_NAME)_ --work $(3)/plan --plan $(3)/eco_plan.tcl --report $(3)/eco_plan.rpt
+endef
+
+# Apply, place, spares, repair and one route step, in one session
+# The route ladder: step 1 routes the nets whose pins changed. When the router stops on a pin without
+# access (DRT-1231), step 2 starts again from 1.0's database and adds every net of the cells that it
+# named, and is run again while it names new ones (three rounds at most). A whole-level reroute is not a
+# step of this ECO.
+define eco_step
+	$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_step$(4) \
+		ECO_START_ODB=$(abspath $(2))/6_final.odb ECO_START_SPEF=$(abspath $(2))/6_final.spef \
+		ECO_PLAN=$(3)/eco_plan.tcl ECO_OUT_ODB=$(3)/1_applied.odb ECO_NETS=$(3)/route_nets.txt \
+		ECO_CELLS=$(3)/cells.txt ECO_SPARES=$(CURDIR)/eco/eco_spares.tcl DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+		ECO_ROUTE_STEP=$(4) ECO_ROUTE_OUT=$(3)/2_routed.odb ECO_ROUTE_TABLE=$(3)/route_steps.txt \
+		ECO_ROUTE_DRC=$(3)/route_step$(4).drc ECO_ROUTE_NAMED=$(3)/route_named.txt \
+		ECO_ROUTE_CELLS=$(3)/route_named.txt > $(3)/step$(4).log 2>&1
+endef
+
+define eco_apply_route
+	printf '%-5s %8s %8s  %s\n' step nets minutes result > $(3)/route_steps.txt
+	: > $(3)/route_named.txt
+	$(call eco_step,$(1),$(2),$(3),1) || $(call eco_step,$(1),$(2),$(3),2) || \
+		$(call eco_step,$(1),$(2),$(3),2b) || $(call eco_step,$(1),$(2),$(3),2c)
+	cat $(3)/route_steps.txt
+endef
+
+# The routed database becomes the flow's filled database of the ECO variant, and the flow's final
+# report and GDS steps write its 6_final files next to the patched synthesis.
+define eco_finish
+	cp $(2)/2_routed.odb $(3)/6_1_fill.odb
+	cp $(4)/6_1_fill.sdc $(3)/6_1_fill.sdc
+	cp $(4)/6_final.sdc $(3)/6_final.sdc
+	$(1) do-6_report do-gds
+endef
+
+.PHONY: capture-eco1 capture-eco1-plan capture-eco1-route capture-eco1-finish capture-eco1-views
+capture-eco1: capture-eco1-plan capture-eco1-route capture-eco1-finish
+
+capture-eco1-plan:
+	$(call eco_plan,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),)
+
+capture-eco1-route:
+	$(call eco_apply_route,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK))
+
+capture-eco1-finish:
+	$(call eco_finish,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),$(ECO_CAPTURE_BASE))
+
+# Timing views of the ECO'd partition, one corner a session as for 1.0; its LEF stays 1.0's.
+capture-eco1-views:
+	for corner in slow typical fast; do \
+		$(CAPTURE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
+			ODB_FILE=$(abspath $(CAPTURE_ECO_RESULTS))/6_final.odb SPEF_FILE=$(abspath $(CAPTURE_ECO_RESULTS))/6_final.spef \
+			TIMING_SDC=$(CURDIR)/constraints/dmc_capture_func.sdc VIEW_DIR=$(ECO_CAPTURE_VIEWS) DMC_TIMING_VIEW=1 \
+			VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
+	cmp $(ECO_CAPTURE_BASE)/dmc_capture.lef $(ECO_CAPTURE_VIEWS)/dmc_capture.lef
+
+# Top, against the ECO'd partition's views
+TOP_ECO_LAYOUT_FLOW = $(TOP_ECO_FLOW) CAPTURE_VIEWS=$(ECO_CAPTURE_VIEWS)
+
+.PHONY: top-eco1 top-eco1-plan top-eco1-route top-eco1-finish
+top-eco1: top-eco1-plan top-eco1-route top-eco1-finish
+
+top-eco1-plan:
+	$(call eco_plan,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),)
+
+top-eco1-route:
+	$(call eco_apply_route,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK))
+
+top-eco1-finish:
+	$(call eco_finish,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),$(ECO_TOP_BASE))

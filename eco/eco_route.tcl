@@ -1,0 +1,116 @@
+# One step of the ECO's route ladder, sourced at the end of eco/eco_apply.tcl in its session, with the
+# incremental global route still open. Only the nets whose pins changed are routed again, the rest keep
+# their wires. ECO_ROUTE_STEP, ECO_ROUTE_OUT, ECO_ROUTE_TABLE, ECO_ROUTE_DRC and ECO_ROUTE_NAMED name the
+# step and its files. With ECO_ROUTE_CELLS (a file of instance names), every net of those cells is routed
+# again too.
+
+set step $::env(ECO_ROUTE_STEP)
+
+# Nets of the cells that an earlier step's router named
+# Their pins did not change, so the global route would not take them up. One pin of each is taken off
+# and put back, which marks the net for it; the net itself is kept, since a net destroyed inside the
+# incremental global route crashes it. Spare cells are dont_touch, which refuses the disconnect, so
+# that is lifted meanwhile.
+set named_nets [dict create]
+if {[info exists ::env(ECO_ROUTE_CELLS)] && [file exists $::env(ECO_ROUTE_CELLS)]} {
+  set file [open $::env(ECO_ROUTE_CELLS)]
+  foreach name [split [read $file] \n] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 980 "eco_route: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set named_nets [$net getName] 1
+      }
+    }
+  }
+  close $file
+}
+dict for {name -} $named_nets {
+  if {[dict exists $route_nets $name]} continue
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set keep [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch [lindex $keep 0]
+  $net setDoNotTouch [lindex $keep 1]
+  dict set route_nets $name named
+}
+
+# Wires of the listed nets go
+set rerouted 0
+dict for {name why} $route_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 981 "eco_route: no net $name"
+  }
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 982 "eco_route: step $step, $rerouted nets routed again"
+# The changed nets go around congestion for ten rounds at most and keep what overflow is left, which
+# the detailed router clears. With the default rounds, the partition's 4,734 nets took over half an hour
+# of single-threaded maze routing in the global router.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+foreach net $dead_nets {
+  odb::dbNet_destroy $net
+}
+
+# Every listed net must have its guide now, or the router would leave it open.
+set unguided {}
+dict for {name why} $route_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} { lappend unguided $name }
+}
+if {[llength $unguided]} {
+  utl::error FLW 985 "eco_route: [llength $unguided] nets have no global route, such as [lrange $unguided 0 4]"
+}
+
+set start [clock seconds]
+set status [catch {
+  detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+} message]
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+# Markers left by the router
+set markers 0
+if {!$status && [file exists $::env(ECO_ROUTE_DRC)]} {
+  set file [open $::env(ECO_ROUTE_DRC)]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set result [expr {$status ? "stopped: [lindex [split $message \n] 0]" : "$markers markers"}]
+set table [open $::env(ECO_ROUTE_TABLE) a]
+puts $table [format "%-5s %8d %8.1f  %s" $step $rerouted $minutes $result]
+close $table
+if {$status} {
+  # Pins that the router names go to the next step with every net of their cells.
+  set file [open $::env(ECO_ROUTE_NAMED) a]
+  foreach {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have} $message] {
+    puts $file $name
+  }
+  close $file
+  utl::error FLW 983 "eco_route: step $step stopped: $message"
+}
+if {$markers} {
+  utl::error FLW 984 "eco_route: step $step left $markers markers, see $::env(ECO_ROUTE_DRC)"
+}
+
+if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+write_db $::env(ECO_ROUTE_OUT)

@@ -1,0 +1,189 @@
+Release 1.1 on the routed partition: first layout run of the functional ECO
+===========================================================================
+
+Release 1.1 makes every event counter saturate and lets a full-strobe write load it (design review
+notes, E2). The change goes into 1.0's routed partition as a functional ECO, in three scripts and the
+make targets of ``eco/eco_layout.mk``:
+
+- ``eco/eco_plan.py`` compares 1.0's synthesized netlist with the patched one register by register
+  and writes the plan: changed and new registers, the new cone cells (named ``eco1_*``), their leaves
+  on the nets of 1.0's final database and the D pins to rewire.
+- ``eco/eco_apply.tcl`` applies the plan to a copy of 1.0's ``6_final.odb``, removes the dead gates,
+  places the new cells with every start cell locked, calls ``eco/eco_spares.tcl`` and repairs only the
+  new cells and nets.
+- ``eco/eco_route.tcl`` runs one step of the route ladder on the listed nets.
+
+This run took the partition through plan, apply, route and the flow's final report. It does not pass:
+the new nets came out unrouted. The top was planned only.
+
+Plan
+----
+
+The structural hash of each cone (buffers, drive strength and threshold flavour ignored) flagged 1,161
+of the patched netlist's 11,126 roots. Yosys proved 809 of them equal with the kit's cell functions,
+each register's D function against its old one with the register outputs as shared free inputs. The
+352 left are exactly the counters and the read register:
+
+=================================================== =======
+roots                                               count
+=================================================== =======
+flagged by the hash                                 1,161
+proved equal and dropped                            809
+changed: ``u_regs/g_counter[0..9].u_counter/count`` 320
+changed: ``u_regs/cfg_rdata``                       32
+new registers: ``u_regs/request_data[30:16]``       15
+new cone cells                                      3,619
+new port buffers (``cfg_wdata[30:16]``)             15
+=================================================== =======
+
+The plan took 11 min, nearly all of it in the proof. A first proof with ``equiv_simple -undef`` failed
+on almost every root (the arbiter's line counters among them), since it also compares how the two
+structures pass unknown values; the proof is now two-valued. Whole cones are copied from the patched
+netlist, so the read mux behind ``cfg_rdata`` comes along in full, which makes the patch larger than
+the counters alone.
+
+At the top the same plan finds 160 changed roots (the five counters of ``u_table/u_registers``), 24
+new registers (``access_data[31:8]``) and 1,383 new cone cells, in 2 min.
+
+Apply and placement
+-------------------
+
+::
+
+    [INFO FLW-0968] eco_apply: 3619 cells, 15 registers, 15 port buffers added; 352 pins rewired, 15 flops spliced; 2284 dead cells removed
+    [INFO FLW-0971] eco_apply: 3649 new cells placed, largest move from the centroid 11.0 um
+    [INFO FLW-0934] eco_spares: 12 groups of 10 cells, 120 cells, 10.15 um2, on 3 x 4 tiles of 32.1 x 31.3 um and 0 more in macro corners
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    [INFO FLW-0973] eco_apply: 3784 cells added, 2284 removed, 0 resized; 4734 nets to route
+
+The session took 45 s. No start cell moved (the script fails otherwise). The 15 hold buffers pad the
+new ``request_data`` bits from their port buffers, as 1.0's other bits are padded. The removed cells
+are the old counter and read-mux cones, 44 of them repair and hold buffers. The new flops went into
+chain 7 after ``request_data[15]``, and the chain check passes on the applied database::
+
+    7      653    core_clk                 u_cand_queue/g_entry[5].stored[39]$_DFF_P_  u_cand_queue/out_entry[43]$_DFF_P_
+    scan_chains: 5115 scan flops, 8 chains, 0 failures
+
+Route ladder
+------------
+
+===== ======== ======= ================================================================
+step  nets     minutes result
+===== ======== ======= ================================================================
+1     4,734    15.7    stopped: DRT-1231 on ``u_regs/line_reason[120]/SE``, an untouched
+                       flop, at the start of the second iteration
+2     4,737    26.1    0 markers (1,479, 263, 250, 0 violations by iteration)
+===== ======== ======= ================================================================
+
+Step 2 added the three other nets of the named flop. Its database looked clean, but the sign-off run
+found 3,691 open nets, nearly all of them the ECO's new nets (``cfg_wdata[16]`` to its new buffer,
+``net7232`` from a hold buffer to ``request_data[26]``, the spare ties). They had no global route:
+the incremental global route of the route session took up the 1,058 rewired nets, whose wires it
+destroyed, but not the nets that the apply session had made, and the router routes only nets with a
+guide. The route step now makes each listed net again in its own session (same name, pins and
+type) and fails when a listed net has no guide after the global route. A check run of that version
+did not finish: the incremental global route of 4,737 nets was still in its congestion passes after
+32 min on one thread, and was stopped.
+
+Sign-off on this database
+-------------------------
+
+``signoff run signoff/dmc_capture_eco1.toml --only parasitics,slack,electrical,routing,frozen,equiv``
+(5 min 25 s)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  routing      fail opens: 3691 of 28241 signal nets open
+    FAIL  parasitics   3691 of 28239 loaded nets have no or partial parasitics
+    FAIL  frozen       clock_tree: 15 changes (the new flops); placement: 2284 changes (removed cells)
+    FAIL  equiv        243 of 5102 registers' next states differ from the synthesised netlist
+    figures: wire_length_um=1.813e+05 period_ns=0.941 setup_slack_ns=0.026507 hold_slack_ns=0.004854
+
+The slack figures (+26.5 ps setup, +4.9 ps hold) leave out the open nets and mean nothing yet. The two
+frozen items are the expected ones: the 15 new flops are new clock sinks, and the 2,284 removed cells
+are the dead cones (their names are listed in the apply step's ``cells.txt``). The equivalence check
+pairs registers by name, and Yosys names a flop after its kind: the changed counters are
+``$_SDFFE_PN0P_`` in the patched netlist and ``$_SDFFE_PP0P_`` in 1.0, so 13 counter bits found the
+wrong partners and their readers failed with them. The apply step now renames each changed register
+as the patched netlist names it. A second plan and apply with that change gave the same counts and
+renamed the 320 counter bits (``cfg_rdata`` keeps its name), but it was not routed or signed off.
+
+=========================== ==================== ==========================
+figure                      1.0                  this run
+=========================== ==================== ==========================
+cells (without fill, taps)  25,553               27,053
+setup, sign-off SS          +24.3 ps             +26.5 ps (open nets left out)
+hold, sign-off              +5.2 ps              +4.9 ps (open nets left out)
+router markers              0                    0
+open nets                   0                    3,691
+=========================== ==================== ==========================
+
+Second try: apply and route in one session
+------------------------------------------
+
+The route step is now sourced at the end of the apply session (``eco/eco_route.tcl``), and the
+incremental global route opens before the first edit, so it takes up every net that the ECO makes or
+changes. Two faults of the global router came out on the way:
+
+- Nets of removed gates that were left without pins were destroyed inside the incremental route, and
+  the router then crashed at its end after 13 min (``Signal 11 received`` in
+  ``grt::GlobalRouter::updateDirtyRoutes``). They are now destroyed once it has closed, and the nets
+  that step 2 adds are marked by taking one pin off and back on instead of being made again.
+- With its default rounds the global route of the changed nets spent its time in single-threaded maze
+  routing around congestion. It now stops after ten rounds and keeps the overflow.
+
+With these, the partition's step 1 routed all of the ECO's nets globally for the first time (7,018 nets
+listed, 2,284 of them the pinless nets of removed gates), in 14 min, but far over capacity::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              143907         36749           25.54%             9 /  1 / 3687
+    M3              181118         60776           33.56%             1 / 10 / 6491
+    M4              171382         48516           28.31%             8 /  1 / 2776
+    M5              247909         54063           21.81%             1 /  9 / 4414
+    M6              187356         29163           15.57%             6 /  1 / 1555
+    Total           931672        229267           24.61%            25 / 22 / 18923
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The detailed route's first pass ended with 48,934 violations (the first try's, with only the 1,058
+rewired nets guided, ended with 1,479). We stopped it there, since a pass took about 8 min and every
+other wire of the partition stays fixed. The cause is the patch's size where it lands: 3,619 cone cells
+go to the centroids of their pins around ``u_regs``, where the 2,284 removed cells freed less room than
+the new ones need, and their nets must find tracks between 23,000 nets whose wires are held.
+
+A try that let the placer spread the new cells (``global_placement -incremental`` with the start cells
+locked, ``ECO_SPREAD``) moved them up to 129.8 um from their centroids, across the whole partition, and
+the repair then stopped on ``RSZ-3006`` (failed to insert a buffer). That try's code is not kept.
+
+The top's step 1 (1,407 new cells and 727 spare and repair cells, 2,219 nets) was started against 1.0's
+partition views at the same time. Its incremental global route was still in maze routing after 35 min on
+one thread when this record was written.
+
+=================================== ======================= ======================= ==================
+figure                              first try (partition)   second try (partition)  top, step 1
+=================================== ======================= ======================= ==================
+cells added / removed               3,784 / 2,284           3,784 / 2,284           2,134 / 488
+nets with a global route            1,058 rewired only      all 4,734 with pins     not finished
+global route overflow               not read                18,923                  not finished
+detailed route, first pass          1,479 violations        48,934 violations       not reached
+result                              0 markers, 3,691 open   stopped after pass one  not finished
+=================================== ======================= ======================= ==================
+
+Next
+----
+
+The patch must become smaller where it lands before any route step can pass. The plan copies whole
+cones, so the read mux behind ``cfg_rdata`` and the address decode of the loads come along although
+1.0's database already holds gates of the same function. Cutting each new cone where its structural hash
+matches a net of 1.0's synthesis that survives in the routed database would keep those gates, and leave
+the new counters' incrementers, load muxes and limit compares as the patch. The new cells could also
+take the free sites of the removed ones first. Both change the estimate of cells added.
+
+What is not done
+----------------
+
+- The partition's new nets are not routed, so none of its checks on the routed database counts yet.
+- The partition's views, the top's apply, route and final steps, scan shift, flat timing and clock
+  insertion were not run on an ECO'd database.
+- Step 3 of the ladder (the changed nets routed alone in a scratch session from the DEF) is not
+  written.

@@ -12,16 +12,43 @@ reaches the configuration, the counters and the chip's thermal sensor, which sit
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-**Status: release 1.0. Both levels are signed off and every project check passes in one `make
-signoff` of the committed flow from an empty build.** The eighth routed run (`runs/closure_eighth_run.rst`)
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 makes every event counter stop at 0xFFFF_FFFF instead of wrapping, and lets a full-strobe
+write load it with the written value (interface specification, Registers). It covers the partition's ten
+counters and the top's five. The change is made as a functional ECO on the routed databases of release
+1.0, and it adds spare cells to both levels (specification, First functional ECO and Spare cells).
+Release 1.0 stays the base: its sources, flow scripts and sign-off configurations are unchanged, and
+`make signoff-base` rebuilds it and signs it off as before. `make signoff` now rebuilds 1.0, compares its
+layouts with 1.0's release checksums (`eco/base_1.0.md5`), applies the ECO at both levels and signs off
+the ECO'd levels (`signoff/dmc_capture_eco1.toml`, `signoff/dmc_top_eco1.toml`).
+
+**Release 1.1 is not signed off, and no `make signoff` of it has been run.** The ECO's layout step does
+not yet route clean, so neither ECO'd level has a database that the sign-off command could pass.
+
+| item | state | source |
+|---|---|---|
+| RTL, model and testbench patches (`eco/counters_*.patch`) | done; the counters run fails on 1.0's RTL (3 of 12 runs) and with either wrap fault | `runs/eco1_bench.rst` |
+| independent reading of the RTL patch and the test | no RTL fault; two test gaps found and closed | `runs/eco1_bench.rst` |
+| ECO levels' `lock`, `design`, `bench`, `coverage`, `mutants` | PASS at both levels (partition 29/30 and 19/20 mutants, top 27/30 and 19/20) | `runs/eco1_bench.rst` |
+| ECO plan (`eco/eco_plan.py`) | partition 352 changed and 15 new registers, top 160 and 24 | `runs/eco1_layout.rst` |
+| ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
+| ECO route (`eco/eco_route.tcl`) | **open**: the first try left 3,691 new nets unrouted, the second overflowed the global route (18,923) and met 48,934 violations in the detailed route's first pass | `runs/eco1_layout.rst` |
+| sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
+| spare check (`scripts/check_spares.tcl`) | passes on trial placements, fails on both bad cases; not in CI | specification, Spare cells |
+
+Release 1.0's status follows.
+
+**Release 1.0 is signed off. Both levels pass and every project check passes in one `make
+signoff` of the committed flow from an empty build (now `make signoff-base`).** The eighth routed run (`runs/closure_eighth_run.rst`)
 ran `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit 96c8929 with an empty build folder
 (4 h 25 min): the partition gives SIGNOFF PASS (27 checks), the top SIGNOFF PASS (28 checks), and flat
 timing, clock insertion, the loop report, the drop at the sensor, scan shift, the four-state run, the
 floorplan checks and every bad case pass (`make signoff: every step passed`). The `--release` runs on
 those layouts, with the locked limits and the recorded figures compared, give SIGNOFF PASS at both
 levels (partition 29 checks, top 30). The run rebuilt the seventh run's layouts exactly, the top's
-threshold-swap stage (`flow/scripts/eco_vt.tcl`, 17 cells) now inside the flow. `signoff/pending` is
-empty. The RTL is frozen (specification, introduction). The margins are thin, and the weak points below
+threshold-swap stage (`flow/scripts/eco_vt.tcl`, 17 cells) now inside the flow. `signoff/pending` has
+no row of 1.0's levels (its rows are release 1.1's). The RTL is frozen (specification, introduction). The margins are thin, and the weak points below
 are still open.
 
 ## Release 1.0
@@ -35,7 +62,8 @@ are still open.
 | hand-off package | `make handoff` on that run's databases: handoff check PASS, 34 files read |
 | continuous integration | `make ci` passes (17 min 20 s at 96c8929) |
 
-Commits after 96c8929 change the README, `runs/` and `doc/` only.
+Commits after 96c8929 leave 1.0's sources, flow scripts and sign-off configurations as they were. They
+add release 1.1's files, rename 1.0's whole sign-off to `make signoff-base` and change CI (see below).
 
 ## Targets and results
 
@@ -107,8 +135,10 @@ runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` 
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
 refuse), and the sign-off command's early checks of the constraints at both levels, the top's
-against views of the placed partition. `make signoff` builds both levels to GDS, runs the
-sign-off command on each and then every check of the project's own. Plain `make` builds both
+against views of the placed partition. For release 1.1 it runs `lock`, `design`, `bench`, `mutants`
+and `coverage` of the ECO configurations on the patched sources, and `lock` and `bench` of 1.0's.
+`make signoff-base` builds both levels of 1.0 to GDS, runs the sign-off command on each and then every
+check of the project's own. `make signoff` does the same for release 1.1 (see above). Plain `make` builds both
 levels and collects their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC)
 in `build/handoff/`. Other targets:
 
@@ -125,6 +155,9 @@ in `build/handoff/`. Other targets:
 | `make flat-timing`, `clock-insertion` | flat timing and clock insertion across both levels, in sta |
 | `make scan-shift`, `four-state`, `sensor-ir` | scan shift through every chain, the four-state run, the drop at the sensor |
 | `make capture-signoff`, `top-signoff` | the sign-off command's whole run of one level |
+| `make eco-sources` | the patched sources of release 1.1 in `build/eco1/src` |
+| `make capture-eco1`, `top-eco1` | the ECO of one level on 1.0's routed database (plan, apply and route, final files) |
+| `make base-checksums` | 1.0's rebuilt layouts against its release checksums |
 | `tb/run_bench.sh` | the bench outside the sign-off command |
 
 The build goes to `build/` (a link to a cache folder on the development machines). The
