@@ -169,21 +169,58 @@ detailed route, first pass          1,479 violations        48,934 violations   
 result                              0 markers, 3,691 open   stopped after pass one  not finished
 =================================== ======================= ======================= ==================
 
+Third try: new cones cut at 1.0's gates
+---------------------------------------
+
+The plan now keeps a net of 1.0 in place of a new cone's sub-cone when the two hash alike and the net's
+gate is still in the routed database under its name, pin and function. The partition's new cone cells
+fell from 3,619 to 2,795 (332 nets of 1.0 kept), the removed cells from 2,284 to 1,796, and the nets to
+route from 4,734 to 3,605 with pins. At the top only 61 nets were kept (1,312 cells instead of 1,383),
+since its five counters are new logic throughout.
+
+Two more repair faults came out, both because a net of 1.0 now has new loads: with such nets dont_touch
+the resizer stopped on ``ODB-0372`` (disconnect of an iterm of a dont_touch net), and with them open on
+``RSZ-3006`` (a buffer before loads that include a dont_touch cell of 1.0). The nets are now open to the
+repair, and a refused move ends only the repair command that made it (``FLW-0975``). In this run the
+slew repair stopped that way, and the hold repair left -13.5 ps on placement estimates.
+
+The global route overflow fell from 18,923 to 10,691, and the detailed route's first pass from 48,934 to
+26,733 violations. The second pass was at 22,950 halfway, about 8 min a pass. That is far from
+converging in the passes left to it with every other wire held.
+
+=================================== ======================= ======================= =======================
+figure                              second try (partition)  third try (partition)   top, step 1
+=================================== ======================= ======================= =======================
+new cone cells / nets of 1.0 kept   3,619 / 0               2,795 / 332             1,383 / 0
+cells added / removed               3,784 / 2,284           2,961 / 1,796           2,134 / 488
+nets routed (with pins)             4,734                   3,605                   2,219
+global route overflow               18,923                  10,691                  1,724
+detailed route, first pass          48,934                  26,733                  23,143
+detailed route, second pass         not run                 22,950 at half          18,814 at 40%
+=================================== ======================= ======================= =======================
+
+The top's run used the whole-cone plan and 1.0's partition views. It was stopped in its second pass
+to free the machine for continuous integration.
+
 Next
 ----
 
-The patch must become smaller where it lands before any route step can pass. The plan copies whole
-cones, so the read mux behind ``cfg_rdata`` and the address decode of the loads come along although
-1.0's database already holds gates of the same function. Cutting each new cone where its structural hash
-matches a net of 1.0's synthesis that survives in the routed database would keep those gates, and leave
-the new counters' incrementers, load muxes and limit compares as the patch. The new cells could also
-take the free sites of the removed ones first. Both change the estimate of cells added.
+Every try so far held all 1.0 wires that the change did not touch, and the new nets could not find room
+between them. The ladder's second step is meant for this: it adds the nets that the router names and
+the other nets of their cells. So far it reads only the pins of ``DRT-1231``. The next try stops the
+first detailed route after a few passes, takes the nets of every violation marker in its report, 1.0's
+among them, with the other nets of their cells, and routes those again as well. That lets the wires
+around the change move, and counts them in ``nets_rerouted``, without a reroute of the whole level.
+The new cells could also take the sites of the removed ones first, where the old cones' wires were.
 
 What is not done
 ----------------
 
-- The partition's new nets are not routed, so none of its checks on the routed database counts yet.
-- The partition's views, the top's apply, route and final steps, scan shift, flat timing and clock
-  insertion were not run on an ECO'd database.
+- No ECO'd database is routed clean, so none of the ECO levels' checks on a routed database counts yet,
+  and the partition's views, the top's final step, scan shift, flat timing and clock insertion were not
+  run on an ECO'd database.
+- The third try's renamed registers and its repair were not signed off.
 - Step 3 of the ladder (the changed nets routed alone in a scratch session from the DEF) is not
   written.
+- The [frozen] exceptions of the ECO configurations are not filled in (``make eco1-exceptions`` writes
+  them from a trial's cell lists), and their ``cells_added`` and ``nets_rerouted`` goals are not set.

@@ -70,6 +70,7 @@ dmc_top, make signoff 8th      sign-off, PASS     +22.1    -        +5.0  0     
 both levels, flat, 8th run     sta, routed        +20.2    -        +5.0  -        -   -        closure_eighth_run.rst
 dmc_capture, ECO 1.1 try 1     sign-off, routed   +26.5    -        +4.9  -        0   -        eco1_layout.rst
 dmc_capture, ECO 1.1 try 2     detailed route     -        -        -     18,923   -   -        eco1_layout.rst
+dmc_capture, ECO 1.1 try 3     detailed route     -        -        -     10,691   -   -        eco1_layout.rst
 dmc_top, ECO 1.1 step 1        detailed route     -        -        -     1,724    -   -        eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
