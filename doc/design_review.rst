@@ -244,7 +244,9 @@ not been made yet, and each of them says so.
        level is not part of the ECO, and if every step fails the miss is listed.
      - The run record of the ECO's layout, with the nets rerouted at each route step, and the ``frozen``
        figure ``nets_rerouted`` against its goal in the sign-off runs of ``dmc_capture_eco1`` and
-       ``dmc_top_eco1``. Release 1.1 run, not yet made, so no result is in.
+       ``dmc_top_eco1``. Release 1.1 run, not yet made. The trials so far (``runs/eco1_layout.rst``) did not
+       route: the partition's step 1 stopped on ``DRT-1231`` once and later had 26,733 violations after the
+       detailed route's first pass, every other wire held.
    * - E2
      - A write of 0xFFFF_FFFD to ``LOOKUPS`` must load it, but the top's table registers keep only
        ``cfg_wdata[7:0]`` and the partition leaves ``cfg_wdata[30:16]`` unread. The patch therefore adds
@@ -259,7 +261,8 @@ not been made yet, and each of them says so.
      - The ``frozen``, ``clocks`` and ``structure`` checks of the ECO configurations (``dmc_capture_eco1``,
        ``dmc_top_eco1``), and the scan-chain check (``scripts/scan_chains.tcl``), scan shift (``make
        scan-shift``) and flat clock insertion (``make clock-insertion``) on the ECO'd databases. Release 1.1
-       run, not yet made, so no result is in.
+       run, not yet made. On the partition's applied trial database the scan-chain check passed (5,115
+       scan flops, 8 chains, the 15 new flops in chain 7), before routing.
    * - E3
      - Take a snapshot, load ``ACCEPTED_ING`` of pipe 0 with 0xFFFF_FFFD, send six events and take another
        snapshot. The testbench's conservation check then sees about 2^32 of growth and fails. At full load
@@ -270,7 +273,8 @@ not been made yet, and each of them says so.
        limit. The testbench skips snapshot pairs that span a load or a saturated counter, and tracks the
        ring slots itself.
      - Testbench run ``test=counters`` of the patched testbench, with loads in mid-traffic, in the sign-off
-       runs of both ECO configurations. Release 1.1 run, not yet made, so no result is in.
+       runs of both ECO configurations. It passes in their bench runs (``runs/eco1_bench.rst``, and in
+       continuous integration) and fails on 1.0's RTL. The release 1.1 run is not yet made.
    * - E4
      - The floorplan checks of CI and of ``make signoff`` read 1.0's placed partition and routed top, which
        hold no spare cells, so they cannot see whether the ECO's spares are there.
