@@ -131,8 +131,9 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 17 min 20 s on a 15-core development machine (commit 96c8929, with an empty HOME). It
-runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
+It took 21 min 50 s on a 15-core development machine (commit 6984e16, with an empty HOME, beside an
+8-thread routing run), and 17 min 20 s at 96c8929 before release 1.1's runs were added. It
+runs the sign-off command's `lock`, `design` and `bench` checks of 1.0's configurations at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
 refuse), and the sign-off command's early checks of the constraints at both levels, the top's
