@@ -202,6 +202,22 @@ detailed route, second pass         not run                 22,950 at half      
 The top's run used the whole-cone plan and 1.0's partition views. It was stopped in its second pass
 to free the machine for continuous integration.
 
+Frozen check on the third try's placed database
+-----------------------------------------------
+
+``make eco1-exceptions`` writes the [frozen] exceptions from an ECO's cell list. With the third try's list
+in a scratch copy of ``signoff/dmc_capture_eco1.toml`` pointed at its placed, unrouted database
+(``1_applied.odb``), the check passes::
+
+    PASS  frozen       7 of 7 items passed, 37 s
+            note: clock_tree: frozen.except allows 655 changes
+            note: placement: frozen.except allows 2116 changes
+
+The 655 clock-tree changes are the 15 new flops and the 320 renamed counter bits under both names, and
+the 2,116 placement changes the 1,796 removed cells and the 320 old names. No start cell moved. The
+committed configurations do not hold these lists yet, since they must come from the run that is signed
+off.
+
 Next
 ----
 

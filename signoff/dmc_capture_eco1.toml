@@ -70,7 +70,7 @@ reason = "the bus is word addressed"
 start = "build/flow/results/asap7/dmc_capture/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
-reason = "ECO_REASON"
+reason = "the ECO adds the load-data flops as new clock sinks, gives the changed counter registers the names of the patched netlist, and removes the gates of the old counter and read cones that nothing reads"
 
 # ECO targets from the patch's size (specification, First functional ECO)
 [[goal]]
