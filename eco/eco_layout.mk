@@ -19,10 +19,11 @@ define eco_plan
 endef
 
 # Apply, place, spares, repair and one route step, in one session
-# The route ladder: step 1 routes the nets whose pins changed. When the router stops on a pin without
-# access (DRT-1231), step 2 starts again from 1.0's database and adds every net of the cells that it
-# named, and is run again while it names new ones (three rounds at most). A whole-level reroute is not a
-# step of this ECO.
+# The route ladder: step 1 routes the nets whose pins changed, for two passes of the detailed router.
+# When it stops on a pin without access (DRT-1231) or leaves markers, step 2 starts again from 1.0's
+# database and adds every net of the cells that the router named and every net that its markers name,
+# and is run again while new ones are named (three rounds at most). A whole-level reroute is not a step
+# of this ECO.
 define eco_step
 	$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_step$(4) \
 		ECO_START_ODB=$(abspath $(2))/6_final.odb ECO_START_SPEF=$(abspath $(2))/6_final.spef \
@@ -30,14 +31,15 @@ define eco_step
 		ECO_CELLS=$(3)/cells.txt ECO_SPARES=$(CURDIR)/eco/eco_spares.tcl DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 		ECO_ROUTE_STEP=$(4) ECO_ROUTE_OUT=$(3)/2_routed.odb ECO_ROUTE_TABLE=$(3)/route_steps.txt \
 		ECO_ROUTE_DRC=$(3)/route_step$(4).drc ECO_ROUTE_NAMED=$(3)/route_named.txt \
-		ECO_ROUTE_CELLS=$(3)/route_named.txt > $(3)/step$(4).log 2>&1
+		ECO_ROUTE_CELLS=$(3)/route_named.txt ECO_ROUTE_MARKER_NETS=$(3)/route_markers$(5).txt \
+		ECO_ROUTE_MARKERS_OUT=$(3)/route_markers$(4).txt $(6) > $(3)/step$(4).log 2>&1
 endef
 
 define eco_apply_route
 	printf '%-5s %8s %8s  %s\n' step nets minutes result > $(3)/route_steps.txt
 	: > $(3)/route_named.txt
-	$(call eco_step,$(1),$(2),$(3),1) || $(call eco_step,$(1),$(2),$(3),2) || \
-		$(call eco_step,$(1),$(2),$(3),2b) || $(call eco_step,$(1),$(2),$(3),2c)
+	$(call eco_step,$(1),$(2),$(3),1,0,ECO_ROUTE_PASSES=1) || $(call eco_step,$(1),$(2),$(3),2,1) || \
+		$(call eco_step,$(1),$(2),$(3),2b,2) || $(call eco_step,$(1),$(2),$(3),2c,2b)
 	cat $(3)/route_steps.txt
 endef
 

@@ -44,6 +44,30 @@ dict for {name -} $named_nets {
   dict set route_nets $name named
 }
 
+# Nets of an earlier step's violation markers
+# 1.0's wires around the change are held unless listed, so the nets that the router's markers name are
+# routed again too, marked for the global route in the same way.
+if {[info exists ::env(ECO_ROUTE_MARKER_NETS)] && [file exists $::env(ECO_ROUTE_MARKER_NETS)]} {
+  set file [open $::env(ECO_ROUTE_MARKER_NETS)]
+  foreach name [lsort -unique [split [read $file] \n]] {
+    if {$name eq "" || [dict exists $route_nets $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    set inst [$iterm getInst]
+    set keep [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch [lindex $keep 0]
+    $net setDoNotTouch [lindex $keep 1]
+    dict set route_nets $name marker
+  }
+  close $file
+}
+
 # Wires of the listed nets go
 set rerouted 0
 dict for {name why} $route_nets {
@@ -80,7 +104,8 @@ if {[llength $unguided]} {
 
 set start [clock seconds]
 set status [catch {
-  detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+  set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
+  detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter $passes -verbose 1
 } message]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
@@ -103,6 +128,17 @@ if {$status} {
   }
   close $file
   utl::error FLW 983 "eco_route: step $step stopped: $message"
+}
+if {$markers && [info exists ::env(ECO_ROUTE_MARKERS_OUT)]} {
+  # Nets named by the markers, for the next step
+  set file [open $::env(ECO_ROUTE_DRC)]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set out [open $::env(ECO_ROUTE_MARKERS_OUT) w]
+  foreach name $names {
+    puts $out [string range $name 4 end]
+  }
+  close $out
 }
 if {$markers} {
   utl::error FLW 984 "eco_route: step $step left $markers markers, see $::env(ECO_ROUTE_DRC)"
