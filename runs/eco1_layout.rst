@@ -202,6 +202,24 @@ detailed route, second pass         not run                 22,950 at half      
 The top's run used the whole-cone plan and 1.0's partition views. It was stopped in its second pass
 to free the machine for continuous integration.
 
+Fourth try: the ladder's second step takes the markers' nets
+-------------------------------------------------------------
+
+The route step can now stop the detailed router after a set number of passes (``ECO_ROUTE_PASSES``) and
+write the nets that its violation markers name (``ECO_ROUTE_MARKERS_OUT``). The next step, again from
+1.0's database, routes those nets too (``ECO_ROUTE_MARKER_NETS``), marked for the global route like the
+named cells' nets. ``eco/eco_layout.mk`` runs step 1 for two passes and hands its markers on. On the
+third try's plan, step 1 gave::
+
+    step      nets  minutes  result
+    1p        5401     22.9  12858 markers
+
+Its markers name 2,908 nets, 602 of them nets of 1.0 that the ECO did not list. Step 2 then listed
+6,001 nets, but its global route came out exactly as step 1's (demand 182,512, overflow 10,691), and its
+first detailed pass ran as step 1's (14,079 violations at 60%, against 14,171). So taking one pin off
+and back on did not make the global router route the markers' nets again, and the try shows nothing yet
+about whether moving them helps. That marking is the next thing to fix; the run was stopped there.
+
 Frozen check on the third try's placed database
 -----------------------------------------------
 

@@ -33,10 +33,10 @@ not yet route clean, so neither ECO'd level has a database that the sign-off com
 | ECO levels' `lock`, `design`, `bench`, `coverage`, `mutants` | PASS at both levels (partition 29/30 and 19/20 mutants, top 27/30 and 19/20) | `runs/eco1_bench.rst` |
 | ECO plan (`eco/eco_plan.py`) | partition 352 changed and 15 new registers, top 160 and 24 | `runs/eco1_layout.rst` |
 | ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
-| ECO route (`eco/eco_route.tcl`) | **open**: the first try left 3,691 new nets unrouted; with every other wire held, the partition's third try (1.0's gates kept in the new cones) overflowed the global route by 10,691 and had 26,733 violations after the detailed route's first pass, the top's step 1 23,143 | `runs/eco1_layout.rst` |
+| ECO route (`eco/eco_route.tcl`) | **open**: the first try left 3,691 new nets unrouted; with every other wire held, the partition's third try (1.0's gates kept in the new cones) overflowed the global route by 10,691 and had 26,733 violations after the detailed route's first pass, the top's step 1 23,143; a fourth try that hands the markers' nets to the next step did not yet get them routed again | `runs/eco1_layout.rst` |
 | sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
 | spare check (`scripts/check_spares.tcl`) | passes on trial placements, fails on both bad cases; not in CI | specification, Spare cells |
-| continuous integration | `make ci` passes (21 min 50 s at 6984e16, beside two routing runs) | `.ci/run` |
+| continuous integration | `make ci` passes (15 min 53 s at 1f60dbf, beside one routing run) | `.ci/run` |
 
 Release 1.0's status follows.
 
@@ -131,8 +131,8 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 21 min 50 s on a 15-core development machine (commit 6984e16, with an empty HOME, beside two
-routing runs of 8 and 6 threads), and 17 min 20 s at 96c8929 before release 1.1's runs were added. It
+It took 15 min 53 s on a 15-core development machine (commit 1f60dbf, with an empty HOME, beside an
+8-thread routing run), and 17 min 20 s at 96c8929 before release 1.1's runs were added. It
 runs the sign-off command's `lock`, `design` and `bench` checks of 1.0's configurations at both
 levels, the four-state check, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must
