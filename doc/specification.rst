@@ -1153,6 +1153,26 @@ The gates of the old cones that nothing reads any more are removed.
      - 3,605
      - about 2,200
 
+Placement and new loads
+-----------------------
+
+The new cells are placed with every start cell locked. Each starts at the centroid of the pins that it
+connects to and goes to the nearest bin of 5 um whose new and old cells then fill at most 60% of its row
+area (``ECO_CAPTURE_DENSITY``, ``ECO_TOP_DENSITY``); the detailed placer then legalizes it within its bin.
+Left at their centroids, the partition's new cells filled the bins around its registers to 93%, where
+1.0's held wires left their nets no tracks: the incremental global route ended with 10,691 of overflow.
+With the cap at 70% it ended with 5,973 and at 60% with 744 (runs/eco1_layout.rst, fifth try).
+
+Where a new cone reads a net of 1.0, the net's driver and its other loads are held. Two rules keep the
+new loads from slowing 1.0's paths:
+
+- A net that 1.0's repair split into a buffer tree (the partition's counter reset had 249 new loads) gives
+  each new load the tree net whose driver lies nearest, as a new flop takes the nearest leaf of the clock
+  tree.
+- A net of 1.0 that then still has three new loads or more drives them through one new buffer, so that the
+  new loads are a new net that the repair may size and buffer. Without it a read decode gate of 1.0 drove
+  17 loads at 389 ps of slew, and the read data missed setup by 42 ps on placement estimates.
+
 Routing
 -------
 

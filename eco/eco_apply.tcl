@@ -256,14 +256,82 @@ utl::info FLW 968 [format "eco_apply: %d cells, %d registers, %d port buffers ad
 
 # Placement
 # Each new cell starts at the centroid of the pins that it connects to. Cells whose neighbours are all
-# new wait for them, so the cone grows out of its registers and ports.
+# new wait for them, so the cone grows out of its registers and ports. A cell then goes to the nearest
+# bin of ECO_BIN um that still has room under ECO_DENSITY, the share of the bin's row area that cells
+# may fill. Left at their centroids, the partition's new cells filled the bins around its registers to
+# 93% (third try), and their nets found no tracks between the held wires there.
 remove_fillers
-set new_insts [concat $port_buffers [lmap pair $new_registers {lindex $pair 0}] $new_cells]
-set position [dict create]
 proc eco_center {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set eco_bin [expr {round((([info exists ::env(ECO_BIN)] ? $::env(ECO_BIN) : 5.0)) * $dbu)}]
+set eco_density [expr {[info exists ::env(ECO_DENSITY)] ? $::env(ECO_DENSITY) : 1.0}]
+set core [$block getCoreArea]
+set bins_x [expr {[$core xMax] / $eco_bin + 1}]
+set bins_y [expr {[$core yMax] / $eco_bin + 1}]
+array set eco_room {}
+for {set bx 0} {$bx < $bins_x} {incr bx} {
+  for {set by 0} {$by < $bins_y} {incr by} {
+    set eco_room($bx,$by) 0.0
+  }
+}
+# Row area of each bin (rows are cut around the macros), then the start cells' area taken off
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  for {set bx [expr {[$box xMin] / $eco_bin}]} {$bx <= [$box xMax] / $eco_bin} {incr bx} {
+    set x0 [expr {max([$box xMin], $bx * $eco_bin)}]
+    set x1 [expr {min([$box xMax], ($bx + 1) * $eco_bin)}]
+    if {$x1 <= $x0} continue
+    set by [expr {(($y0 + $y1) / 2) / $eco_bin}]
+    set eco_room($bx,$by) [expr {$eco_room($bx,$by) + $eco_density * double($x1 - $x0) * ($y1 - $y0)}]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![dict exists $start_insts [$inst getName]]} continue
+  lassign [eco_center $inst] x y
+  set key "[expr {$x / $eco_bin}],[expr {$y / $eco_bin}]"
+  if {[info exists eco_room($key)]} {
+    set eco_room($key) [expr {$eco_room($key) - double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+proc eco_spread {x y area} {
+  upvar #0 eco_room room eco_bin bin bins_x nx bins_y ny
+  set cx [expr {$x / $bin}]
+  set cy [expr {$y / $bin}]
+  set best {}
+  set best_d Inf
+  for {set r 0} {$r < max($nx, $ny)} {incr r} {
+    if {$r * $bin > $best_d + $bin} break
+    for {set bx [expr {$cx - $r}]} {$bx <= $cx + $r} {incr bx} {
+      for {set by [expr {$cy - $r}]} {$by <= $cy + $r} {incr by} {
+        if {max(abs($bx - $cx), abs($by - $cy)) != $r} continue
+        if {![info exists room($bx,$by)] || $room($bx,$by) < $area} continue
+        # Nearest point of the bin, kept a fifth of a bin inside its edges
+        set margin [expr {$bin / 5}]
+        set px [expr {min(max($x, $bx * $bin + $margin), ($bx + 1) * $bin - $margin)}]
+        set py [expr {min(max($y, $by * $bin + $margin), ($by + 1) * $bin - $margin)}]
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$d < $best_d} {
+          set best_d $d
+          set best [list $bx $by $px $py]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 976 "eco_apply: no bin has room for a new cell near ($x, $y)"
+  }
+  lassign $best bx by px py
+  set room($bx,$by) [expr {$room($bx,$by) - $area}]
+  return [list $px $py $best_d]
+}
+set spread_max 0
+set new_insts [concat $port_buffers [lmap pair $new_registers {lindex $pair 0}] $new_cells]
+set position [dict create]
 set pending $new_insts
 for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
   set waiting {}
@@ -298,8 +366,12 @@ for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
       lappend waiting $inst
       continue
     }
-    dict set position [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set master [$inst getMaster]
+    lassign [eco_spread [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] \
+      [expr {double([$master getWidth]) * [$master getHeight]}]] x y d
+    set spread_max [expr {max($spread_max, $d)}]
+    dict set position [$inst getName] [list $x $y]
   }
   if {[llength $waiting] == [llength $pending]} break
   set pending $waiting
@@ -348,8 +420,124 @@ foreach inst $new_insts {
   lassign [eco_center $inst] new_x new_y
   set displacement [expr {max($displacement, abs($new_x - $x) + abs($new_y - $y))}]
 }
-utl::info FLW 971 [format "eco_apply: %d new cells placed, largest move from the centroid %.1f um" \
-  [llength $new_insts] [expr {double($displacement) / $dbu}]]
+utl::info FLW 971 [format "eco_apply: %d new cells placed (bins of %.1f um to %.0f%%), largest spread from the centroid %.1f um, largest legalization move %.1f um" \
+  [llength $new_insts] [expr {double($eco_bin) / $dbu}] [expr {100 * $eco_density}] [expr {double($spread_max) / $dbu}] \
+  [expr {double($displacement) / $dbu}]]
+
+# New loads on 1.0's buffer trees
+# A new cell that reads a net of 1.0 which 1.0's repair split into a buffer tree (the counters' reset
+# took 249 new loads) is moved to the tree's net whose driver lies nearest, so the root's driver keeps
+# its load, as a new flop hangs on the nearest leaf of the clock tree.
+proc eco_tree_nets {net start_insts} {
+  set tree [list $net]
+  set work [list $net]
+  while {[llength $work]} {
+    set work [lassign $work current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![dict exists $start_insts [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set out [$inst getFirstOutput]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+      set out_net [$out getNet]
+      if {[lsearch -exact $tree $out_net] < 0} {
+        lappend tree $out_net
+        lappend work $out_net
+      }
+    }
+  }
+  return $tree
+}
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set moved_loads 0
+set tree_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $start_nets [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set tree [eco_tree_nets $net $start_insts]
+  if {[llength $tree] < 2} continue
+  incr tree_nets
+  set drivers {}
+  foreach tree_net $tree {
+    set driver [$tree_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [list $tree_net {*}[eco_center [$driver getInst]]]
+    } elseif {[llength [$tree_net getBTerms]]} {
+      lappend drivers [list $tree_net {*}[eco_center [lindex [$tree_net getBTerms] 0]]]
+    }
+  }
+  foreach iterm $loads {
+    lassign [eco_center [$iterm getInst]] x y
+    set best $net
+    set best_d Inf
+    foreach entry $drivers {
+      lassign $entry tree_net dx dy
+      set d [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$d < $best_d} {
+        set best_d $d
+        set best $tree_net
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_loads
+    }
+  }
+}
+utl::info FLW 978 "eco_apply: $moved_loads new loads moved to the nearest net of $tree_nets buffer trees of 1.0"
+
+# A net of 1.0 that still gains ECO_SPLIT_LOADS new loads or more gets a new buffer that drives them.
+# Its driver is held, and the resizer cannot buffer a net whose loads include held cells (RSZ-3006):
+# a read decode gate of 1.0 drove 17 loads at 389 ps of slew. Behind the buffer the new loads are a new
+# net, which the repair may size and buffer.
+set split_loads [expr {[info exists ::env(ECO_SPLIT_LOADS)] ? $::env(ECO_SPLIT_LOADS) : 3}]
+set split_nets 0
+set split_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $start_nets [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < $split_loads} continue
+  set name "${eco_prefix}split_$split_nets"
+  set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_R] $name]
+  set out [odb::dbNet_create $block "${eco_prefix}split_net_$split_nets"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+    lassign [eco_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set master [$buffer getMaster]
+  lassign [eco_spread $x $y [expr {double([$master getWidth]) * [$master getHeight]}]] x y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend split_buffers $buffer
+  dict set new_names $name 1
+  incr split_nets
+}
+set new_insts [concat $new_insts $split_buffers]
+utl::info FLW 979 "eco_apply: $split_nets nets of 1.0 with $split_loads new loads or more drive them through a new buffer"
 
 # Spares
 # eco/eco_spares.tcl places spare groups in the free sites that are left, when it is there.
@@ -386,14 +574,39 @@ foreach net [$block getNets] {
 est::set_parasitics_src placement
 # The resizer stops with an error (RSZ-3006, ODB-0372) when a buffer would need a pin of a dont_touch
 # cell of 1.0 on a changed net. Such a move is refused and the repair goes on with the next command.
+# A net that the resizer cannot buffer before its loads (RSZ-3006) is set dont_touch and the command runs
+# again, up to ten times.
 proc eco_repair {args} {
-  if {[catch {{*}$args} message]} {
-    utl::warn FLW 975 "eco_apply: [lindex $args 0] stopped: [lindex [split $message \n] 0]"
+  for {set try 0} {$try < 10} {incr try} {
+    if {![catch {{*}$args} message]} return
+    set first [lindex [split $message \n] 0]
+    if {[regexp {RSZ-3006.* for net (\S+)} $first -> name]} {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        utl::warn FLW 977 "eco_apply: [lindex $args 0] could not buffer $name, set dont_touch"
+        $net setDoNotTouch 1
+        lappend ::untouch_nets $net
+        continue
+      }
+    }
+    utl::warn FLW 975 "eco_apply: [lindex $args 0] stopped: $first"
+    return
   }
 }
 eco_repair repair_design -slew_margin 10 -cap_margin 10
+# Timing repair keeps to the new nets: 1.0's nets with new pins are held too from here, since its
+# rebuffering stopped on them (RSZ-3006, a buffer before loads that include a held cell).
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || ![dict exists $start_nets [$net getName]]} continue
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouch_nets $net
+  }
+}
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Buffer removal, pin swaps and clones would connect new pins to held nets of 1.0 (ODB-0373).
+eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning
 source $::env(DMC_FLOW_SCRIPTS)/hold_cells.tcl
 eco_repair repair_timing -hold -hold_margin 5
 foreach inst $untouch_insts {
@@ -404,6 +617,9 @@ foreach net $untouch_nets {
 }
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
 
 # Repair cells go in like the others, with the start cells still locked
 detailed_placement
@@ -476,6 +692,10 @@ foreach entry $eco_rewire {
 utl::info FLW 974 "eco_apply: $renamed changed registers renamed as in the patched netlist"
 
 write_db $::env(ECO_OUT_ODB)
+# A trial may stop before the route (ECO_APPLY_ONLY).
+if {[info exists ::env(ECO_APPLY_ONLY)] && $::env(ECO_APPLY_ONLY)} {
+  exit 0
+}
 
 # Route step of the ladder, in this session
 source [file join [file dirname [info script]] eco_route.tcl]

@@ -3,6 +3,12 @@
 # starts from the database that the one before it saved under ECO_LAYOUT_WORK.
 
 ECO_LAYOUT_WORK ?= build/$(ECO_NAME)/layout
+# Detailed-route passes of the ladder's first step (the router counts from 0)
+ECO_STEP1_PASSES ?= 1
+# Share of a 5 um bin's row area that new cells may fill (eco/eco_apply.tcl, Placement). At the
+# partition, 70% left 5,973 of global-route overflow and 60% left 744, against 10,691 unspread.
+ECO_CAPTURE_DENSITY ?= 0.6
+ECO_TOP_DENSITY ?= 0.6
 ECO_CAPTURE_BASE ?= $(WORK_HOME)/results/asap7/dmc_capture/base
 ECO_TOP_BASE ?= $(TOP_WORK_HOME)/results/asap7/dmc_top/base
 ECO_CAPTURE_WORK = $(abspath $(ECO_LAYOUT_WORK))/dmc_capture
@@ -38,8 +44,8 @@ endef
 define eco_apply_route
 	printf '%-5s %8s %8s  %s\n' step nets minutes result > $(3)/route_steps.txt
 	: > $(3)/route_named.txt
-	$(call eco_step,$(1),$(2),$(3),1,0,ECO_ROUTE_PASSES=1) || $(call eco_step,$(1),$(2),$(3),2,1) || \
-		$(call eco_step,$(1),$(2),$(3),2b,2) || $(call eco_step,$(1),$(2),$(3),2c,2b)
+	$(call eco_step,$(1),$(2),$(3),1,0,ECO_ROUTE_PASSES=$(ECO_STEP1_PASSES) $(4)) || $(call eco_step,$(1),$(2),$(3),2,1,$(4)) || \
+		$(call eco_step,$(1),$(2),$(3),2b,2,$(4)) || $(call eco_step,$(1),$(2),$(3),2c,2b,$(4))
 	cat $(3)/route_steps.txt
 endef
 
@@ -59,7 +65,7 @@ capture-eco1-plan:
 	$(call eco_plan,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),)
 
 capture-eco1-route:
-	$(call eco_apply_route,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK))
+	$(call eco_apply_route,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK),ECO_DENSITY=$(ECO_CAPTURE_DENSITY))
 
 capture-eco1-finish:
 	$(call eco_finish,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),$(ECO_CAPTURE_BASE))
@@ -84,7 +90,7 @@ top-eco1-plan:
 	$(call eco_plan,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),)
 
 top-eco1-route:
-	$(call eco_apply_route,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK))
+	$(call eco_apply_route,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK),ECO_DENSITY=$(ECO_TOP_DENSITY))
 
 top-eco1-finish:
 	$(call eco_finish,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),$(ECO_TOP_BASE))

@@ -85,7 +85,11 @@ utl::info FLW 982 "eco_route: step $step, $rerouted nets routed again"
 # The changed nets go around congestion for ten rounds at most and keep what overflow is left, which
 # the detailed router clears. With the default rounds, the partition's 4,734 nets took over half an hour
 # of single-threaded maze routing in the global router.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+set grt_args {}
+if {[info exists ::env(ECO_ROUTE_CONGESTION)]} {
+  lappend grt_args -congestion_report_file $::env(ECO_ROUTE_CONGESTION)
+}
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose {*}$grt_args
 foreach net $dead_nets {
   odb::dbNet_destroy $net
 }
@@ -100,6 +104,13 @@ dict for {name why} $route_nets {
 }
 if {[llength $unguided]} {
   utl::error FLW 985 "eco_route: [llength $unguided] nets have no global route, such as [lrange $unguided 0 4]"
+}
+
+# A trial judged at the global route stops here (ECO_ROUTE_GRT_ONLY), with the guides saved.
+if {[info exists ::env(ECO_ROUTE_GRT_ONLY)] && $::env(ECO_ROUTE_GRT_ONLY)} {
+  write_db $::env(ECO_ROUTE_OUT)
+  utl::info FLW 986 "eco_route: step $step stopped after the global route (trial)"
+  exit 0
 }
 
 set start [clock seconds]
@@ -121,12 +132,26 @@ set table [open $::env(ECO_ROUTE_TABLE) a]
 puts $table [format "%-5s %8d %8.1f  %s" $step $rerouted $minutes $result]
 close $table
 if {$status} {
-  # Pins that the router names go to the next step with every net of their cells.
+  # Pins that the router names go to the next step with every net of their cells. The error that the
+  # command returns holds only its code, so the names come from this session's log.
+  set text $message
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {[file exists $log]} {
+      set file [open $log]
+      append text \n [read $file]
+      close $file
+    }
+  }
+  set named [lsort -unique [lmap {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have} $text] {set name}]]
   set file [open $::env(ECO_ROUTE_NAMED) a]
-  foreach {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have} $message] {
+  foreach name $named {
     puts $file $name
   }
   close $file
+  if {[regexp {DRT-1231} $message] && ![llength $named]} {
+    utl::warn FLW 987 "eco_route: step $step stopped on DRT-1231, but no pin name was found in the log"
+  }
   utl::error FLW 983 "eco_route: step $step stopped: $message"
 }
 if {$markers && [info exists ::env(ECO_ROUTE_MARKERS_OUT)]} {

@@ -236,6 +236,48 @@ the 2,116 placement changes the 1,796 removed cells and the 320 old names. No st
 committed configurations do not hold these lists yet, since they must come from the run that is signed
 off.
 
+Fifth try: new cells spread, new loads off 1.0's drivers
+--------------------------------------------------------
+
+Placement density was the cause of the congestion. With the third try's plan, the bins of 10 um around
+``u_regs`` held 80 to 93% of cell area after the apply step: the new cells (2,825) took the removed cones'
+room and more. The apply step now places each new cell in the nearest bin of 5 um whose cells stay under
+a share of its row area (specification, First functional ECO, Placement and new loads). Judged at the
+incremental global route, with the detailed route left out (``ECO_ROUTE_GRT_ONLY``)::
+
+    share   largest spread   global route overflow (M2 to M6)
+    none    0                10,691   (third try)
+    70%     13.7 um          5,973
+    60%     25.8 um          744
+
+Spread, the new cones missed setup on placement estimates (-42.2 ps after repair, ``cfg_rdata[8]``), and
+two faults of the repair came out. The worst path ran through a read decode gate of 1.0 (``_26402_``,
+NAND2x1) that now drove 17 loads at 389 ps of slew; 1.0's cells are held, and the resizer cannot buffer a
+net whose loads include held cells (RSZ-3006), so it stopped. The counters' reset net took 249 new loads
+on the root of 1.0's buffer tree, which slowed the clock-gate enables of ``g_source`` by way of its
+inverter. The apply step now gives each new load the nearest net of a buffer tree of 1.0 (612 loads on 50
+trees), and puts one new buffer in front of the new loads of each net of 1.0 that still has three or more
+(372 nets). Timing repair then holds every net of 1.0, and skips buffer removal, pin swaps and clones,
+which would connect new pins to held nets (ODB-0373). Setup after repair: +15.7 ps, hold +3.2 ps, on
+placement estimates for the new nets and 1.0's SPEF for the rest.
+
+==================================== ================== ==================
+figure                               third try          fifth try
+==================================== ================== ==================
+cells added / removed                2,961 / 1,796      3,344 / 1,796
+nets routed (with pins)              3,605              5,795
+setup / hold after repair (est.)     not read / -13.5   +15.7 / +3.2 ps
+global route overflow                10,691             2,726
+detailed route, after pass 0         26,733 (pass 1)    15,508
+detailed route, after pass 1         22,950 at half     1,598
+==================================== ================== ==================
+
+The detailed route converged as fast as 1.0's own (8,742 and 1,259 violations after its first two passes,
+``5_2_route.log`` of the eighth run), but at the start of the third pass it stopped on ``DRT-1231``, on
+the same untouched pin as in the first try, ``u_regs/line_reason[120]/SE``, after 45.6 min. The ladder's
+step 2 then started without the pin's cell: the error that the router returns holds only its code, so the
+step's list of named cells stayed empty. The route step now reads the names from the session's log.
+
 Next
 ----
 
