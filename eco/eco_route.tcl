@@ -113,24 +113,63 @@ if {[info exists ::env(ECO_ROUTE_GRT_ONLY)] && $::env(ECO_ROUTE_GRT_ONLY)} {
   exit 0
 }
 
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
+proc eco_markers {drc} {
+  if {![file exists $drc]} {
+    return [list 0 {}]
+  }
+  set file [open $drc]
+  set text [read $file]
+  close $file
+  set names [lmap name [lsort -unique [regexp -all -inline {net:\S+} $text]] {string range $name 4 end}]
+  return [list [regexp -all -line {^\s*violation type:} $text] $names]
+}
+set drc $::env(ECO_ROUTE_DRC)
 set start [clock seconds]
+# Every fourth pass writes its markers too (route_stepN.drc-ITER.rpt), to see where a slow tail sits.
 set status [catch {
-  set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
-  detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter $passes -verbose 1
+  detailed_route -output_drc $drc -droute_end_iter $passes -drc_report_iter_step 4 -verbose 1
 } message]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
-
-# Markers left by the router
 set markers 0
-if {!$status && [file exists $::env(ECO_ROUTE_DRC)]} {
-  set file [open $::env(ECO_ROUTE_DRC)]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+set marker_nets {}
+if {!$status} {
+  lassign [eco_markers $drc] markers marker_nets
 }
 set result [expr {$status ? "stopped: [lindex [split $message \n] 0]" : "$markers markers"}]
 set table [open $::env(ECO_ROUTE_TABLE) a]
 puts $table [format "%-5s %8d %8.1f  %s" $step $rerouted $minutes $result]
 close $table
+
+# Rounds on the routed database: the signal nets that the markers name lose their wires and are routed
+# again along their guides, in this session (ECO_ROUTE_ROUNDS, three at most by default). A plain detailed
+# route costs about 2 min per 10,000 cells, far less than a new step from 1.0's database.
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+for {set round 1} {!$status && $markers && $round <= $rounds} {incr round} {
+  set again 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  if {!$again} break
+  set drc [file rootname $::env(ECO_ROUTE_DRC)]_r$round.drc
+  set start [clock seconds]
+  set status [catch {
+    detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1
+  } message]
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  if {!$status} {
+    lassign [eco_markers $drc] markers marker_nets
+  }
+  set result [expr {$status ? "stopped: [lindex [split $message \n] 0]" : "$markers markers"}]
+  set table [open $::env(ECO_ROUTE_TABLE) a]
+  puts $table [format "%-5s %8d %8.1f  %s" ${step}r$round $again $minutes $result]
+  close $table
+}
 if {$status} {
   # Pins that the router names go to the next step with every net of their cells. The error that the
   # command returns holds only its code, so the names come from this session's log.
@@ -156,17 +195,16 @@ if {$status} {
 }
 if {$markers && [info exists ::env(ECO_ROUTE_MARKERS_OUT)]} {
   # Nets named by the markers, for the next step
-  set file [open $::env(ECO_ROUTE_DRC)]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-  close $file
   set out [open $::env(ECO_ROUTE_MARKERS_OUT) w]
-  foreach name $names {
-    puts $out [string range $name 4 end]
+  foreach name $marker_nets {
+    puts $out $name
   }
   close $out
 }
 if {$markers} {
-  utl::error FLW 984 "eco_route: step $step left $markers markers, see $::env(ECO_ROUTE_DRC)"
+  # The database is kept for a look at the markers, under a name that no later stage reads.
+  write_db [file rootname $::env(ECO_ROUTE_OUT)]_markers.odb
+  utl::error FLW 984 "eco_route: step $step left $markers markers, see $drc"
 }
 
 if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {

@@ -236,6 +236,23 @@ the 2,116 placement changes the 1,796 removed cells and the 320 old names. No st
 committed configurations do not hold these lists yet, since they must come from the run that is signed
 off.
 
+1.0 rebuilt from a fresh clone
+------------------------------
+
+The ECO starts from 1.0's routed databases, so 1.0 must rebuild to the byte. A fresh clone of commit
+9151cbc, with an empty build folder, ran ``make capture-views build/flow/results/asap7/dmc_top/base/6_final.odb``
+(the partition to its views, then the top to its threshold-swap stage, 8 threads) and then
+``make base-checksums``: 3 h 27 min, and every file of ``eco/base_1.0.md5`` matched::
+
+    build/flow/results/asap7/dmc_capture/base/6_final.def: OK
+    build/flow/results/asap7/dmc_capture/base/6_final.v: OK
+    build/flow/results/asap7/dmc_capture/base/dmc_capture.lef: OK
+    build/flow/results/asap7/dmc_top/base/6_final.def: OK
+    build/flow/results/asap7/dmc_top/base/6_final.v: OK
+
+This ran beside the fifth try's routing runs (4 and 3 threads). It was not a ``make signoff`` run, and
+1.0's sign-off runs were not repeated on these files; 1.0's release record stands for them.
+
 Fifth try: new cells spread, new loads off 1.0's drivers
 --------------------------------------------------------
 
