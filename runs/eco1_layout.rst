@@ -295,6 +295,15 @@ the same untouched pin as in the first try, ``u_regs/line_reason[120]/SE``, afte
 step 2 then started without the pin's cell: the error that the router returns holds only its code, so the
 step's list of named cells stayed empty. The route step now reads the names from the session's log.
 
+The same step 1 was started again with that flop named from the start, so that its four nets are routed
+again too (5,800 nets). It passed the third pass, but the tail did not close: violations after each pass
+were 15,528, 1,614, 1,111, 264, 217, 176, 165, 132, 131, 131, 112, 86, 86, 77 and 77, and the later passes
+took about 10 min each on 4 threads. It was stopped after 15 passes (2 h 6 min of detailed routing), since
+that version of the route step wrote no database while markers remained. The route step now stops the
+detailed router after a set number of passes and runs up to three rounds in the same session, each
+taking the wires off the nets that the markers name and routing them again, and it keeps the database
+when markers remain.
+
 Next
 ----
 
