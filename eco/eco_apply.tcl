@@ -298,6 +298,25 @@ foreach inst [$block getInsts] {
     set eco_room($key) [expr {$eco_room($key) - double([$master getWidth]) * [$master getHeight]}]
   }
 }
+# No new cell within ECO_MACRO_HALO um of a macro or hardened block: 1.0's placer kept those strips
+# sparse for the wires that fan out of the macros' pins. In the fifth try every one of the 86 markers
+# left after twelve detailed passes sat within 6 um of the pin edge of u_ring/u_header_lo/u_ram, where
+# spreading had put new cells.
+set eco_halo [expr {round(([info exists ::env(ECO_MACRO_HALO)] ? $::env(ECO_MACRO_HALO) : 5.0) * $dbu)}]
+set halo_bins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {max(0, ([$box xMin] - $eco_halo) / $eco_bin)}]} {$bx <= ([$box xMax] + $eco_halo) / $eco_bin} {incr bx} {
+    for {set by [expr {max(0, ([$box yMin] - $eco_halo) / $eco_bin)}]} {$by <= ([$box yMax] + $eco_halo) / $eco_bin} {incr by} {
+      if {[info exists eco_room($bx,$by)] && $eco_room($bx,$by) > 0} {
+        set eco_room($bx,$by) 0.0
+        incr halo_bins
+      }
+    }
+  }
+}
+utl::info FLW 988 "eco_apply: $halo_bins bins within [expr {double($eco_halo) / $dbu}] um of a macro take no new cell"
 proc eco_spread {x y area} {
   upvar #0 eco_room room eco_bin bin bins_x nx bins_y ny
   set cx [expr {$x / $bin}]

@@ -304,6 +304,31 @@ detailed router after a set number of passes and runs up to three rounds in the 
 taking the wires off the nets that the markers name and routing them again, and it keeps the database
 when markers remain.
 
+That version ran the same plan again with the detailed router stopped after 12 passes (7 threads; the
+violation counts of every pass were those of the 4-thread run, so the router does not depend on the
+thread count here)::
+
+    step      nets  minutes  result
+    1         5800     55.3  86 markers
+
+All 86 markers lie between x = 50 and 58 um and y = 43 and 53 um, on M4 to M6 (50 on M6), beside the
+left, pin edge of ``u_ring/u_header_lo/u_ram`` (at x = 56.8 um): shorts and spacing between the RAM's
+``read_data`` nets, ECO nets (``eco1_net_09755``, ``eco1_split_net_243``) and 1.0 nets (``net7228``,
+``_00976_``). 1.0's placer had left the strip in front of the RAM's pins nearly empty, and the spreading
+had filled it, since its bins had room. The first round on the markers' nets made it worse (900, 203, 212,
+210, 210 and 209 at 70% of its sixth pass) and the run was stopped.
+
+The apply step now gives no new cell to a bin within 5 um of a macro (``ECO_MACRO_HALO``): 63 bins at the
+partition. Setup after repair +10.6 ps, hold +3.2 ps on estimates; 3,345 cells added, 5,807 nets listed.
+That run was started at 8 threads as this record was written; its result is not in this record.
+
+The top's step 1 with the same rules, against 1.0's partition views (1,312 cone cells, 24 flops, 171 loads
+moved to 1.0's buffer trees, 135 split buffers, 710 spare cells; 2,200 cells added, 2,289 nets; setup
++10.1 ps and hold +4.2 ps after repair on estimates): 45 of global-route overflow, 14,247 violations after
+the first detailed pass, and 8,441 at 60% of the second. The first of its runs was killed by the kernel for
+memory (19 GB beside 1.0's rebuild and the partition's router), the second was stopped to free the
+machine. The top was not routed further in this session.
+
 Next
 ----
 

@@ -72,9 +72,13 @@ dmc_capture, ECO 1.1 try 1     sign-off, routed   +26.5    -        +4.9  -     
 dmc_capture, ECO 1.1 try 2     detailed route     -        -        -     18,923   -   -        eco1_layout.rst
 dmc_capture, ECO 1.1 try 3     detailed route     -        -        -     10,691   -   -        eco1_layout.rst
 dmc_top, ECO 1.1 step 1        detailed route     -        -        -     1,724    -   -        eco1_layout.rst
+dmc_capture, ECO 1.1 try 5     detailed route     +15.7 e  -        +3.2e 2,726    86  -        eco1_layout.rst
+dmc_top, ECO 1.1 try 5         detailed route     +10.1 e  -        +4.2e 45       -   -        eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
 step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).
 The ECO rows of release 1.1 are trials on the eighth run's databases. The first try's slack leaves out
-3,691 open nets, and no ECO'd database is routed clean yet (``eco1_layout.rst``).
+3,691 open nets, and no ECO'd database is routed clean yet (``eco1_layout.rst``). The fifth try's slack
+figures (marked e) are the apply step's, on placement estimates for the new nets, before any route; its
+markers are those left after twelve detailed passes.
