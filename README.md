@@ -37,7 +37,7 @@ not yet route clean, so neither ECO'd level has a database that the sign-off com
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
 | spare check (`scripts/check_spares.tcl`) | passes on trial placements, fails on both bad cases; not in CI | specification, Spare cells |
-| continuous integration | `make ci` passes (15 min 53 s at 1f60dbf, beside one routing run) | `.ci/run` |
+| continuous integration | `make ci` passes (18 min 1 s at 7b30bdb, fresh clone, empty HOME, beside two routing runs; later commits change the ECO apply script and records only) | `.ci/run` |
 
 Release 1.0's status follows.
 
