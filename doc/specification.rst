@@ -1170,7 +1170,10 @@ connects to and goes to the nearest bin of 5 um whose new and old cells then fil
 area (``ECO_CAPTURE_DENSITY``, ``ECO_TOP_DENSITY``); the detailed placer then legalizes it within its bin.
 Left at their centroids, the partition's new cells filled the bins around its registers to 93%, where
 1.0's held wires left their nets no tracks: the incremental global route ended with 10,691 of overflow.
-With the cap at 70% it ended with 5,973 and at 60% with 744 (runs/eco1_layout.rst, fifth try).
+With the cap at 70% it ended with 5,973 and at 60% with 744 (runs/eco1_layout.rst, fifth try). Bins
+within 5 um of a macro or a partition take no new cell (``ECO_MACRO_HALO``): 1.0's placer left the strips in
+front of the macros' pins nearly empty for the wires that fan out of them, and the detailed route's last
+86 markers of the fifth try all sat in such a strip that the spreading had filled.
 
 Where a new cone reads a net of 1.0, the net's driver and its other loads are held. Two rules keep the
 new loads from slowing 1.0's paths:
