@@ -320,7 +320,23 @@ had filled it, since its bins had room. The first round on the markers' nets mad
 
 The apply step now gives no new cell to a bin within 5 um of a macro (``ECO_MACRO_HALO``): 63 bins at the
 partition. Setup after repair +10.6 ps, hold +3.2 ps on estimates; 3,345 cells added, 5,807 nets listed.
-That run was started at 8 threads as this record was written; its result is not in this record.
+That run (8 threads) gave, for the partition::
+
+    step      nets  minutes  result
+    1         5807     48.3  4 markers
+    1r1          3     20.7  7 markers
+
+with 15,437, 1,568, 1,132, 218, 105, 67, 62, 62, 13, 13, 13 and 4 violations after its twelve passes (the
+global route's overflow was 183, against 2,726 without the halo). The four markers are M3 spacing between
+VDD or VSS and three ECO nets (``eco1_net_11087``, ``eco1_net_11135``, ``eco1_net_12313``) at x = 45.6 to
+45.8 um, y = 71.0 to 71.8 um: pins of abutting new cells (``eco1_28932``, ``eco1_29075``, ``eco1_28821``)
+beside a via stack of the supply grid. The first round on those three nets ended with seven markers of
+the same kind.
+
+A try that placed each new cell at a point of a low-discrepancy sequence within its bin, instead of the
+bin's nearest point, left nearly the same share of crowded 2 um bins (63 at or above 100% of their area,
+against 68, and 61 in 1.0's database) and lost 16.6 ps of setup on estimates (+10.6 to -6.0 ps); it was
+not kept.
 
 The top's step 1 with the same rules, against 1.0's partition views (1,312 cone cells, 24 flops, 171 loads
 moved to 1.0's buffer trees, 135 split buffers, 710 spare cells; 2,200 cells added, 2,289 nets; setup

@@ -33,7 +33,7 @@ not yet route clean, so neither ECO'd level has a database that the sign-off com
 | ECO levels' `lock`, `design`, `bench`, `coverage`, `mutants` | PASS at both levels (partition 29/30 and 19/20 mutants, top 27/30 and 19/20) | `runs/eco1_bench.rst` |
 | ECO plan (`eco/eco_plan.py`) | partition 352 changed and 15 new registers, top 160 and 24 | `runs/eco1_layout.rst` |
 | ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
-| ECO route (`eco/eco_route.tcl`) | **open**: the fifth try (new cells spread to 60% of a 5 um bin, new loads kept off 1.0's held drivers) cut the partition's global-route overflow from 10,691 to 2,726 and its detailed route converged to 86 markers in 12 passes (1.0's own route had 8,742 and 1,259 after two passes), all within 6 um of the pin edge of `u_ring/u_header_lo/u_ram`; rounds on the markers' nets and a try that keeps new cells 5 um off the macros are in the record. Not yet routed clean at either level | `runs/eco1_layout.rst` |
+| ECO route (`eco/eco_route.tcl`) | **open**: the fifth try (new cells spread to 60% of a 5 um bin and kept 5 um off the macros, new loads kept off 1.0's held drivers) cut the partition's global-route overflow from 10,691 to 183 and its detailed route to 4 markers after 12 passes (M3 spacing to a supply via beside abutting new cells); rounds on the markers' nets left 7 to 10. The top's detailed route had 10,801 and 3,953 violations after its first two passes. Neither level routes clean yet | `runs/eco1_layout.rst` |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
 | spare check (`scripts/check_spares.tcl`) | passes on trial placements, fails on both bad cases; not in CI | specification, Spare cells |
