@@ -338,6 +338,47 @@ bin's nearest point, left nearly the same share of crowded 2 um bins (63 at or a
 against 68, and 61 in 1.0's database) and lost 16.6 ps of setup on estimates (+10.6 to -6.0 ps); it was
 not kept.
 
+After the third round (``1r2`` and ``1r3`` ended with 7 markers each) the route step kept its database
+(``2_routed_markers.odb``). It was copied as the ECO variant's ``6_final.odb``, without the flow's final
+report and GDS steps, and signed off in part: ``signoff run signoff/dmc_capture_eco1.toml --only
+parasitics,slack,electrical,routing,frozen,equiv,goals -j 8`` (about 6 min)::
+
+    FAIL  frozen       7 of 8 items passed   (only: its pending row names no failure)
+    FAIL  parasitics   3 of 4 items passed   (only: its pending row names no failure)
+    FAIL  electrical   1 of 13 items passed
+          slew/func/SS: 1232 pins over; worst eco1_split_6/A 1.485 ns (at most 0.32)
+          capacitance/func/SS: 15 pins over; worst u_regs/g_counter[5].u_counter/count[0]/QN 69.62 fF
+    FAIL  slack        33 of 36 items passed
+          setup/func/SS: -1.2833 ns, u_regs/request_word[5] to u_regs/g_counter[4].u_counter/count[31];
+          399 of 10620 endpoints miss (TT -0.797, FF -0.543 ns)
+    FAIL  routing      6 of 7 items passed   (only: its pending row names no failure)
+    OPEN  equiv        5 of 6 items passed
+          registers: 5 of 5115 next states undecided, u_crc.partial_high[26], [7], partial_low[19], [24], [3]
+    FAIL  goals        1 of 4 items passed
+          cells_added: 3665 (at most 3400); nets_rerouted: 6297 (at most 6100); die_area_um2 not measured
+    figures: setup_slack_ns=-1.2833 hold_slack_ns=0.007284
+
+What passed: no start cell moved and the exceptions cover exactly the new flops, the renamed counters and
+the removed cells (frozen); every net is extracted (parasitics); the sign-off's own routing check found no
+open or short; every changed and new register is proved against the patched synthesis, and hold is +7.3 ps.
+The five undecided registers are CRC registers that the ECO does not touch; why their proof did not close
+here (it did on 1.0) was not looked into. drc, lvs, antenna, ir and the rest were not run.
+
+What failed is timing, and its cause is in the apply step. Its repair timed 1.0's nets with new pins on
+their old SPEF, which has none of the new wires, and the rest on placement estimates: it reported +10.6 ps
+of setup, where the extracted database has -1.28 ns. The worst path runs from ``request_word[5]`` through two
+held gates of 1.0 (``_23764_`` NAND3x1 at 31.7 fF, ``_25327_`` OR4x1 at 32.0 fF) to ``eco1_split_320``, a
+BUFx2 at the centroid of its 14 loads that drives 83 fF, then through new BUFx2 cells driving 64 fF. The
+buffers in front of new loads were placed at their loads, so each held driver of 1.0 drives a long wire to
+its buffer. The next try times every net with new pins on placement estimates in the apply step, puts each
+such buffer next to the held driver, and adds a repair stage on the routed database with the sign-off's
+extraction, before the final database is written.
+
+The ``cells_added`` figure counts the 320 renamed counter registers as added (and removed), which the
+specification's estimate left out; ``nets_rerouted`` counts 490 nets of 1.0 that the detailed router moved
+beside the 5,807 listed ones. Both goals stay as written until the estimate is revised before a signed-off
+run.
+
 The top's step 1 with the same rules, against 1.0's partition views (1,312 cone cells, 24 flops, 171 loads
 moved to 1.0's buffer trees, 135 split buffers, 710 spare cells; 2,200 cells added, 2,289 nets; setup
 +10.1 ps and hold +4.2 ps after repair on estimates): 45 of global-route overflow, 14,247 violations after

@@ -73,6 +73,7 @@ dmc_capture, ECO 1.1 try 2     detailed route     -        -        -     18,923
 dmc_capture, ECO 1.1 try 3     detailed route     -        -        -     10,691   -   -        eco1_layout.rst
 dmc_top, ECO 1.1 step 1        detailed route     -        -        -     1,724    -   -        eco1_layout.rst
 dmc_capture, ECO 1.1 try 5     detailed route     +15.7 e  -        +3.2e 2,726    86  -        eco1_layout.rst
+dmc_capture, try 5 + halo      sign-off, part     -1283.3  -227200  +7.3  183      7   -        eco1_layout.rst
 dmc_top, ECO 1.1 try 5         detailed route     +10.1 e  -        +4.2e 45       -   -        eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 

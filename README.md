@@ -33,9 +33,10 @@ not yet route clean, so neither ECO'd level has a database that the sign-off com
 | ECO levels' `lock`, `design`, `bench`, `coverage`, `mutants` | PASS at both levels (partition 29/30 and 19/20 mutants, top 27/30 and 19/20) | `runs/eco1_bench.rst` |
 | ECO plan (`eco/eco_plan.py`) | partition 352 changed and 15 new registers, top 160 and 24 | `runs/eco1_layout.rst` |
 | ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
-| ECO route (`eco/eco_route.tcl`) | **open**: the fifth try (new cells spread to 60% of a 5 um bin and kept 5 um off the macros, new loads kept off 1.0's held drivers) cut the partition's global-route overflow from 10,691 to 183 and its detailed route to 4 markers after 12 passes (M3 spacing to a supply via beside abutting new cells); rounds on the markers' nets left 7 to 10. The top's detailed route had 10,801 and 3,953 violations after its first two passes. Neither level routes clean yet | `runs/eco1_layout.rst` |
+| ECO route (`eco/eco_route.tcl`) | **open**: the fifth try (new cells spread to 60% of a 5 um bin and kept 5 um off the macros, new loads kept off 1.0's held drivers) cut the partition's global-route overflow from 10,691 to 183 and its detailed route to 4 markers after 12 passes (M3 spacing to a supply via beside abutting new cells); rounds on the markers' nets left 7. The top's detailed route had 10,801 and 3,953 violations after its first two passes. Neither level routes clean yet | `runs/eco1_layout.rst` |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
-| sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
+| partial sign-off of the partition's fifth-try database (7 router markers) | frozen, parasitics and the sign-off's routing check pass; every changed and new register proved (5 untouched CRC registers undecided); **setup -1.283 ns at SS, 1,232 slew and 15 capacitance pins over** (the apply step's repair timed 1.0's changed nets on their old SPEF); cells_added 3,665 and nets_rerouted 6,297 over their goals | `runs/eco1_layout.rst` |
+| full sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
 | spare check (`scripts/check_spares.tcl`) | passes on trial placements, fails on both bad cases; not in CI | specification, Spare cells |
 | continuous integration | `make ci` passes (18 min 1 s at 7b30bdb, fresh clone, empty HOME, beside two routing runs; later commits change the ECO apply script and records only) | `.ci/run` |
 
