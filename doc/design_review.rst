@@ -245,8 +245,10 @@ not been made yet, and each of them says so.
      - The run record of the ECO's layout, with the nets rerouted at each route step, and the ``frozen``
        figure ``nets_rerouted`` against its goal in the sign-off runs of ``dmc_capture_eco1`` and
        ``dmc_top_eco1``. Release 1.1 run, not yet made. The trials so far (``runs/eco1_layout.rst``) did not
-       route: the partition's step 1 stopped on ``DRT-1231`` once and later had 26,733 violations after the
-       detailed route's first pass, every other wire held.
+       route clean. The partition's step 1 stopped on ``DRT-1231`` twice, both times on
+       ``u_regs/line_reason[120]/SE``, in the detailed route's third pass; with that flop's nets routed
+       again from the start, its fifth try left 4 markers after 12 passes and rounds on their nets left 7.
+       That database's partial sign-off counted 6,297 nets rerouted, over the goal of 6,100.
    * - E2
      - A write of 0xFFFF_FFFD to ``LOOKUPS`` must load it, but the top's table registers keep only
        ``cfg_wdata[7:0]`` and the partition leaves ``cfg_wdata[30:16]`` unread. The patch therefore adds
