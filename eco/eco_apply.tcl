@@ -547,8 +547,9 @@ foreach net [$block getNets] {
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  # At its loads' centroid, past the bins' cap: spread like the cone cells, which had filled the bins by
+  # then, these buffers went up to 20 um from their loads (eco1_split_320, fifth try).
   set master [$buffer getMaster]
-  lassign [eco_spread $x $y [expr {double([$master getWidth]) * [$master getHeight]}]] x y
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   lappend split_buffers $buffer

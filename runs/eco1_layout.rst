@@ -379,6 +379,19 @@ specification's estimate left out; ``nets_rerouted`` counts 490 nets of 1.0 that
 beside the 5,807 listed ones. Both goals stay as written until the estimate is revised before a signed-off
 run.
 
+Two looks at the applied database after that run, both with ``estimate_parasitics -placement`` on every
+net (no SPEF), which the apply step does not do:
+
+- The fifth try's applied database reads -92.0 ps of setup and -10.8 ps of hold this way, where the apply
+  step reported +10.6 and +3.2 with 1.0's SPEF on 1.0's nets. So the apply step's own figures hid the
+  miss even before routing. ``eco1_split_320`` sat at (23, 77) um, about 20 um from its 14 loads (38 to
+  46, 41 to 72): the split buffers are placed after the cone cells, when the bins near their loads were
+  already at the cap. Its net was estimated at 12.8 fF of wire and extracted at about 75 fF.
+- The apply step now puts each such buffer at its loads' centroid, past the cap, and leaves it to the
+  detailed placer. An apply-only run (``ECO_APPLY_ONLY``) with that change: the buffer lands at (44, 67),
+  its net is estimated at 9.3 fF, and every net on estimates reads -38.0 ps of setup (``cfg_rdata[29]``)
+  and -10.8 ps of hold. The apply step itself still reports +10.1 ps. This version was not routed.
+
 The top's step 1 with the same rules, against 1.0's partition views (1,312 cone cells, 24 flops, 171 loads
 moved to 1.0's buffer trees, 135 split buffers, 710 spare cells; 2,200 cells added, 2,289 nets; setup
 +10.1 ps and hold +4.2 ps after repair on estimates): 45 of global-route overflow, 14,247 violations after
