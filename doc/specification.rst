@@ -1181,8 +1181,9 @@ new loads from slowing 1.0's paths:
 - A net that 1.0's repair split into a buffer tree (the partition's counter reset had 249 new loads) gives
   each new load the tree net whose driver lies nearest, as a new flop takes the nearest leaf of the clock
   tree.
-- A net of 1.0 that then still has three new loads or more drives them through one new buffer, so that the
-  new loads are a new net that the repair may size and buffer. Without it a read decode gate of 1.0 drove
+- A net of 1.0 that then still has three new loads or more drives them through one new buffer, placed at
+  its loads' centroid past the bins' cap, so that the new loads are a new net that the repair may size and
+  buffer. Without it a read decode gate of 1.0 drove
   17 loads at 389 ps of slew, and the read data missed setup by 42 ps on placement estimates.
 
 Routing
