@@ -37,7 +37,7 @@ not yet route clean, so neither ECO'd level has a database that the sign-off com
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | partial sign-off of the partition's fifth-try database (7 router markers) | frozen, parasitics and the sign-off's routing check pass; every changed and new register proved (5 untouched CRC registers undecided); **setup -1.283 ns at SS, 1,232 slew and 15 capacitance pins over** (the apply step's repair timed 1.0's changed nets on their old SPEF); cells_added 3,665 and nets_rerouted 6,297 over their goals | `runs/eco1_layout.rst` |
 | full sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
-| spare check (`scripts/check_spares.tcl`) | passes on trial placements, fails on both bad cases; not in CI | specification, Spare cells |
+| continuous integration | `make ci` passes (16 min 37 s at 87f99c2, fresh clone, empty HOME; also 18 min 1 s at 7b30bdb beside two routing runs; later commits change the ECO apply script and docs only) | `.ci/run` |
 | continuous integration | `make ci` passes (18 min 1 s at 7b30bdb, fresh clone, empty HOME, beside two routing runs; later commits change the ECO apply script and records only) | `.ci/run` |
 
 Release 1.0's status follows.
