@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -348,6 +349,15 @@ proc eco_spread {x y area} {
   set room($bx,$by) [expr {$room($bx,$by) - $area}]
   return [list $px $py $best_d]
 }
+# Each new cell keeps ECO_PAD_SITES free sites on each side (placement padding), and its bin counts
+# them. Abutting new cells gave the router pins it could not reach: in the top's fifth try 995 of the
+# 1,501 markers after two detailed passes lay over new cells, and the partition's last 7 markers sat
+# between abutting new cells beside a supply via.
+set eco_pad [expr {[info exists ::env(ECO_PAD_SITES)] ? $::env(ECO_PAD_SITES) : 1}]
+set eco_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc eco_padded_area {master} {
+  return [expr {double([$master getWidth] + 2 * $::eco_pad * $::eco_site_width) * [$master getHeight]}]
+}
 set spread_max 0
 set new_insts [concat $port_buffers [lmap pair $new_registers {lindex $pair 0}] $new_cells]
 set position [dict create]
@@ -388,7 +398,7 @@ for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
     set master [$inst getMaster]
     lassign [eco_spread [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] \
-      [expr {double([$master getWidth]) * [$master getHeight]}]] x y d
+      [eco_padded_area $master]] x y d
     set spread_max [expr {max($spread_max, $d)}]
     dict set position [$inst getName] [list $x $y]
   }
@@ -416,17 +426,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-proc eco_moved {block start_insts} {
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_insts $name]} continue
-    lassign [dict get $start_insts $name] master x y orient
-    if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y || [$inst getOrient] ne $orient} {
-      incr moved
-    }
-  }
-  return $moved
+if {$eco_pad > 0} {
+  set_placement_padding -instances [lmap inst $new_insts {sta::find_instance [$inst getName]}] \
+    -left $eco_pad -right $eco_pad
 }
 detailed_placement
 set moved [eco_moved $block $start_insts]
@@ -547,8 +549,17 @@ foreach net [$block getNets] {
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  # At its loads' centroid, past the bins' cap: spread like the cone cells, which had filled the bins by
-  # then, these buffers went up to 20 um from their loads (eco1_split_320, fifth try).
+  # Next to the held driver, past the bins' cap, so that the held cell drives only a short wire and the
+  # buffer, which the repair may size and follow with more buffers, drives the way to the new loads.
+  # Spread like the cone cells, these buffers went up to 20 um from their loads (eco1_split_320, fifth
+  # try); at their loads' centroid the held drivers drove the long wire, up to 1.485 ns of slew at the
+  # buffer's input (eco1_split_6, fifth try's routed database, which had them at their loads).
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [eco_center [$driver getInst]] x y
+  } elseif {[llength [$net getBTerms]]} {
+    lassign [eco_center [lindex [$net getBTerms] 0]] x y
+  }
   set master [$buffer getMaster]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
@@ -590,29 +601,35 @@ foreach net [$block getNets] {
     lappend untouch_nets $net
   }
 }
-# New nets are timed on placement estimates, the others keep the routed SPEF.
+# New nets and 1.0's nets whose pins changed are timed on placement estimates, the others keep 1.0's
+# extracted wires: every net is estimated, then a copy of 1.0's SPEF without the changed nets is read
+# (eco/spef_filter.py). Read whole at the start, the SPEF kept the changed nets' old wires, and the
+# repair judged them so: the fifth try's apply step read +10 ps where every net on estimates read -92 ps,
+# and its routed database missed setup by 1.283 ns.
 est::set_parasitics_src placement
-# The resizer stops with an error (RSZ-3006, ODB-0372) when a buffer would need a pin of a dont_touch
-# cell of 1.0 on a changed net. Such a move is refused and the repair goes on with the next command.
-# A net that the resizer cannot buffer before its loads (RSZ-3006) is set dont_touch and the command runs
-# again, up to ten times.
-proc eco_repair {args} {
-  for {set try 0} {$try < 10} {incr try} {
-    if {![catch {{*}$args} message]} return
-    set first [lindex [split $message \n] 0]
-    if {[regexp {RSZ-3006.* for net (\S+)} $first -> name]} {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isDoNotTouch]} {
-        utl::warn FLW 977 "eco_apply: [lindex $args 0] could not buffer $name, set dont_touch"
-        $net setDoNotTouch 1
-        lappend ::untouch_nets $net
-        continue
-      }
-    }
-    utl::warn FLW 975 "eco_apply: [lindex $args 0] stopped: $first"
-    return
-  }
+set changed_file [file rootname $::env(ECO_OUT_ODB)]_changed_nets.txt
+set file [open $changed_file w]
+set changed_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name]} continue
+  if {[dict get $start_nets $name] eq [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} continue
+  puts $file $name
+  incr changed_count
 }
+close $file
+set filtered_spef [file rootname $::env(ECO_OUT_ODB)]_unchanged.spef
+utl::info FLW 989 "eco_apply: $changed_count nets of 1.0 changed their pins; they and the new nets are timed on estimates"
+puts [exec python3 [file join [file dirname [info script]] spef_filter.py] --spef $::env(ECO_START_SPEF) \
+  --drop $changed_file --out $filtered_spef]
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $filtered_spef
+}
+file delete $filtered_spef
+report_worst_slack -max
+report_worst_slack -min
 eco_repair repair_design -slew_margin 10 -cap_margin 10
 # Timing repair keeps to the new nets: 1.0's nets with new pins are held too from here, since its
 # rebuffering stopped on them (RSZ-3006, a buffer before loads that include a held cell).
@@ -642,6 +659,16 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 
 # Repair cells go in like the others, with the start cells still locked
+if {$eco_pad > 0} {
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]] && ![string match spare_* [$inst getName]]} {
+      lappend padded $inst
+    }
+  }
+  set_placement_padding -instances [lmap inst $padded {sta::find_instance [$inst getName]}] \
+    -left $eco_pad -right $eco_pad
+}
 detailed_placement
 set moved [eco_moved $block $start_insts]
 if {$moved} {
