@@ -1181,10 +1181,18 @@ new loads from slowing 1.0's paths:
 - A net that 1.0's repair split into a buffer tree (the partition's counter reset had 249 new loads) gives
   each new load the tree net whose driver lies nearest, as a new flop takes the nearest leaf of the clock
   tree.
-- A net of 1.0 that then still has three new loads or more drives them through one new buffer, placed at
-  its loads' centroid past the bins' cap, so that the new loads are a new net that the repair may size and
-  buffer. Without it a read decode gate of 1.0 drove
-  17 loads at 389 ps of slew, and the read data missed setup by 42 ps on placement estimates.
+- A net of 1.0 that then still has three new loads or more drives them through one new buffer, placed next
+  to the held driver past the bins' cap, so that the held cell drives only a short wire and the new loads
+  are a new net that the repair may size and buffer. Without it a read decode gate of 1.0 drove 17 loads at
+  389 ps of slew, and the read data missed setup by 42 ps on placement estimates. Placed at their loads,
+  these buffers left the held drivers the long wire: up to 1.485 ns of slew at a buffer's input on the
+  fifth try's routed database.
+
+The apply step's repair times the new nets and 1.0's nets whose pins changed on placement estimates and
+every other net on 1.0's extracted wires (``eco/spef_filter.py`` leaves the changed nets out of 1.0's SPEF).
+With 1.0's whole SPEF, the changed nets kept their old wires in the repair's view: the fifth try's apply
+step read +10 ps of setup where every net on estimates read -92 ps, and its routed database missed by
+1.283 ns.
 
 Routing
 -------
@@ -1218,3 +1226,15 @@ review, E1), so the route is a ladder of steps, and each step starts again from 
 A whole-level reroute is not a step of this ECO. Step 3 is not written yet. The ECO's sign-off
 configurations hold ``cells_moved`` to 0, ``cells_added`` to the estimate above and ``nets_rerouted`` to
 step 2's estimate, the largest of the steps that are written.
+
+Repair on the routed database
+-----------------------------
+
+The apply step repairs on placement estimates, which cannot see how the held wires make the new ones
+detour. A stage of its own (``eco/eco_post.tcl``, ``make capture-eco1-post``, ``make top-eco1-post``) therefore
+reads the routed database with the SPEF of each corner that the sign-off command's extraction writes for it
+(``signoff run --only parasitics``), and repairs slew, capacitance, setup and hold on the ECO's own cells and
+nets alone: every cell and net of 1.0 and every spare stays dont_touch. New and resized cells are legalized
+with the other cells locked, and only the nets whose pins or cells changed are routed again, in an
+incremental route like the apply step's, with its rounds on the router's markers. The figures of this stage
+count in ``cells_added`` and ``nets_rerouted``.

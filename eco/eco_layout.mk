@@ -3,8 +3,9 @@
 # starts from the database that the one before it saved under ECO_LAYOUT_WORK.
 
 ECO_LAYOUT_WORK ?= build/$(ECO_NAME)/layout
-# Detailed-route passes of the ladder's first step (the router counts from 0)
-ECO_STEP1_PASSES ?= 1
+# Detailed-route passes of the ladder's first step (the router counts from 0). The partition's route
+# fell to 4 markers in its twelfth pass (fifth try), so step 1 gets sixteen before its rounds.
+ECO_STEP1_PASSES ?= 15
 # Share of a 5 um bin's row area that new cells may fill (eco/eco_apply.tcl, Placement). At the
 # partition, 70% left 5,973 of global-route overflow and 60% left 744, against 10,691 unspread.
 ECO_CAPTURE_DENSITY ?= 0.6
@@ -41,31 +42,64 @@ define eco_step
 		ECO_ROUTE_MARKERS_OUT=$(3)/route_markers$(4).txt $(6) > $(3)/step$(4).log 2>&1
 endef
 
+# Cells that the detailed router named (DRT-1231) in earlier runs of the same plan start the ladder's
+# list (eco/dmc_*_route_named.txt): the partition's step 1 stopped on u_regs/line_reason[120]/SE in its
+# third pass in two of the five tries (runs/eco1_layout.rst), and the top's on a flop of u_table.
 define eco_apply_route
 	printf '%-5s %8s %8s  %s\n' step nets minutes result > $(3)/route_steps.txt
-	: > $(3)/route_named.txt
+	cp $(5) $(3)/route_named.txt
 	$(call eco_step,$(1),$(2),$(3),1,0,ECO_ROUTE_PASSES=$(ECO_STEP1_PASSES) $(4)) || $(call eco_step,$(1),$(2),$(3),2,1,$(4)) || \
 		$(call eco_step,$(1),$(2),$(3),2b,2,$(4)) || $(call eco_step,$(1),$(2),$(3),2c,2b,$(4))
 	cat $(3)/route_steps.txt
 endef
 
-# The routed database becomes the flow's filled database of the ECO variant, and the flow's final
+# Repair on the routed database (eco/eco_post.tcl), timed on the sign-off command's extraction of it, in
+# ECO_POST_ROUNDS rounds, each on the database that the one before wrote. The sign-off configuration reads
+# the level's final database, so each round's input stands there while it is extracted; the finish step
+# below writes the real one over it.
+ECO_POST_ROUNDS ?= 2
+define eco_post
+	cp $(2)/2_routed.odb $(2)/3_post0.odb
+	: > $(2)/post_changes0.txt
+	for round in $$(seq 1 $(ECO_POST_ROUNDS)); do \
+		last=$$((round - 1)); \
+		cp $(2)/3_post$$last.odb $(3)/6_final.odb || exit 1; \
+		signoff run $(4) --only parasitics -j $(ECO_THREADS) --out $(2)/parasitics$$round > $(2)/parasitics$$round.log 2>&1 || \
+			{ tail -5 $(2)/parasitics$$round.log; exit 1; }; \
+		rm -f $(3)/6_final.odb; \
+		$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post$$round \
+			ECO_ROUTED_ODB=$(2)/3_post$$last.odb ECO_PARASITICS=$(2)/parasitics$$round/parasitics \
+			ECO_CELLS="$(2)/cells.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
+			ECO_NETS="$(2)/route_nets.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
+			ECO_POST_CHANGES=$(2)/post_changes$$round.txt DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+			ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb \
+			ECO_ROUTE_TABLE=$(2)/route_steps.txt ECO_ROUTE_DRC=$(2)/route_post$$round.drc \
+			ECO_ROUTE_NAMED=$(2)/route_named_post.txt > $(2)/post$$round.log 2>&1 || exit 1; \
+	done
+	cp $(2)/3_post$(ECO_POST_ROUNDS).odb $(2)/3_repaired.odb
+	cat $(2)/route_steps.txt
+endef
+
+# The repaired database becomes the flow's filled database of the ECO variant, and the flow's final
 # report and GDS steps write its 6_final files next to the patched synthesis.
 define eco_finish
-	cp $(2)/2_routed.odb $(3)/6_1_fill.odb
+	cp $(2)/3_repaired.odb $(3)/6_1_fill.odb
 	cp $(4)/6_1_fill.sdc $(3)/6_1_fill.sdc
 	cp $(4)/6_final.sdc $(3)/6_final.sdc
 	$(1) do-6_report do-gds
 endef
 
-.PHONY: capture-eco1 capture-eco1-plan capture-eco1-route capture-eco1-finish capture-eco1-views
-capture-eco1: capture-eco1-plan capture-eco1-route capture-eco1-finish
+.PHONY: capture-eco1 capture-eco1-plan capture-eco1-route capture-eco1-post capture-eco1-finish capture-eco1-views
+capture-eco1: capture-eco1-plan capture-eco1-route capture-eco1-post capture-eco1-finish
 
 capture-eco1-plan:
 	$(call eco_plan,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),)
 
 capture-eco1-route:
-	$(call eco_apply_route,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK),ECO_DENSITY=$(ECO_CAPTURE_DENSITY))
+	$(call eco_apply_route,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_BASE),$(ECO_CAPTURE_WORK),ECO_DENSITY=$(ECO_CAPTURE_DENSITY),eco/dmc_capture_route_named.txt)
+
+capture-eco1-post:
+	$(call eco_post,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),signoff/dmc_capture_eco1.toml)
 
 capture-eco1-finish:
 	$(call eco_finish,$(CAPTURE_ECO_FLOW),$(ECO_CAPTURE_WORK),$(CAPTURE_ECO_RESULTS),$(ECO_CAPTURE_BASE))
@@ -83,14 +117,17 @@ capture-eco1-views:
 # Top, against the ECO'd partition's views
 TOP_ECO_LAYOUT_FLOW = $(TOP_ECO_FLOW) CAPTURE_VIEWS=$(ECO_CAPTURE_VIEWS)
 
-.PHONY: top-eco1 top-eco1-plan top-eco1-route top-eco1-finish
-top-eco1: top-eco1-plan top-eco1-route top-eco1-finish
+.PHONY: top-eco1 top-eco1-plan top-eco1-route top-eco1-post top-eco1-finish
+top-eco1: top-eco1-plan top-eco1-route top-eco1-post top-eco1-finish
 
 top-eco1-plan:
 	$(call eco_plan,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),)
 
 top-eco1-route:
-	$(call eco_apply_route,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK),ECO_DENSITY=$(ECO_TOP_DENSITY))
+	$(call eco_apply_route,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_BASE),$(ECO_TOP_WORK),ECO_DENSITY=$(ECO_TOP_DENSITY),eco/dmc_top_route_named.txt)
+
+top-eco1-post:
+	$(call eco_post,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),signoff/dmc_top_eco1.toml)
 
 top-eco1-finish:
 	$(call eco_finish,$(TOP_ECO_LAYOUT_FLOW),$(ECO_TOP_WORK),$(TOP_ECO_RESULTS),$(ECO_TOP_BASE))

@@ -126,9 +126,11 @@ proc eco_markers {drc} {
 }
 set drc $::env(ECO_ROUTE_DRC)
 set start [clock seconds]
-# Every fourth pass writes its markers too (route_stepN.drc-ITER.rpt), to see where a slow tail sits.
+# Every fourth pass (ECO_ROUTE_REPORT_STEP) writes its markers too (route_stepN.drc-ITER.rpt), to see
+# where a slow tail sits.
+set report_step [expr {[info exists ::env(ECO_ROUTE_REPORT_STEP)] ? $::env(ECO_ROUTE_REPORT_STEP) : 4}]
 set status [catch {
-  detailed_route -output_drc $drc -droute_end_iter $passes -drc_report_iter_step 4 -verbose 1
+  detailed_route -output_drc $drc -droute_end_iter $passes -drc_report_iter_step $report_step -verbose 1
 } message]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 set markers 0
