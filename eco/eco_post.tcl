@@ -17,6 +17,19 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(DMC_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The nets that this stage changes are estimated with the platform's signal wire RC times ECO_WIRE_SCALE.
+# The ECO's nets detour round 1.0's held wires: on the sixth try's routed partition, the sign-off's
+# extraction of the 3,236 new nets came to 1.82 times their placement estimates in sum, and 2.11 times
+# for the 656 nets estimated above 5 fF (median 1.77, one in ten above 3.68). With the plain estimate,
+# a repair that read -57 ps before its reroute read -506 ps after it.
+set wire_scale [expr {[info exists ::env(ECO_WIRE_SCALE)] ? $::env(ECO_WIRE_SCALE) : 2.0}]
+foreach name $::env(CORNERS) {
+  set scene [sta::find_scene $name]
+  set r [expr {[est::wire_signal_resistance $scene] * $wire_scale}]
+  set c [expr {[est::wire_signal_capacitance $scene] * $wire_scale}]
+  est::set_h_wire_signal_rc_cmd $scene $r $c
+  est::set_v_wire_signal_rc_cmd $scene $r $c
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 # The flow's corners against the sign-off command's SPEF files

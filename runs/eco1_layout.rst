@@ -399,6 +399,44 @@ the first detailed pass, and 8,441 at 60% of the second. The first of its runs w
 memory (19 GB beside 1.0's rebuild and the partition's router), the second was stopped to free the
 machine. The top was not routed further in this session.
 
+Sixth try: changed nets on estimates, buffers at the held drivers, repair on the routed database
+-----------------------------------------------------------------------------------------------
+
+Three changes to the apply step came from the fifth try's timing miss (commit f472574):
+
+- The apply step times 1.0's nets whose pins changed on placement estimates, with the new nets. It
+  estimates every net, then reads a copy of 1.0's SPEF without the changed nets (``eco/spef_filter.py``:
+  2,550 of 26,832 nets left out, 15 more changed nets had no wires in 1.0). A probe on 1.0's database
+  showed why the old order failed: ``repair_design`` keeps the parasitics that ``read_spef`` gave a net, and
+  only ``estimate_parasitics -placement`` replaces them.
+- Each buffer in front of new loads (373 nets of 1.0 with three new loads or more) sits next to the held
+  driver, so that the held cell drives a short wire and the buffer, which the repair may size and follow
+  with more buffers, drives the way to its loads.
+- Each new cell keeps one free site on each side (placement padding), which its bin counts.
+
+Without the padding (the version of f472574's parent, run from a copy of the scripts; 8 threads):
+before the repair the apply step read +34.1 ps of setup and -35.8 ps of hold on this mixed view, after it
++10.1 and +2.3 ps; 3,344 cells added, 5,806 nets routed. The incremental global route ended with 99 of
+overflow, and the detailed route converged in eight passes::
+
+    step      nets  minutes  result
+    1         5806     36.0  0 markers
+
+with 10,889, 1,157, 836, 47, 5, 3, 3 and 0 violations, the first ECO database of this change to route
+clean. With the padding (6 threads, stopped after four passes to free the machine for the run below):
+global-route overflow 0, and 11,385, 1,131, 788 and 34 violations.
+
+The routed database read with the SPEF files of ``signoff run signoff/dmc_capture_eco1.toml --only
+parasitics`` (54 s) still missed setup by 1,001.6 ps (TNS -50.6 ns), with 552 pins over their slew or
+capacitance limit. The new nets came out much longer than their estimates: ``eco1_25863`` (NAND2x1)
+drives 9 loads over 50.7 um of half-perimeter, and its net was extracted at 55.9 fF, where the apply step
+had seen no slew miss on it. This is what the repair stage on the routed database is for
+(``eco/eco_post.tcl``, commit d96ae84): it reads those SPEF files, holds every cell and net of 1.0 and the
+spares, and repairs the ECO's own cells and nets. Its first repair on this database took setup to -57.4
+ps (TNS -0.106 ns; the changed nets on estimates again), hold stayed +1.7 ps (a path of 1.0 in
+``g_source``), adding 43 cells and resizing 291, and listed 775 nets to route again. Its detailed route
+went 8,836, 597, 421, ...
+
 Next
 ----
 
