@@ -258,7 +258,7 @@ ci:
 	signoff run signoff/dmc_top_eco1.toml --only mutants -j 8 --out $(CI_OUT)/top-eco1-mutants
 	signoff run signoff/dmc_capture_eco1.toml --only mutants -j 8 --out $(CI_OUT)/capture-eco1-mutants
 	$(MAKE) --no-print-directory -j 2 ci-top-eco1-coverage ci-capture-eco1-coverage
-	$(MAKE) --no-print-directory four-state four-state-cases view-cases
+	$(MAKE) --no-print-directory four-state four-state-cases view-cases linear-cones-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
 	$(MAKE) --no-print-directory capture-views-placed

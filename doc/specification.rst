@@ -1149,18 +1149,25 @@ The gates of the old cones that nothing reads any more are removed.
    * - buffers in front of new loads on nets of 1.0
      - 372
      - 135
-   * - cells added with repair (apply step, fifth try)
-     - 3,344
-     - 2,200
+   * - cells added with repair (apply step, sixth try)
+     - 3,364
+     - 2,187
+   * - changed registers renamed as in the patched netlist, which ``cells_added`` counts as added
+     - 320
+     - 124
+   * - cells that the repair on the routed database may add (two rounds, about a tenth of the new
+       nets)
+     - 400
+     - 250
    * - cells added, estimate and ``cells_added`` goal
-     - 3,400
-     - 2,300
+     - 4,100
+     - 2,600
    * - dead cells removed
      - 1,796
      - 488
-   * - nets whose pins change (route step 1, fifth try)
-     - 5,795
-     - 2,289
+   * - nets whose pins change (route step 1, sixth try)
+     - 5,829
+     - 2,288
 
 Placement and new loads
 -----------------------
@@ -1212,20 +1219,25 @@ review, E1), so the route is a ladder of steps, and each step starts again from 
    * - 1
      - nets whose pins changed, then up to three rounds in the same session on the nets that the
        detailed router's markers name
-     - 5,795, at most 6,000
-     - 2,289, at most 2,500
+     - 5,829, at most 6,000
+     - 2,288, at most 2,500
    * - 2
      - step 1, and every net of each cell that the router named (three rounds at most)
      - at most 6,100
      - at most 2,600
    * - 3
      - the changed nets alone, with every other net held as special wiring
-     - 5,795
-     - 2,289
+     - 5,829
+     - 2,288
+   * - repair
+     - the repair on the routed database (below): its new nets, and 1.0's nets beside the change that
+       the detailed router moves (490 at the partition in the fifth try)
+     - 700 more
+     - 300 more
 
 A whole-level reroute is not a step of this ECO. Step 3 is not written yet. The ECO's sign-off
 configurations hold ``cells_moved`` to 0, ``cells_added`` to the estimate above and ``nets_rerouted`` to
-step 2's estimate, the largest of the steps that are written.
+step 2's estimate with the repair's: 6,800 at the partition and 2,900 at the top.
 
 Repair on the routed database
 -----------------------------

@@ -67,7 +67,8 @@ ECO_SCRIPT_VARS = CAPTURE_RESULTS=$(CAPTURE_ECO_RESULTS) TOP_VARIANT=$(ECO_NAME)
 	SCAN_SHIFT_WORK=$(WORK_HOME)/scan_shift_$(ECO_NAME) SENSOR_IR_RUN=build/signoff/dmc_top_$(ECO_NAME)/ir \
 	FOUR_STATE_RTL=$(ECO_SOURCES)/rtl FOUR_STATE_BUILD=build/fourstate/$(ECO_NAME)
 
-CAPTURE_ECO_STEPS = capture-eco1-signoff capture-eco1-scan-chains capture-eco1-spares
+CAPTURE_ECO_STEPS = capture-eco1-signoff capture-eco1-scan-chains capture-eco1-spares capture-eco1-linear-cones \
+	linear-cones-cases
 ECO_SIGNOFF_STEPS = top-eco1-signoff top-eco1-scan-chains top-eco1-spares spares-cases top-check \
 	top-check-cases flat-timing clock-insertion loop-report flat-timing-cases clock-insertion-cases sensor-ir \
 	sensor-ir-cases scan-shift scan-shift-cases four-state four-state-cases
@@ -150,3 +151,22 @@ eco1-exceptions:
 		--renamed 'u_regs.g_counter[*].u_counter.count[*]*'
 	python3 eco/eco_frozen.py $(ECO_TOP_WORK)/cells.txt signoff/dmc_top_eco1.toml \
 		--renamed 'u_table.u_registers.counter[*]*'
+
+# Registers whose next state the sign-off command's equivalence check leaves undecided on the ECO'd
+# partition: five CRC registers, whose parity trees the patched synthesis built otherwise than 1.0's.
+# Their cones are proved equal as sums over GF(2) (eco/check_linear_cones.py); signoff/pending lists the
+# check with this as its stand-in. The bad cases change one cell, one leaf and one gate kind.
+LINEAR_CONE_REGISTERS = u_crc/partial_high[26] u_crc/partial_high[7] u_crc/partial_low[19] \
+	u_crc/partial_low[24] u_crc/partial_low[3]
+.PHONY: capture-eco1-linear-cones linear-cones-cases
+capture-eco1-linear-cones:
+	python3 eco/check_linear_cones.py --reference $(CAPTURE_ECO_RESULTS)/1_2_yosys.v \
+		--layout $(CAPTURE_ECO_RESULTS)/6_final.v $(foreach reg,$(LINEAR_CONE_REGISTERS),'$(reg)')
+
+linear-cones-cases:
+	python3 eco/check_linear_cones.py --reference tests/cases/linear_cones/reference.v \
+		--layout tests/cases/linear_cones/good.v r2 r0
+	for case in bad_constant bad_leaf bad_cell; do \
+		python3 eco/check_linear_cones.py --reference tests/cases/linear_cones/reference.v \
+			--layout tests/cases/linear_cones/$$case.v r2 r0; test $$? -eq 1 || exit 1; \
+	done

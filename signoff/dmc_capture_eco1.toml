@@ -1892,11 +1892,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 3400
+max = 4100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6100
+max = 6800
 
 # A counter that wraps again must fail the counter run
 [[fault]]
