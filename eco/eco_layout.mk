@@ -57,11 +57,13 @@ endef
 # ECO_POST_ROUNDS rounds, each on the database that the one before wrote. The sign-off configuration reads
 # the level's final database, so each round's input stands there while it is extracted; the finish step
 # below writes the real one over it.
+# ECO_POST_FIRST > 1 goes on from the rounds that an earlier call left.
 ECO_POST_ROUNDS ?= 2
+ECO_POST_FIRST ?= 1
 define eco_post
-	cp $(2)/2_routed.odb $(2)/3_post0.odb
-	: > $(2)/post_changes0.txt
-	for round in $$(seq 1 $(ECO_POST_ROUNDS)); do \
+	test $(ECO_POST_FIRST) -gt 1 || cp $(2)/2_routed.odb $(2)/3_post0.odb
+	test $(ECO_POST_FIRST) -gt 1 || : > $(2)/post_changes0.txt
+	for round in $$(seq $(ECO_POST_FIRST) $(ECO_POST_ROUNDS)); do \
 		last=$$((round - 1)); \
 		cp $(2)/3_post$$last.odb $(3)/6_final.odb || exit 1; \
 		signoff run $(4) --only parasitics -j $(ECO_THREADS) --out $(2)/parasitics$$round > $(2)/parasitics$$round.log 2>&1 || \

@@ -99,6 +99,22 @@ foreach inst [$block getInsts] {
     lappend untouch_insts $inst
   }
 }
+# A held cell that loads a new net stays open to the resizer, which otherwise cannot put a buffer before
+# it (RSZ-3006): the new nets into 1.0's registers (read data, counters) were left unbuffered. Any
+# resize of such a cell is undone after the repair, so no cell of 1.0 changes.
+set opened [dict create]
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $touchable [$inst getName]] || [string match spare_* [$inst getName]]} continue
+    if {[$inst isDoNotTouch] && [lsearch -exact $untouch_insts $inst] >= 0 && ![dict exists $opened [$inst getName]]} {
+      $inst setDoNotTouch 0
+      dict set opened [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+utl::info FLW 996 "eco_post: [dict size $opened] held cells that load new nets are open to buffering before them"
 set untouch_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $new_nets [$net getName]]} continue
@@ -123,6 +139,15 @@ eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -ski
   -skip_pin_swap -skip_gate_cloning
 source $::env(DMC_FLOW_SCRIPTS)/hold_cells.tcl
 eco_repair repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning
+set restored 0
+dict for {name master} $opened {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+utl::info FLW 997 "eco_post: $restored resizes of held cells undone"
 foreach inst $untouch_insts {
   $inst setDoNotTouch 0
 }
