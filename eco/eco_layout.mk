@@ -60,6 +60,10 @@ endef
 # ECO_POST_FIRST > 1 goes on from the rounds that an earlier call left.
 ECO_POST_ROUNDS ?= 2
 ECO_POST_FIRST ?= 1
+# Detailed-route passes of each round's reroute before the rounds on its markers' nets (the router's
+# default is 64, at about 2 min each once few markers are left). The seventh try's first round needed
+# ten: 8,960, 978, 677, 121, 82, 41, 37, 37, 1 and 0.
+ECO_POST_PASSES ?= 15
 define eco_post
 	test $(ECO_POST_FIRST) -gt 1 || cp $(2)/2_routed.odb $(2)/3_post0.odb
 	test $(ECO_POST_FIRST) -gt 1 || : > $(2)/post_changes0.txt
@@ -74,7 +78,7 @@ define eco_post
 			ECO_CELLS="$(2)/cells.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
 			ECO_NETS="$(2)/route_nets.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
 			ECO_POST_CHANGES=$(2)/post_changes$$round.txt DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-			ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb \
+			ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb ECO_ROUTE_PASSES=$(ECO_POST_PASSES) \
 			ECO_ROUTE_TABLE=$(2)/route_steps.txt ECO_ROUTE_DRC=$(2)/route_post$$round.drc \
 			ECO_ROUTE_NAMED=$(2)/route_named_post.txt > $(2)/post$$round.log 2>&1 || exit 1; \
 	done

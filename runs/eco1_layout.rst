@@ -435,18 +435,84 @@ had seen no slew miss on it. This is what the repair stage on the routed databas
 spares, and repairs the ECO's own cells and nets. Its first repair on this database took setup to -57.4
 ps (TNS -0.106 ns; the changed nets on estimates again), hold stayed +1.7 ps (a path of 1.0 in
 ``g_source``), adding 43 cells and resizing 291, and listed 775 nets to route again. Its detailed route
-went 8,836, 597, 421, ...
+went 8,836, 597, 421, 7, 2, 2 and 0 (27.2 min, 8 threads). ``signoff run ... --only
+parasitics,slack,electrical,routing`` on that database::
+
+    PASS  routing      6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   slew/func/SS: 341 pins over; worst eco1_28366/B 0.7537 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.50566 ns, u_regs/request_word[2] to u_regs/cfg_rdata[21];
+                       70 of 10620 endpoints miss (TT -0.222, FF -0.071 ns); hold +2.0 ps
+
+OpenROAD with the same SPEF files read the same -505.66 ps, so the stage's timing agrees with the
+sign-off's. The worst path runs through ``wire7260``, a buffer that the repair put after a new NAND2 to
+drive three loads 20 um away, whose net came out at 51.7 fF, and ends in a new AND2x4 that drives
+``cfg_rdata[21]``'s D pin 37 um away over 41.3 fF. The repair's new nets came out longer than their
+estimates again: over the 3,236 new nets of the clean step-1 route, the extracted wire capacitance was
+1.82 times the placement estimate in sum (median 1.28, 2.11 for the 656 nets estimated above 5 fF, one
+in ten above 3.68; ``eco1_net_09487``: 9.4 fF estimated, 55.9 fF extracted). The stage now estimates
+the nets it changes at twice the platform's wire RC (commit ab02ee0). The resizer also would not
+buffer a new net whose loads include a held cell of 1.0 (RSZ-3006), so the new nets into 1.0's
+registers, as the one into ``cfg_rdata[21]``, stayed as placed; the stage now opens those held loads to
+buffering and undoes any resize of them (commit 0bc0d19). A second round with both changes on that
+database (6 threads, scripts of 0bc0d19): 369 held loads opened, none resized; setup -505.7 ps before
+the repair and -199.3 ps after it on the doubled estimates, 86 cells added, 84 resized, 119 swapped in
+Vt, 320 nets to route again.
+
+The worst path after that round is the read path again: ``request_word[2]`` through twelve new cells
+to ``cfg_rdata[29]``, with 20 to 30 fF on four of its nets on the doubled estimates. The read mux's new
+cones are spread up to 45 um by the 60% cap, and the repair can only size and buffer them.
+
+
+The top, against 1.0's partition views
+--------------------------------------
+
+In the fifth try the top's detailed route did not converge: 1,501 of the markers after its fourth pass
+lay in one 40 x 40 um window of the centre column between the table's banks (x = 160 to 200 um,
+y = 120 to 140 um), 995 of them over new cells (AO21x1, OA211x2, OR3x1 most), and the third pass stalled.
+Nearly all 1,336 new cells sat in that window, filling its 10 um bins to the 60% cap beside 1.0's cells
+at 37 to 48%. New cells' pin density there was no higher than in the partition's routed try (99th
+percentile of pins in a 5 um bin 401 against 462), so the cap on area alone does not explain it. Three
+trials from this session's apply step (changed nets on estimates, buffers at the held drivers), each on
+6 threads with the cell that an earlier step named (``u_table/g_sweep[2].u_sweep/write_data[14]``) routed
+again from the start:
+
+============================= ============ =================== ================================
+trial                         largest      setup after the     detailed route, violations after
+                              spread       apply step's repair each pass
+============================= ============ =================== ================================
+50% cap                       56.3 um      +10.7 ps (est.)     stopped in pass 0 (to free the
+                                                               machine)
+50% cap, one free site each   78.0 um      +22.1 ps (est.),    9,154; stopped in pass 1
+side (padding)                             repair_design
+                                           stopped (RSZ-3006)
+45% cap and padding           111.8 um     -829.0 ps (est.)    11,778, 1,395, 1,001, 36 (four
+                                                               passes, 48.8 min): 36 markers
+============================= ============ =================== ================================
+
+With the 45% cap and the padding, the markers after the second pass were spread along the whole centre
+column (x = 160 to 200, y = 80 to 240 um, at most 152 in a 20 um window) instead of one window, and the
+route converged as 1.0's own did (10,696, 1,396, 886, 39, ... 0 in its eighth pass). The price is
+spread: the cells went up to 112 um from their centroids, and on estimates setup missed by 829 ps, which
+the repair on the routed database would have to recover. The resizer also refused to buffer 9 new nets
+whose loads include held cells of 1.0 (RSZ-3006), which the partition's repair stage meets too (below).
+The top was not routed further; its ECO waits for the partition's views.
 
 Next
 ----
 
-Every try so far held all 1.0 wires that the change did not touch, and the new nets could not find room
-between them. The ladder's second step is meant for this: it adds the nets that the router names and
-the other nets of their cells. So far it reads only the pins of ``DRT-1231``. The next try stops the
-first detailed route after a few passes, takes the nets of every violation marker in its report, 1.0's
-among them, with the other nets of their cells, and routes those again as well. That lets the wires
-around the change move, and counts them in ``nets_rerouted``, without a reroute of the whole level.
-The new cells could also take the sites of the removed ones first, where the old cones' wires were.
+The partition now routes clean with every other wire held, and its timing is the open item. The
+repair stage recovers most of each round's miss, but each reroute makes the new nets longer than the
+repair's view of them, and the read path's new cones are spread up to 45 um. In order:
+
+- Place the new cells by wirelength and timing instead of the nearest bin with room: global placement of
+  the new cells alone among the locked start cells (the placer's own density target instead of the 60%
+  cap), with the cone's last cell next to its held register.
+- Open held loads to buffering in the apply step too, as the repair stage does now (the top's apply step
+  set 9 new nets dont_touch on RSZ-3006).
+- Run as many repair rounds as converge, judged each time on the sign-off's extraction.
+- The top: the 45% cap with padding converged (36 markers after four passes); its timing needs the same
+  repair stage, against the ECO'd partition's views.
 
 What is not done
 ----------------
