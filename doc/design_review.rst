@@ -248,7 +248,10 @@ not been made yet, and each of them says so.
        route clean. The partition's step 1 stopped on ``DRT-1231`` twice, both times on
        ``u_regs/line_reason[120]/SE``, in the detailed route's third pass; with that flop's nets routed
        again from the start, its fifth try left 4 markers after 12 passes and rounds on their nets left 7.
-       That database's partial sign-off counted 6,297 nets rerouted, over the goal of 6,100.
+       That database's partial sign-off counted 6,297 nets rerouted, over the goal of 6,100. The sixth
+       try (changed nets timed on estimates, buffers at the held drivers) routed the partition's step 1
+       clean in 8 passes, and the repair stage's reroute of 775 nets was clean after 7; the flop named by
+       the earlier DRT-1231 now seeds the ladder's list (``eco/dmc_capture_route_named.txt``).
    * - E2
      - A write of 0xFFFF_FFFD to ``LOOKUPS`` must load it, but the top's table registers keep only
        ``cfg_wdata[7:0]`` and the partition leaves ``cfg_wdata[30:16]`` unread. The patch therefore adds

@@ -9,7 +9,10 @@ ECO_STEP1_PASSES ?= 15
 # Share of a 5 um bin's row area that new cells may fill (eco/eco_apply.tcl, Placement). At the
 # partition, 70% left 5,973 of global-route overflow and 60% left 744, against 10,691 unspread.
 ECO_CAPTURE_DENSITY ?= 0.6
-ECO_TOP_DENSITY ?= 0.6
+# At the top, 60% left the new cells in one 40 um window of the centre column, where the detailed route
+# stalled (fifth try); 45% with a free site beside each new cell spread them along the column, and the
+# route converged (11,778, 1,395, 1,001 and 36 violations after four passes).
+ECO_TOP_DENSITY ?= 0.45
 ECO_CAPTURE_BASE ?= $(WORK_HOME)/results/asap7/dmc_capture/base
 ECO_TOP_BASE ?= $(TOP_WORK_HOME)/results/asap7/dmc_top/base
 ECO_CAPTURE_WORK = $(abspath $(ECO_LAYOUT_WORK))/dmc_capture

@@ -464,6 +464,44 @@ to ``cfg_rdata[29]``, with 20 to 30 fF on four of its nets on the doubled estima
 cones are spread up to 45 um by the 60% cap, and the repair can only size and buffer them.
 
 
+Seventh try: ``make capture-eco1``, from a clean ECO folder
+-----------------------------------------------------------
+
+``make capture-eco1 NUM_CORES=8 ECO_THREADS=8`` at commit 1ae878d (scripts of d96ae84 and ab02ee0:
+padding, the route ladder seeded with ``line_reason[120]``, the repair stage with doubled estimates),
+from an empty ``build/eco1/layout``, on 1.0's rebuilt databases. Plan (8 min beside two other runs) and
+apply as before: 2,825 new cells placed (largest spread 45.3 um), 594 new loads moved to 52 trees of
+1.0, 381 buffers in front of new loads, 12 spare groups, 2,568 nets of 1.0 changed; setup +34.1 and hold
+-35.8 ps before the apply step's repair, +10.7 and +2.3 ps after it (estimates for the changed nets);
+3,364 cells added, 1,796 removed, 5,829 nets routed::
+
+    step      nets  minutes  result
+    1         5829     40.5  0 markers
+    post1      527     43.0  0 markers
+
+Global-route overflow 0; the detailed route went 11,385, 1,131, 788, 34, 13, 12, 12 and 0, the same
+counts as the 6-thread trial of that version. The repair stage's first round read -664.5 ps of setup
+(TNS -29.98 ns) and +1.0 ps of hold on the sign-off's extraction, and -248.6 ps (TNS -6.33 ns) after its
+repair on the doubled estimates: 96 cells added, 176 resized, 378 swapped in Vt, 527 nets to route
+again, 10 new nets left as they were on RSZ-3006. Its route went 8,960, 978, 677, 121, 82, 41, 37, 37, 1
+and 0 (the 37 sat in one spot of 5 x 10 um at x = 10 to 15, y = 55 to 65 um, where the read path's new
+cones and 1.0's input buffers fill the 5 um bins to 86 to 92%, above the 60% cap; why the cap did not
+hold there was not found).
+
+The round's session then stopped on a line of its own script: ``eco/eco_post.tcl`` had been changed on
+disk while the session ran (commit 0bc0d19), and OpenROAD reads its main script as it goes. The routed
+database (``3_post1.odb``) and the route table had been written before that line. The second round was
+started on it with ``make capture-eco1-post ECO_POST_FIRST=2`` at commit 46c4aba (0bc0d19's repair
+stage: held loads open to buffering), then ``make capture-eco1-finish``. Before its repair the second
+round read -315.9 ps (TNS -3.93 ns) and +1.5 ps of hold.
+
+The sixth try's database, repaired a second time by the same stage (0bc0d19) and routed clean (5,736,
+483, 319, 15, 1, 1 and 0), read with ``signoff run ... --only parasitics,slack,electrical``::
+
+    OPEN  electrical   slew/func/SS: 205 pins over; worst eco1_28366/B 0.6012 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.32192 ns, u_regs/request_word[2] to u_regs/cfg_rdata[21];
+                       28 of 10620 endpoints miss (5.228 ns in all); TT -0.091 ns; FF met; hold +2.0 ps
+
 The top, against 1.0's partition views
 --------------------------------------
 
@@ -517,11 +555,12 @@ repair's view of them, and the read path's new cones are spread up to 45 um. In 
 What is not done
 ----------------
 
-- No ECO'd database is routed clean, so none of the ECO levels' checks on a routed database counts yet,
-  and the partition's views, the top's final step, scan shift, flat timing and clock insertion were not
-  run on an ECO'd database.
-- The third try's renamed registers and its repair were not signed off.
+- The partition's ECO'd database misses setup at SS (the read path into ``cfg_rdata`` and the counters)
+  and the slew limit on new nets, so it is not signed off; the checks that its sign-off run failed are
+  listed in signoff/pending with their figures.
+- The partition's views were not written from an ECO'd database, and the top's ECO was not routed
+  against them; the top's trials above ran against 1.0's views and were stopped after four passes.
+- Scan shift, flat timing, clock insertion, the loop report and the drop at the sensor were not run on
+  ECO'd levels; no ``make signoff`` of release 1.1 was run, nor its release runs.
 - Step 3 of the ladder (the changed nets routed alone in a scratch session from the DEF) is not
-  written.
-- The [frozen] exceptions of the ECO configurations are not filled in (``make eco1-exceptions`` writes
-  them from a trial's cell lists), and their ``cells_added`` and ``nets_rerouted`` goals are not set.
+  written; no step needed it since the fifth try.

@@ -75,6 +75,12 @@ dmc_top, ECO 1.1 step 1        detailed route     -        -        -     1,724 
 dmc_capture, ECO 1.1 try 5     detailed route     +15.7 e  -        +3.2e 2,726    86  -        eco1_layout.rst
 dmc_capture, try 5 + halo      sign-off, part     -1283.3  -227200  +7.3  183      7   -        eco1_layout.rst
 dmc_top, ECO 1.1 try 5         detailed route     +10.1 e  -        +4.2e 45       -   -        eco1_layout.rst
+dmc_capture, ECO 1.1 try 6     detailed route     -1001.6  -50616   +1.7  99       0   -        eco1_layout.rst
+dmc_capture, try 6 repair 1    sign-off, part     -505.7   -12770   +2.0  80       0   -        eco1_layout.rst
+dmc_capture, try 6 repair 2    sign-off, part     -321.9   -5228    +2.0  -        0   -        eco1_layout.rst
+dmc_top, try 6, 45% and pads   detailed route     -829.0 e -        -8.7e 0        36  -        eco1_layout.rst
+dmc_capture, try 7 (make)      detailed route     -664.5   -29980   +1.0  0        0   -        eco1_layout.rst
+dmc_capture, try 7 repair 1    detailed route     -315.9   -3930    +1.5  -        0   -        eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
@@ -82,4 +88,7 @@ step, and the ``--release`` runs of both levels on its layouts pass (``closure_e
 The ECO rows of release 1.1 are trials on the eighth run's databases. The first try's slack leaves out
 3,691 open nets, and no ECO'd database is routed clean yet (``eco1_layout.rst``). The fifth try's slack
 figures (marked e) are the apply step's, on placement estimates for the new nets, before any route; its
-markers are those left after twelve detailed passes.
+markers are those left after twelve detailed passes. From the sixth try on, the slack of a routed ECO
+database is OpenROAD's or the sign-off's on the sign-off command's extraction (the two agreed to the
+picosecond on the sixth try's first repair); "repair N" is the database after the N-th round of the
+repair stage on the routed database.
