@@ -170,3 +170,11 @@ linear-cones-cases:
 		python3 eco/check_linear_cones.py --reference tests/cases/linear_cones/reference.v \
 			--layout tests/cases/linear_cones/$$case.v r2 r0; test $$? -eq 1 || exit 1; \
 	done
+
+# Picture of the ECO'd partition for the README and the ECO's record (eco/eco_image.tcl): its added
+# cells and spares highlighted on the final database
+.PHONY: eco1-images
+eco1-images:
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(CAPTURE_ECO_RESULTS)/6_final.odb IMAGE_FILE=doc/images/dmc_capture_eco1.png \
+		IMAGE_WIDTH=420 ECO_CELLS="$(wildcard $(ECO_CAPTURE_WORK)/cells.txt $(ECO_CAPTURE_WORK)/post_changes*.txt)" \
+		openroad -gui -no_init eco/eco_image.tcl

@@ -493,7 +493,39 @@ disk while the session ran (commit 0bc0d19), and OpenROAD reads its main script 
 database (``3_post1.odb``) and the route table had been written before that line. The second round was
 started on it with ``make capture-eco1-post ECO_POST_FIRST=2`` at commit 46c4aba (0bc0d19's repair
 stage: held loads open to buffering), then ``make capture-eco1-finish``. Before its repair the second
-round read -315.9 ps (TNS -3.93 ns) and +1.5 ps of hold.
+round read -315.9 ps (TNS -3.93 ns) and +1.5 ps of hold; it opened 369 held loads (none resized), read
+-190.0 ps on its doubled estimates after the repair, added 132 cells, resized 48, swapped 108 in Vt and
+routed 309 nets again (5,172, 955, 687, 222, 110, 94, 66, 66, 1, 1, 0)::
+
+    step      nets  minutes  result
+    1         5829     40.5  0 markers
+    post1      527     43.0  0 markers
+    post2      309     43.3  0 markers
+
+Then the project's checks of the ECO'd partition (all pass): ``make capture-eco1-scan-chains`` (5,115
+scan flops in 8 chains, 0 failures), ``capture-eco1-spares`` (12 groups, 120 cells, 10.15 um2, no point
+farther than 32.6 um from a whole group) and ``spares-cases``, ``capture-eco1-linear-cones`` (the five
+CRC registers proved as parity sums of 31 to 37 leaves) and ``linear-cones-cases``;
+``capture-eco1-views`` (2 min 28 s; the LEF equal to 1.0's). Then ``make capture-eco1-signoff
+ECO_THREADS=8`` (whole run, 9 min 23 s)::
+
+    PASS  lock, placement, grid, size, structure, parasitics, crossings, corners, frozen, design, lvs,
+          routing, macros, rtl, coverage, bench, exceptions, clocks, constrained, sdc, gatesim, power,
+          ir, mutants, goals (cells_added 3,912 of 4,100; nets_rerouted 6,601 of 6,800), faults
+    N/A   antenna (the kit has no antenna rules), rebuilt, levels
+    OPEN  slack        setup/func/SS: -0.11368 ns, u_regs/request_word[2] to u_regs/cfg_rdata[30];
+                       35 of 10620 endpoints miss, 2.291 ns in all; TT and FF met; hold +2.2 ps
+    OPEN  electrical   slew/func/SS: 53 pins over; worst eco1_25907/A2 0.7216 ns (at most 0.32)
+    OPEN  equiv        5 of 5115 registers undecided (the five CRC registers; pending 'tool:' row)
+    FAIL  drc          only its pending row, under which nothing failed (the deck's windows passed)
+    ERROR record       runs/signoff.csv has no row for dmc_capture_eco1
+    figures: cell_area_um2=4119.7 wire_length_um=2.7712e+05 power_mw=23.051 setup_slack_ns=-0.11368
+             hold_slack_ns=0.002198
+    SIGNOFF FAIL dmc_capture_eco1: 26 passed; failed: drc, record; open: equiv, slack, electrical
+
+The drc and goals pending rows were removed after this run (nothing failed under them), and a row for
+``record`` was added: no run of this level is signed off, so none is recorded. Setup went -664.5,
+-315.9 and -113.7 ps over the rounds; a third round was started on this database.
 
 The sixth try's database, repaired a second time by the same stage (0bc0d19) and routed clean (5,736,
 483, 319, 15, 1, 1 and 0), read with ``signoff run ... --only parasitics,slack,electrical``::
