@@ -1174,7 +1174,11 @@ Placement and new loads
 
 The new cells are placed with every start cell locked. Each starts at the centroid of the pins that it
 connects to and goes to the nearest bin of 5 um whose new and old cells then fill at most 60% of its row
-area (``ECO_CAPTURE_DENSITY``, ``ECO_TOP_DENSITY``); the detailed placer then legalizes it within its bin.
+area at the partition and 45% at the top (``ECO_CAPTURE_DENSITY``, ``ECO_TOP_DENSITY``), counting one free
+site on each side of every new cell, which the detailed placer keeps as padding when it legalizes the cell.
+At 60% and without the padding the top's new cells stayed in one 40 um window of its centre column, where
+the detailed route stalled; at 45% with the padding they spread along the column and the route converged
+(runs/eco1_layout.rst, the top).
 Left at their centroids, the partition's new cells filled the bins around its registers to 93%, where
 1.0's held wires left their nets no tracks: the incremental global route ended with 10,691 of overflow.
 With the cap at 70% it ended with 5,973 and at 60% with 744 (runs/eco1_layout.rst, fifth try). Bins

@@ -23,8 +23,12 @@ Release 1.0 stays the base: its sources, flow scripts and sign-off configuration
 layouts with 1.0's release checksums (`eco/base_1.0.md5`), applies the ECO at both levels and signs off
 the ECO'd levels (`signoff/dmc_capture_eco1.toml`, `signoff/dmc_top_eco1.toml`).
 
-**Release 1.1 is not signed off, and no `make signoff` of it has been run.** The ECO's layout step does
-not yet route clean, so neither ECO'd level has a database that the sign-off command could pass.
+**Release 1.1 is not signed off, and no `make signoff` of it has been run.** The partition's ECO now
+routes clean and its whole sign-off run passes every check but setup (-113.7 ps at SS), slew (53 pins)
+and the equivalence check's five undecided CRC registers (a `tool:` row, proved by the project's own
+check); the top's ECO has not been routed to the end. Figures below are from the seventh try (`make
+capture-eco1` at commit 1ae878d, its second repair round at 46c4aba, `runs/eco1_layout.rst`), unless
+another run is named.
 
 | item | state | source |
 |---|---|---|
@@ -32,13 +36,20 @@ not yet route clean, so neither ECO'd level has a database that the sign-off com
 | independent reading of the RTL patch and the test | no RTL fault; two test gaps found and closed | `runs/eco1_bench.rst` |
 | ECO levels' `lock`, `design`, `bench`, `coverage`, `mutants` | PASS at both levels (partition 29/30 and 19/20 mutants, top 27/30 and 19/20) | `runs/eco1_bench.rst` |
 | ECO plan (`eco/eco_plan.py`) | partition 352 changed and 15 new registers, top 160 and 24 | `runs/eco1_layout.rst` |
-| ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
-| ECO route (`eco/eco_route.tcl`) | **open**: the fifth try (new cells spread to 60% of a 5 um bin and kept 5 um off the macros, new loads kept off 1.0's held drivers) cut the partition's global-route overflow from 10,691 to 183 and its detailed route to 4 markers after 12 passes (M3 spacing to a supply via beside abutting new cells); rounds on the markers' nets left 7. The top's detailed route had 10,801 and 3,953 violations after its first two passes. Neither level routes clean yet | `runs/eco1_layout.rst` |
+| ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; changed nets of 1.0 timed on estimates; buffers in front of new loads at the held drivers; a free site beside each new cell; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
+| partition route (`eco/eco_route.tcl`) | **clean**: 5,829 nets, 0 markers after 8 detailed passes (40.5 min, 8 threads), every other wire held; then two rounds of the repair stage, each routed clean (527 and 309 nets) | `runs/eco1_layout.rst`, seventh try |
+| repair on the routed database (`eco/eco_post.tcl`) | each round repairs the ECO's own cells on the sign-off command's extraction; setup at SS -664.5, -315.9, -113.7 ps over the rounds (the fifth try's database, without it: -1,283 ps) | `runs/eco1_layout.rst` |
+| partition's whole sign-off run (`make capture-eco1-signoff`) | 26 checks pass (frozen, goals with cells_added 3,912 of 4,100 and nets_rerouted 6,601 of 6,800, lvs, the DRC deck, gatesim, rtl, mutants, faults, ir, clocks among them); **open: setup -113.7 ps at SS (35 endpoints, the read path into `cfg_rdata`), 53 pins over the slew limit, equiv's 5 undecided CRC registers** | `runs/eco1_layout.rst` |
+| project checks of the ECO'd partition | scan chains (5,115 flops, 8 chains), spares (12 groups, 120 cells, 10.15 um2, farthest point 32.6 um) with bad cases, linear-cone proof of the 5 CRC registers with bad cases, views (LEF equal to 1.0's): all pass | `runs/eco1_layout.rst` |
+| top route | **open**: with new cells capped at 45% and padded, its route against 1.0's partition views converged to 36 markers after four passes (stopped); at 60% it stalled in one window | `runs/eco1_layout.rst` |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
-| partial sign-off of the partition's fifth-try database (7 router markers) | frozen, parasitics and the sign-off's routing check pass; every changed and new register proved (5 untouched CRC registers undecided); **setup -1.283 ns at SS, 1,232 slew and 15 capacitance pins over** (the apply step's repair timed 1.0's changed nets on their old SPEF); cells_added 3,665 and nets_rerouted 6,297 over their goals | `runs/eco1_layout.rst` |
-| full sign-off of the ECO'd levels, project scripts on them, release runs | not run | |
-| continuous integration | `make ci` passes (16 min 37 s at 87f99c2, fresh clone, empty HOME; also 18 min 1 s at 7b30bdb beside two routing runs; later commits change the ECO apply script and docs only) | `.ci/run` |
-| continuous integration | `make ci` passes (18 min 1 s at 7b30bdb, fresh clone, empty HOME, beside two routing runs; later commits change the ECO apply script and records only) | `.ci/run` |
+| top's sign-off, project scripts on ECO'd levels (flat timing, clock insertion, loop report, sensor drop, scan shift, four-state), release runs | not run | |
+| continuous integration | `make ci` passes (17 min 2 s at 46c4aba, fresh clone, empty HOME; later commits change records, docs, the top's density default and the picture script) | `.ci/run` |
+
+The picture shows the ECO'd partition with the ECO's added cells in green and the spare cells in yellow
+(`make eco1-images`, on the seventh try's final database).
+
+![dmc_capture after the ECO](doc/images/dmc_capture_eco1.png)
 
 Release 1.0's status follows.
 
