@@ -47,7 +47,7 @@ another run is named.
 | continuous integration | `make ci` passes (17 min 2 s at 46c4aba, fresh clone, empty HOME; later commits change records, docs, the top's density default and the picture script) | `.ci/run` |
 
 The picture shows the ECO'd partition with the ECO's added cells in green and the spare cells in yellow
-(`make eco1-images`, on the seventh try's final database).
+(`eco/eco_image.tcl` as `make eco1-images` runs it, on the seventh try's database after its second repair round).
 
 ![dmc_capture after the ECO](doc/images/dmc_capture_eco1.png)
 
