@@ -151,7 +151,8 @@ levels, the four-state check, the partition's flow through placement with the fl
 scan-chain checks (each check of the project's own is also run on a bad input that it must
 refuse), and the sign-off command's early checks of the constraints at both levels, the top's
 against views of the placed partition. For release 1.1 it runs `lock`, `design`, `bench`, `mutants`
-and `coverage` of the ECO configurations on the patched sources, and `lock` and `bench` of 1.0's.
+and `coverage` of the ECO configurations on the patched sources, `lock` and `bench` of 1.0's, and the bad
+cases of the linear-cone proof.
 `make signoff-base` builds both levels of 1.0 to GDS, runs the sign-off command on each and then every
 check of the project's own. `make signoff` does the same for release 1.1 (see above). Plain `make` builds both
 levels and collects their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC)
@@ -171,7 +172,10 @@ in `build/handoff/`. Other targets:
 | `make scan-shift`, `four-state`, `sensor-ir` | scan shift through every chain, the four-state run, the drop at the sensor |
 | `make capture-signoff`, `top-signoff` | the sign-off command's whole run of one level |
 | `make eco-sources` | the patched sources of release 1.1 in `build/eco1/src` |
-| `make capture-eco1`, `top-eco1` | the ECO of one level on 1.0's routed database (plan, apply and route, final files) |
+| `make capture-eco1`, `top-eco1` | the ECO of one level on 1.0's routed database (plan, apply and route, repair rounds on the routed database, final files) |
+| `make capture-eco1-post`, `top-eco1-post` | the repair rounds alone (`ECO_POST_ROUNDS`, `ECO_POST_FIRST` to go on from earlier rounds) |
+| `make capture-eco1-linear-cones`, `linear-cones-cases` | the parity-sum proof of the five CRC registers that the sign-off's equivalence check leaves undecided, and its bad cases |
+| `make eco1-images` | the picture of the ECO'd partition |
 | `make base-checksums` | 1.0's rebuilt layouts against its release checksums |
 | `tb/run_bench.sh` | the bench outside the sign-off command |
 
