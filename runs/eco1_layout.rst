@@ -525,7 +525,25 @@ ECO_THREADS=8`` (whole run, 9 min 23 s)::
 
 The drc and goals pending rows were removed after this run (nothing failed under them), and a row for
 ``record`` was added: no run of this level is signed off, so none is recorded. Setup went -664.5,
--315.9 and -113.7 ps over the rounds; a third round was started on this database.
+-315.9 and -113.7 ps over the rounds.
+
+A third round on that database (``make capture-eco1-post ECO_POST_FIRST=3 ECO_POST_ROUNDS=3``, then
+``capture-eco1-finish`` and ``capture-eco1-signoff``, commit c98da7c's scripts): -113.7 ps before its
+repair, -232.0 ps after it on the doubled estimates (19 cells added, 30 resized, 125 swapped in Vt), 75
+nets routed again (4,063, 679, 488, 167, 92, 56, 46, 26, 17, 17, 0; 37.2 min). Its sign-off run::
+
+    OPEN  slack        setup/func/SS: -0.13692 ns, u_regs/request_word[0] to u_regs/cfg_rdata[7];
+                       34 of 10620 endpoints miss, 2.917 ns in all; hold +2.2 ps
+    OPEN  electrical   slew/func/SS: 52 pins over; worst eco1_25907/A2 0.731 ns
+    OPEN  equiv, record (their pending rows)
+    goals: cells_added 3,931, nets_rerouted 6,639, cells_moved 0
+    SIGNOFF OPEN dmc_capture_eco1 (not signed off): 27 passed; open: equiv, slack, electrical, record
+
+So the third round lost 23 ps: on a database whose nets are already extracted, the doubled estimate of
+the nets it touches made the repair see -232 ps and change paths that were near their real slack. The
+best figure stays the second round's (-113.7 ps), which ``ECO_POST_ROUNDS = 2`` makes; the build now
+holds the third round's database. Rounds after the first need the estimate's factor taken from each
+round's own extraction, not the first route's.
 
 The sixth try's database, repaired a second time by the same stage (0bc0d19) and routed clean (5,736,
 483, 319, 15, 1, 1 and 0), read with ``signoff run ... --only parasitics,slack,electrical``::
@@ -566,7 +584,10 @@ route converged as 1.0's own did (10,696, 1,396, 886, 39, ... 0 in its eighth pa
 spread: the cells went up to 112 um from their centroids, and on estimates setup missed by 829 ps, which
 the repair on the routed database would have to recover. The resizer also refused to buffer 9 new nets
 whose loads include held cells of 1.0 (RSZ-3006), which the partition's repair stage meets too (below).
-The top was not routed further; its ECO waits for the partition's views.
+With the 45% cap as the default, ``make top-eco1-plan top-eco1-route`` was started against the ECO'd
+partition's views (6 threads, commit 6ebd470): the same placement (2,718 cells added, -829.0 ps of setup
+on estimates) and the same 11,778 violations after the first pass as against 1.0's views; it was stopped
+in its second pass to give the partition's last repair round the machine. The top was not routed further.
 
 Next
 ----

@@ -81,6 +81,8 @@ dmc_capture, try 6 repair 2    sign-off, part     -321.9   -5228    +2.0  -     
 dmc_top, try 6, 45% and pads   detailed route     -829.0 e -        -8.7e 0        36  -        eco1_layout.rst
 dmc_capture, try 7 (make)      detailed route     -664.5   -29980   +1.0  0        0   -        eco1_layout.rst
 dmc_capture, try 7 repair 1    detailed route     -315.9   -3930    +1.5  -        0   -        eco1_layout.rst
+dmc_capture, try 7 repair 2    sign-off, FAIL     -113.7   -2291    +2.2  -        0   4119.7   eco1_layout.rst
+dmc_capture, try 7 repair 3    sign-off, OPEN     -136.9   -2917    +2.2  -        0   4123.6   eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
@@ -91,4 +93,6 @@ figures (marked e) are the apply step's, on placement estimates for the new nets
 markers are those left after twelve detailed passes. From the sixth try on, the slack of a routed ECO
 database is OpenROAD's or the sign-off's on the sign-off command's extraction (the two agreed to the
 picosecond on the sixth try's first repair); "repair N" is the database after the N-th round of the
-repair stage on the routed database.
+repair stage on the routed database. The seventh try's second round failed its sign-off run only on
+checks that are administrative (a drc pending row under which nothing failed, and no record row) besides
+its open rows; its third round gave SIGNOFF OPEN.

@@ -38,7 +38,7 @@ another run is named.
 | ECO plan (`eco/eco_plan.py`) | partition 352 changed and 15 new registers, top 160 and 24 | `runs/eco1_layout.rst` |
 | ECO apply and placement (`eco/eco_apply.tcl`) | no start cell moved; changed nets of 1.0 timed on estimates; buffers in front of new loads at the held drivers; a free site beside each new cell; 12 spare groups in the partition, 71 at the top | `runs/eco1_layout.rst` |
 | partition route (`eco/eco_route.tcl`) | **clean**: 5,829 nets, 0 markers after 8 detailed passes (40.5 min, 8 threads), every other wire held; then two rounds of the repair stage, each routed clean (527 and 309 nets) | `runs/eco1_layout.rst`, seventh try |
-| repair on the routed database (`eco/eco_post.tcl`) | each round repairs the ECO's own cells on the sign-off command's extraction; setup at SS -664.5, -315.9, -113.7 ps over the rounds (the fifth try's database, without it: -1,283 ps) | `runs/eco1_layout.rst` |
+| repair on the routed database (`eco/eco_post.tcl`) | each round repairs the ECO's own cells on the sign-off command's extraction; setup at SS -664.5, -315.9, -113.7 ps over the rounds (the fifth try's database, without it: -1,283 ps); a third round lost 23 ps (-136.9 ps, SIGNOFF OPEN, 27 checks passed), so two rounds stay the default | `runs/eco1_layout.rst` |
 | partition's whole sign-off run (`make capture-eco1-signoff`) | 26 checks pass (frozen, goals with cells_added 3,912 of 4,100 and nets_rerouted 6,601 of 6,800, lvs, the DRC deck, gatesim, rtl, mutants, faults, ir, clocks among them); **open: setup -113.7 ps at SS (35 endpoints, the read path into `cfg_rdata`), 53 pins over the slew limit, equiv's 5 undecided CRC registers** | `runs/eco1_layout.rst` |
 | project checks of the ECO'd partition | scan chains (5,115 flops, 8 chains), spares (12 groups, 120 cells, 10.15 um2, farthest point 32.6 um) with bad cases, linear-cone proof of the 5 CRC registers with bad cases, views (LEF equal to 1.0's): all pass | `runs/eco1_layout.rst` |
 | top route | **open**: with new cells capped at 45% and padded, its route against 1.0's partition views converged to 36 markers after four passes (stopped); at 60% it stalled in one window | `runs/eco1_layout.rst` |
