@@ -24,9 +24,10 @@ layouts with 1.0's release checksums (`eco/base_1.0.md5`), applies the ECO at bo
 the ECO'd levels (`signoff/dmc_capture_eco1.toml`, `signoff/dmc_top_eco1.toml`).
 
 **Release 1.1 is not signed off, and no `make signoff` of it has been run.** The partition's ECO now
-routes clean and its whole sign-off run passes every check but setup (-113.7 ps at SS), slew (53 pins)
-and the equivalence check's five undecided CRC registers (a `tool:` row, proved by the project's own
-check); the top's ECO has not been routed to the end. Figures below are from the seventh try (`make
+routes clean and its whole sign-off run passes every check but setup (-113.7 ps at SS), slew (53 pins),
+the equivalence check's five undecided CRC registers (a `tool:` row, proved by the project's own check)
+and the record of a signed-off run, which it cannot have yet; the top's ECO has not been routed to the
+end. Figures below are from the seventh try (`make
 capture-eco1` at commit 1ae878d, its second repair round at 46c4aba, `runs/eco1_layout.rst`), unless
 another run is named.
 
