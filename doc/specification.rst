@@ -1253,4 +1253,9 @@ reads the routed database with the SPEF of each corner that the sign-off command
 nets alone: every cell and net of 1.0 and every spare stays dont_touch. New and resized cells are legalized
 with the other cells locked, and only the nets whose pins or cells changed are routed again, in an
 incremental route like the apply step's, with its rounds on the router's markers. The figures of this stage
-count in ``cells_added`` and ``nets_rerouted``.
+count in ``cells_added`` and ``nets_rerouted``. The nets that a round changes are estimated at twice the
+platform's wire RC (``ECO_WIRE_SCALE``): the new nets of the partition's first clean route were extracted at
+1.82 times their placement estimates in sum. A held cell of 1.0 that loads a new net is opened to buffering
+before it, and any resize of it is undone. Two rounds are the default (``ECO_POST_ROUNDS``); on the
+partition they took setup at SS from -664.5 to -113.7 ps, and a third lost 23 ps (runs/eco1_layout.rst,
+seventh try).
