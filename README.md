@@ -45,7 +45,7 @@ another run is named.
 | top route | **open**: with new cells capped at 45% and padded, its route against 1.0's partition views converged to 36 markers after four passes (stopped); at 60% it stalled in one window | `runs/eco1_layout.rst` |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | top's sign-off, project scripts on ECO'd levels (flat timing, clock insertion, loop report, sensor drop, scan shift, four-state), release runs | not run | |
-| continuous integration | `make ci` passes (17 min 2 s at 46c4aba, fresh clone, empty HOME; later commits change records, docs, the top's density default and the picture script) | `.ci/run` |
+| continuous integration | `make ci` passes (17 min 5 s at aaefe19, fresh clone, empty HOME; also 17 min 2 s at 46c4aba; the commit after aaefe19 changes the specification only) | `.ci/run` |
 
 The picture shows the ECO'd partition with the ECO's added cells in green and the spare cells in yellow
 (`eco/eco_image.tcl` as `make eco1-images` runs it, on the seventh try's database after its second repair round).
