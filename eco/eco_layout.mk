@@ -60,7 +60,9 @@ endef
 # ECO_POST_ROUNDS rounds, each on the database that the one before wrote. The sign-off configuration reads
 # the level's final database, so each round's input stands there while it is extracted; the finish step
 # below writes the real one over it.
-# ECO_POST_FIRST > 1 goes on from the rounds that an earlier call left.
+# ECO_POST_FIRST > 1 goes on from the rounds that an earlier call left. Before each round,
+# eco/eco_wire_factor.tcl measures the factor of its wire estimate on the nets that the step before it
+# routed, in a session of its own.
 ECO_POST_ROUNDS ?= 2
 ECO_POST_FIRST ?= 1
 # Detailed-route passes of each round's reroute before the rounds on its markers' nets (the router's
@@ -76,12 +78,16 @@ define eco_post
 		signoff run $(4) --only parasitics -j $(ECO_THREADS) --out $(2)/parasitics$$round > $(2)/parasitics$$round.log 2>&1 || \
 			{ tail -5 $(2)/parasitics$$round.log; exit 1; }; \
 		rm -f $(3)/6_final.odb; \
+		$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_wire_factor.tcl RUN_LOG_NAME_STEM=6_eco_factor$$round \
+			ECO_ROUTED_ODB=$(2)/3_post$$last.odb ECO_PARASITICS=$(2)/parasitics$$round/parasitics \
+			ECO_FACTOR_NETS=$$(test $$round -eq 1 && echo $(2)/route_nets.txt || echo $(2)/post_changes$$last.txt) \
+			ECO_FACTOR_OUT=$(2)/wire_factor$$round.txt > $(2)/factor$$round.log 2>&1 || { tail -5 $(2)/factor$$round.log; exit 1; }; \
 		$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_post.tcl RUN_LOG_NAME_STEM=6_eco_post$$round \
 			ECO_ROUTED_ODB=$(2)/3_post$$last.odb ECO_PARASITICS=$(2)/parasitics$$round/parasitics \
 			ECO_CELLS="$(2)/cells.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
 			ECO_NETS="$(2)/route_nets.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
 			ECO_POST_CHANGES=$(2)/post_changes$$round.txt DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-			ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb ECO_ROUTE_PASSES=$(ECO_POST_PASSES) \
+			ECO_WIRE_FACTOR_FILE=$(2)/wire_factor$$round.txt ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb ECO_ROUTE_PASSES=$(ECO_POST_PASSES) \
 			ECO_ROUTE_TABLE=$(2)/route_steps.txt ECO_ROUTE_DRC=$(2)/route_post$$round.drc \
 			ECO_ROUTE_NAMED=$(2)/route_named_post.txt > $(2)/post$$round.log 2>&1 || exit 1; \
 	done
