@@ -589,6 +589,24 @@ foreach inst [$block getInsts] {
     lappend untouch_insts $inst
   }
 }
+# A held cell that loads a new net stays open to the resizer, which otherwise cannot put a buffer before
+# it (RSZ-3006) and sets the net dont_touch: at the top ten new nets were left so, among them the new
+# register access_data[10]'s output at 512 ps of slew on the worst path (-829 ps on estimates). Any resize
+# of such a cell is undone after the repair, so no cell of 1.0 changes (as in eco/eco_post.tcl).
+set opened [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $start_nets [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![$iterm isInputSignal] || [dict exists $touchable $name] || [string match spare_* $name]} continue
+    if {[$inst isDoNotTouch] && ![dict exists $opened $name] && [lsearch -exact $untouch_insts $inst] >= 0} {
+      $inst setDoNotTouch 0
+      dict set opened $name [[$inst getMaster] getName]
+    }
+  }
+}
+utl::info FLW 949 "eco_apply: [dict size $opened] held cells that load new nets are open to buffering before them"
 # A net of 1.0 that the change gave new pins stays open to the repair, which may buffer its new loads.
 set untouch_nets {}
 foreach net [$block getNets] {
@@ -641,11 +659,25 @@ foreach net [$block getNets] {
   }
 }
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-# Buffer removal, pin swaps and clones would connect new pins to held nets of 1.0 (ODB-0373).
-eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
-  -skip_pin_swap -skip_gate_cloning
+# Buffer removal, pin swaps and clones would connect new pins to held nets of 1.0 (ODB-0373). The
+# resizer's setup repair ends on its last move, not its best, and a second call goes on from there
+# (ECO_SETUP_PASSES, as in eco/eco_post.tcl).
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 2}]
+for {set pass 0} {$pass < $setup_passes} {incr pass} {
+  eco_repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning
+}
 source $::env(DMC_FLOW_SCRIPTS)/hold_cells.tcl
 eco_repair repair_timing -hold -hold_margin 5
+set restored 0
+dict for {name master} $opened {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+utl::info FLW 957 "eco_apply: $restored resizes of held cells undone"
 foreach inst $untouch_insts {
   $inst setDoNotTouch 0
 }
