@@ -69,6 +69,10 @@ ECO_POST_FIRST ?= 1
 # default is 64, at about 2 min each once few markers are left). The seventh try's first round needed
 # ten: 8,960, 978, 677, 121, 82, 41, 37, 37, 1 and 0.
 ECO_POST_PASSES ?= 15
+# Sweeps that move the ECO's cells on failing paths to their nets' centres (eco/eco_post.tcl). Off: on the
+# partition's second-round database the moves read -10 ps on estimates and -368 ps once routed, since
+# the moved cells' nets detoured and a split buffer's 25 loads spread (runs/eco1_layout.rst).
+ECO_RELOCATE_SWEEPS ?= 0
 define eco_post
 	test $(ECO_POST_FIRST) -gt 1 || cp $(2)/2_routed.odb $(2)/3_post0.odb
 	test $(ECO_POST_FIRST) -gt 1 || : > $(2)/post_changes0.txt
@@ -87,7 +91,7 @@ define eco_post
 			ECO_CELLS="$(2)/cells.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
 			ECO_NETS="$(2)/route_nets.txt $$(seq -f '$(2)/post_changes%g.txt' 0 $$last)" \
 			ECO_POST_CHANGES=$(2)/post_changes$$round.txt DMC_FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
-			ECO_WIRE_FACTOR_FILE=$(2)/wire_factor$$round.txt ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb ECO_ROUTE_PASSES=$(ECO_POST_PASSES) \
+			ECO_WIRE_FACTOR_FILE=$(2)/wire_factor$$round.txt ECO_RELOCATE_SWEEPS=$(ECO_RELOCATE_SWEEPS) ECO_ROUTE_STEP=post$$round ECO_ROUTE_OUT=$(2)/3_post$$round.odb ECO_ROUTE_PASSES=$(ECO_POST_PASSES) \
 			ECO_ROUTE_TABLE=$(2)/route_steps.txt ECO_ROUTE_DRC=$(2)/route_post$$round.drc \
 			ECO_ROUTE_NAMED=$(2)/route_named_post.txt > $(2)/post$$round.log 2>&1 || exit 1; \
 	done
