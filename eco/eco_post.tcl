@@ -194,6 +194,9 @@ while {$found} {
   }
 }
 utl::info FLW 941 "eco_post: [llength $collapsed] buffers of the ECO that drove on from another one's only load removed"
+# New nets over the slew limit get a buffer halfway, and new loads of 1.0's nets over it go behind a new
+# buffer (eco/eco_slew_buffers.tcl)
+source [file join [file dirname [info script]] eco_slew_buffers.tcl]
 
 # Cells of the ECO on failing paths move to their nets
 # The apply step places each new cell at the centroid of the pins it meets and then moves it to the
@@ -209,7 +212,10 @@ proc eco_inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-set relocate_sweeps [expr {[info exists ::env(ECO_RELOCATE_SWEEPS)] ? $::env(ECO_RELOCATE_SWEEPS) : 5}]
+# Off by default: on the partition's second-round database five sweeps moved 201 cells, and the round read
+# -10 ps on estimates but -368 ps once routed, since the moved cells' nets detoured round the held wires
+# and a split buffer's 25 loads spread apart; at the top a round with them gained 59 ps (-954 to -895 ps).
+set relocate_sweeps [expr {[info exists ::env(ECO_RELOCATE_SWEEPS)] ? $::env(ECO_RELOCATE_SWEEPS) : 0}]
 set relocated [dict create]
 if {$relocate_sweeps > 0} {
   set critical {}
