@@ -147,8 +147,29 @@ close $table
 # again along their guides, in this session (ECO_ROUTE_ROUNDS, three at most by default). A plain detailed
 # route costs about 2 min per 10,000 cells, far less than a new step from 1.0's database.
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+# From the second round on, the other nets of the cells on the markers' nets (ten pins at most) lose
+# their wires too: a marker between a new net and a supply rail stayed through a round that routed the
+# net alone along the same guides (the partition's third repair round, 22.6 min).
 for {set round 1} {!$status && $markers && $round <= $rounds} {incr round} {
   set again 0
+  if {$round > 1} {
+    set wider $marker_nets
+    foreach name $marker_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK} || [$other_net isSpecial]} continue
+          if {[llength [$other_net getITerms]] + [llength [$other_net getBTerms]] > 10} continue
+          # a net without guides would be left open by the detailed router
+          if {![llength [$other_net getGuides]]} continue
+          lappend wider [$other_net getName]
+        }
+      }
+    }
+    set marker_nets [lsort -unique $wider]
+  }
   foreach name $marker_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
