@@ -1203,7 +1203,9 @@ The apply step's repair times the new nets and 1.0's nets whose pins changed on 
 every other net on 1.0's extracted wires (``eco/spef_filter.py`` leaves the changed nets out of 1.0's SPEF).
 With 1.0's whole SPEF, the changed nets kept their old wires in the repair's view: the fifth try's apply
 step read +10 ps of setup where every net on estimates read -92 ps, and its routed database missed by
-1.283 ns.
+1.283 ns. A held cell of 1.0 that loads a new net is open to buffering before it (any resize of it is
+undone), and the setup repair is called twice, as in the repair on the routed database below: on the top's
+plan this took the apply step from -829 to -460 ps on estimates, for 317 more cells.
 
 Routing
 -------
@@ -1253,9 +1255,17 @@ reads the routed database with the SPEF of each corner that the sign-off command
 nets alone: every cell and net of 1.0 and every spare stays dont_touch. New and resized cells are legalized
 with the other cells locked, and only the nets whose pins or cells changed are routed again, in an
 incremental route like the apply step's, with its rounds on the router's markers. The figures of this stage
-count in ``cells_added`` and ``nets_rerouted``. The nets that a round changes are estimated at twice the
-platform's wire RC (``ECO_WIRE_SCALE``): the new nets of the partition's first clean route were extracted at
-1.82 times their placement estimates in sum. A held cell of 1.0 that loads a new net is opened to buffering
-before it, and any resize of it is undone. Two rounds are the default (``ECO_POST_ROUNDS``); on the
-partition they took setup at SS from -664.5 to -113.7 ps, and a third lost 23 ps (runs/eco1_layout.rst,
-seventh try).
+count in ``cells_added`` and ``nets_rerouted``. The nets that a round changes are estimated at the
+platform's wire RC times a factor that a session of its own (``eco/eco_wire_factor.tcl``) measures before
+the round: the extracted wire capacitance at SS of the nets that the step before it routed, over their
+placement estimate, in sum (1.82 for the partition's first clean route, 1.34 and 1.45 for its first two
+repair rounds, 1.17 for the top's first route). Before its repair a round removes the ECO's buffers that
+only carry on another ECO buffer's sole load over a short hop (the rounds had built chains of up to
+eleven), buffers new nets whose extracted routes leave a load over the slew limit halfway, and puts the
+new loads of a net of 1.0 over the limit behind a buffer next to its held driver
+(``eco/eco_slew_buffers.tcl``). A held cell of 1.0 that loads a new net is opened to buffering before it,
+and any resize of it is undone. The setup repair is called twice, since it ends on its last move rather
+than its best. Moving the ECO's cells on failing paths to their nets' centres is in the stage but off
+(``ECO_RELOCATE_SWEEPS``): on the partition it read -10 ps on estimates and -368 ps once routed. Two rounds
+are the default (``ECO_POST_ROUNDS``); on the partition the seventh try's rounds took setup at SS from
+-664.5 to -113.7 ps (runs/eco1_layout.rst, seventh and eighth tries).
