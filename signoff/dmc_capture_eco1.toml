@@ -69,6 +69,9 @@ reason = "the bus is word addressed"
 [frozen]
 start = "build/flow/results/asap7/dmc_capture/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# Exceptions, written by make eco1-exceptions (eco/eco_frozen.py) from the apply step's cell list: the
+# 15 new registers u_regs/request_data[30:16] (new sinks of the clock tree), the counter registers,
+# which take the patched netlist's names, and the dead gates that the ECO removed.
 except = [
   "u_regs.request_data[16]$_DFF_P_",
   "u_regs.request_data[17]$_DFF_P_",
