@@ -83,6 +83,13 @@ dmc_capture, try 7 (make)      detailed route     -664.5   -29980   +1.0  0     
 dmc_capture, try 7 repair 1    detailed route     -315.9   -3930    +1.5  -        0   -        eco1_layout.rst
 dmc_capture, try 7 repair 2    sign-off, FAIL     -113.7   -2291    +2.2  -        0   4119.7   eco1_layout.rst
 dmc_capture, try 7 repair 3    sign-off, OPEN     -136.9   -2917    +2.2  -        0   4123.6   eco1_layout.rst
+dmc_capture, try 8 r3, moves   sign-off, part     -368.3   -6608    +2.1  -        0   -        eco1_layout.rst
+dmc_capture, try 8 r3, trial   sign-off, part     -83.7    -1520    +2.5  -        0   -        eco1_layout.rst
+dmc_capture, try 8 repair 3    sign-off, OPEN     -81.4    -1404    +2.3  -        0   4123.3   eco1_layout.rst
+dmc_top, try 8 step 1          detailed route     -954.5   -83923   -1.4  -        0   -        eco1_layout.rst
+dmc_top, try 8 repair 1        detailed route     -895.1   -57302   -1.6  -        0   -        eco1_layout.rst
+dmc_top, try 8 repair 2        detailed route     -618.1   -31526   -1.8  -        0   -        eco1_layout.rst
+dmc_top, try 8 repair 3        sign-off, part     -606.1   -19040   -0.4  -        0   -        eco1_layout.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
@@ -95,4 +102,7 @@ database is OpenROAD's or the sign-off's on the sign-off command's extraction (t
 picosecond on the sixth try's first repair); "repair N" is the database after the N-th round of the
 repair stage on the routed database. The seventh try's second round failed its sign-off run only on
 checks that are administrative (a drc pending row under which nothing failed, and no record row) besides
-its open rows; its third round gave SIGNOFF OPEN.
+its open rows; its third round gave SIGNOFF OPEN. In the eighth try, "r3, moves" and "r3, trial" are third
+rounds from the seventh try's second-round database that were not kept (the moves of failing cells, and
+a trial without them with one setup pass); "repair 3" is the kept third round. The top's rows are read
+by the repair stage on the sign-off command's extraction, the last by the sign-off run itself.
