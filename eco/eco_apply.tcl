@@ -359,6 +359,7 @@ proc eco_padded_area {master} {
   return [expr {double([$master getWidth] + 2 * $::eco_pad * $::eco_site_width) * [$master getHeight]}]
 }
 set spread_max 0
+array set eco_room_start [array get eco_room]
 set new_insts [concat $port_buffers [lmap pair $new_registers {lindex $pair 0}] $new_cells]
 set position [dict create]
 set pending $new_insts
@@ -408,6 +409,70 @@ for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
 if {[llength $pending]} {
   utl::error FLW 969 "eco_apply: [llength $pending] new cells reach no placed pin"
 }
+# With ECO_PLACE_SWEEPS > 0 the cones are placed together before they are spread: starting from the
+# positions above, each new cell goes that many times, in turn, to the mean of its nets' centres (each
+# net's other pins, start cells fixed; nets of more than 40 pins left out), which approaches the placement
+# of least squared wire length; then every cell is spread again from there into the bins, with the bins'
+# room as it was before the first pass. Off by default, since no route has been run with it: on the
+# partition's plan, ten sweeps (apply only, commit of this option) cut the new nets' half-perimeter after
+# legalization from 53,679 to 41,389 um, with the largest spread 51.3 um instead of 45.3 um.
+set place_sweeps [expr {[info exists ::env(ECO_PLACE_SWEEPS)] ? $::env(ECO_PLACE_SWEEPS) : 0}]
+if {$place_sweeps > 0} {
+  array unset eco_room
+  array set eco_room [array get eco_room_start]
+  set pos $position
+  set by_name [dict create]
+  foreach inst $new_insts { dict set by_name [$inst getName] $inst }
+  for {set sweep 0} {$sweep < $place_sweeps} {incr sweep} {
+    set travel 0.0
+    foreach inst $new_insts {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getITerms]] > 40} continue
+        set nx {}
+        set ny {}
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          set name [$other_inst getName]
+          if {[dict exists $pos $name]} {
+            lassign [dict get $pos $name] x y
+          } elseif {[dict exists $start_insts $name]} {
+            lassign [eco_center $other_inst] x y
+          } else continue
+          lappend nx $x
+          lappend ny $y
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [eco_center $bterm] x y
+          lappend nx $x
+          lappend ny $y
+        }
+        if {![llength $nx]} continue
+        lappend xs [expr {[tcl::mathop::+ {*}$nx] / double([llength $nx])}]
+        lappend ys [expr {[tcl::mathop::+ {*}$ny] / double([llength $ny])}]
+      }
+      if {![llength $xs]} continue
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      lassign [dict get $pos [$inst getName]] ox oy
+      set travel [expr {$travel + abs($x - $ox) + abs($y - $oy)}]
+      dict set pos [$inst getName] [list $x $y]
+    }
+    utl::info FLW 903 [format "eco_apply: placement sweep %d moved the new cells by %.1f um in all" $sweep [expr {$travel / $dbu}]]
+  }
+  set spread_max 0
+  set position [dict create]
+  foreach inst $new_insts {
+    lassign [dict get $pos [$inst getName]] x y
+    lassign [eco_spread $x $y [eco_padded_area [$inst getMaster]]] px py d
+    set spread_max [expr {max($spread_max, $d)}]
+    dict set position [$inst getName] [list $px $py]
+  }
+}
 set core [$block getCoreArea]
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
@@ -441,6 +506,17 @@ foreach inst $new_insts {
   lassign [eco_center $inst] new_x new_y
   set displacement [expr {max($displacement, abs($new_x - $x) + abs($new_y - $y))}]
 }
+# Half-perimeter of the new nets after legalization, to judge the placement before any route
+set hpwl 0.0
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] { lassign [eco_center [$iterm getInst]] x y; lappend xs $x; lappend ys $y }
+  if {[llength $xs] < 2} continue
+  set hpwl [expr {$hpwl + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+utl::info FLW 904 [format "eco_apply: new nets' half-perimeter %.1f um in all" [expr {$hpwl / $dbu}]]
 utl::info FLW 971 [format "eco_apply: %d new cells placed (bins of %.1f um to %.0f%%), largest spread from the centroid %.1f um, largest legalization move %.1f um" \
   [llength $new_insts] [expr {double($eco_bin) / $dbu}] [expr {100 * $eco_density}] [expr {double($spread_max) / $dbu}] \
   [expr {double($displacement) / $dbu}]]

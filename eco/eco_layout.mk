@@ -13,6 +13,9 @@ ECO_CAPTURE_DENSITY ?= 0.6
 # stalled (fifth try); 45% with a free site beside each new cell spread them along the column, and the
 # route converged (11,778, 1,395, 1,001 and 36 violations after four passes).
 ECO_TOP_DENSITY ?= 0.45
+# Sweeps that place the new cones together before they are spread (eco/eco_apply.tcl). Off until a
+# route has been run with them.
+ECO_PLACE_SWEEPS ?= 0
 ECO_CAPTURE_BASE ?= $(WORK_HOME)/results/asap7/dmc_capture/base
 ECO_TOP_BASE ?= $(TOP_WORK_HOME)/results/asap7/dmc_top/base
 ECO_CAPTURE_WORK = $(abspath $(ECO_LAYOUT_WORK))/dmc_capture
@@ -42,7 +45,7 @@ define eco_step
 		ECO_ROUTE_STEP=$(4) ECO_ROUTE_OUT=$(3)/2_routed.odb ECO_ROUTE_TABLE=$(3)/route_steps.txt \
 		ECO_ROUTE_DRC=$(3)/route_step$(4).drc ECO_ROUTE_NAMED=$(3)/route_named.txt \
 		ECO_ROUTE_CELLS=$(3)/route_named.txt ECO_ROUTE_MARKER_NETS=$(3)/route_markers$(5).txt \
-		ECO_ROUTE_MARKERS_OUT=$(3)/route_markers$(4).txt $(6) > $(3)/step$(4).log 2>&1
+		ECO_ROUTE_MARKERS_OUT=$(3)/route_markers$(4).txt ECO_PLACE_SWEEPS=$(ECO_PLACE_SWEEPS) $(6) > $(3)/step$(4).log 2>&1
 endef
 
 # Cells that the detailed router named (DRT-1231) in earlier runs of the same plan start the ladder's
