@@ -48,7 +48,7 @@ b994664 and three repair rounds at d166351, e0dd1da and a4da0cd), unless another
 | top's repair rounds | **open**: setup at SS -954.5, -895.1, -618.1, -606.1 ps (65 endpoints, the counters' saturating incrementers); slew 1 pin (0.3227 ns); hold -0.4 ps at FF on `scan_in[16]`; frozen passes with its exceptions, routing passes; goals fail (3,205 cells added of 2,600, 4,124 nets rerouted of 2,900) | `runs/eco1_layout.rst` |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | top's sign-off, project scripts on ECO'd levels (flat timing, clock insertion, loop report, sensor drop, scan shift, four-state), release runs | not run | |
-| continuous integration | `make ci` passes (17 min 26 s at a2f4caa, fresh clone, empty HOME; also 17 min 30 s at a51e18d) | `.ci/run` |
+| continuous integration | `make ci` passes (17 min 37 s at 23ee914, fresh clone, empty HOME; also 17 min 26 s at a2f4caa and 17 min 30 s at a51e18d) | `.ci/run` |
 
 The picture shows the ECO'd partition with the ECO's added cells in green and the spare cells in yellow
 (`eco/eco_image.tcl` as `make eco1-images` runs it, on the eighth try's database after the third repair round).
