@@ -413,9 +413,10 @@ if {[llength $pending]} {
 # positions above, each new cell goes that many times, in turn, to the mean of its nets' centres (each
 # net's other pins, start cells fixed; nets of more than 40 pins left out), which approaches the placement
 # of least squared wire length; then every cell is spread again from there into the bins, with the bins'
-# room as it was before the first pass. Off by default, since no route has been run with it: on the
-# partition's plan, ten sweeps (apply only, commit of this option) cut the new nets' half-perimeter after
-# legalization from 53,679 to 41,389 um, with the largest spread 51.3 um instead of 45.3 um.
+# room as it was before the first pass. On the partition's plan ten sweeps cut the new nets'
+# half-perimeter after legalization from 53,679 to 41,389 um (largest spread 51.3 um instead of 45.3 um),
+# and the routed step 1 missed setup by 254.3 ps at SS instead of 664.5 ps; make passes ten
+# (eco/eco_layout.mk), the script alone none.
 set place_sweeps [expr {[info exists ::env(ECO_PLACE_SWEEPS)] ? $::env(ECO_PLACE_SWEEPS) : 0}]
 if {$place_sweeps > 0} {
   array unset eco_room

@@ -13,9 +13,12 @@ ECO_CAPTURE_DENSITY ?= 0.6
 # stalled (fifth try); 45% with a free site beside each new cell spread them along the column, and the
 # route converged (11,778, 1,395, 1,001 and 36 violations after four passes).
 ECO_TOP_DENSITY ?= 0.45
-# Sweeps that place the new cones together before they are spread (eco/eco_apply.tcl). Off until a
-# route has been run with them.
-ECO_PLACE_SWEEPS ?= 0
+# Sweeps that place the new cones together before they are spread (eco/eco_apply.tcl). On the
+# partition, ten sweeps cut the new nets' half-perimeter by 23%, step 1 routed clean in 5 passes (31.9
+# min, against 8 and 40.5 min), and its database missed setup by 254.3 ps at SS on the sign-off's
+# extraction, against 664.5 ps without them (runs/eco1_layout.rst, eighth try). No repair round has been
+# run after them yet.
+ECO_PLACE_SWEEPS ?= 10
 ECO_CAPTURE_BASE ?= $(WORK_HOME)/results/asap7/dmc_capture/base
 ECO_TOP_BASE ?= $(TOP_WORK_HOME)/results/asap7/dmc_top/base
 ECO_CAPTURE_WORK = $(abspath $(ECO_LAYOUT_WORK))/dmc_capture

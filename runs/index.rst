@@ -86,6 +86,7 @@ dmc_capture, try 7 repair 3    sign-off, OPEN     -136.9   -2917    +2.2  -     
 dmc_capture, try 8 r3, moves   sign-off, part     -368.3   -6608    +2.1  -        0   -        eco1_layout.rst
 dmc_capture, try 8 r3, trial   sign-off, part     -83.7    -1520    +2.5  -        0   -        eco1_layout.rst
 dmc_capture, try 8 repair 3    sign-off, OPEN     -81.4    -1404    +2.3  -        0   4123.3   eco1_layout.rst
+dmc_capture, try 8, sweeps     sign-off, part     -254.3   -4015    +2.2  0        0   -        eco1_layout.rst
 dmc_top, try 8 step 1          detailed route     -954.5   -83923   -1.4  -        0   -        eco1_layout.rst
 dmc_top, try 8 repair 1        detailed route     -895.1   -57302   -1.6  -        0   -        eco1_layout.rst
 dmc_top, try 8 repair 2        detailed route     -618.1   -31526   -1.8  -        0   -        eco1_layout.rst
@@ -106,3 +107,4 @@ its open rows; its third round gave SIGNOFF OPEN. In the eighth try, "r3, moves"
 rounds from the seventh try's second-round database that were not kept (the moves of failing cells, and
 a trial without them with one setup pass); "repair 3" is the kept third round. The top's rows are read
 by the repair stage on the sign-off command's extraction, the last by the sign-off run itself.
+"sweeps" is step 1 alone with the apply step's placement sweeps, before any repair round.
