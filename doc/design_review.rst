@@ -252,7 +252,7 @@ not been made yet, and each of them says so.
        try (changed nets timed on estimates, buffers at the held drivers) routed the partition's step 1
        clean in 8 passes, and the repair stage's reroute of 775 nets was clean after 7; the flop named by
        the earlier DRT-1231 now seeds the ladder's list (``eco/dmc_capture_route_named.txt``).
-       In the eighth try the top's step 1 routed 2,819 nets clean in 15 passes against the ECO'd
+       In the eighth try the top's step 1 routed 2,819 nets clean in 7 passes against the ECO'd
        partition's views, and its three repair rounds (1,754, 704 and 179 nets) and the partition's third
        (140 nets) were clean too. The top's sign-off run with ``--only frozen,goals,routing`` counted
        4,124 nets rerouted against its goal of 2,900, and 3,205 cells added against 2,600; the goals

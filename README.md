@@ -44,7 +44,7 @@ b994664 and three repair rounds at d166351, e0dd1da and a4da0cd), unless another
 | repair on the routed database (`eco/eco_post.tcl`) | each round repairs the ECO's own cells on the sign-off command's extraction, with a wire factor measured on the last route (`eco/eco_wire_factor.tcl`), the ECO's buffer chains collapsed, buffers on new nets over the slew limit (`eco/eco_slew_buffers.tcl`) and two setup passes; partition setup at SS -664.5, -315.9, -113.7 (seventh try), -81.4 ps (third round, 140 nets, 0 markers); moving failing cells to their nets was tried and lost (-368.3 ps), so it is off | `runs/eco1_layout.rst` |
 | partition's whole sign-off run (`make capture-eco1-signoff`, third round) | SIGNOFF OPEN, 27 checks pass (frozen, goals with cells_added 3,926 of 4,100 and nets_rerouted 6,641 of 6,800, lvs, the DRC deck, routing, gatesim, rtl, mutants, faults, ir, clocks among them); **open: setup -81.4 ps at SS (29 endpoints, the read path into `cfg_rdata`; hold +2.3 ps), 5 pins over the slew limit (0.336 ns), equiv's 5 undecided CRC registers, record** | `runs/eco1_layout.rst` |
 | project checks of the ECO'd partition | scan chains (5,115 flops, 8 chains), spares (12 groups, 120 cells, 10.15 um2, farthest point 32.6 um) with bad cases, linear-cone proof of the 5 CRC registers with bad cases, views (LEF equal to 1.0's): all pass, on the seventh try's second-round database and again on the third round's | `runs/eco1_layout.rst` |
-| top route | **clean**: step 1 routed 2,819 nets to 0 markers in 15 passes (43.8 min, 8 threads) against the ECO'd partition's views; three repair rounds routed 1,754, 704 and 179 nets, each clean | `runs/eco1_layout.rst`, eighth try |
+| top route | **clean**: step 1 routed 2,819 nets to 0 markers in 7 passes (43.8 min, 8 threads) against the ECO'd partition's views; three repair rounds routed 1,754, 704 and 179 nets, each clean | `runs/eco1_layout.rst`, eighth try |
 | top's repair rounds | **open**: setup at SS -954.5, -895.1, -618.1, -606.1 ps (65 endpoints, the counters' saturating incrementers); slew 1 pin (0.3227 ns); hold -0.4 ps at FF on `scan_in[16]`; frozen passes with its exceptions, routing passes; goals fail (3,205 cells added of 2,600, 4,124 nets rerouted of 2,900) | `runs/eco1_layout.rst` |
 | placement of the new cones (`ECO_PLACE_SWEEPS`, now make's default) | step 1 with ten sweeps: new nets' half-perimeter -23%, routed clean in 5 passes (31.9 min), setup -254.3 ps at SS against -664.5 ps without them; no repair round run after it, and the build's databases were made without it | `runs/eco1_layout.rst`, eighth try |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
