@@ -46,7 +46,7 @@ b994664 and three repair rounds at d166351, e0dd1da and a4da0cd), unless another
 | project checks of the ECO'd partition | scan chains (5,115 flops, 8 chains), spares (12 groups, 120 cells, 10.15 um2, farthest point 32.6 um) with bad cases, linear-cone proof of the 5 CRC registers with bad cases, views (LEF equal to 1.0's): all pass, on the seventh try's second-round database and again on the third round's | `runs/eco1_layout.rst` |
 | top route | **clean**: step 1 routed 2,819 nets to 0 markers in 7 passes (43.8 min, 8 threads) against the ECO'd partition's views; three repair rounds routed 1,754, 704 and 179 nets, each clean | `runs/eco1_layout.rst`, eighth try |
 | top's repair rounds | **open**: setup at SS -954.5, -895.1, -618.1, -606.1 ps (65 endpoints, the counters' saturating incrementers); slew 1 pin (0.3227 ns); hold -0.4 ps at FF on `scan_in[16]`; frozen passes with its exceptions, routing passes; goals fail (3,205 cells added of 2,600, 4,124 nets rerouted of 2,900) | `runs/eco1_layout.rst` |
-| placement of the new cones (`ECO_PLACE_SWEEPS`, now make's default) | step 1 with ten sweeps: new nets' half-perimeter -23%, routed clean in 5 passes (31.9 min), setup -254.3 ps at SS against -664.5 ps without them; no repair round run after it, and the build's databases were made without it | `runs/eco1_layout.rst`, eighth try |
+| placement of the new cones (`ECO_PLACE_SWEEPS`, now make's default) | step 1 with ten sweeps: new nets' half-perimeter -23%, routed clean in 5 passes (31.9 min), setup -254.3 ps at SS against -664.5 ps without them; at the top (apply only) half-perimeter -27%, -374.5 ps on estimates against -460.0 ps, 2,656 cells added against 3,035; no repair round run after it, and the build's databases were made without it | `runs/eco1_layout.rst`, eighth try |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | top's sign-off, project scripts on ECO'd levels (flat timing, clock insertion, loop report, sensor drop, scan shift, four-state), release runs | not run | |
 | continuous integration | `make ci` passes (17 min 37 s at 23ee914, fresh clone, empty HOME; also 17 min 26 s at a2f4caa and 17 min 30 s at a51e18d) | `.ci/run` |
