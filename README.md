@@ -49,7 +49,7 @@ b994664 and three repair rounds at d166351, e0dd1da and a4da0cd), unless another
 | placement of the new cones (`ECO_PLACE_SWEEPS`, now make's default) | step 1 with ten sweeps: new nets' half-perimeter -23%, routed clean in 5 passes (31.9 min), setup -254.3 ps at SS against -664.5 ps without them; at the top (apply only) half-perimeter -27%, -374.5 ps on estimates against -460.0 ps, 2,656 cells added against 3,035; no repair round run after it, and the build's databases were made without it | `runs/eco1_layout.rst`, eighth try |
 | 1.0 rebuilt from a fresh clone (the ECO's start) | every DEF, netlist and LEF checksum of `eco/base_1.0.md5` matched (9151cbc, 3 h 27 min) | `runs/eco1_layout.rst` |
 | top's sign-off, project scripts on ECO'd levels (flat timing, clock insertion, loop report, sensor drop, scan shift, four-state), release runs | not run | |
-| continuous integration | `make ci` passes (17 min 37 s at 23ee914, fresh clone, empty HOME; also 17 min 26 s at a2f4caa and 17 min 30 s at a51e18d) | `.ci/run` |
+| continuous integration | `make ci` passes (17 min 51 s at c0133de, fresh clone, empty HOME; the commits after it change records and docs only; also 17 min 37 s at 23ee914) | `.ci/run` |
 
 The picture shows the ECO'd partition with the ECO's added cells in green and the spare cells in yellow
 (`eco/eco_image.tcl` as `make eco1-images` runs it, on the eighth try's database after the third repair round).
