@@ -33,7 +33,7 @@ set_input_delay {*}$core -max 450 $drop_inputs
 # registers' legs here, so the top needs few hold buffers in its edge strips.
 set_input_delay {*}$core -min -40 $drop_inputs
 
-# Top interface and scan ports on the inner edge
+# Top interface on the inner edge, and the scan ports, which sit on the outer (west) edge
 set top_inputs [get_ports {core_rst_n scan_en scan_in* cand_pop verdict_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$core -max 500 $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs

@@ -46,7 +46,8 @@ set top_outputs [get_ports {cand_push cand_valid cand_hash* cand_reason* cand_sl
 set_output_delay {*}$core -max 550 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 
-# Scan ports sit on the inner edge and keep its budgets here, so that the timing views carry arcs for them.
+# Scan ports sit on the outer (west) edge among the drop inputs, and keep these budgets, so that the timing
+# views carry arcs for them.
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core -max 500 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

@@ -66,7 +66,8 @@
       "+test=stalls",
       "+test=mixed",
       "+test=lines",
-      "+test=table"
+      "+test=table",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,7 +50,8 @@
       "+test=mixed",
       "+test=lines",
       "+test=table",
-      "+test=inserts"
+      "+test=inserts",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,7 @@ module dmc_capture_regs (
   logic             write_strobe;
   logic             line_access;
   logic [3:0]       line_index;
-  logic [9:0]       counter_clear;
+  logic [9:0]       counter_load;
   logic [9:0]       counter_increment;
   logic [9:0][31:0] counter_count;
   logic [9:0]       counter_pending;
@@ -92,19 +92,20 @@ module dmc_capture_regs (
   assign counter_increment = {downscaled, accepted, inhibited, lost};
 
   for (genvar c = 0; c < 10; c++) begin : g_counter
-    assign counter_clear[c] = write_strobe && request_word == counter_word(c);
+    assign counter_load[c] = write_strobe && request_word == counter_word(c);
 
     dmc_event_counter u_counter (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .clear    (counter_clear[c]),
-      .increment(counter_increment[c]),
-      .count    (counter_count[c]),
-      .pending  (counter_pending[c])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .load      (counter_load[c]),
+      .load_value(request_data),
+      .increment (counter_increment[c]),
+      .count     (counter_count[c]),
+      .pending   (counter_pending[c])
     );
   end
 
-  // Read mux, then the pending increment of a counter
+  // Read mux, then the pending increment of a counter below its limit
   always_comb begin
     read_value = '0;
     read_pending = 1'b0;
@@ -115,7 +116,7 @@ module dmc_capture_regs (
     for (int c = 0; c < 10; c++) begin
       if (request_word == counter_word(c)) begin
         read_value = counter_count[c];
-        read_pending = counter_pending[c];
+        read_pending = counter_pending[c] && counter_count[c] != 32'hFFFF_FFFF;
       end
     end
     if (line_access && !request_word[0])

@@ -2,8 +2,9 @@
 // buffer and the port register, and go through the single-port 64-beat macro only after a stall has
 // backed them up. While the macro holds data, reads take its port and new packets are admitted only
 // if the staging buffer alone can take them, so the macro drains at one beat per cycle once the stream
-// is ready again. All port decisions use registered state, and mirror_tready only gates the moves into
-// the port register and the hold buffer.
+// is ready again. A beat that arrives while the staging buffer is full pushes the buffer's oldest beat into
+// the macro. All port decisions use registered state and the framer's registered beat_valid, and
+// mirror_tready only gates the moves into the port register and the hold buffer.
 module dmc_mirror_fifo (
   input  logic         clk,
   input  logic         rst_n,
@@ -105,7 +106,7 @@ module dmc_mirror_fifo (
   assign output_room = {1'b0, output_count} + {2'd0, read_pending} <= 3'd2;
 
   assign bypass = memory_empty && !read_pending && !stage_empty && output_count != 2'd3;
-  assign write_full = stage_full && !memory_full && !bypass;
+  assign write_full = beat_valid && stage_full && !memory_full && !bypass;
   assign memory_read = !write_full && !memory_empty && output_room;
   assign write_drain = !write_full && !memory_read && !stage_empty && !memory_empty && !memory_full;
   assign memory_write = write_full || write_drain;

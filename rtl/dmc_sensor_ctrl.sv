@@ -1,7 +1,8 @@
 // Thermal sensor controller and its registers.
 // While enabled it starts a conversion once per SENSOR_INTERVAL control cycles, waiting for the running one to end
-// first. Each code from the sensor is kept for software and compared with the alarm thresholds, which set the alarm
-// at or above ALARM_HIGH and clear it at or below ALARM_LOW.
+// first, and the first start follows every enable at once. Each code from the sensor is kept for software and
+// compared with the alarm thresholds, which set the alarm at or above ALARM_HIGH and clear it at or below
+// ALARM_LOW.
 module dmc_sensor_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -67,7 +68,8 @@ module dmc_sensor_ctrl (
   end
 
   // Conversion starts
-  // elapsed counts the cycles since the last start and saturates, so the first start follows right after enable.
+  // elapsed counts the cycles since the last start and saturates. It is held at its limit while the controller is
+  // disabled, so the first start after every enable follows at once, or as soon as a running conversion ends.
   assign start_due = enable && !converting && {1'b0, elapsed} + 17'd1 >= {1'b0, interval};
 
   always_ff @(posedge clk) begin
@@ -84,7 +86,9 @@ module dmc_sensor_ctrl (
         if (code_valid) begin
           converting <= 1'b0;
         end
-        if (elapsed != 16'hFFFF) begin
+        if (!enable) begin
+          elapsed <= 16'hFFFF;
+        end else if (elapsed != 16'hFFFF) begin
           elapsed <= elapsed + 16'd1;
         end
       end

@@ -6,8 +6,8 @@ module dmc_table_registers (
   input  logic        cfg_write,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0] cfg_addr,
-  input  logic [31:0] cfg_wdata,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0] cfg_wdata,
   output logic [31:0] cfg_rdata,
   input  logic        clear_done,
   input  logic        lookup_done,
@@ -25,9 +25,10 @@ module dmc_table_registers (
   logic        access_valid;
   logic        access_write;
   logic [13:0] access_word;
-  logic [7:0]  access_data;
+  logic [31:0] access_data;
   logic [4:0]  counter_event;
-  logic [4:0]  counter_clear;
+  logic [4:0]  counter_load;
+  logic [31:0] counter_base [5];
   logic [31:0] counter [5];
   logic [31:0] read_value;
 
@@ -40,7 +41,7 @@ module dmc_table_registers (
     end
     access_write <= cfg_write;
     access_word  <= cfg_addr[15:2];
-    access_data  <= cfg_wdata[7:0];
+    access_data  <= cfg_wdata;
   end
 
   // Lifetime
@@ -48,7 +49,7 @@ module dmc_table_registers (
     if (!rst_n) begin
       lifetime <= 8'd16;
     end else if (access_valid && access_write && access_word == LIFETIME_WORD) begin
-      lifetime <= access_data;
+      lifetime <= access_data[7:0];
     end
   end
 
@@ -57,19 +58,21 @@ module dmc_table_registers (
 
   always_comb begin
     for (int index = 0; index < 5; index++) begin
-      counter_clear[index] = access_valid && access_write && access_word == COUNTER_WORD + 14'(index);
+      counter_load[index] = access_valid && access_write && access_word == COUNTER_WORD + 14'(index);
+      counter_base[index] = counter_load[index] ? access_data : counter[index];
     end
   end
 
-  // A write clears the counter, and an event of the same cycle still counts after the clear.
+  // A write loads the counter, and an event of the same cycle still counts on the loaded value. A counter
+  // stops at its limit.
   always_ff @(posedge clk) begin
     for (int index = 0; index < 5; index++) begin
       if (!rst_n) begin
         counter[index] <= '0;
-      end else if (counter_clear[index]) begin
-        counter[index] <= {31'd0, counter_event[index]};
-      end else if (counter_event[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+      end else if (counter_event[index] && counter_base[index] != 32'hFFFF_FFFF) begin
+        counter[index] <= counter_base[index] + 32'd1;
+      end else begin
+        counter[index] <= counter_base[index];
       end
     end
   end

@@ -78,6 +78,7 @@ module dmc_top (
   logic core_reset_n;
   logic ctrl_reset_n;
   logic ctrl_clk;
+  logic sensor_clk;
 
   dmc_clock_mux u_clock_mux (
     .clk0    (core_clk),
@@ -94,7 +95,8 @@ module dmc_top (
     .core_reset_n (core_reset_n),
     .ctrl_reset_n (ctrl_reset_n),
     .ctrl_clk     (ctrl_clk),
-    .ctrl_clken   (ctrl_clken)
+    .ctrl_clken   (ctrl_clken),
+    .sensor_clk   (sensor_clk)
   );
 
   // Partition signals
@@ -481,7 +483,7 @@ module dmc_top (
   );
 
   thermal_sensor u_sensor (
-    .clk        (ctrl_clk),
+    .clk        (sensor_clk),
     .start      (sensor_start),
     .temp_code  (temp_code),
     .volt_code  (volt_code),

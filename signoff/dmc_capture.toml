@@ -59,10 +59,13 @@ input_ns = [0.0, 0.500]
 name = "scan_en"
 input_ns = [0.0, 0.500]
 
-# The register bus is word addressed, and the partition's registers use data bits 15:0 and 31 only
+# The register bus is word addressed. Counter loads read every data bit, so only the byte offset is unread.
 [[allow]]
 what = "unread_input"
-names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
-         "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
-         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
-reason = "the bus is word addressed and the partition's registers hold data bits 15:0 and 31 only"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the bus is word addressed"
+
+# A counter that wraps again must fail the counter run
+[[fault]]
+patch = "tests/faults/partition_counter_wraps.patch"
+fails = "bench"

@@ -39,7 +39,7 @@ if {$fast_mux ne "NULL"} { $mux swapMaster $fast_mux }
 set ctrl_root [dmc_output_net $ctrl_gate]
 
 # Macros off the clock
-# Banks, FIFO and sensor go back on the leaves of their own register tree after it (cts_macros.tcl).
+# Banks and FIFO go back on the leaves of their own register tree after it (cts_macros.tcl).
 set ::dmc_macro_clock {}
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -48,6 +48,15 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
   if {$net eq "NULL"} continue
+
+  # The sensor sits behind a clock gate of its own, which stops its clock during the unit reset. It stays
+  # on that gate's net, which the tree builder takes with the other gated nets.
+  set gated 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} { set gated 1 }
+  }
+  if {$gated} continue
+
   lappend macro_pins [list [$inst getName] [$net getName]]
   $iterm disconnect
 }
@@ -144,7 +153,7 @@ foreach net [$block getNets] {
 }
 source [file join $::env(DMC_FLOW_SCRIPTS) join_supplies.tcl]
 
-# Macros go back on the core tree, or the control tree for the sensor
+# Macros go back on the tree they came from
 foreach entry $macro_pins {
   lassign $entry inst_name net_name
   set tree [expr {$net_name eq [$ctrl_root getName] ? [$ctrl_root getName] : "clk_core_root_net"}]

@@ -66,8 +66,7 @@ foreach group $groups {
     [sta::time_sta_ui $tns] [llength $ends]]
 }
 
-# While the partition's scan pins stand on its inner edge, far from any die edge, the scan ports miss
-# their functional budgets, so the rest is also given without them.
+# The scan ports miss their functional budgets in this estimate, so the rest is also given without them.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 puts "\nSetup at the slow corner, scan ports left out"
