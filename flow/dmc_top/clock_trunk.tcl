@@ -42,6 +42,7 @@ set ctrl_root [dmc_output_net $ctrl_gate]
 # Banks and FIFO go back on the leaves of their own register tree after it (cts_macros.tcl).
 set ::dmc_macro_clock {}
 set macro_pins {}
+set gated_macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match fakeram7_* $master] && $master ne "thermal_sensor"} continue
@@ -51,11 +52,14 @@ foreach inst [$block getInsts] {
 
   # The sensor sits behind a clock gate of its own, which stops its clock during the unit reset. It stays
   # on that gate's net, which the tree builder takes with the other gated nets.
-  set gated 0
+  set gate ""
   foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} { set gated 1 }
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} { set gate [$pin getInst] }
   }
-  if {$gated} continue
+  if {$gate ne ""} {
+    lappend gated_macros [list $gate $iterm]
+    continue
+  }
 
   lappend macro_pins [list [$inst getName] [$net getName]]
   $iterm disconnect
@@ -130,9 +134,21 @@ dmc_clock_stage $top_loads $h_cell clk_core_root [expr {$center_x + 3}] [expr {$
 $ctrl_gate setLocation [expr {round(($center_x - 4) * $dbu)}] [expr {round(($center_y + 3) * $dbu)}]
 $ctrl_gate setPlacementStatus PLACED
 
+# A macro's own clock gate goes below its clock pin, outside the keep-out, so that the gated wire stays short
+# and needs no buffer. The placer had drawn the sensor's gate to the other reset logic, 200 um south.
+set macro_gates {}
+foreach entry $gated_macros {
+  lassign $entry gate iterm
+  lassign [$iterm getAvgXY] ok px py
+  set box [[$iterm getInst] getBBox]
+  $gate setLocation [expr {round($px)}] [expr {[$box yMin] - round(6.0 * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend macro_gates $gate
+}
+
 # The new stages are legalized where they stand and then kept there
 detailed_placement
-foreach inst [concat [list $ctrl_gate] [lmap name {clk_core_root} {$block findInst $name}]] {
+foreach inst [concat [list $ctrl_gate] $macro_gates [lmap name {clk_core_root} {$block findInst $name}]] {
   $inst setPlacementStatus FIRM
 }
 
