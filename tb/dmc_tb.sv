@@ -10,11 +10,13 @@ module dmc_tb;
   // Edges at which outputs fall or rise after a reset pin changes, edge 1 being the first that samples the pin.
   // Where the control phase matters the later edge is given.
   localparam int STREAM_FALL_EDGE = 4;
-  localparam int SLAVE_FALL_EDGE_UNIT = 4;
+  localparam int SLAVE_FALL_EDGE_UNIT = 5;
   localparam int SLAVE_FALL_EDGE_CTRL = 5;
-  localparam int ALARM_FALL_EDGE_UNIT = 5;
+  localparam int ALARM_FALL_EDGE_UNIT = 6;
   localparam int ALARM_FALL_EDGE_CTRL = 7;
   localparam int CLKEN_EDGE = 3;
+  localparam int SENSOR_STOP_EDGE = 4;
+  localparam int SENSOR_START_EDGE = 5;
   localparam int SLAVE_START_EDGE = 7;
   localparam int AXI_TIMEOUT = 4000;
   localparam int EVENT_SPACING = 40;
@@ -72,6 +74,26 @@ module dmc_tb;
     logic [7:0]  slot;
     logic [31:0] sequence_number;
   } expected_packet_t;
+
+  typedef struct packed {
+    longint      edge_number;
+    logic [15:0] address;
+    logic [31:0] value;
+  } counter_record_t;
+
+  // Loads and reads of a counter followed edge by edge, by case
+  typedef struct {
+    int loads;
+    int loads_with_event;
+    int loads_after_event;
+    int loads_event_at_edge_only;
+    int loads_event_before_only;
+    int limit_loads_with_event;
+    int reads;
+    int reads_at_limit;
+    int reads_pending_below_limit;
+    int reads_pending_at_limit;
+  } follow_counts_t;
 
   // Run options
   real         period_ns = 0.941;
@@ -192,6 +214,12 @@ module dmc_tb;
   bit     clken_seen = 0;
   logic   clken_before = 0;
 
+  // Control outputs of the cycle before, and the sensor clock's edges
+  bit          outputs_seen = 0;
+  logic [41:0] outputs_before = '0;
+  int unsigned sensor_edges_counted = 0;
+  bit          sensor_edge_before = 0;
+
   // Stimulus
   script_entry_t   script [$];
   scripted_event_t lane_pending [LANES];
@@ -235,6 +263,29 @@ module dmc_tb;
   longint           beat_run = 0;
   bit               beat_flag = 0;
 
+  // Counter loads since the unit reset
+  int               counter_loads = 0;
+
+  // The ring's next write slot of each pipe, counted by the bench. It is 0 after the unit reset, follows the model
+  // in exact mode, and is lost with any other event until a probe's packet shows it again.
+  logic [7:0]       ring_slot [PIPES] = '{default: '0};
+  bit               ring_slot_known [PIPES] = '{default: 1'b1};
+  int               probe_pipe = -1;
+  logic [31:0]      probe_id = '0;
+
+  // Counter loads, reads and events by edge, for the counters run
+  bit               counter_logging = 0;
+  counter_record_t  counter_load_log [$];
+  counter_record_t  counter_read_log [$];
+  counter_record_t  counter_event_log [$];
+  logic [15:0]      lane_counter [LANES] = '{default: '0};
+
+  // The shaped lane has an event at a load's own edge if bit 0 of shaped_events is set, and at the edge before if
+  // bit 1 is set. Its other edges follow its rate.
+  int               shaped_lane = -1;
+  logic [1:0]       shaped_events = 2'b11;
+  longint           shaped_load_edge = -1;
+
   // AXI4-Lite observation
   bit          aw_flag = 0;
   bit          w_flag = 0;
@@ -255,11 +306,13 @@ module dmc_tb;
   logic [1:0]  b_held_value = '0;
   logic [15:0] read_address = '0;
   logic [15:0] write_address = '0;
+  logic [31:0] write_data = '0;
   bit          write_partial = 0;
   int          read_edges = -1;
   int          write_edges = -1;
   bit          read_ready_due = 0;
   bit          write_ready_due = 0;
+  longint      write_response_cycle = 0;
 
   // Counter reads requested by the tests
   int           counters_requested = 0;
@@ -310,6 +363,16 @@ module dmc_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // A generated event of a lane in the next cycle
+  function automatic bit lane_drawn(int lane);
+    bit drawn;
+    drawn = lane_rate[lane] != 0 && int'(random_word() % 1024) < lane_rate[lane];
+    if (lane != shaped_lane || shaped_load_edge < 0) return drawn;
+    if (cycle + 1 == shaped_load_edge - 1) return shaped_events[1];
+    if (cycle + 1 == shaped_load_edge) return shaped_events[0];
+    return drawn;
   endfunction
 
   function automatic logic [127:0] flow_key_of(logic [31:0] flow);
@@ -410,7 +473,7 @@ module dmc_tb;
       if (scripted[lane]) begin
         item = first[lane];
         present = 1;
-      end else if (lane_rate[lane] != 0 && int'(random_word() % 1024) < lane_rate[lane]) begin
+      end else if (lane_drawn(lane)) begin
         item.id = new_id(lane);
         if (lane_fixed[lane]) begin
           item.flow = lane_flow[lane];
@@ -476,6 +539,11 @@ module dmc_tb;
     end
     packets = 0;
     next_sequence = 0;
+    counter_loads = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      ring_slot[pipe] = 0;
+      ring_slot_known[pipe] = 1;
+    end
     last_cycle_time = -1;
     partial_valid = 0;
     stream_held = 0;
@@ -515,6 +583,9 @@ module dmc_tb;
         outstanding[sent.id] = sent;
         if ($test$plusargs("trace_drops")) $display("drop at %0d lane %0d id %h reason %h data %h", cycle, lane, sent.id, sent.reason, lane_data[lane][319:0]);
         sent_count[lane]++;
+        if (!exact_mode) ring_slot_known[lane / SOURCES] = 0;
+        else if (ring_slot_known[lane / SOURCES]) ring_slot[lane / SOURCES] = model.partitions[lane / SOURCES].write_slot;
+        if (counter_logging && lane_counter[lane] != 0) counter_event_log.push_back('{cycle, lane_counter[lane], 32'h0});
       end
     end
   endfunction
@@ -564,6 +635,10 @@ module dmc_tb;
     if (longint'(shim.cycle_time) > cycle - core_release) fail($sformatf("cycle time %0d of event %h is in the future", shim.cycle_time, id));
     slot_gaps[pipe] += (int'(shim.slot) - last_slot[pipe] - 1) & 255;
     last_slot[pipe] = int'(shim.slot);
+    if (id == probe_id && probe_pipe == pipe) begin
+      ring_slot[pipe] = shim.slot + 8'd1;
+      ring_slot_known[pipe] = 1;
+    end
     last_cycle_time = longint'(shim.cycle_time);
     next_sequence++;
     mirrored_count[lane]++;
@@ -624,6 +699,16 @@ module dmc_tb;
     return 3;
   endfunction
 
+  // A write with a full strobe to a counter loads it at the core edge after the second control edge
+  function automatic void note_counter_write();
+    logic [15:0] address;
+    address = {write_address[15:2], 2'b00};
+    if (write_partial || !is_counter_address(address)) return;
+    counter_loads++;
+    if (counter_logging) counter_load_log.push_back('{cycle + 5, address, write_data});
+    if (shaped_lane >= 0 && lane_counter[shaped_lane] == address) shaped_load_edge = cycle + 5;
+  endfunction
+
   function automatic void watch_csr();
     bit aw_handshake;
     bit w_handshake;
@@ -658,6 +743,7 @@ module dmc_tb;
     if (b_held && (!csr_bvalid || csr_bresp != b_held_value)) fail("write response changed before bready");
     if (csr_rvalid && reads_open == 0) fail("read response without an open read");
     if (csr_bvalid && (aw_open == 0 || w_open == 0)) fail("write response without an open write");
+    if (csr_bvalid && !b_held) write_response_cycle = cycle;
     r_held = csr_rvalid && !csr_rready;
     r_held_value = {csr_rresp, csr_rdata};
     b_held = csr_bvalid && !csr_bready;
@@ -705,6 +791,7 @@ module dmc_tb;
       r_flag = 1;
       r_data = csr_rdata;
       r_response = csr_rresp;
+      if (counter_logging && is_counter_address(read_address)) counter_read_log.push_back('{ar_cycle + 4, {read_address[15:2], 2'b00}, csr_rdata});
     end
     if (aw_handshake) begin
       aw_open++;
@@ -716,8 +803,12 @@ module dmc_tb;
       w_open++;
       w_flag = 1;
       write_partial = csr_wstrb != 4'hF;
+      write_data = csr_wdata;
     end
-    if ((aw_handshake || w_handshake) && aw_open > 0 && w_open > 0) write_edges = 0;
+    if ((aw_handshake || w_handshake) && aw_open > 0 && w_open > 0) begin
+      write_edges = 0;
+      note_counter_write();
+    end
     if (b_handshake) begin
       aw_open--;
       w_open--;
@@ -730,6 +821,9 @@ module dmc_tb;
     bit stream_reset;
     bit slave_reset;
     bit alarm_reset;
+    bit clken_alternates;
+    logic [41:0] outputs;
+    string where;
     if (!judged) return;
     if ($isunknown({mirror_tvalid, csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, thermal_alarm, ctrl_clken})) begin
       fail("a control output is unknown after reset");
@@ -747,14 +841,42 @@ module dmc_tb;
     if (slave_reset && (csr_awready || csr_wready || csr_arready)) fail("an AXI4-Lite ready is high after the edge at which a reset clears it");
     if (slave_reset && (csr_bvalid || csr_rvalid)) fail("an AXI4-Lite response is valid after the edge at which a reset clears it");
     if (alarm_reset && thermal_alarm) fail("thermal_alarm is high after the edge at which a reset clears it");
-    if (core_low > CLKEN_EDGE && !ctrl_clken) fail("ctrl_clken is low during the unit reset");
+    if (core_low > CLKEN_EDGE && ctrl_clken) fail("ctrl_clken is high during the unit reset");
 
-    // After the release ctrl_clken is low in the cycle after edge 3 and alternates from there
+    // ctrl_clken alternates up to the cycle that ends at edge 3 of the unit reset. After the release it is low in the
+    // cycle after edge 3 and alternates from there.
+    clken_alternates = core_high > CLKEN_EDGE + 1 || (core_low > 0 && core_low <= CLKEN_EDGE);
     if (core_high == CLKEN_EDGE + 1 && ctrl_clken) fail("ctrl_clken is high in the cycle after edge 3 of the release");
-    if (core_high > CLKEN_EDGE + 1 && clken_seen && ctrl_clken == clken_before) fail("ctrl_clken does not alternate");
-    clken_seen = core_high > CLKEN_EDGE;
+    if (clken_alternates && clken_seen && ctrl_clken == clken_before) fail("ctrl_clken does not alternate");
+    clken_seen = core_high > CLKEN_EDGE || (core_low > 0 && core_low < CLKEN_EDGE);
     clken_before = ctrl_clken;
+
+    // A control output may change only at an edge followed by a cycle with ctrl_clken low, so that a receiver on the
+    // core clock never samples a value launched one core cycle before
+    outputs = {csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid, csr_bresp, csr_rresp, csr_rdata, thermal_alarm};
+    if (outputs_seen && outputs != outputs_before && ctrl_clken) begin
+      where = core_low > 1 ? $sformatf(", edge %0d of the unit reset,", core_low - 1) : "";
+      fail($sformatf("a control output changed at edge %0d%s with ctrl_clken high in the cycle after it (ready, valid, responses, data and alarm %h, then %h)",
+                     cycle - 1, where, outputs_before, outputs));
+    end
+    outputs_seen = 1;
+    outputs_before = outputs;
   endfunction
+
+  // The sensor model counts its clock's rising edges. They are read at the falling edge, when every edge of the
+  // rising one has been counted.
+  always @(negedge core_clk) begin
+    int unsigned edges;
+    edges = thermal_sensor_stimulus_pkg::clock_edges - sensor_edges_counted;
+    sensor_edges_counted = thermal_sensor_stimulus_pkg::clock_edges;
+    if (judged && edges != 0) begin
+      if (edges > 1) fail("the sensor clock rose more than once in a core cycle");
+      if (sensor_edge_before) fail("the sensor clock rose at two consecutive core edges");
+      if (core_low >= SENSOR_STOP_EDGE) fail($sformatf("the sensor clock rose at edge %0d of the unit reset", core_low));
+      if (core_high > 0 && core_high < SENSOR_START_EDGE) fail($sformatf("the sensor clock rose at edge %0d of the release", core_high));
+    end
+    sensor_edge_before = edges != 0;
+  end
 
   // Cycle steps and resets
 
@@ -1122,22 +1244,78 @@ module dmc_tb;
     counters = counters_result;
   endtask
 
+  // A reason for a probe of a pipe: in a bucket without a limit and on no enabled downscale line of the pipe
+  function automatic logic [8:0] probe_reason(int pipe, int attempt);
+    int found;
+    found = 0;
+    for (int bucket = 0; bucket < 16; bucket++) begin
+      for (int low = 0; low < 32 && model.buckets[bucket].unlimited(); low++) begin
+        if (model.partitions[pipe].downscale.matching_line({4'(bucket), 5'(low)}) < 0) begin
+          if (found == attempt) return {4'(bucket), 5'(low)};
+          found++;
+        end
+      end
+    end
+    return generated_reason();
+  endfunction
+
+  // Ring slot probes: events sent one at a time into the drained unit until one is mirrored. No event is taken
+  // after it, so its slot is the last one written.
+  task automatic probe_ring_slot(int pipe);
+    int source;
+    logic [8:0] reason;
+    source = 0;
+    while (source < SOURCES - 1 && model.partitions[pipe].inhibit[source]) source++;
+    for (int attempt = 0; attempt < 8 && !ring_slot_known[pipe]; attempt++) begin
+      reason = probe_reason(pipe, attempt);
+      send_event(pipe, source, fresh_flow(reason), reason, probe_id);
+      for (int waited = 0; waited < SETTLE_CYCLES && !ring_slot_known[pipe]; waited++) step();
+    end
+    if (!ring_slot_known[pipe]) fail($sformatf("bench: no probe of the ring slot of pipe %0d was mirrored", pipe));
+  endtask
+
+  initial begin
+    forever begin
+      wait (probe_pipe >= 0);
+      probe_ring_slot(probe_pipe);
+      probe_pipe = -1;
+    end
+  end
+
+  // Probes come first, so that their events are in the snapshot
   task automatic take_snapshot(output snapshot_t snapshot);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (check_slots && !ring_slot_known[pipe]) begin
+        probe_pipe = pipe;
+        wait (probe_pipe < 0);
+      end
+    end
     read_counters(snapshot.counters);
     snapshot.sent = sent_count;
     snapshot.mirrored = mirrored_count;
     snapshot.slot_gaps = slot_gaps;
     snapshot.last_slot = last_slot;
+    snapshot.write_slot = ring_slot;
+    snapshot.slot_known = ring_slot_known;
     snapshot.packets = packets;
     snapshot.next_sequence = next_sequence;
+    snapshot.loads = counter_loads;
   endtask
 
-  // Every event gets exactly one fate, and the counters add up. The unit must be drained and its counters not cleared
-  // since the snapshot.
-  task automatic check_conservation(input snapshot_t start, input expectation_e expectation, input string phase);
+  // Every event gets exactly one fate, and the counters add up. The unit must be drained. A pair of snapshots with a
+  // counter load between them or a counter at its limit is skipped where the test expects it, and fails elsewhere.
+  task automatic check_conservation(input snapshot_t start, input expectation_e expectation, input string phase,
+                                    input bit skip_expected = 0);
     snapshot_t now;
     string message;
     take_snapshot(now);
+    message = event_accounts::incomparable(start, now);
+    if (message != "") begin
+      if (!skip_expected) fail($sformatf("%s: the counts cannot be compared, %s", phase, message));
+      $display("%s: conservation skipped, %s", phase, message);
+      return;
+    end
+    if (skip_expected) fail($sformatf("%s: the counts were to span a load or a counter at its limit", phase));
     message = event_accounts::conservation(start, now, expectation, check_slots);
     if (message != "") fail($sformatf("%s: %s", phase, message));
     $display("%s: %s", phase, event_accounts::summary(start, now));
@@ -1176,6 +1354,7 @@ module dmc_tb;
   // Tests
 
   `include "dmc_tb_tests.svh"
+  `include "dmc_tb_stall_tests.svh"
 
   initial begin
     int unsigned run_seed;
@@ -1193,11 +1372,16 @@ module dmc_tb;
       "review": run_review();
       "storm": run_storm();
       "output": run_output();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_long_stalls();
+        run_stall_sweep();
+      end
       "mixed": run_mixed();
       "lines": run_lines();
       "table": run_table();
       "inserts": run_inserts();
+      "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

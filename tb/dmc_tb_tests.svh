@@ -32,7 +32,7 @@
     endcase
   endfunction
 
-  // Counters that the functions run has moved, for the clear test
+  // Counters that the functions run has moved, for the load test
   function automatic logic [15:0] moved_counter(int index);
     case (index)
       0: return ADDR_LOOKUPS;
@@ -452,31 +452,47 @@
 
   task automatic counter_clear_cases();
     logic [31:0] data;
+    follow_counts_t counts;
+    string message;
     for (int index = 0; index < 10; index++) begin
       csr_read(moved_counter(index), data);
-      if (data == 0) fail($sformatf("counter %h has not counted before its clear test", moved_counter(index)));
+      if (data == 0) fail($sformatf("counter %h has not counted before its load test", moved_counter(index)));
       csr_write(moved_counter(index), 32'hDEAD_BEEF);
+      csr_expect(moved_counter(index), 32'hDEAD_BEEF, "a counter after a load");
+      csr_write(moved_counter(index), 32'h0);
       csr_expect(moved_counter(index), 32'h0, "a counter after its clear");
     end
 
-    // A counter cleared while it counts every cycle. The clear lands at edge AW + 5 (the core edge after the second
-    // control edge) and keeps that edge's increment, so the counter reads 1 after it; the read takes the count after
-    // edge AR + 4. The read therefore returns AR - AW, one less if the clear dropped the increment.
+    // A counter loaded while its source sends at half rate, with the bench setting the events at the load's edge and
+    // the edge before. The loads, reads and events are replayed edge by edge through the model's counter.
     write_control(3, 32'h0000_0004);
-    lane_rate[lane_of(3, 2)] = 1024;
+    lane_counter[lane_of(3, 2)] = source_counter_address(3, OFFSET_INHIBITED, 2);
+    lane_rate[lane_of(3, 2)] = 512;
     lane_fixed[lane_of(3, 2)] = 1;
     lane_flow[lane_of(3, 2)] = DIRECTED_FLOWS + 32'h600;
     lane_reason[lane_of(3, 2)] = 9'h001;
+    shaped_lane = lane_of(3, 2);
+    clear_counter_logs();
+    counter_logging = 1;
     step(20);
-    for (int n = 0; n < 4; n++) begin
-      csr_write(source_counter_address(3, OFFSET_INHIBITED, 2), 32'h0);
-      step(n * 7);
+    for (int n = 0; n < 8; n++) begin
+      shaped_events = 2'(n);
+      csr_write(source_counter_address(3, OFFSET_INHIBITED, 2), (n % 2 == 0) ? 32'h0 : random_word());
+      step(n * 3);
       csr_read(source_counter_address(3, OFFSET_INHIBITED, 2), data);
-      if (longint'(data) != ar_cycle - aw_cycle) fail($sformatf("INHIBITED reads %0d with the read %0d edges after the clear", data, ar_cycle - aw_cycle));
     end
     lane_rate[lane_of(3, 2)] = 0;
     lane_fixed[lane_of(3, 2)] = 0;
     step(4);
+    counter_logging = 0;
+    shaped_lane = -1;
+    shaped_load_edge = -1;
+    lane_counter[lane_of(3, 2)] = '0;
+    message = replay_counter(source_counter_address(3, OFFSET_INHIBITED, 2), 1, counts);
+    if (message != "") fail($sformatf("INHIBITED_EGR of pipe 3 loaded in mid-traffic: %s", message));
+    if (counts.loads_event_at_edge_only == 0 || counts.loads_event_before_only == 0) begin
+      fail("bench: no load of INHIBITED_EGR had an event at its own edge alone, or none at the edge before alone");
+    end
     write_control(3, 32'h0);
   endtask
 
@@ -739,6 +755,86 @@
     step(phase);
   endtask
 
+  // Core edges from a start pulse to the alarm change of its conversion. The sensor samples start at the next control
+  // edge, converts for 16 of its cycles and raises code_valid for one, and the alarm follows at the control edge
+  // after that. An enable pulses start at the control edge at which the master sees its write response, and a start
+  // held back by a running conversion pulses at the control edge after that conversion's alarm change.
+  localparam int START_TO_ALARM = 36;
+
+  task automatic expect_alarm_change(bit wanted, longint expected, string what);
+    while (thermal_alarm != wanted && cycle < expected) step();
+    if (thermal_alarm != wanted) fail($sformatf("thermal_alarm did not change to %0d at edge %0d %s", wanted, expected, what));
+    if (cycle != expected) fail($sformatf("thermal_alarm changed to %0d %0d edges early %s", wanted, expected - cycle, what));
+  endtask
+
+  // Sensor enables that follow a disable. Conversion results steer the alarm, and the thresholds and codes are
+  // chosen so that each expected conversion changes it.
+  task automatic sensor_enable_cases();
+    int first_interval;
+    int second_interval;
+    int offset;
+    longint enabled;
+    longint disabled;
+    longint changed;
+    longint started;
+
+    // first enable after the reset
+    first_interval = random_range(385, 475);
+    thermal_sensor_stimulus_pkg::temperature_code = 10'd300;
+    csr_write(ADDR_ALARM_HIGH, 32'd0);
+    csr_write(ADDR_SENSOR_INTERVAL, 32'(first_interval));
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    expect_alarm_change(1, write_response_cycle + START_TO_ALARM, "after the first enable");
+
+    // a second enable well before the interval from the first start has passed
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    step(random_range(100, 300));
+    csr_write(ADDR_ALARM_HIGH, 32'h3FF);
+    csr_write(ADDR_ALARM_LOW, 32'h3FF);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    expect_alarm_change(0, write_response_cycle + START_TO_ALARM, "after an enable that follows a disable");
+
+    // disable and enable while the enable's own conversion runs
+    second_interval = random_range(392, 408);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    step(random_range(20, 60));
+    csr_write(ADDR_SENSOR_INTERVAL, 32'(second_interval));
+    csr_write(ADDR_ALARM_HIGH, 32'd600);
+    csr_write(ADDR_ALARM_LOW, 32'd400);
+    thermal_sensor_stimulus_pkg::temperature_code = 10'd650;
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    enabled = write_response_cycle;
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    disabled = write_response_cycle;
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    if (disabled - 2 < enabled || write_response_cycle - 2 >= enabled + START_TO_ALARM) begin
+      fail("bench: the disable and enable did not fall within the conversion");
+    end
+    expect_alarm_change(1, enabled + START_TO_ALARM, "after an enable");
+    changed = cycle;
+    thermal_sensor_stimulus_pkg::temperature_code = 10'd300;
+    expect_alarm_change(0, changed + 2 + START_TO_ALARM, "after a disable and enable during the conversion");
+
+    // the same while a conversion runs that the interval started
+    changed = cycle;
+    started = changed - START_TO_ALARM + 2 * second_interval;
+    thermal_sensor_stimulus_pkg::temperature_code = 10'd650;
+    offset = 2 * random_range(1, 10);
+    step(int'(started + offset - 8 - cycle));
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    disabled = write_response_cycle;
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    if (disabled - 2 < started || write_response_cycle - 2 >= started + START_TO_ALARM) begin
+      fail("bench: the disable and enable did not fall within the conversion");
+    end
+    expect_alarm_change(1, started + START_TO_ALARM, "at the end of a conversion that the interval started");
+    changed = cycle;
+    thermal_sensor_stimulus_pkg::temperature_code = 10'd300;
+    expect_alarm_change(0, changed + 2 + START_TO_ALARM, "after a disable and enable during a conversion that the interval started");
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    $display("sensor enables: every start came at once, with intervals of %0d and %0d", first_interval, second_interval);
+  endtask
+
   task automatic run_resets();
     snapshot_t start;
     longint done_cycle;
@@ -814,6 +910,7 @@
     check_control_defaults("after both resets");
     csr_expect(partition_address(3, OFFSET_CONTROL), 32'h0, "CONTROL after the unit reset");
     csr_expect(bucket_burst_address(15), 32'h0, "BUCKET_BURST after the unit reset");
+    sensor_enable_cases();
 
     // resets in every core cycle of a transfer across the cfg bus
     mark = cycle;
@@ -928,12 +1025,12 @@
       if (beats - beats_before < 149) fail($sformatf("R4: %0d beats in the 150 cycles after a long stall", beats - beats_before));
       step(250);
       // The cycle counter is 0 in the cycle after edge release + 2 and is taken in lookup cycle 4, so a lookup whose
-      // cycle 0 follows edge e shows e - release - 2 + 4.
+      // cycle 0 follows edge e shows e - release - 2 + 4. Grants are counted to the edge e + 1 that ends cycle 0.
       resumed = -1;
       for (int index = first_packet; index < received.size(); index++) begin
         longint lookup_edge;
         lookup_edge = longint'(received[index].cycle_time) + core_release + 2 - 4;
-        if (resumed < 0 && lookup_edge >= ready_again) resumed = lookup_edge - ready_again;
+        if (resumed < 0 && lookup_edge >= ready_again) resumed = lookup_edge + 1 - ready_again;
       end
       if (resumed < 0) fail("R4: no packet was granted after a long stall");
       if (resumed < 64 || resumed > 65) fail($sformatf("R4: grants resumed %0d cycles after tready returned", resumed));
@@ -1116,6 +1213,16 @@
 
   // Downscale lines: every line of every pipe, its two registers and all three sources
 
+  // Counter c of a window: loss 0-2, inhibited 3-5, accepted 6-8, downscaled 9
+  function automatic logic [15:0] window_counter_address(int pipe, int counter);
+    if (counter == 9) return partition_address(pipe, OFFSET_DOWNSCALED);
+    return source_counter_address(pipe, 10'(OFFSET_LOSS + 10'h10 * 10'(counter / 3)), counter % 3);
+  endfunction
+
+  function automatic logic [31:0] window_load_value(int pipe, int counter);
+    return 32'hFFFF_FF00 ^ 32'(16 * pipe + counter);
+  endfunction
+
   function automatic logic [8:0] line_reason_of(int pipe, int line);
     return 9'((line * 37 + pipe * 101 + 7) % 512);
   endfunction
@@ -1230,17 +1337,22 @@
       if (now.downscaled[pipe] - start.counters.downscaled[pipe] < 1100) fail($sformatf("pipe %0d downscaled only %0d events", pipe, now.downscaled[pipe] - start.counters.downscaled[pipe]));
     end
 
-    // each counter clears on a write to its own address
+    // each counter loads on a write to its own address, and a write of 0 clears it
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       for (int counter = 0; counter < 10; counter++) begin
-        logic [15:0] address;
         logic [31:0] data;
-        address = counter == 9 ? partition_address(pipe, OFFSET_DOWNSCALED)
-                                : source_counter_address(pipe, 10'(OFFSET_LOSS + 10'h10 * 10'(counter / 3)), counter % 3);
-        csr_read(address, data);
-        if (data == 0) fail($sformatf("counter %h has not counted before its clear", address));
-        csr_write(address, 32'hFFFF_FFFF);
-        csr_expect(address, 32'h0, "a counter after its clear");
+        csr_read(window_counter_address(pipe, counter), data);
+        if (data == 0) fail($sformatf("counter %h has not counted before its load", window_counter_address(pipe, counter)));
+        csr_write(window_counter_address(pipe, counter), window_load_value(pipe, counter));
+      end
+      for (int counter = 0; counter < 10; counter++) begin
+        csr_expect(window_counter_address(pipe, counter), window_load_value(pipe, counter), "a counter after loads of its window");
+        csr_write(window_counter_address(pipe, counter), ~window_load_value(pipe, counter));
+      end
+      for (int counter = 0; counter < 10; counter++) begin
+        csr_expect(window_counter_address(pipe, counter), ~window_load_value(pipe, counter), "a counter after loads of its window");
+        csr_write(window_counter_address(pipe, counter), 32'h0);
+        csr_expect(window_counter_address(pipe, counter), 32'h0, "a counter after its clear");
       end
     end
   endtask
@@ -1537,4 +1649,530 @@
     for (int way = 0; way < WAYS; way++) $display("FIGURE sweep_round_bank%0d %0d", way, round_seen[way]);
     for (int way = 0; way < WAYS; way++) $display("FIGURE lifetime_way%0d %0d", way, life_seen[way]);
     check_conservation(zero_snapshot(), EXPECT_ANY, "inserts");
+  endtask
+
+  // Counters stop at 0xFFFF_FFFF and load the written value. Each kind is loaded near its limit, driven past it and
+  // loaded again, then loaded in mid-traffic. LOSS is exact only while the table is cleared after the reset, when
+  // every pipe's candidate queue and holding registers stay full and every further event is lost.
+
+  localparam logic [31:0] NEAR_LIMIT = 32'hFFFF_FFFD;
+  localparam logic [31:0] LOAD_PATTERN = 32'h5A5A_A5A5;
+  localparam logic [8:0] REASON_COUNTED = 9'h021;
+  localparam logic [8:0] REASON_HELD = 9'h022;
+  localparam logic [8:0] REASON_THINNED = 9'h1E5;
+  localparam int BUCKET_LIMITED = 14;
+  localparam int FOLLOWED_ROUNDS = 16;
+
+  typedef enum int {
+    CAUSE_LOSS,
+    CAUSE_INHIBITED,
+    CAUSE_MIRRORED,
+    CAUSE_DOWNSCALED,
+    CAUSE_SUPPRESSED,
+    CAUSE_RATE_LIMITED,
+    CAUSE_BUSY
+  } cause_e;
+
+  logic [31:0] held_flow = DIRECTED_FLOWS + 32'h5100;
+
+  // The model follows every load
+  task automatic load_counter(logic [15:0] address, logic [31:0] value);
+    csr_write(address, value);
+    model.load_counter(address, value);
+  endtask
+
+  // Events that each move the counter under test by one. Every task is inlined at each of its calls, so each
+  // task here has one call of the event tasks.
+  task automatic cause_events(cause_e cause, int pipe, int source, int count);
+    logic [31:0] id;
+    logic [31:0] flow;
+    logic [8:0] reason;
+    outcome_e wanted;
+    for (int n = 0; n < count; n++) begin
+      reason = REASON_COUNTED;
+      flow = fresh_flow(REASON_COUNTED);
+      wanted = VERDICT_MIRRORED;
+      case (cause)
+        CAUSE_INHIBITED: wanted = OUTCOME_INHIBITED;
+        CAUSE_DOWNSCALED: begin
+          reason = REASON_THINNED;
+          flow = fresh_flow(reason);
+          wanted = OUTCOME_DOWNSCALED;
+        end
+        CAUSE_SUPPRESSED: begin
+          reason = REASON_HELD;
+          flow = held_flow;
+          wanted = VERDICT_SUPPRESSED;
+        end
+        CAUSE_RATE_LIMITED: begin
+          reason = reason_in_bucket(BUCKET_LIMITED, n);
+          flow = fresh_flow(reason);
+          wanted = VERDICT_RATE_LIMITED;
+        end
+        default: ;
+      endcase
+      if (cause == CAUSE_LOSS || cause == CAUSE_BUSY) begin
+        send_event(pipe, source, flow, reason, id);
+        step(cause == CAUSE_LOSS ? 2 : EVENT_SPACING);
+      end else begin
+        expect_event(pipe, source, flow, reason, wanted, $sformatf("an event for %s", cause.name()),
+                     (cause == CAUSE_INHIBITED || cause == CAUSE_DOWNSCALED) ? 8 : EVENT_SPACING);
+      end
+    end
+  endtask
+
+  // Steps of the sequence below: a load (or none), the events that follow it, and the value read then
+  function automatic bit sequence_load(int index, output logic [31:0] value);
+    case (index)
+      0: value = NEAR_LIMIT;
+      4: value = COUNTER_LIMIT - 1;
+      5: value = 32'h0;
+      7: value = LOAD_PATTERN;
+      8: value = ~LOAD_PATTERN;
+      default: value = 32'h0;
+    endcase
+    return index == 0 || index == 4 || index == 5 || index == 7 || index == 8;
+  endfunction
+
+  function automatic int sequence_events(int index);
+    case (index)
+      1, 2, 7: return 1;
+      3: return 3;
+      4, 6: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] sequence_value(int index);
+    case (index)
+      0: return NEAR_LIMIT;
+      1: return COUNTER_LIMIT - 1;
+      2, 3, 4: return COUNTER_LIMIT;
+      5: return 32'h0;
+      6: return 32'h2;
+      7: return LOAD_PATTERN + 1;
+      default: return ~LOAD_PATTERN;
+    endcase
+  endfunction
+
+  function automatic string sequence_step(int index);
+    case (index)
+      0: return "loaded with 0xFFFF_FFFD";
+      1: return "one event after a load of 0xFFFF_FFFD";
+      2: return "two events after a load of 0xFFFF_FFFD";
+      3: return "three events past its limit";
+      4: return "two events after a load of 0xFFFF_FFFE";
+      5: return "loaded with 0";
+      6: return "two events after a load of 0";
+      7: return "one event after a load of 0x5A5A_A5A5";
+      default: return "loaded with 0xA5A5_5A5A";
+    endcase
+  endfunction
+
+  // Near the limit, past it and loaded again, with every bit of the load seen at 0 and at 1
+  task automatic saturation_sequence(logic [15:0] address, cause_e cause, int pipe, int source, string name);
+    logic [1:0] response;
+    bit completed;
+    for (int index = 0; index < 9; index++) begin
+      logic [31:0] value;
+      if (sequence_load(index, value)) load_counter(address, value);
+      cause_events(cause, pipe, source, sequence_events(index));
+      csr_expect(address, sequence_value(index), $sformatf("%s %s", name, sequence_step(index)));
+    end
+    axi_write(address, 32'h0, 4'b0111, response, completed);
+    if (!completed || response != RESPONSE_SLVERR) fail($sformatf("a write to %s with strobe 0111 answered %b", name, response));
+    csr_expect(address, ~LOAD_PATTERN, $sformatf("%s after a write with a partial strobe", name));
+    load_counter(address, 32'h0);
+  endtask
+
+  function automatic void clear_counter_logs();
+    counter_load_log.delete();
+    counter_read_log.delete();
+    counter_event_log.delete();
+  endfunction
+
+  // Loads and reads of a counter whose events are logged by edge. With an event in every cycle, a load of V at edge
+  // AW + 5 and a read sampled at edge AR + 4 find the partition's count at V + AR - AW - 1 with one event pending.
+  // A load of 0xFFFF_FFFF - (AR - AW) therefore meets the read at 0xFFFF_FFFE plus its pending event whenever the
+  // read follows the write as closely as the last time. Those rounds run the partition's lane at full rate, and
+  // the others at half rate. Each round sets the lane's events at the load's edge and the edge before, so that
+  // loads with an event at one of the two edges alone tell the two edges apart.
+  task automatic follow_loads(logic [15:0] address, int rounds);
+    longint gap;
+    logic [1:0] response;
+    bit completed;
+    gap = 12;
+    shaped_lane = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_counter[lane] == address) shaped_lane = lane;
+    end
+    for (int n = 0; n < rounds; n++) begin
+      logic [31:0] value;
+      logic [31:0] data;
+      if (shaped_lane >= 0) begin
+        lane_rate[shaped_lane] = (n % 4 == 0) ? 1024 : 512;
+        shaped_events = (n % 4 == 0) ? {n % 8 == 4, 1'b1} : 2'(n + n / 4);
+      end
+      case (n % 4)
+        0: value = COUNTER_LIMIT - 32'(gap);
+        1: value = (n % 8 == 1) ? 32'h0 : random_word();
+        2: value = COUNTER_LIMIT;
+        default: value = NEAR_LIMIT;
+      endcase
+      csr_write(address, value);
+      csr_read(address, data);
+      gap = ar_cycle - aw_cycle;
+      if (n == rounds / 2) begin
+        axi_write(address, 32'h0, 4'b1110, response, completed);
+        if (!completed || response != RESPONSE_SLVERR) fail($sformatf("a write to %h with strobe 1110 answered %b", address, response));
+        csr_read(address, data);
+      end
+    end
+    shaped_lane = -1;
+    shaped_load_edge = -1;
+  endtask
+
+  // The logged loads and reads of one counter against the edge model, from its first load on
+  function automatic string replay_counter(logic [15:0] address, bit registered, output follow_counts_t counts);
+    bit events [longint];
+    logic [31:0] loads [longint];
+    logic [31:0] reads [longint];
+    longint first;
+    longint last;
+    event_counter_model counter;
+    counts = '{default: 0};
+    foreach (counter_event_log[index]) begin
+      if (counter_event_log[index].address == address) events[counter_event_log[index].edge_number] = 1;
+    end
+    foreach (counter_load_log[index]) begin
+      if (counter_load_log[index].address == address) loads[counter_load_log[index].edge_number] = counter_load_log[index].value;
+    end
+    foreach (counter_read_log[index]) begin
+      if (counter_read_log[index].address == address) reads[counter_read_log[index].edge_number] = counter_read_log[index].value;
+    end
+    if (loads.num() == 0 || reads.num() == 0 || events.num() == 0) return $sformatf("bench: counter %h has no load, read or event logged", address);
+    void'(loads.first(first));
+    void'(reads.last(last));
+    counter = new(registered);
+    if (registered) counter.pending = events.exists(first - 1);
+    for (longint edge_number = first; edge_number <= last; edge_number++) begin
+      bit counted;
+      counted = events.exists(edge_number);
+      if (loads.exists(edge_number)) begin
+        counts.loads++;
+        if (counted) counts.loads_with_event++;
+        if (counted && loads[edge_number] == COUNTER_LIMIT) counts.limit_loads_with_event++;
+        if (events.exists(edge_number - 1)) counts.loads_after_event++;
+        if (counted && !events.exists(edge_number - 1)) counts.loads_event_at_edge_only++;
+        if (!counted && events.exists(edge_number - 1)) counts.loads_event_before_only++;
+        counter.clock(1, loads[edge_number], counted);
+      end else begin
+        counter.clock(0, 32'h0, counted);
+      end
+      if (reads.exists(edge_number)) begin
+        counts.reads++;
+        if (reads[edge_number] == COUNTER_LIMIT) counts.reads_at_limit++;
+        if (counter.pending && counter.count == COUNTER_LIMIT - 1) counts.reads_pending_below_limit++;
+        if (counter.pending && counter.count == COUNTER_LIMIT) counts.reads_pending_at_limit++;
+        if (reads[edge_number] != counter.read()) begin
+          return $sformatf("counter %h read %h with the read sampled at edge %0d, the model %h", address, reads[edge_number], edge_number,
+                           counter.read());
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic check_followed(logic [15:0] address, bit registered, string name);
+    follow_counts_t counts;
+    string message;
+    message = replay_counter(address, registered, counts);
+    if (message != "") fail($sformatf("%s: %s", name, message));
+    $display("counters: %s, %0d loads (%0d with an event at their edge, %0d at the limit with one, %0d after one, %0d only at their edge, %0d only at the edge before), %0d reads (%0d at the limit, %0d at 0xFFFF_FFFE and %0d at the limit with an event pending)",
+             name, counts.loads, counts.loads_with_event, counts.limit_loads_with_event, counts.loads_after_event,
+             counts.loads_event_at_edge_only, counts.loads_event_before_only, counts.reads, counts.reads_at_limit,
+             counts.reads_pending_below_limit, counts.reads_pending_at_limit);
+    if (counts.loads_with_event == 0 || counts.limit_loads_with_event == 0 || counts.reads_at_limit == 0) begin
+      fail($sformatf("%s: bench: the loads missed a case of the rule", name));
+    end
+
+    // The top counts lookups at edges of one parity, the parity at which writes take effect, so only a partition
+    // counter meets an event at the edge before a load
+    if (registered && (counts.loads_after_event == 0 || counts.reads_pending_below_limit == 0 || counts.reads_pending_at_limit == 0)) begin
+      fail($sformatf("%s: bench: no load came after an event, or no read with an event pending at 0xFFFF_FFFE and at the limit", name));
+    end
+    if (registered && (counts.loads_event_at_edge_only == 0 || counts.loads_event_before_only == 0)) begin
+      fail($sformatf("%s: bench: no load had an event at its own edge alone, or none at the edge before alone", name));
+    end
+  endtask
+
+  typedef struct {
+    logic [15:0] address;
+    cause_e      cause;
+    int          pipe;
+    int          source;
+    string       name;
+  } counter_case_t;
+
+  // Counters whose events the model predicts, with the source that makes them
+  function automatic counter_case_t exact_counter_case(int kind);
+    case (kind)
+      0: return '{source_counter_address(1, OFFSET_INHIBITED, 2), CAUSE_INHIBITED, 1, 2, "INHIBITED_EGR of pipe 1"};
+      1: return '{source_counter_address(2, OFFSET_ACCEPTED, 0), CAUSE_MIRRORED, 2, 0, "ACCEPTED_ING of pipe 2"};
+      2: return '{partition_address(3, OFFSET_DOWNSCALED), CAUSE_DOWNSCALED, 3, 1, "DOWNSCALED of pipe 3"};
+      3: return '{ADDR_LOOKUPS, CAUSE_MIRRORED, 1, 0, "LOOKUPS"};
+      4: return '{ADDR_MIRRORED, CAUSE_MIRRORED, 0, 1, "MIRRORED"};
+      5: return '{ADDR_SUPPRESSED, CAUSE_SUPPRESSED, 2, 1, "SUPPRESSED"};
+      default: return '{ADDR_RATE_LIMITED, CAUSE_RATE_LIMITED, 0, 2, "RATE_LIMITED"};
+    endcase
+  endfunction
+
+  // Counters of every pipe loaded one below the limit and driven past it. They are read while events still come,
+  // which shows a pending event added at the limit, and again once the events have stopped, which shows a count
+  // that stopped short of it.
+  task automatic past_limit(int base, int cycles, string name);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int counter = base; counter < base + 3; counter++) csr_write(window_counter_address(pipe, counter), COUNTER_LIMIT - 1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rate[lane] = 1024;
+      lane_fixed[lane] = 1;
+      lane_flow[lane] = DIRECTED_FLOWS + 32'h5500 + 32'(lane);
+      lane_reason[lane] = REASON_THINNED;
+    end
+    step(cycles);
+    for (int round = 0; round < 2; round++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int counter = base; counter < base + 3; counter++) begin
+          csr_expect(window_counter_address(pipe, counter), COUNTER_LIMIT, $sformatf("%s of pipe %0d past its limit", name, pipe));
+        end
+      end
+      stop_generators();
+      step(4);
+    end
+    for (int lane = 0; lane < LANES; lane++) lane_fixed[lane] = 0;
+  endtask
+
+  // Verdict counters count a lookup at the edge that ends its cycle 3
+  function automatic longint verdict_edge(received_packet_t packet);
+    return lookup_cycle(packet) + 4;
+  endfunction
+
+  // Counters loaded in mid-traffic: near the limit they end at it, and from 0 they count again
+  task automatic traffic_loads();
+    logic [15:0] addresses [5];
+    logic [31:0] data;
+    logic [31:0] settled;
+    addresses[0] = source_counter_address(3, OFFSET_ACCEPTED, 1);
+    addresses[1] = partition_address(2, OFFSET_DOWNSCALED);
+    addresses[2] = ADDR_SUPPRESSED;
+    addresses[3] = ADDR_RATE_LIMITED;
+    addresses[4] = ADDR_BUSY;
+
+    // pipe 0 storms one held flow, pipe 1 sends one flow to an empty bucket, pipe 2 a reason of a line of ratio
+    // 65535, and pipe 3 new flows into a slow receiver
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      lane_rate[lane_of(pipe, 0)] = 1024;
+      lane_fixed[lane_of(pipe, 0)] = 1;
+    end
+    lane_flow[lane_of(0, 0)] = held_flow;
+    lane_reason[lane_of(0, 0)] = REASON_HELD;
+    lane_flow[lane_of(1, 0)] = DIRECTED_FLOWS + 32'h5200;
+    lane_reason[lane_of(1, 0)] = reason_in_bucket(BUCKET_LIMITED, 3);
+    lane_flow[lane_of(2, 0)] = DIRECTED_FLOWS + 32'h5201;
+    lane_reason[lane_of(2, 0)] = REASON_THINNED;
+    write_downscale(2, 5, 1, REASON_THINNED, 16'hFFFF);
+    for (int source = 0; source < SOURCES; source++) lane_rate[lane_of(3, source)] = 300;
+    ready_mode = READY_RANDOM;
+    ready_rate = 100;
+    step(200);
+    foreach (addresses[index]) csr_write(addresses[index], COUNTER_LIMIT - 8);
+    step(800);
+    foreach (addresses[index]) csr_expect(addresses[index], COUNTER_LIMIT, "a counter loaded 8 below its limit in mid-traffic");
+    foreach (addresses[index]) begin
+      csr_write(addresses[index], 32'h0);
+      csr_read(addresses[index], data);
+      if (data == COUNTER_LIMIT || longint'(data) > ar_cycle - aw_cycle) begin
+        fail($sformatf("counter %h reads %h %0d cycles after a load of 0 in mid-traffic", addresses[index], data, ar_cycle - aw_cycle));
+      end
+    end
+    step(200);
+    foreach (addresses[index]) begin
+      csr_read(addresses[index], data);
+      if (data == 0 || data > 1000) fail($sformatf("counter %h reads %0d after 200 cycles of traffic from a load of 0", addresses[index], data));
+    end
+    stop_generators();
+    for (int lane = 0; lane < LANES; lane++) lane_fixed[lane] = 0;
+    drain();
+    foreach (addresses[index]) begin
+      csr_read(addresses[index], settled);
+      step(50);
+      csr_expect(addresses[index], settled, "a counter of a drained unit");
+    end
+  endtask
+
+  task automatic run_counters();
+    snapshot_t start;
+    snapshot_t loaded;
+    counter_set_t now;
+    longint done_cycle;
+    logic [31:0] status;
+    logic [31:0] id;
+    cycle_limit = 60000;
+    generated_buckets = 16'h3FFF;
+    counter_logging = 1;
+    core_rst_n = 0;
+    ctrl_rst_n = 0;
+    step(RESET_CYCLES + random_range(0, 7));
+    release_reset(RESET_BOTH);
+
+    // LOSS while the table is cleared: fill every pipe until every further event is lost
+    step(RELEASE_CYCLES + 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rate[lane] = 1024;
+      lane_fixed[lane] = 1;
+      lane_flow[lane] = DIRECTED_FLOWS + 32'h5300 + 32'(lane);
+      lane_reason[lane] = REASON_COUNTED;
+    end
+    step(60);
+    stop_generators();
+    step(4);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      csr_read(partition_address(pipe, OFFSET_STATUS), status);
+      if (status[21:16] != 6'd32) fail($sformatf("bench: pipe %0d is not blocked during the table clear, STATUS %h", pipe, status));
+    end
+    saturation_sequence(source_counter_address(0, OFFSET_LOSS, 0), CAUSE_LOSS, 0, 0, "LOSS_ING of pipe 0");
+    clear_counter_logs();
+    lane_counter[lane_of(0, 2)] = source_counter_address(0, OFFSET_LOSS, 2);
+    lane_rate[lane_of(0, 2)] = 1024;
+    follow_loads(source_counter_address(0, OFFSET_LOSS, 2), FOLLOWED_ROUNDS);
+    stop_generators();
+    lane_counter[lane_of(0, 2)] = '0;
+    check_followed(source_counter_address(0, OFFSET_LOSS, 2), 1, "LOSS_EGR of pipe 0 in mid-traffic");
+    past_limit(0, 8, "LOSS");
+    csr_read(ADDR_STATUS, status);
+    if (status[0]) fail("bench: the table clear ended before the LOSS cases did");
+    for (int lane = 0; lane < LANES; lane++) lane_fixed[lane] = 0;
+    wait_clear_done(done_cycle);
+    drain();
+    take_snapshot(start);
+    model.adopt_counters(start.counters);
+    for (int pipe = 0; pipe < PIPES; pipe++) model.partitions[pipe].write_slot = start.write_slot[pipe];
+
+    // Every other kind from single events, which the model predicts
+    exact_mode = 1;
+    write_control(1, 32'h0000_0004);
+    write_downscale(3, 5, 1, REASON_THINNED, 16'hFFFF);
+    expect_event(3, 1, fresh_flow(REASON_THINNED), REASON_THINNED, VERDICT_MIRRORED, "the first event of a line of ratio 65535");
+    expect_event(2, 2, held_flow, REASON_HELD, VERDICT_MIRRORED, "a flow to be held");
+    write_burst(BUCKET_LIMITED, 0);
+    write_period(BUCKET_LIMITED, 16'hFFFF);
+    for (int kind = 0; kind < 7; kind++) begin
+      counter_case_t counter;
+      counter = exact_counter_case(kind);
+      saturation_sequence(counter.address, counter.cause, counter.pipe, counter.source, counter.name);
+    end
+    settle_exact();
+    check_model_counters("single events");
+    exact_mode = 0;
+
+    // BUSY once the output stage is full
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 60; n++) begin
+      send_event(n % PIPES, 0, fresh_flow(REASON_COUNTED), REASON_COUNTED, id);
+      step(3);
+    end
+    step(100);
+    saturation_sequence(ADDR_BUSY, CAUSE_BUSY, 3, 0, "BUSY");
+    drain();
+
+    // Every pipe's INHIBITED, then ACCEPTED and DOWNSCALED through a line of ratio 2
+    for (int pipe = 0; pipe < PIPES; pipe++) write_control(pipe, 32'h0000_0007);
+    past_limit(3, 8, "INHIBITED");
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      write_control(pipe, 32'h0);
+      write_downscale(pipe, 5, 1, REASON_THINNED, 16'd2);
+      csr_write(partition_address(pipe, OFFSET_DOWNSCALED), COUNTER_LIMIT - 1);
+    end
+    past_limit(6, 400, "ACCEPTED");
+    step(SETTLE_CYCLES);
+    for (int pipe = 0; pipe < PIPES; pipe++) csr_expect(partition_address(pipe, OFFSET_DOWNSCALED), COUNTER_LIMIT, "DOWNSCALED past its limit");
+    drain();
+
+    // The partition's counters in mid-traffic, an event at every edge
+    write_control(0, 32'h0000_0004);
+    lane_counter[lane_of(0, 2)] = source_counter_address(0, OFFSET_INHIBITED, 2);
+    lane_rate[lane_of(0, 2)] = 1024;
+    lane_fixed[lane_of(0, 2)] = 1;
+    lane_flow[lane_of(0, 2)] = DIRECTED_FLOWS + 32'h5400;
+    lane_reason[lane_of(0, 2)] = REASON_COUNTED;
+    clear_counter_logs();
+    step(10);
+    follow_loads(source_counter_address(0, OFFSET_INHIBITED, 2), FOLLOWED_ROUNDS);
+    stop_generators();
+    lane_fixed[lane_of(0, 2)] = 0;
+    lane_counter[lane_of(0, 2)] = '0;
+    check_followed(source_counter_address(0, OFFSET_INHIBITED, 2), 1, "INHIBITED_EGR of pipe 0 in mid-traffic");
+    write_control(0, 32'h0);
+
+    // The top's counters in mid-traffic, a lookup every other edge and every one mirrored
+    drain();
+    start_generators(WORKLOAD_RATE);
+    ready_mode = READY_ALWAYS;
+    step(100);
+    clear_counter_logs();
+    follow_loads(ADDR_MIRRORED, FOLLOWED_ROUNDS);
+    follow_loads(ADDR_LOOKUPS, FOLLOWED_ROUNDS);
+    drain();
+    foreach (received[index]) begin
+      counter_event_log.push_back('{verdict_edge(received[index]), ADDR_MIRRORED, 32'h0});
+      counter_event_log.push_back('{verdict_edge(received[index]), ADDR_LOOKUPS, 32'h0});
+    end
+    check_followed(ADDR_MIRRORED, 0, "MIRRORED in mid-traffic");
+    check_followed(ADDR_LOOKUPS, 0, "LOOKUPS in mid-traffic");
+
+    // Loads near the limit and of 0 under every kind of event at once
+    take_snapshot(start);
+    traffic_loads();
+    check_conservation(start, EXPECT_ANY, "counters loaded in mid-traffic", 1);
+
+    // Design review, E3: a load of ACCEPTED_ING, then six events, and six more past the limit
+    for (int pipe = 0; pipe < PIPES; pipe++) write_control(pipe, 32'h0);
+    take_snapshot(start);
+    csr_write(source_counter_address(0, OFFSET_ACCEPTED, 0), NEAR_LIMIT);
+    for (int n = 0; n < 6; n++) begin
+      send_event(0, 0, fresh_flow(REASON_COUNTED), REASON_COUNTED, id);
+      step(4);
+    end
+    drain();
+    check_conservation(start, EXPECT_ANY, "E3, across a load", 1);
+    take_snapshot(start);
+    for (int n = 0; n < 6; n++) begin
+      send_event(0, 0, fresh_flow(REASON_COUNTED), REASON_COUNTED, id);
+      step(4);
+    end
+    drain();
+    csr_expect(source_counter_address(0, OFFSET_ACCEPTED, 0), COUNTER_LIMIT, "ACCEPTED_ING of pipe 0 past its limit");
+    check_conservation(start, EXPECT_ANY, "E3, at the limit", 1);
+
+    // Every counter loaded high, then the counts must add up again
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int counter = 0; counter < 10; counter++) csr_write(window_counter_address(pipe, counter), 32'hFFFF_0000 + 32'(256 * counter));
+    end
+    csr_write(ADDR_LOOKUPS, 32'hFFFE_0000);
+    csr_write(ADDR_SUPPRESSED, 32'h8000_0000);
+    csr_write(ADDR_RATE_LIMITED, 32'h7FFF_FF00);
+    csr_write(ADDR_BUSY, 32'hFFFF_F000);
+    csr_write(ADDR_MIRRORED, 32'hFFFF_E000);
+    take_snapshot(loaded);
+    write_control(1, 32'h0000_0001);
+    write_downscale(2, 6, 1, REASON_COUNTED, 16'd3);
+    pool_share = 256;
+    pool_size = 24;
+    start_generators(150);
+    ready_mode = READY_RANDOM;
+    ready_rate = 500;
+    step(1500);
+    drain();
+    check_conservation(loaded, EXPECT_ANY, "counters loaded high");
   endtask

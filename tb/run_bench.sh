@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 kit=${FLOW_HOME:?FLOW_HOME must point to OpenROAD-flow-scripts}/platforms/asap7/verilog
 period_ns=0.941
 jobs=4
@@ -21,6 +21,7 @@ runs=(
   "+test=lines"
   "+test=table"
   "+test=inserts"
+  "+test=counters"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

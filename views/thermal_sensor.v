@@ -7,6 +7,8 @@ module thermal_sensor (
   output logic       code_valid
 );
 
+  import thermal_sensor_stimulus_pkg::clock_edges;
+
   logic [4:0] remaining;
   logic [9:0] temperature;
   logic [9:0] voltage;
@@ -18,6 +20,11 @@ module thermal_sensor (
     temperature = 10'd0;
     voltage = 10'd0;
     valid = 1'b0;
+  end
+
+  // Clock edges, counted for the testbench
+  always @(posedge clk) begin
+    clock_edges = clock_edges + 1;
   end
 
   // A start is taken only while idle, and the codes follow 16 cycles later
