@@ -145,9 +145,8 @@ view-cases:
 	cat $(WORK_HOME)/cases/slew_tables_bad.log
 	grep -q "differs in 40=" $(WORK_HOME)/cases/slew_tables_bad.log
 
-# Continuous integration: the benches of both levels for release 1.0 and, with mutants and coverage, for
-# the shipped RTL of release 1.1, the partition through placement with its checks and bad cases, and the
-# constraints of both levels before routing. The top is synthesized for its early run, which times the
+# Continuous integration: the benches of both levels with mutants and coverage, the partition through
+# placement with its checks and bad cases, and the constraints of both levels before routing. The top is synthesized for its early run, which times the
 # paths into the partitions by the views of this build.
 CI_OUT ?= build/ci
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
@@ -185,7 +184,7 @@ FLAT_STA = FLOW_HOME=$(FLOW_HOME) \
 	FLAT_CAPTURE_NETLIST=$(CAPTURE_RESULTS)/6_final.v FLAT_CAPTURE_SPEF=$(CAPTURE_RESULTS)/6_final.spef \
 	sta -no_init -no_splash -exit
 
-.PHONY: flat-timing flat-timing-cases clock-insertion clock-insertion-cases loop-report
+.PHONY: flat-timing flat-timing-cases clock-insertion clock-insertion-cases loop-report loop-report-cases
 flat-timing:
 	status=0; for corner in ss ff; do for mode in func shift; do \
 		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(FLAT_OUT)/timing $(FLAT_STA) scripts/flat_timing.tcl || status=1; \
@@ -193,9 +192,9 @@ flat-timing:
 
 # The write-back loop and the sensor's interface, path by path, at SS and FF
 loop-report:
-	for corner in ss ff; do \
-		FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_OUT)/loop $(FLAT_STA) scripts/loop_report.tcl || exit 1; \
-	done
+	status=0; for corner in ss ff; do \
+		FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_OUT)/loop $(FLAT_STA) scripts/loop_report.tcl || status=1; \
+	done; exit $$status
 
 clock-insertion:
 	status=0; for corner in ss ff tt; do \
@@ -207,6 +206,36 @@ flat-timing-cases:
 	FLAT_CORNER=ff FLAT_SDC=tests/cases/flat_timing_late_partition.sdc FLAT_REPORTS=$(FLAT_OUT)/cases \
 		$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/cases/flat_timing_late_partition.log; \
 		test $$? -ne 0 && grep -E "hold +u_capture1 +-[0-9.]+ +u_capture1/" $(FLAT_OUT)/cases/flat_timing_late_partition.log
+
+# With the clocks' uncertainty raised, the loop must fail setup at SS and the sensor's inputs hold at FF.
+loop-report-cases:
+	mkdir -p $(FLAT_OUT)/cases
+	for corner in ss ff; do \
+		FLAT_CORNER=$$corner FLAT_SDC=tests/cases/loop_report_tight_clocks.sdc FLAT_REPORTS=$(FLAT_OUT)/cases \
+			$(FLAT_STA) scripts/loop_report.tcl > $(FLAT_OUT)/cases/loop_report_tight_clocks_$$corner.log; \
+		status=$$?; cat $(FLAT_OUT)/cases/loop_report_tight_clocks_$$corner.log; \
+		test $$status -ne 0 || exit 1; \
+	done
+	grep -E "loop report func ss: FAIL .*setup bank read data to bank inputs -[0-9.]+ ps" \
+		$(FLAT_OUT)/cases/loop_report_tight_clocks_ss.log
+	grep -E "loop report func ff: FAIL .*hold sensor inputs -[0-9.]+ ps" $(FLAT_OUT)/cases/loop_report_tight_clocks_ff.log
+
+# The ports and the sensor's clock while the unit reset is held (constraints/dmc_top_reset.sdc), at SS and
+# FF. The case is the final top netlist with the receivers' phase and the sensor's gate held open.
+.PHONY: reset-timing reset-timing-cases
+reset-timing:
+	status=0; for corner in ss ff; do \
+		FLAT_CORNER=$$corner FLAT_MODE=reset FLAT_REPORTS=$(FLAT_OUT)/reset $(FLAT_STA) scripts/reset_timing.tcl || status=1; \
+	done; exit $$status
+
+reset-timing-cases:
+	mkdir -p $(FLAT_OUT)/cases
+	python3 tests/cases/reset_timing_open.py $(TOP_RESULTS)/6_final.v $(FLAT_OUT)/cases/reset_open.v
+	FLAT_CORNER=ss FLAT_MODE=reset FLAT_TOP_NETLIST=$(FLAT_OUT)/cases/reset_open.v FLAT_REPORTS=$(FLAT_OUT)/cases \
+		$(FLAT_STA) scripts/reset_timing.tcl > $(FLAT_OUT)/cases/reset_open.log; status=$$?; \
+		cat $(FLAT_OUT)/cases/reset_open.log; \
+		test $$status -eq 1 && grep -q "sensor clock at a period of 941 ps" $(FLAT_OUT)/cases/reset_open.log \
+			&& grep -E -q "ports setup -[0-9.]+ ps" $(FLAT_OUT)/cases/reset_open.log
 
 clock-insertion-cases:
 	mkdir -p $(FLAT_OUT)/cases
@@ -227,6 +256,26 @@ sensor-ir:
 sensor-ir-cases:
 	! python3 scripts/sensor_ir.py tests/cases/sensor_ir_high --instance u_sensor --limit 1.5
 
+# SLVT share of both levels' final databases and of the whole unit. The cases are the partition with
+# every cell swapped to SLVT, and a database that is missing.
+.PHONY: vt-share vt-share-cases
+vt-share:
+	VT_CAPTURE_ODB=$(CAPTURE_RESULTS)/6_final.odb VT_TOP_ODB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+
+vt-share-cases:
+	mkdir -p $(WORK_HOME)/cases
+	IN_ODB=$(CAPTURE_RESULTS)/6_final.odb OUT_ODB=$(WORK_HOME)/cases/capture_slvt.odb \
+		$(OPENROAD) tests/cases/vt_share_slvt.tcl
+	VT_CAPTURE_ODB=$(WORK_HOME)/cases/capture_slvt.odb VT_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+		$(OPENROAD) scripts/vt_share.tcl > $(WORK_HOME)/cases/vt_share_slvt.log; status=$$?; \
+		cat $(WORK_HOME)/cases/vt_share_slvt.log; \
+		test $$status -eq 1 && grep -q "^FAIL   dmc_capture" $(WORK_HOME)/cases/vt_share_slvt.log \
+			&& grep -q "^FAIL   unit" $(WORK_HOME)/cases/vt_share_slvt.log
+	VT_CAPTURE_ODB=$(WORK_HOME)/cases/no_such.odb VT_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+		$(OPENROAD) scripts/vt_share.tcl > $(WORK_HOME)/cases/vt_share_missing.log; status=$$?; \
+		cat $(WORK_HOME)/cases/vt_share_missing.log; \
+		test $$status -eq 1 && grep -q "^FAIL   setup .*is missing" $(WORK_HOME)/cases/vt_share_missing.log
+
 # Four-state simulation from power-up, and the cases that it must refuse
 .PHONY: four-state four-state-cases
 four-state:
@@ -236,29 +285,24 @@ four-state-cases:
 	FLOW_HOME=$(FLOW_HOME) tests/cases/four_state_reset_removed.sh
 
 # The sign-off runs of CI, two at a time
-.PHONY: ci-base-bench ci-eco1-bench ci-top-eco1-coverage ci-capture-eco1-coverage
-ci-base-bench:
+.PHONY: ci-bench ci-top-coverage ci-capture-coverage
+ci-bench:
 	signoff run signoff/dmc_capture.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-bench
 	signoff run signoff/dmc_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-bench
 
-ci-eco1-bench:
-	signoff run signoff/dmc_capture_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/capture-eco1-bench
-	signoff run signoff/dmc_top_eco1.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top-eco1-bench
+ci-top-coverage:
+	signoff run signoff/dmc_top.toml --only coverage -j 4 --out $(CI_OUT)/top-coverage
 
-ci-top-eco1-coverage:
-	signoff run signoff/dmc_top_eco1.toml --only coverage -j 4 --out $(CI_OUT)/top-eco1-coverage
-
-ci-capture-eco1-coverage:
-	signoff run signoff/dmc_capture_eco1.toml --only coverage -j 4 --out $(CI_OUT)/capture-eco1-coverage
+ci-capture-coverage:
+	signoff run signoff/dmc_capture.toml --only coverage -j 4 --out $(CI_OUT)/capture-coverage
 
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory -j 2 ci-base-bench ci-eco1-bench
-	signoff run signoff/dmc_top_eco1.toml --only mutants -j 8 --out $(CI_OUT)/top-eco1-mutants
-	signoff run signoff/dmc_capture_eco1.toml --only mutants -j 8 --out $(CI_OUT)/capture-eco1-mutants
-	$(MAKE) --no-print-directory -j 2 ci-top-eco1-coverage ci-capture-eco1-coverage
-	$(MAKE) --no-print-directory four-state four-state-cases view-cases linear-cones-cases
+	$(MAKE) --no-print-directory ci-bench
+	signoff run signoff/dmc_top.toml --only mutants -j 8 --out $(CI_OUT)/top-mutants
+	signoff run signoff/dmc_capture.toml --only mutants -j 8 --out $(CI_OUT)/capture-mutants
+	$(MAKE) --no-print-directory -j 2 ci-top-coverage ci-capture-coverage
+	$(MAKE) --no-print-directory four-state four-state-cases view-cases
 	$(MAKE) --no-print-directory capture-check capture-check-cases capture-timing
 	signoff run signoff/dmc_capture.toml --early $(CAPTURE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/capture-early
 	$(MAKE) --no-print-directory capture-views-placed
@@ -267,7 +311,6 @@ ci:
 		--out $(CI_OUT)/top-early
 
 include flow/dmc_top/top.mk
-include eco/eco.mk
 
 # Hand-off to chip integration: the views of both levels, the top's routed database, the partition
 # budgets and the sensor's views, from each level's final database as it stands
@@ -332,19 +375,20 @@ images:
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=doc/images/dmc_top_routed.png \
 		IMAGE_WIDTH=600 openroad -gui -no_init flow/scripts/routed_image.tcl
 
-# Release 1.0's sign-off of both levels, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed. make signoff (eco/eco.mk) signs off release 1.1.
-SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases flat-timing clock-insertion loop-report \
-	flat-timing-cases clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases \
-	four-state four-state-cases capture-check capture-check-cases
+# Sign-off of both levels from an empty build, then the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases vt-share vt-share-cases flat-timing \
+	clock-insertion loop-report loop-report-cases reset-timing reset-timing-cases flat-timing-cases \
+	clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases four-state four-state-cases \
+	capture-check capture-check-cases
 
-.PHONY: signoff-base capture-signoff top-signoff
-signoff-base: capture-views $(TOP_RESULTS)/6_final.odb
+.PHONY: signoff capture-signoff top-signoff
+signoff: capture-views $(TOP_RESULTS)/6_final.odb
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-base: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run (from an empty build).
 SIGNOFF_FLAGS ?=
