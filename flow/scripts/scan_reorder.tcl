@@ -224,11 +224,18 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm SI] disconnect
   }
   $end_load disconnect
-  incr removed_buffers [llength $hop_buffers]
-  foreach inst $hop_buffers {
-    set out [[reorder_output $inst] getNet]
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+  # The resizer removes the hop buffers, so that the hierarchical netlist loses their pins too. Destroying
+  # them in the database left module pins behind, on which repair_design crashed (top, hop buffers in two chains).
+  set hop_names [lmap inst $hop_buffers {$inst getName}]
+  if {[llength $hop_names]} {
+    remove_buffers [get_cells $hop_names]
+  }
+  foreach name $hop_names {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed_buffers
+    } else {
+      utl::warn FLW 953 "scan_reorder: hop buffer $name was not removed"
+    }
   }
   set net $start_net
   foreach unit $path {
