@@ -30,8 +30,11 @@ not been made yet, and each of them says so.
        and then dropped it, so ``rvalid`` never came. ``thermal_alarm`` and the slave's outputs were unknown
        through the reset.
      - high
-     - The control clock is a clock gate on the root whose enable is held high while the unit reset is
-       asserted, so the control registers take their reset at every core edge.
+     - The control clock is a clock gate on the root. While the unit reset is asserted it also opens at every
+       core edge once the control reset has reached ``ctrl_reset_n``, so every control register takes its reset
+       and no core-rate edge finds one out of reset. ``ctrl_clken`` is low meanwhile, so a receiver on the core
+       clock neither drives nor samples the ports during the reset, and the sensor's clock passes a gate of its
+       own that is closed during the reset.
      - Testbench runs ``test=review`` and ``test=resets`` pass at both levels in the eighth routed run's
        sign-off, on the RTL and in the gate-level runs. They make AXI4-Lite reads and writes in the first
        cycle after each reset, in mid-traffic and in every cycle of a transfer. The project's four-state
@@ -129,9 +132,9 @@ not been made yet, and each of them says so.
        that raises ``tready`` only after it sees ``tvalid`` caused this for every packet.
      - high
      - Admission counts free entries less reserved beats. While the macro is empty, staging buffer, macro and
-       hold buffer all count. Writes get the port when the staging buffer is full. While the macro holds data
-       only the staging buffer admits, so mirrors are refused until the macro is empty only after the macro
-       has filled or the stream has started to drain it.
+       hold buffer all count. Writes get the port when a beat arrives while the staging buffer is full. While
+       the macro holds data only the staging buffer admits, so mirrors are refused until the macro is empty
+       only after the macro has filled or the stream has started to drain it.
      - Testbench run ``test=output`` passes at both levels in the eighth routed run's sign-off. It
        makes the 100-cycle stall with one passing event every 20 cycles, and uses a receiver that raises
        ``tready`` only after ``tvalid``, with no packet counted as busy.
@@ -187,23 +190,24 @@ not been made yet, and each of them says so.
      - medium
      - Fixed in the RTL. The control domain takes its reset ``ctrl_reset_n`` from a register on the control
        clock, so the masks change only at control edges and every path to the ``csr_*`` outputs starts at a
-       control-clock register with a whole control cycle. The outputs then fall at the fourth edge that
-       samples a unit reset and at the fifth, at worst, that samples a control reset alone. A master abandons
-       every transfer open at a reset anyway.
+       control-clock register with a whole control cycle. The outputs then fall at the fourth or fifth edge
+       that samples either reset. A master abandons every transfer open at a reset anyway.
      - Testbench run ``test=resets`` checks the edges at which the outputs fall after each reset, and
        passes at both levels in the eighth routed run's sign-off. In the same run the top's sign-off
        ``slack`` check and flat timing pass in both modes at SS and FF, with the worst setup (+22.1 and
        +20.2 ps) on core-clock paths. That run's record does not give the control clock's own slack. The
        last recorded figure is +24.8 ps of flat setup at SS in the sixth routed run.
    * - D4
-     - At full load a stall of about 10 cycles ends with the staging buffer full while up to eight beats of
-       packets granted before the stall still arrive, one per cycle. Each of them must be written into the
-       macro at once, so the macro cannot be read, and the stream stays idle for about eight cycles with
-       ``tready`` high before the macro drains.
+     - At full load the output stage takes and sends one beat per cycle, so the beats that an earlier stall
+       left in the staging buffer stay there, and a stall of two cycles can fill the buffer again. About
+       five packets are on their way when grants stop. Each of their beats that arrives while the staging
+       buffer is full must be written into the macro, so the macro is read only after the last of them, and
+       the stream stays idle meanwhile with ``tready`` high (interface specification, Mirror stream). With the
+       receiver not ready in 2 of every 100 cycles at full load, about 4% of the lookups are refused as
+       ``BUSY``, where the stalls alone need 2%.
      - low
-     - None. The idle time is bounded by the beats reserved when the stall ends, it follows only stalls of
-       about 9 to 15 cycles at full load, and it costs only the packets refused meanwhile, each counted as
-       ``BUSY``. Avoiding it would take a staging buffer of twice the size, 2,048 more flops.
+     - None. The idle time is bounded by the beats of packets granted before the stall, and it costs only
+       the packets refused meanwhile, each counted as ``BUSY``.
      - Testbench run ``test=stalls`` passes at both levels in the eighth routed run's sign-off. It runs
        full load with a receiver that is ready at random, and every refusal must be counted as ``BUSY``.
    * - D5

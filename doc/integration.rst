@@ -154,9 +154,11 @@ second core edge. ``ctrl_clken`` is a registered core-clock output that is high 
 with a rising control edge, so an AXI4-Lite master or an alarm receiver on the core clock can use it as a
 clock enable. Such a master updates its AXI4-Lite outputs and samples the slave's only at the core edges that
 end a cycle with ``ctrl_clken`` high. Every transfer then has the whole control period of 1,882 ps, of which
-850 ps are the master's. While the unit reset is asserted, ``ctrl_clken`` is high in every cycle, and after
-``core_rst_n`` rises it is low in the cycle after edge 3 and alternates from there (interface specification,
-Resets at the ports).
+850 ps are the master's. While the unit reset is asserted, ``ctrl_clken`` is low from the cycle after the third
+core edge that samples ``core_rst_n`` low, so such a master or receiver neither drives nor samples the ports
+from then on and has nothing to sample. The slave's outputs and ``thermal_alarm`` are settled at their reset
+values when ``ctrl_clken`` next rises, in the cycle after the fourth core edge that samples the pin high
+(interface specification, Resets at the ports).
 
 Resets
 ======

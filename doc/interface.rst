@@ -161,7 +161,7 @@ The control clock is the core clock divided by two inside the unit. Its rising e
 edge of ``core_clk`` and are about 40 ps later than the core registers' clock. ``ctrl_clken`` is high in every
 core cycle that ends with a rising control edge, so that the AXI4-Lite master and the alarm receiver can run
 on the core clock and use it as their clock enable. While the unit reset is asserted the control clock runs at
-the core rate, and ``ctrl_clken`` is then high in every cycle.
+the core rate and ``ctrl_clken`` is low, so such a receiver samples nothing then (see Resets at the ports).
 
 Drop inputs
 ===========
@@ -212,15 +212,17 @@ at which ``mirror_tvalid`` and ``mirror_tready`` are both high. Every packet has
 The receiver may hold ``mirror_tready`` low for any time. Mirror packets are never lost to a stall. The unit
 reserves room for every packet it grants, and while room is short it refuses new mirrors at the lookup, counting
 them in ``BUSY``. Up to 75 beats (8 staged, 64 in the FIFO macro, 2 held and 1 on the port) can wait during a
-stall. After a stall the stored beats leave at one beat per cycle. A stall of about 9 to 15 cycles at full load
-can first leave the stream idle for up to eight cycles with ``mirror_tready`` high, while the beats of packets
-granted before the stall are written into the macro.
+stall. After a stall the stored beats leave at one beat per cycle. At full load, with a stall once every 150
+cycles, a stall of 1 to 19 cycles can leave the stream idle for up to 11 cycles with ``mirror_tready`` high, while
+beats of packets granted before it are written into the macro. Since the output stage keeps the beats of an
+earlier stall at full load, short stalls do this as well as longer ones. Longer stalls leave no such cycle
+(testbench run ``test=stalls``).
 
 After a stall that has filled the macro, new mirrors are granted again once the macro is down to two beats. The
-first granted lookup has its cycle 0 either 64 or 65 cycles after the first edge that samples ``mirror_tready``
-high, depending on the phase of the lookup slots. The stored beats leave at one beat per cycle from that edge
-on, with at most one idle cycle, so the bound of 64 cycles in the design review, R4, holds for the stream's beat
-rate. The grants themselves take up to 65 cycles.
+first granted lookup has its cycle 0 either 64 or 65 cycles after the first edge R that samples ``mirror_tready``
+high (cycle 0 ends at edge R + 64 or R + 65), depending on the phase of the lookup slots. The stored beats leave
+at one beat per cycle from R on, with at most one idle cycle, so the bound of 64 cycles in the design review, R4,
+holds for the stream's beat rate. The grants themselves take up to 65 cycles.
 
 The receiver must discard a partial packet (beat 0 without its beat 1) when ``core_rst_n`` is asserted, and must
 drop every beat that it accepts while ``core_rst_n`` is low (design review, D1). The reset is synchronized first,
@@ -237,8 +239,9 @@ OKAY (2'b00) and SLVERR (2'b10). All its ports are on the control clock.
 
 * One transaction is served at a time. When a read and a write are both pending, reads and writes alternate.
   After a write the read goes first, and after a read the write. After either reset a read goes first.
-* The slave raises ``arready``, or ``awready`` and ``wready`` together, one control cycle after it sees the
-  request valid while idle. The write address and data may come in either order, and the slave waits for both.
+* The slave raises ``arready``, or ``awready`` and ``wready`` together, at the control edge that first samples
+  the request valid while it is idle, so the handshake completes at the next control edge. The write address
+  and data may come in either order, and the slave waits for both.
 * A write with ``wstrb`` other than 4'b1111 is answered SLVERR and changes nothing. All other accesses are
   answered OKAY.
 * Reads of unmapped addresses return 0. Writes to unmapped addresses and to read-only registers are ignored.
@@ -262,14 +265,15 @@ For a write the count starts at the later of the two handshakes. A write over th
 register at the core edge that follows the second control edge after the handshake.
 
 While either reset is asserted in the control domain, ``arready``, ``awready``, ``wready``, ``bvalid`` and
-``rvalid`` are low, and the slave accepts nothing. The first transfer after a reset is accepted as usual, one
-control cycle after its valid is seen.
+``rvalid`` are low, and the slave accepts nothing. The first transfer after a reset is accepted as usual (see
+Resets at the ports).
 
 Registers
 =========
 
 Reset values apply after the unit reset. The sensor registers are in the control domain and also return to
-their reset values after the control reset, while all other registers keep their values through it.
+their reset values after the control reset, while all other registers keep their values through it. Bits
+outside the listed fields read as 0, and writes to them are ignored.
 
 The event counters (``LOOKUPS`` to ``MIRRORED`` at the top, ``LOSS_<src>`` to ``DOWNSCALED`` in each partition)
 are 32 bits wide and stop at 0xFFFF_FFFF. A counter at 0xFFFF_FFFF stays there under further events until it is
@@ -372,7 +376,8 @@ Top registers
      - ``SEQUENCE``
      - RO
      - 0
-     - sequence number that the next packet framed will carry
+     - sequence number that the next packet framed will carry, advancing at the edge that ends cycle 7 of the
+       mirrored lookup
    * - 0x0028
      - ``CYCLE_LO``
      - RO
@@ -452,12 +457,14 @@ bucket is ignored. In every cycle the count becomes min(tokens - take + refill, 
 0 or 1, so a refill and a take in one cycle cancel and a full bucket stays full. A write of ``PERIOD`` loads the
 timer with the new value at the edge at which the write takes effect, so the next token comes ``PERIOD`` edges
 later and one follows every ``PERIOD`` cycles (every cycle for a ``PERIOD`` of 1). A ``PERIOD`` of 0 makes the
-bucket unlimited, with every check passing and no token taken. Writing ``BURST`` lowers the tokens to the new
-``BURST`` at once when they are above it. After the unit reset every bucket is unlimited, with 0 tokens and the
-timer at 0.
+bucket unlimited, with every check passing and no token taken. A consume at the edge at which a ``PERIOD`` write
+takes effect is judged by the old ``PERIOD``, so after a write of 0 it still takes a token. Writing ``BURST``
+lowers the tokens to the new ``BURST`` at once when they are above it. At the edge at which a ``BURST`` write
+takes effect, the count is already limited by the new ``BURST``. After the unit reset every bucket is unlimited,
+with 0 tokens and the timer at 0.
 
-Conversions start once every ``SENSOR_INTERVAL`` control cycles, or as soon as the running one ends if that is
-later, and the first follows the enable at once.
+Starts are ``SENSOR_INTERVAL`` control cycles apart, and at least 19. The first start follows every enable at
+once, or as soon as a running conversion ends.
 
 Partition registers
 -------------------
@@ -483,7 +490,8 @@ Offsets are within the window of 0x400 bytes of each partition.
      - ``STATUS``
      - RO
      - 0
-     - [8:0] ring occupancy (0 to 256), [21:16] candidates in the queue
+     - [8:0] ring occupancy (0 to 256), [21:16] candidates in the queue, not counting those in the CRC stages.
+       A popped entry leaves the count when ``cand_valid`` loads.
    * - 0x010, 0x014, 0x018
      - ``LOSS_ING``, ``LOSS_ADM``, ``LOSS_EGR``
      - counter
@@ -546,7 +554,7 @@ Thermal sensor
    * - ``clk``
      - in
      - 1
-     - ``ctrl_clk``, transition at most 30 ps
+     - ``ctrl_clk`` through the gate ``u_clock_reset/u_sensor_gate``, transition at most 30 ps
    * - ``start``
      - in
      - 1
@@ -568,12 +576,15 @@ Thermal sensor
      -
      - pins on M5, 1.5 mA, at most 1.5% static drop
 
-A ``start`` sampled high at a ``clk`` edge begins a conversion of 16 ``clk`` cycles. Then ``code_valid`` is
-high for one cycle, and the codes stay until the next conversion ends. The sensor has no reset. We take it to
-ignore a ``start`` while it converts, as the simulation model does. The controller holds ``start`` low while
-either reset is asserted, and takes the codes of every ``code_valid`` it sees out of reset. It sets the alarm
-when a temperature code is at or above ``ALARM_HIGH`` and otherwise clears it when the code is at or below
-``ALARM_LOW``. ``thermal_alarm`` changes at the control edge after ``code_valid``.
+A ``start`` sampled high at a ``clk`` edge begins a conversion of 16 ``clk`` cycles. Then ``code_valid`` is high
+for one cycle, and the codes stay until the next conversion ends. The sensor has no reset. We take it to ignore a
+``start`` while it converts, as the simulation model does. Its clock gate is closed while the unit reset is
+asserted, so the sensor sees no clock edge from edge 4 of the unit reset on (see Resets at the ports), its first
+edge after the release is edge 5, and it never runs faster than the control clock. A conversion in progress pauses
+during the unit reset and ends after it. The controller holds ``start`` low while either reset is asserted, and
+takes the codes of every ``code_valid`` it sees out of reset. It sets the alarm when a temperature code is at or
+above ``ALARM_HIGH`` and otherwise clears it when the code is at or below ``ALARM_LOW``. ``thermal_alarm`` changes
+at the control edge after ``code_valid``.
 
 Capture partition ports
 =======================
@@ -661,8 +672,8 @@ Every port of ``dmc_capture`` is registered inside the partition, in both direct
    * - Input sampled high at edge n
      - Response
    * - ``cand_pop``
-     - ``cand_valid`` and ``cand_*`` load at edge n+1 and are valid for exactly that one cycle. The top never
-       pops an empty queue.
+     - ``cand_valid`` and ``cand_*`` load at edge n+1 and are valid for exactly that one cycle. The entry's room
+       in the queue is released at edge n+1. The top never pops an empty queue.
    * - ``verdict_valid`` with ``verdict_mirror`` high
      - the slot is freed, the ring is read in the cycle after edge n, and ``return_valid``, ``return_slot``
        and ``return_data`` load at edge n+2 for exactly one cycle
@@ -715,26 +726,33 @@ and the later one is the bound.
      - falls at edge 4, stays low until new packets follow the table clear
      - unaffected
    * - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid``
-     - fall at edge 4, transfer in progress lost
+     - fall at edge 4 or 5, transfer in progress lost
      - fall at edge 4 or 5, transfer in progress lost
    * - ``thermal_alarm``
-     - falls at edge 5
+     - falls at edge 5 or 6
      - falls at edge 6 or 7
    * - ``ctrl_clken``
-     - high from edge 3 on, in every cycle (control clock at the core rate)
+     - keeps its pattern up to the cycle that ends at edge 3, low from the cycle after edge 3 on
      - unaffected
    * - sensor ``start``
-     - low from edge 4 on
+     - low from edge 4 or 5 on
      - low from edge 4 or 5 on
 
-When the pins rise, edge 1 is the first core edge that samples the pin high. After ``core_rst_n`` rises, the
-top's registers leave reset at edge 4 and the partitions' at edge 5. Drop events sampled at edges 1 to 4 are
-ignored, and those from edge 5 on are taken. ``ctrl_clken`` is low in the cycle after edge 3 and alternates from
-there. The table is then cleared for 2,048 cycles, and ``STATUS`` bit 0 reads 1 when it is done.
+The control clock keeps its half-rate edges up to edge 4 of the unit reset and rises at every core edge from
+edge 5 while the unit reset is asserted. ``ctrl_clken`` marks no control edge after edge 3, so a master or alarm
+receiver that uses it as its clock enable neither drives nor samples the ports after edge 3. It has nothing to
+sample while the unit reset is asserted, and the slave's outputs and ``thermal_alarm`` are settled at their
+reset values when ``ctrl_clken`` next rises.
+
+When the pins rise, edge 1 is the first core edge that samples the pin high. After ``core_rst_n`` rises, the top's
+registers leave reset at edge 4 and the partitions' at edge 5. Drop events sampled at edges 1 to 4 are ignored, and
+those from edge 5 on are taken. The control clock's last core-rate edge is edge 3, and its next edge is edge 5.
+``ctrl_clken`` is low in the cycle after edge 3 and alternates from there. The table is then cleared for 2,048
+cycles, and ``STATUS`` bit 0 reads 1 when it is done.
 
 The control domain leaves reset at a control edge, edge 5 after the unit reset and edge 4 or 5 after the control
-reset alone. The AXI4-Lite slave samples its inputs first at the next control edge (edge 7, or edge 6 or 7), and
-raises its ready one control cycle after it sees a valid there.
+reset alone. The AXI4-Lite slave samples its inputs first at the next control edge (edge 7, or edge 6 or 7), so
+the first handshake after the unit reset completes at edge 9 (edge 8 or 9 after the control reset alone).
 
 Hazards
 =======
@@ -788,13 +806,14 @@ order is free.
        done. Once a partition's queue is full, its arbiter takes nothing, its holding registers fill, and
        further events are lost and counted in ``LOSS_<src>``. Lookups start when ``STATUS`` bit 0 is 1.
    * - A unit reset during a ``cfg_*`` or AXI4-Lite transfer
-     - The transfer is lost without a response. The AXI4-Lite ready and valid outputs fall at edge 4 after the
-       pin falls, and a handshake that completes up to that edge belongs to the lost transfer. All registers
-       return to their reset values, so it makes no difference whether a write reached its register.
+     - The transfer is lost without a response. The AXI4-Lite ready and valid outputs fall at edge 4 or 5 after
+       the pin falls. A master that uses ``ctrl_clken`` samples them last at edge 3, so it sees no handshake
+       after edge 3, and a transfer not complete by then is lost. All registers return to their reset values,
+       so it makes no difference whether a write reached its register.
    * - A control reset during a ``cfg_*`` or AXI4-Lite transfer
-     - The slave drops the transfer without a response. If it has already raised the ``cfg_*`` request, the
-       core-domain target still performs the access, and a write to a core register then takes effect. A
-       transfer lost earlier has no effect. A sensor register write is undone by the reset in either case.
+     - The slave drops the transfer without a response. A write over the ``cfg_*`` bus whose later handshake
+       completes before the edge at which the slave's outputs fall still reaches its register. One whose
+       handshake completes at that edge does not. A sensor register write is undone by the reset in either case.
        The master must treat every transfer open when it asserts either reset as lost.
    * - A unit reset between two beats of a packet
      - Beat 1 may still transfer at the first four edges that sample the pin low. The receiver discards the
@@ -802,7 +821,7 @@ order is free.
        sequence number 0.
    * - A write of ``PERIOD`` or ``BURST`` while the bucket is in use
      - ``PERIOD`` takes effect at the next edge. The timer restarts with the new value and the tokens are kept.
-       A ``PERIOD`` of 0 makes the bucket unlimited at once, and consumes then take nothing. ``BURST`` lowers
+       A ``PERIOD`` of 0 makes the bucket unlimited, and consumes after that edge take nothing. ``BURST`` lowers
        the tokens to the new ``BURST`` at once. A lookup that passed its token check before the write is still
        mirrored and takes a token if one is left, so at most two mirrored events after the write can pass
        without a token.
@@ -817,5 +836,6 @@ order is free.
      - Served one after the other, alternating as described in AXI4-Lite slave. A read issued after a write's
        response returns the written value.
    * - A sensor conversion running across a reset
-     - The conversion completes, and its codes are taken if they arrive after the reset. A ``start`` sent while
-       it still runs is ignored by the sensor, so the order is free.
+     - The conversion completes, after the unit reset if it pauses during one, and its codes are taken if they
+       arrive after the reset. A ``start`` sent while it still runs is ignored by the sensor, so the order is
+       free. The controller's next start can then follow the ignored one by less than 19 control cycles.

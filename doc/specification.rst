@@ -143,13 +143,14 @@ interface specification, Partition registers.
 Ring
 ----
 
-The ring has 256 slots, allocated in order by a write pointer and freed in order by the verdicts, which return
-in candidate order. The occupancy rises at the take of a kept event and falls one edge after the partition
-samples its verdict. A kept event is written into ``u_header_lo`` (header bits 127:0), ``u_header_hi`` (bits
-255:128) and ``u_descriptor`` at one address in one cycle. The flow key is not stored. A read-back has priority
-over a write, so the kept event waits in a 320-bit write buffer and is written in the first cycle without a
-read-back. Because the arbiter takes nothing in a read-back cycle, and verdicts for one partition are at least
-two cycles apart, the buffer is always free again when the next event is taken.
+The ring has 256 slots, allocated in order by a write pointer and freed in order by the verdicts, which return in
+candidate order. The write pointer is 0 after the unit reset, so the first kept event takes slot 0. The occupancy
+rises at the take of a kept event and falls one edge after the partition samples its verdict. A kept event is
+written into ``u_header_lo`` (header bits 127:0), ``u_header_hi`` (bits 255:128) and ``u_descriptor`` at one
+address in one cycle. The flow key is not stored. A read-back has priority over a write, so the kept event waits in
+a 320-bit write buffer and is written in the first cycle without a read-back. Because the arbiter takes nothing in
+a read-back cycle, and verdicts for one partition are at least two cycles apart, the buffer is always free again
+when the next event is taken.
 
 Flow hash and candidate queue
 -----------------------------
@@ -164,7 +165,8 @@ of each half, and the halves are combined with the constant in front of the queu
 
 The candidate queue holds ``CAND_DEPTH`` entries of 52 bits in flops. The plan started at 16 and allowed 8 to
 32 after the first synthesis; the first synthesis set it to 32 (see Cell counts and area). A candidate enters it two cycles after its take, and ``cand_push`` pulses in the
-following cycle. Room is reserved at the take and released when the top pops the entry.
+following cycle. Room is reserved when a kept event is taken and released at the edge at which ``cand_valid``
+loads for the popped entry.
 
 Verdicts and read-back
 ----------------------
@@ -184,8 +186,9 @@ The arbiter counts the waiting candidates of each partition, one up for each ``c
 flop) and one down for each of its own pops. A free-running phase bit marks every second cycle as a lookup slot.
 In a lookup slot the arbiter pops one partition in round-robin order, starting after the one it popped last (pipe
 0 first after the reset), among those whose count is not zero, and only once the table clear is done. The popped
-candidate reaches the table's input register three cycles after the pop flop loads. Nothing waits at the top, so a
-single busy pipeline can use every lookup slot.
+candidate reaches the table's input register three cycles after the pop flop loads. A ``cand_push`` that the
+partition loads at edge v is counted at edge v + 2, so the first pop flop that can take it loads at edge v + 3.
+Nothing waits at the top, so a single busy pipeline can use every lookup slot.
 
 Lookup and verdict pipeline
 ---------------------------
@@ -325,7 +328,7 @@ When M is empty and no M read is in flight, the head of S moves straight to the 
 the port register is busy (the bypass). This is the normal path and runs at one beat per cycle. The port of M
 does one thing per cycle, the first of these that applies:
 
-#. a write of the head of S, when S is full, M is not, and the bypass cannot take the beat,
+#. a write of the head of S, when a beat arrives while S is full, M is not, and the bypass cannot take the beat,
 #. a read, when M holds data and H and the port register have room for it, counting the read in flight,
 #. a write of the head of S, when S and M both hold data and M is not full.
 
@@ -346,15 +349,14 @@ The room flags are registered from the next cycle's state and leave ``mirror_tre
 understate the room. During a stall H fills, then S, and then S spills into M, and packets are still granted
 until M is full (design review, S1). When the stream is ready again, reads take the port, S fills up behind
 them, grants stop and M drains at one beat per cycle (design review, R4). Grants resume once M is down to two
-beats. After a stall that filled M, the first lookup granted again has its cycle 0 64 or 65 cycles after the
-first edge that samples ``mirror_tready`` high, depending on the phase of the lookup slots. The stream does not
-wait for them, because the stored beats leave at one beat per cycle, with at most one idle cycle, from that edge
-on. We read the requirement of full rate within 64 cycles as one on the stream's beat rate, which holds, while
-the grants take up to 65 cycles. Refused packets are counted as ``BUSY``.
+beats. After a stall that filled M, the stored beats leave at one beat per cycle, with at most one idle cycle,
+from the first edge that samples ``mirror_tready`` high, and grants resume 64 or 65 cycles after that edge
+(interface specification, Mirror stream). Refused packets are counted as ``BUSY``.
 
-A short stall at full load is a special case (design review, D4). When it ends with S full while beats of
-packets granted before it are still arriving, each arrival forces a write into M, and the stream waits up to
-about eight cycles before the reads start.
+A stall at full load is a special case (design review, D4). At full load S takes and sends one beat per cycle,
+so the beats that an earlier stall left in S stay there. When a stall ends with S full while beats of packets
+granted before it are still arriving, each arrival forces a write into M, and the reads, and with them the
+stream, wait until the last of these writes (interface specification, Mirror stream).
 
 Configuration bus and AXI4-Lite slave
 -------------------------------------
@@ -370,11 +372,11 @@ second control edge after the request. The partitions get ``cfg_valid`` only for
 Sensor controller
 -----------------
 
-``dmc_sensor_ctrl`` runs on the control clock. While enabled it pulses ``start`` once every
-``SENSOR_INTERVAL`` control cycles, but never while a conversion is running, and the first start follows the
-enable at once. It keeps the latest codes and raises ``thermal_alarm`` when a temperature code is at or above
-``ALARM_HIGH``, and clears it when a code is at or below ``ALARM_LOW``. A code meeting both thresholds sets the
-alarm.
+``dmc_sensor_ctrl`` runs on the control clock. While enabled it pulses ``start`` once every ``SENSOR_INTERVAL``
+control cycles, but never while a conversion is running. The first start follows every enable at once, or as soon
+as a running conversion ends, because the interval count is held at its limit while the controller is disabled. It
+keeps the latest codes and raises ``thermal_alarm`` when a temperature code is at or above ``ALARM_HIGH``, and
+clears it when a code is at or below ``ALARM_LOW``. A code meeting both thresholds sets the alarm.
 
 Field layouts
 =============
@@ -546,13 +548,16 @@ Clocks
 
 ``u_clock_mux`` selects ``scan_clk`` while ``scan_mode`` is high. Its output is the root clock of both levels.
 
-The control clock is the root clock through a clock gate. Its enable comes from the toggle register
-``ctrl_phase`` on the balanced core tree and is high in every second cycle, and it is held high while the unit
-reset is asserted, so the control registers then see every core edge (design review, R1). The gate's test enable
-is ``scan_mode``, so in shift every scan edge passes. ``ctrl_clk`` is defined on the gate's output with edges 1,
-2 and 5 of the root clock. A divider built from a toggle register and a mux would add about 230 ps behind the
-divider and break the insertion cap and the skew limit (design review, R6). The gate adds only its own delay,
-so control registers land about 40 ps after core registers.
+The control clock is the root clock through a clock gate. Its enable comes from the toggle register ``ctrl_phase``
+on the balanced core tree and is high in every second cycle. While the unit reset is asserted it is held high from
+edge 5 on (interface specification, Resets at the ports), so every control register takes its synchronous reset. By
+then the control reset has reached ``ctrl_reset_n``, so the edges at the core rate find every control register in
+reset (design review, R1). The sensor's clock passes a second gate, ``u_clock_reset/u_sensor_gate``, which is
+closed while the unit reset is asserted, so the sensor sees only half-rate control edges. The test enable of both
+gates is ``scan_mode``, so in shift every scan edge passes. ``ctrl_clk`` is defined on the control gate's output
+with edges 1, 2 and 5 of the root clock. A divider built from a toggle register and a mux would add about 230 ps
+behind the divider and break the insertion cap and the skew limit (design review, R6). The gate adds only its own
+delay, so control registers land about 40 ps after core registers.
 
 The two domains are synchronous, so the paths between them are timed and need no synchronizer. The AXI4-Lite
 master and the alarm receiver can run on the core clock, using the output ``ctrl_clken``, which is high in the
@@ -585,11 +590,12 @@ Resets at the ports.
      - the control domain: AXI4-Lite slave, sensor controller and its registers, ``thermal_alarm``
      - every core-domain register, including configuration and counters, and the ``cfg_*`` bus flops
 
-Both resets together act as the unit reset. While the unit reset is asserted, the control clock runs at the
-core rate, and the sensor's ``start`` is held low. Drop events presented while a partition is in reset are
-ignored and not counted. After ``core_rst_n`` rises, the top leaves reset at the fourth edge that samples it
-high, and the partitions one edge later. Then the table clear runs for 2,048 cycles, during which the partitions
-take events and fill their candidate queues, and no candidate is popped.
+Both resets together act as the unit reset. While the unit reset is asserted, the control clock runs at the core
+rate, ``ctrl_clken`` is low, the sensor's clock is stopped and its ``start`` is held low. The edges are given in
+the interface specification, Resets at the ports. Drop events presented while a partition is in reset are ignored
+and not counted. After ``core_rst_n`` rises, the top leaves reset at the fourth edge that samples it high, and the
+partitions one edge later. Then the table clear runs for 2,048 cycles, during which the partitions take events and
+fill their candidate queues, and no candidate is popped.
 
 A reset of either domain abandons an AXI4-Lite transfer in progress without a response. The interface
 specification, Hazards, states what happens to the access itself.
@@ -619,10 +625,10 @@ must therefore last until every register of the domains it clears is in reset at
    * - Register stage in ``u_clock_reset``
      - 1
      - 1
-   * - Register stage inside each partition, and in parallel the control-clock register ``ctrl_reset_n``.
-       During the unit reset the control clock runs at the core rate. With ``ctrl_rst_n`` alone the register
-       waits up to two core cycles for a control edge
-     - 1
+   * - Register stage inside each partition, and in parallel the control-clock register ``ctrl_reset_n``,
+       which waits up to two core cycles for a control edge with either reset (the control clock reaches the
+       core rate only at edge 5 of the unit reset)
+     - 2
      - 2
    * - Control registers: two control edges in reset (the second settles the registers fed by the first, such
        as ``start`` and ``thermal_alarm``). Two core cycles at the core rate, four with ``ctrl_rst_n`` alone
@@ -634,13 +640,13 @@ must therefore last until every register of the domains it clears is in reset at
      - 0
      - 0
    * - Time until the whole domain is in reset
-     - 7
+     - 8
      - 10
 
 Both resets must be held low for at least 16 core cycles at the pin, which covers the longer of these with six
-cycles to spare. At the core rate a unit reset of 16 cycles also outlasts nearly any sensor conversion in
-progress. The sensor has no reset, so a conversion may still finish after either reset (a control reset of 16 core
-cycles lasts only 8 control cycles). Its codes are then kept as valid codes, and a start that software causes
+cycles to spare. The sensor has no reset. Its clock stops while the unit reset is asserted, so a conversion in
+progress pauses and ends after the unit reset, and one may also end after a control reset, which lasts only 8
+control cycles at 16 core cycles. Its codes are then kept as valid codes, and a start that software causes
 while it runs is ignored by the sensor, so the order is free.
 
 Scan
@@ -1017,7 +1023,7 @@ between the levels. The partition's constraints fix its share.
      - output delay 550 ps
      - 391 ps from the flop to the pin
      - 550 ps from the pin to the top flop, with its setup and uncertainty
-   * - ``scan_in``, ``scan_out`` (inner edge)
+   * - ``scan_in``, ``scan_out`` (outer edge, among the drop pins)
      - input 500 ps and output 550 ps in func, 2,000 ps each in shift (10 ns)
      -
      -

@@ -91,7 +91,12 @@ dmc_top, try 8 step 1          detailed route     -954.5   -83923   -1.4  -     
 dmc_top, try 8 repair 1        detailed route     -895.1   -57302   -1.6  -        0   -        eco1_layout.rst
 dmc_top, try 8 repair 2        detailed route     -618.1   -31526   -1.8  -        0   -        eco1_layout.rst
 dmc_top, try 8 repair 3        sign-off, part     -606.1   -19040   -0.4  -        0   -        eco1_layout.rst
+dmc_capture, e179f7c           routed ECO, views  +25.9    0        -     -        -   -        defects_run.rst
+dmc_top, e179f7c..823677f      clock tree, crash  -        -        -     -        -   -        defects_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
+
+The e179f7c rows are the first run of both levels with the counters and three mends in the RTL; the
+partition's WNS is the flow's final report (``defects_run.rst``).
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
 step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).
