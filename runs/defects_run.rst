@@ -62,8 +62,22 @@ Layout
 
 ``make capture-views`` (8 threads) from 07:56 to 09:42 UTC built the partition at e179f7c: the routed ECO
 found 4 setup endpoints and 22 hold endpoints (1 cell swapped, 22 hold buffers, 1,035 nets routed again),
-and the flow's final report gives setup +25.9 ps at SS. The partition's sign-off run on that database was
-started at the end of the session; its result was not read before the session closed.
+and the flow's final report gives setup +25.9 ps at SS. The partition's sign-off run on that database
+(``signoff run signoff/dmc_capture.toml -j 12``, without ``--record``) gave::
+
+    figures: ... setup_slack_ns=0.025878 hold_slack_ns=0.004671 timed_endpoints=22086
+    FAIL  gatesim      20 of 22 items passed, 352 s
+            fail synth/test=functions: fails from ones: BENCH FAIL: SENSOR_CODES is valid before any conversion
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 13151 (at most 12970)
+    SIGNOFF FAIL dmc_capture (not signed off): 27 passed; failed: gatesim, goals, record
+
+From all ones the sensor model starts in a conversion. Its clock now stops during the unit reset, so that
+conversion ends after the reset, and the controller keeps the code, as the interface specification says
+for a conversion that spans a reset, while the bench's check takes any valid code before a start as a
+fault. Before e179f7c the core-rate clock of the reset ran the model on through the reset. The die grew
+because the partition's flow sizes it from its synthesized cells at 53% utilization, and the counters
+raised them from 19,430 to 20,309. Both stand in ``signoff/pending``.
 
 ``make signoff`` then built the top. A trial at the same RTL with the partition's placed views had found
 the sensor's new clock gate placed 200 um south of the sensor, so ``clock_trunk.tcl`` now puts a macro's

@@ -30,15 +30,15 @@ The RTL at the head of `main` is release 1.0's with four changes, to be built as
 **Nothing of this design is signed off, and no `make signoff` of it has completed.** The one run so far
 (`runs/defects_run.rst`) built the partition to GDS and its views at commit e179f7c (its sources are those of
 the head). The top's clock-tree stage then crashed twice in `repair_design` after the scan reorder had
-destroyed two hop buffers in the database; the reorder now removes them with the resizer (commit after
-823677f), and the top was not run again. The open items stand in `signoff/pending`.
+destroyed two hop buffers in the database; the reorder now removes them with the resizer (ff4cd80),
+and the top was not run again. The open items stand in `signoff/pending`.
 
 | item | state | source |
 |---|---|---|
 | testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c (sensor re-enable, long stalls, port changes in the unit reset, sensor clock) | `tb/run_bench.sh`, `runs/defects_run.rst` |
 | CI (`make ci`: lock, design, bench, mutants and coverage of both levels, four-state, partition through placement, early checks) | passes, 17 min 53 s at 823677f (fresh clone, empty HOME) | `.ci/run` |
 | partition layout | routed, routed ECO and views at e179f7c; flow report setup +25.9 ps at SS | `runs/defects_run.rst` |
-| partition sign-off | see `runs/defects_run.rst` | `make capture-signoff` |
+| partition sign-off | SIGNOFF FAIL, 27 checks pass (setup +25.9 ps at SS, hold +4.7 ps, equiv, lvs, drc, ir, mutants, coverage among them); **fail: gatesim (two runs from all ones: a sensor code after the reset that no start asked for), goals (die 13,151 um2 against 12,970), record** | `runs/defects_run.rst` |
 | top layout, top sign-off, flat timing, clock insertion, loop report, reset timing, SLVT share, sensor drop, scan shift on the new layouts | not run | |
 | reset timing (`make reset-timing`) | fails on the top synthesized from the RTL before e179f7c (`ctrl_clken` input 1, sensor clock 941 ps); on the head's synthesized top `ctrl_clken`'s input is 0 and the sensor's gate enable 0; not run on a routed top | `runs/defects_run.rst` |
 
