@@ -49,7 +49,7 @@ capture-check: capture-place
 		$(OPENROAD) scripts/check_floorplan.tcl
 	SCAN_ODB=$(CAPTURE_RESULTS)/3_3_place_gp.odb SCAN_CHAINS=8 $(OPENROAD) scripts/scan_chains.tcl
 
-# The check must refuse a mirrored ring macro and signals on M7
+# The check must refuse a mirrored ring macro, signals on M7 and an outline sized by utilization
 capture-check-cases: capture-place
 	mkdir -p $(WORK_HOME)/cases
 	IN_ODB=$(CAPTURE_RESULTS)/3_3_place_gp.odb OUT_ODB=$(WORK_HOME)/cases/macro_mirrored.odb \
@@ -57,6 +57,8 @@ capture-check-cases: capture-place
 	! CHECK_ODB=$(WORK_HOME)/cases/macro_mirrored.odb CHECK_CONFIG=$(CAPTURE_CONFIG) FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) scripts/check_floorplan.tcl
 	! CHECK_ODB=$(CAPTURE_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(CURDIR)/tests/cases/capture_m7.mk \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_floorplan.tcl
+	! CHECK_ODB=$(CAPTURE_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(CURDIR)/tests/cases/capture_outline.mk \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_floorplan.tcl
 	SCAN_ODB=$(CAPTURE_RESULTS)/3_3_place_gp.odb SCAN_CUT_ODB=$(WORK_HOME)/cases/chain_cut.odb \
 		$(OPENROAD) tests/cases/scan_chain_cut.tcl

@@ -375,7 +375,8 @@ Sensor controller
 ``dmc_sensor_ctrl`` runs on the control clock. While enabled it pulses ``start`` once every ``SENSOR_INTERVAL``
 control cycles, but never while a conversion is running. The first start follows every enable at once, or as soon
 as a running conversion ends, because the interval count is held at its limit while the controller is disabled. It
-keeps the latest codes and raises ``thermal_alarm`` when a temperature code is at or above ``ALARM_HIGH``, and
+keeps the latest codes of the conversions that it started (see Resets for the code of a conversion that it did not
+start) and raises ``thermal_alarm`` when a temperature code is at or above ``ALARM_HIGH``, and
 clears it when a code is at or below ``ALARM_LOW``. A code meeting both thresholds sets the alarm.
 
 Field layouts
@@ -646,8 +647,10 @@ must therefore last until every register of the domains it clears is in reset at
 Both resets must be held low for at least 16 core cycles at the pin, which covers the longer of these with six
 cycles to spare. The sensor has no reset. Its clock stops while the unit reset is asserted, so a conversion in
 progress pauses and ends after the unit reset, and one may also end after a control reset, which lasts only 8
-control cycles at 16 core cycles. Its codes are then kept as valid codes, and a start that software causes
-while it runs is ignored by the sensor, so the order is free.
+control cycles at 16 core cycles. Its code is then dropped, since the controller takes a code only while a
+conversion that it started is running, and so is the code of a conversion that the sensor powers up in. A start
+that software causes while such a conversion still runs (within 32 control cycles of the release) is ignored by
+the sensor, and that conversion's code is taken in its place.
 
 Scan
 ====
@@ -661,7 +664,9 @@ Floorplan
 =========
 
 The top is 350 um wide and 290 um high, with the origin at its southwest corner. One partition sits in each
-corner. The partition abstract is 99 um wide and 129 um high (1.3:1) at 53% starting utilization, and is placed
+corner. The partition abstract is 100.326 um wide and 129.224 um high (1.29:1), with a 2 um core margin. That is
+the outline that 53% starting utilization gave the frozen RTL of release 1.0, and it is fixed in the flow, since
+the top's floorplan is built round it (the synthesized cells of the RTL with the counters, 6,489 um2, fill 54% of this core). It is placed
 so that its drop inputs face the die edge and its candidate, verdict and return pins face the center column
 near the die's horizontal center line.
 

@@ -1,7 +1,7 @@
 // Thermal sensor controller and its registers.
 // While enabled it starts a conversion once per SENSOR_INTERVAL control cycles, waiting for the running one to end
-// first, and the first start follows every enable at once. Each code from the sensor is kept for software and
-// compared with the alarm thresholds, which set the alarm at or above ALARM_HIGH and clear it at or below
+// first, and the first start follows every enable at once. Each code that ends a conversion it started is kept for
+// software and compared with the alarm thresholds, which set the alarm at or above ALARM_HIGH and clear it at or below
 // ALARM_LOW.
 module dmc_sensor_ctrl (
   input  logic        clk,
@@ -99,13 +99,16 @@ module dmc_sensor_ctrl (
   assign sensor_start = start_pulse & rst_n;
 
   // Latest codes and alarm
+  // A code is taken only while a conversion that this controller started is running. The sensor has no
+  // reset, so it may power up in a conversion, or end one after a reset of the controller, and such a
+  // code neither counts as valid nor moves the alarm.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       temperature <= 10'd0;
       voltage <= 10'd0;
       codes_valid <= 1'b0;
       thermal_alarm <= 1'b0;
-    end else if (code_valid) begin
+    end else if (code_valid && converting) begin
       temperature <= temp_code;
       voltage <= volt_code;
       codes_valid <= 1'b1;

@@ -20,7 +20,7 @@ foreach name {CHECK_ODB CHECK_CONFIG FLOW_HOME} {
 }
 
 # Flow settings, as the flow itself resolves them
-set keys {MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT_RATIO}
+set keys {MAX_ROUTING_LAYER DIE_AREA CORE_AREA}
 if {[catch {
   exec make --no-print-directory -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$::env(CHECK_CONFIG) \
     {*}[lmap key $keys {string cat print- $key}] 2>@1
@@ -85,13 +85,27 @@ result db_layers [expr {![llength $high]}] \
 set aspect [expr {$die_height / $die_width}]
 result aspect [expr {abs($aspect - 1.3) <= 0.05}] \
   [format "%.1f x %.1f um, height / width %.3f (1.30 +- 0.05)" $die_width $die_height $aspect]
-result aspect_set [expr {abs([dict get $settings CORE_ASPECT_RATIO] - 1.3) < 1e-6}] \
-  "CORE_ASPECT_RATIO [dict get $settings CORE_ASPECT_RATIO]"
 
-# Utilization: the core is sized at 53% of the synthesized area. Port buffers, placement repair and
-# scan flops may take a placed partition up to 60%.
-result util_set [expr {abs([dict get $settings CORE_UTILIZATION] - 53) < 1e-6}] \
-  "CORE_UTILIZATION [dict get $settings CORE_UTILIZATION]"
+# The outline is fixed at the specification's (Floorplan): 100.326 x 129.224 um with a 2 um core margin
+proc same_box {text want} {
+  if {[llength $text] != 4} {
+    return 0
+  }
+  foreach have $text value $want {
+    if {![string is double -strict $have] || abs($have - $value) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+result outline_set [same_box [dict get $settings DIE_AREA] {0 0 100.326 129.224}] \
+  "DIE_AREA [dict get $settings DIE_AREA] (0 0 100.326 129.224)"
+result core_set [same_box [dict get $settings CORE_AREA] {2 2 98.326 127.224}] \
+  "CORE_AREA [dict get $settings CORE_AREA] (2 2 98.326 127.224)"
+result outline [expr {abs($die_width - 100.326) < 0.001 && abs($die_height - 129.224) < 0.001}] \
+  [format "die %.3f x %.3f um in the database" $die_width $die_height]
+
+# Utilization: port buffers, placement repair and scan flops may take a placed partition up to 60%.
 set cell_area 0.0
 set std_cells 0
 set slvt_cells 0

@@ -43,9 +43,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
 # Pins are placed with the floorplan through FOOTPRINT_TCL, which makes the flow skip its own pin placer.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 2
+# The outline is fixed, since the top's floorplan is built round it: the die that 53% starting utilization
+# at 1.3:1 with a 2 um core margin gave the frozen RTL of release 1.0 (specification, Floorplan). Sized by
+# utilization from the grown cell count, it would come out larger than the goal allows.
+export DIE_AREA = 0 0 100.326 129.224
+export CORE_AREA = 2 2 98.326 127.224
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/capture_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/capture_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/capture_pdn.tcl
