@@ -427,7 +427,7 @@ Top registers
      - ``SENSOR_CODES``
      - RO
      - 0
-     - [9:0] temperature code, [25:16] voltage code, [31] a conversion has completed since the reset
+     - [9:0] temperature code, [25:16] voltage code, [31] a conversion that the controller started has completed since the reset
    * - 0x0214
      - ``SENSOR_STATUS``
      - RO
@@ -581,13 +581,13 @@ for one cycle, and the codes stay until the next conversion ends. The sensor has
 ``start`` while it converts, as the simulation model does. Its clock gate is closed while the unit reset is
 asserted, so the sensor sees no clock edge from edge 4 of the unit reset on (see Resets at the ports), its first
 edge after the release is edge 5, and it never runs faster than the control clock. A conversion in progress pauses
-during the unit reset and ends after it. The controller holds ``start`` low while either reset is asserted, and
-takes the codes of a ``code_valid`` only while a conversion that it started is running: the code of a conversion
-from before a reset, or of one that the sensor powered up in, is dropped, and ``SENSOR_CODES`` and the alarm stay as
-they are. A start that software causes within 32 control cycles of a reset's release can meet such a conversion
-still running; the sensor then ignores the start, and that conversion's code is taken in its place. It sets the alarm when a temperature code is at or
-above ``ALARM_HIGH`` and otherwise clears it when the code is at or below ``ALARM_LOW``. ``thermal_alarm`` changes
-at the control edge after ``code_valid``.
+during the unit reset and ends after it. The controller holds ``start`` low while either reset is asserted. It
+takes the codes of a ``code_valid`` only while a conversion that it started is running. The code of a conversion
+from before a reset, or of one that the sensor powered up in, is dropped, and ``SENSOR_CODES`` and the alarm stay
+as they are. A start that software causes within 32 control cycles of a reset's release can meet such a
+conversion still running. The sensor then ignores the start, and that conversion's code is taken in its place.
+The controller sets the alarm when a temperature code is at or above ``ALARM_HIGH`` and otherwise clears it when
+the code is at or below ``ALARM_LOW``. ``thermal_alarm`` changes at the control edge after ``code_valid``.
 
 Capture partition ports
 =======================

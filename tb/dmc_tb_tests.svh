@@ -835,6 +835,56 @@
     $display("sensor enables: every start came at once, with intervals of %0d and %0d", first_interval, second_interval);
   endtask
 
+  // A reset at the minimum length cuts a conversion that the controller started, and the conversion ends after the
+  // release. The cut conversion converts the top code, 0x3FF, which meets ALARM_HIGH's reset value too, so a code
+  // that the controller wrongly takes shows at the alarm as well as in SENSOR_CODES.
+  task automatic dropped_code_case(reset_kind_e kind);
+    string what;
+    int offset;
+    longint enabled;
+    longint released;
+    longint done_cycle;
+    logic [31:0] codes;
+    case (kind)
+      RESET_CTRL: what = "the control reset";
+      RESET_CORE: what = "the unit reset";
+      default: what = "both resets";
+    endcase
+
+    // conversion cut by the reset
+    thermal_sensor_stimulus_pkg::temperature_code = 10'h3FF;
+    thermal_sensor_stimulus_pkg::voltage_code = 10'd700;
+    csr_write(ADDR_ALARM_HIGH, 32'd0);
+    csr_write(ADDR_SENSOR_INTERVAL, 32'hFFFF);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    enabled = write_response_cycle;
+    offset = random_range(4, 11);
+    while (cycle < enabled + offset) step();
+    pulse_reset(kind);
+    released = cycle;
+    if (released + SLAVE_START_EDGE > enabled + START_TO_ALARM) begin
+      fail($sformatf("bench: the conversion cut by %s ends before the controller leaves reset", what));
+    end
+
+    // Wait for a whole conversion after the sensor clock restarts, since the cut conversion has ended by then.
+    step(int'(released + SENSOR_START_EDGE + START_TO_ALARM - cycle) + 20);
+    csr_read(ADDR_SENSOR_CODES, codes);
+    if (codes[31]) fail($sformatf("SENSOR_CODES reads %h after a conversion cut by %s, its code must be dropped", codes, what));
+    expect_alarm(0, $sformatf("after a conversion cut by %s", what));
+    if (kind != RESET_CTRL) wait_clear_done(done_cycle);
+
+    // next conversion taken
+    thermal_sensor_stimulus_pkg::temperature_code = 10'd300;
+    csr_write(ADDR_ALARM_HIGH, 32'd0);
+    csr_write(ADDR_SENSOR_CONTROL, 32'h1);
+    expect_alarm_change(1, write_response_cycle + START_TO_ALARM, $sformatf("at the first conversion after %s", what));
+    csr_expect(ADDR_SENSOR_CODES, {1'b1, 5'd0, 10'd700, 6'd0, 10'd300}, $sformatf("SENSOR_CODES after the first conversion after %s", what));
+    csr_expect(ADDR_SENSOR_STATUS, 32'h1, $sformatf("SENSOR_STATUS after the first conversion after %s", what));
+    csr_write(ADDR_SENSOR_CONTROL, 32'h0);
+    $display("sensor resets: the code of a conversion cut by %s was dropped, with the reset %0d edges after the start pulse",
+             what, released - RESET_CYCLES - enabled + 1);
+  endtask
+
   task automatic run_resets();
     snapshot_t start;
     longint done_cycle;
@@ -911,6 +961,9 @@
     csr_expect(partition_address(3, OFFSET_CONTROL), 32'h0, "CONTROL after the unit reset");
     csr_expect(bucket_burst_address(15), 32'h0, "BUCKET_BURST after the unit reset");
     sensor_enable_cases();
+    dropped_code_case(RESET_CTRL);
+    dropped_code_case(RESET_CORE);
+    dropped_code_case(RESET_BOTH);
 
     // resets in every core cycle of a transfer across the cfg bus
     mark = cycle;
