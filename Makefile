@@ -84,9 +84,41 @@ define eco_stage
 	$(1) do-6_report do-gds
 endef
 
+# After the partition's ECO, the last hold misses are mended by threshold swaps alone, which move no
+# cell and no wire (flow/scripts/eco_hold_vt.tcl); a slow session then checks setup.
+define hold_vt_stage
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_eco_hold DMC_HOLD_CORNER=fast \
+		DMC_HOLD_ODB=$(abspath $(2))/6_final.odb ECO_ODB=$(abspath $(2))/6_1_fill.odb
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_eco_hold_check DMC_HOLD_CORNER=slow \
+		DMC_HOLD_CHECK_ONLY=1 ECO_ODB=$(abspath $(2))/6_1_fill.odb
+	$(1) do-6_report do-gds
+endef
+
 capture-final: capture-route
 	$(CAPTURE_FLOW) finish
 	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+	$(call hold_vt_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+
+# The hold stage alone, again on the partition's final database as it stands
+.PHONY: capture-eco-hold hold-vt-cases
+capture-eco-hold:
+	$(call hold_vt_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+
+# Bad cases of the hold stage on a copy of the partition's final database: a resize that is not a
+# threshold swap must stop the fast session, and a setup floor that the database cannot meet must
+# stop the slow session's check.
+HOLD_CASES = $(abspath $(WORK_HOME))/cases/hold_vt
+hold-vt-cases: $(CAPTURE_RESULTS)/6_final.odb
+	mkdir -p $(HOLD_CASES)
+	! $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_eco_hold_case_resize \
+		DMC_HOLD_CORNER=fast DMC_HOLD_ODB=$(abspath $(CAPTURE_RESULTS))/6_final.odb ECO_ODB=$(HOLD_CASES)/resize.odb \
+		DMC_HOLD_CASE_RESIZE="u_ring/u_buffer_gate/u_icg ICGx2_ASAP7_75t_R" > $(HOLD_CASES)/resize.log 2>&1
+	grep "FLW-0946" $(HOLD_CASES)/resize.log
+	test ! -f $(HOLD_CASES)/resize.odb
+	! $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_eco_hold_case_floor \
+		DMC_HOLD_CORNER=slow DMC_HOLD_CHECK_ONLY=1 ECO_ODB=$(abspath $(CAPTURE_RESULTS))/6_final.odb \
+		DMC_HOLD_SETUP_FLOOR=1000 > $(HOLD_CASES)/floor.log 2>&1
+	grep "FLW-0941" $(HOLD_CASES)/floor.log
 
 # Setup at the slow corner after detailed placement, in the functional mode of sign-off
 capture-timing: capture-detail
@@ -109,6 +141,7 @@ capture-views: $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture
 $(CAPTURE_RESULTS)/6_final.odb:
 	$(CAPTURE_FLOW) finish
 	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+	$(call hold_vt_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 
 $(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/6_final.odb
 	$(CAPTURE_VIEW) VIEW_CORNER=slow RUN_LOG_NAME_STEM=6_views_slow
@@ -382,7 +415,7 @@ images:
 SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases vt-share vt-share-cases flat-timing \
 	clock-insertion loop-report loop-report-cases reset-timing reset-timing-cases flat-timing-cases \
 	clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases four-state four-state-cases \
-	capture-check capture-check-cases
+	capture-check capture-check-cases hold-vt-cases
 
 .PHONY: signoff capture-signoff top-signoff
 signoff: capture-views $(TOP_RESULTS)/6_final.odb

@@ -98,3 +98,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export DMC_ECO_KEEP_GUIDES = 1
 export DMC_ECO_SETUP_MARGIN = 15
 export DMC_ECO_ESTIMATE_NEW_NETS = 1
+
+# Threshold swaps for the last hold misses after the ECO (flow/scripts/eco_hold_vt.tcl), judged against
+# sign-off's functional constraints: swaps on every path under DMC_HOLD_MARGIN ps of hold at the fast
+# corner on the flow's SPEF, and setup must stay at or above DMC_HOLD_SETUP_FLOOR ps at the slow corner.
+export DMC_HOLD_SDC = $(PROJECT_DIR)/constraints/dmc_capture_func.sdc
+export DMC_HOLD_MARGIN = 0
+export DMC_HOLD_SETUP_FLOOR = 0
