@@ -93,10 +93,14 @@ dmc_top, try 8 repair 2        detailed route     -618.1   -31526   -1.8  -     
 dmc_top, try 8 repair 3        sign-off, part     -606.1   -19040   -0.4  -        0   -        eco1_layout.rst
 dmc_capture, e179f7c           routed ECO, views  +25.9    0        -     -        -   -        defects_run.rst
 dmc_top, e179f7c..823677f      clock tree, crash  -        -        -     -        -   -        defects_run.rst
+dmc_capture, 54ba1d0           sign-off, FAIL     +8.7     0        -8.5  -        0   -        defects_second_run.rst
+dmc_capture, 1c6e7e1 hold      sign-off, part     +8.7     0        +3.4  -        -   -        defects_second_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 The e179f7c rows are the first run of both levels with the counters and three mends in the RTL; the
 partition's WNS is the flow's final report (``defects_run.rst``).
+The 54ba1d0 rows are the second run, from an empty build; "1c6e7e1 hold" is the same partition after
+the hold stage, read by the sign-off command's slack check alone (``defects_second_run.rst``).
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
 step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).

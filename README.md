@@ -8,39 +8,53 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
+Pictures of release 1.0's layouts (eighth run); none of the head's layouts is drawn yet.
+
 | partition, routed | top, routed |
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
 ## Current design (not signed off)
 
-The RTL at the head of `main` is release 1.0's with four changes, to be built as a new run of both levels:
+The RTL at the head of `main` is release 1.0's with these changes, built as a new run of both levels:
 
 - Every event counter stops at 0xFFFF_FFFF and a full-strobe write loads it (interface specification,
   Registers). This is the change that release 1.1 made as an ECO on 1.0's databases; it is now in `rtl/`,
   `model/` and `tb/` directly.
 - A second enable of the sensor controller starts a conversion at once, or as soon as a running one ends
   (specification, Sensor controller).
+- The sensor controller takes a code only while a conversion that it started is running, so the code of a
+  conversion that the sensor powers up in, or that a reset cuts, is dropped (specification, Resets).
 - The output stage writes the staging buffer's head into the macro only when a beat arrives into a full
   staging buffer (specification, Output stage), so grants resume 64 or 65 cycles after a long stall.
 - During the unit reset the control clock reaches the core rate only after `ctrl_reset_n` has fallen,
   `ctrl_clken` is low, so no receiver samples the ports at a core-rate edge, and the sensor's clock passes a
   gate of its own that is closed (interface specification, Resets at the ports).
 
-**Nothing of this design is signed off, and no `make signoff` of it has completed.** The one run so far
-(`runs/defects_run.rst`) built the partition to GDS and its views at commit e179f7c (its sources are those of
-the head). The top's clock-tree stage then crashed twice in `repair_design` after the scan reorder had
-destroyed two hop buffers in the database; the reorder now removes them with the resizer (ff4cd80),
-and the top was not run again. The open items stand in `signoff/pending`.
+The flow changed with it: the partition's outline is fixed at release 1.0's 100.326 x 129.224 um, the
+top's scan reorder removes hop buffers through the resizer before any chain changes, and a hold stage after
+the partition's routed ECO swaps cells on hold misses to a slower flavour in place
+(`flow/scripts/eco_hold_vt.tcl`, `make capture-eco-hold`, bad cases `make hold-vt-cases`).
+
+**Nothing of this design is signed off, and no `make signoff` of it has completed.** The second run
+(`runs/defects_second_run.rst`, from an empty build at 54ba1d0, the hold stage added at 1c6e7e1 on its
+partition) built the partition to GDS and its views; its top was in detailed route when these lines were
+written. The first run's record is `runs/defects_run.rst`. The open items stand in `signoff/pending`.
 
 | item | state | source |
 |---|---|---|
-| testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c (sensor re-enable, long stalls, port changes in the unit reset, sensor clock) | `tb/run_bench.sh`, `runs/defects_run.rst` |
-| CI (`make ci`: lock, design, bench, mutants and coverage of both levels, four-state, partition through placement, early checks) | passes, 17 min 53 s at 823677f (fresh clone, empty HOME) | `.ci/run` |
-| partition layout | routed, routed ECO and views at e179f7c; flow report setup +25.9 ps at SS | `runs/defects_run.rst` |
-| partition sign-off | SIGNOFF FAIL, 27 checks pass (setup +25.9 ps at SS, hold +4.7 ps, equiv, lvs, drc, ir, mutants, coverage among them); **fail: gatesim (two runs from all ones: a sensor code after the reset that no start asked for), goals (die 13,151 um2 against 12,970), record** | `runs/defects_run.rst` |
-| top layout, top sign-off, flat timing, clock insertion, loop report, reset timing, SLVT share, sensor drop, scan shift on the new layouts | not run | |
+| testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c (sensor re-enable, long stalls, port changes in the unit reset, sensor clock) and before 81967de (a code that the controller did not start) | `tb/run_bench.sh`, `runs/defects_run.rst`, `runs/defects_second_run.rst` |
+| CI (`make ci`) | passes: 35 min 35 s at 54ba1d0 beside the layout run (fresh clone, empty HOME); 17 min 53 s alone at 823677f | `.ci/run` |
+| partition layout | routed, routed ECO, hold stage and views at 54ba1d0 / 1c6e7e1 | `runs/defects_second_run.rst` |
+| partition sign-off | before the hold stage: SIGNOFF FAIL, 25 checks pass (gatesim and the die area goal among them, 12,965 um2); **fail: hold -8.5 ps at FF (one path into a ring macro), clock-pin slew 70.2 ps at TT on one pin (limit 60)**, and the two pending rows that nothing failed under; record open. After the hold stage: see the record | `runs/defects_second_run.rst` |
+| top layout, top sign-off, flat timing, clock insertion, loop report, reset timing, SLVT share, sensor drop, scan shift on the new layouts | not run to the end in this session | |
 | reset timing (`make reset-timing`) | fails on the top synthesized from the RTL before e179f7c (`ctrl_clken` input 1, sensor clock 941 ps); on the head's synthesized top `ctrl_clken`'s input is 0 and the sensor's gate enable 0; not run on a routed top | `runs/defects_run.rst` |
+
+Known weak points of the head, besides the open items: no bench case drives a start that software causes
+within 32 control cycles of a release while a conversion from before the reset still runs (the sensor
+ignores that start and its older code is taken, as the specification says in Resets); the hold stage can
+only slow cells that have a slower flavour, and its swap of the last flop of scan chain 0 took 42 ps of
+`scan_out[0]`'s 145 ps of slack in the partition.
 
 Release 1.1's counter ECO (`eco/`, `signoff/*_eco1.toml`, `runs/eco1_layout.rst`) runs at commit f6605ce.
 Its scripts and patches stay in the tree, outside the build and CI, since the new run of both levels no
@@ -141,7 +155,8 @@ hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC) in `build/h
 | `make capture-place`, `capture-detail` | the partition to global, then detailed placement, with scan |
 | `make capture-check`, `capture-check-cases` | floorplan and scan targets of the placed partition, and the bad cases |
 | `make capture-timing` | setup at SS after detailed placement |
-| `make capture-final`, `capture-views` | the partition to GDS, then its abstract (LEF) and a timing view per corner |
+| `make capture-final`, `capture-views` | the partition to GDS (with the routed ECO and the hold stage), then its abstract (LEF) and a timing view per corner |
+| `make capture-eco-hold`, `hold-vt-cases` | the hold stage alone on the partition's final database as it stands, and its bad cases |
 | `make top-final`, `top-check`, `top-check-cases` | the top to GDS, and its floorplan check with the bad case |
 | `make top-eco`, `top-eco-vt` | the routed ECO, and the threshold-swap stage after it, again on the top's final database |
 | `make view-cases` | the join of the timing views' slew parts, on a good and a refused input |
