@@ -102,15 +102,20 @@ The sign-off command's timing of the swapped database (``signoff run signoff/dmc
 slack,clocks -j 4``, its own ``--out``, 21:55 to 21:58)::
 
     PASS  slack        36 of 36 items passed, 130 s
-    worst hold at FF +3.4 ps (func), worst setup at SS +8.7 ps
+    FAIL  clocks       fail slew/func/TT and slew/shift/TT: 70.16 ps (at most 60), g_source[2].u_source/held_data[383]$_DFF_P_/CLK; 1 of 5115 pins over
+    figures: period_ns=0.941 setup_slack_ns=0.008665 hold_slack_ns=0.003426
 
 
 Clock-pin slew. The partition's clock tree left ``held_data[383]`` and ``held_force`` of
 ``g_source[2].u_source`` on ``clknet_2_0_0`` of the hold gate's tree, which drives 15 leaf buffers through
 18.7 fF of wire; the far pin's slew is 70.2 ps at TT. A stage that moves such register pins to the nearest
 leaf of the same net was tried on a copy and stopped: it found 4 pins, but for ``held_force`` the nearest
-leaf is 45 um away, so the rule needs a bound on the distance before it can serve. Not mended; it stands
-in ``signoff/pending``.
+leaf is 45 um away. A second try with a bound (move only when the leaf's buffer is nearer than half the
+distance to the net's driver) moved ``held_data[383]`` alone (30.3 um from its driver, 3.7 um from
+``clkbuf_leaf_0``) and kept the other three. Its detailed route of the two changed nets still walks every
+tile of the partition (the 0th pass was at 10% after 3 min on 4 threads beside the top's route), and it
+had not ended when this record was written, so the stage is not in the flow. Not mended; it stands in
+``signoff/pending``.
 
 Top
 ---
