@@ -114,7 +114,9 @@ leaf is 45 um away. A second try with a bound (move only when the leaf's buffer 
 distance to the net's driver) moved ``held_data[383]`` alone (30.3 um from its driver, 3.7 um from
 ``clkbuf_leaf_0``) and kept the other three. Its detailed route of the two changed nets still walks every
 tile of the partition (the 0th pass was at 10% after 3 min on 4 threads beside the top's route), and it
-had not ended when this record was written, so the stage is not in the flow. Not mended; it stands in
+was stopped at 40% of that pass with 69 violations (22:22). The script leaves the filler cells in place
+while it routes, which the ECO stage removes first; that has not been tried. It stays in the tree as
+``flow/scripts/eco_clock_pins.tcl``, which no make target calls. Not mended; it stands in
 ``signoff/pending``.
 
 Top
