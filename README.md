@@ -44,7 +44,7 @@ written. The first run's record is `runs/defects_run.rst`. The open items stand 
 | item | state | source |
 |---|---|---|
 | testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c (sensor re-enable, long stalls, port changes in the unit reset, sensor clock) and before 81967de (a code that the controller did not start) | `tb/run_bench.sh`, `runs/defects_run.rst`, `runs/defects_second_run.rst` |
-| CI (`make ci`) | passes: 35 min 35 s at 54ba1d0 beside the layout run (fresh clone, empty HOME); 17 min 53 s alone at 823677f | `.ci/run` |
+| CI (`make ci`) | passes: 36 min 59 s at c37470c and 35 min 35 s at 54ba1d0, each beside the layout run (fresh clone, empty HOME); 17 min 53 s alone at 823677f | `.ci/run` |
 | partition layout | routed, routed ECO, hold stage and views at 54ba1d0 / 1c6e7e1 | `runs/defects_second_run.rst` |
 | partition sign-off | before the hold stage: SIGNOFF FAIL, 25 checks pass (gatesim and the die area goal among them, 12,965 um2); **fail: hold -8.5 ps at FF (one path into a ring macro), clock-pin slew 70.2 ps at TT on one pin (limit 60)**, and the two pending rows that nothing failed under; record open. After the hold stage the sign-off command's slack check passes (hold +3.4 ps at FF, setup +8.7 ps at SS) and its clocks check still fails on that pin; the whole sign-off was not run again | `runs/defects_second_run.rst` |
 | top layout, top sign-off, flat timing, clock insertion, loop report, reset timing, SLVT share, sensor drop, scan shift on the new layouts | not run to the end in this session | |
