@@ -839,6 +839,6 @@ order is free.
      - Served one after the other, alternating as described in AXI4-Lite slave. A read issued after a write's
        response returns the written value.
    * - A sensor conversion running across a reset
-     - The conversion completes, after the unit reset if it pauses during one, and its codes are taken if they
-       arrive after the reset. A ``start`` sent while it still runs is ignored by the sensor, so the order is
-       free. The controller's next start can then follow the ignored one by less than 19 control cycles.
+     - The conversion completes, after the unit reset if it pauses during one, and its code is dropped. A
+       ``start`` sent while it still runs is ignored by the sensor, and that conversion's code is taken in its
+       place. The controller's next start can then follow the ignored one by less than 19 control cycles.

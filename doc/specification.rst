@@ -765,9 +765,10 @@ which is more than the 47 ps that port registers may differ from it.
 Spare cells
 -----------
 
-From release 1.1 both levels carry spare cells, so that a later functional change can be made in metal
-alone. They stand in groups on the standard-cell rows, and each group has the cells below. Every input is
-held low by the group's own tie cell and every output is left open.
+This section describes the release 1.1 ECO, which runs at commit f6605ce outside the current build; the
+current layouts carry no spare cells. From release 1.1 both levels carry spare cells, so that a later
+functional change can be made in metal alone. They stand in groups on the standard-cell rows, and each group
+has the cells below. Every input is held low by the group's own tie cell and every output is left open.
 
 .. list-table:: Spare group
    :header-rows: 1
@@ -1084,12 +1085,12 @@ and the flat timing run.
 First functional ECO (release 1.1)
 ==================================
 
-Release 1.1 changes the event counters of both levels. They stop at 0xFFFF_FFFF instead of wrapping, and
-a full-strobe write loads the written value instead of clearing. The interface specification, Registers,
-gives the rule. The change is made on the routed databases of release 1.0, so that the floorplan, the clock
-trees, the supply grid, the pins and the partition's LEF stay as they were. Release 1.0's sources, scripts
-and configurations are kept, and ``make`` still rebuilds 1.0. The RTL, model and testbench changes are
-patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/``.
+This section describes the release 1.1 ECO, which runs at commit f6605ce outside the current build; the
+current layouts carry no spare cells. Release 1.1 changes the event counters of both levels. They stop at
+0xFFFF_FFFF instead of wrapping, and a full-strobe write loads the written value instead of clearing. The
+interface specification, Registers, gives the rule. The change is made on the routed databases of release
+1.0, so that the floorplan, the clock trees, the supply grid, the pins and the partition's LEF stay as they
+were.
 
 New registers
 -------------
