@@ -84,7 +84,15 @@ define eco_stage
 	$(1) do-6_report do-gds
 endef
 
-# After the partition's ECO, the last hold misses are mended by threshold swaps alone, which move no
+# After the partition's ECO, register clock pins that the tree left on an upper-level net beside a
+# nearby leaf are moved to that leaf (flow/scripts/eco_clock_pins.tcl), which reroutes only those nets.
+define clock_pins_stage
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_pins.tcl RUN_LOG_NAME_STEM=6_eco_clock_pins \
+		ECO_ODB=$(abspath $(2))/6_1_fill.odb
+	$(1) do-6_report
+endef
+
+# After the partition's ECO and clock-pin stage, the last hold misses are mended by threshold swaps alone, which move no
 # cell and no wire (flow/scripts/eco_hold_vt.tcl); a slow session then checks setup.
 define hold_vt_stage
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_eco_hold DMC_HOLD_CORNER=fast \
@@ -97,7 +105,22 @@ endef
 capture-final: capture-route
 	$(CAPTURE_FLOW) finish
 	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+	$(call clock_pins_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 	$(call hold_vt_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+
+# The clock-pin stage alone, on the partition's final database as it stands
+.PHONY: capture-eco-clock-pins clock-pins-cases
+capture-eco-clock-pins:
+	$(call clock_pins_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+
+# Bad case of the clock-pin stage: the final database has no pin left to move, so a run that expects
+# one must stop before it routes and write nothing.
+clock-pins-cases: $(CAPTURE_RESULTS)/6_final.odb
+	mkdir -p $(HOLD_CASES)
+	! $(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_pins.tcl RUN_LOG_NAME_STEM=6_eco_clock_pins_case \
+		ECO_ODB=$(HOLD_CASES)/clock_pins.odb DMC_CLOCK_PINS_EXPECT=1 > $(HOLD_CASES)/clock_pins.log 2>&1
+	grep "FLW-0976" $(HOLD_CASES)/clock_pins.log
+	test ! -f $(HOLD_CASES)/clock_pins.odb
 
 # The hold stage alone, again on the partition's final database as it stands
 .PHONY: capture-eco-hold hold-vt-cases
@@ -141,6 +164,7 @@ capture-views: $(foreach corner,slow typical fast,$(CAPTURE_RESULTS)/dmc_capture
 $(CAPTURE_RESULTS)/6_final.odb:
 	$(CAPTURE_FLOW) finish
 	$(call eco_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
+	$(call clock_pins_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 	$(call hold_vt_stage,$(CAPTURE_FLOW),$(CAPTURE_RESULTS))
 
 $(CAPTURE_RESULTS)/dmc_capture_slow.lib $(CAPTURE_RESULTS)/dmc_capture.lef &: $(CAPTURE_RESULTS)/6_final.odb
@@ -415,7 +439,7 @@ images:
 SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases vt-share vt-share-cases flat-timing \
 	clock-insertion loop-report loop-report-cases reset-timing reset-timing-cases flat-timing-cases \
 	clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases four-state four-state-cases \
-	capture-check capture-check-cases hold-vt-cases
+	capture-check capture-check-cases hold-vt-cases clock-pins-cases
 
 .PHONY: signoff capture-signoff top-signoff
 signoff: capture-views $(TOP_RESULTS)/6_final.odb

@@ -99,6 +99,10 @@ export DMC_ECO_KEEP_GUIDES = 1
 export DMC_ECO_SETUP_MARGIN = 15
 export DMC_ECO_ESTIMATE_NEW_NETS = 1
 
+# Register clock pins on an upper-level tree net move to a leaf of that net nearer than this share of
+# the distance to the net's driver (flow/scripts/eco_clock_pins.tcl)
+export DMC_CLOCK_PINS_RATIO = 0.5
+
 # Threshold swaps for the last hold misses after the ECO (flow/scripts/eco_hold_vt.tcl), judged against
 # sign-off's functional constraints: swaps on every path under DMC_HOLD_MARGIN ps of hold at the fast
 # corner on the flow's SPEF, and setup must stay at or above DMC_HOLD_SETUP_FLOOR ps at the slow corner.

@@ -1,18 +1,18 @@
 # Clock pins of registers that the clock tree left on a net of an upper level, moved to a nearby leaf
-# NOT IN THE FLOW: no make target calls this script. Its one trial (runs/defects_second_run.rst, on a copy
-# of the partition at 54ba1d0 with DMC_CLOCK_PINS_RATIO=0.5) moved one pin and was stopped in the 0th
-# detailed-route pass at 40% with 69 violations; this script leaves the filler cells in place while it
-# routes, which eco_repair.tcl removes first, and that has not been tried.
-# Run through the flow's environment after the routed ECO (make's run target). The partition's tree at
-# 54ba1d0 put g_source[2].u_source/held_data[383] and held_force on clknet_2_0_0 of the hold gate's
-# tree, a net that drives 15 leaf buffers; held_data[383]'s clock pin, 31 um from the net's driver, had
-# 70.2 ps of slew at TT in sign-off (limit 60 ps), while a leaf buffer of the same net stands 3.7 um
-# from it. A register clock pin on a net that also drives buffers of the tree is connected instead to
-# the output net of the nearest of those buffers that drives register clock pins (a leaf), but only
-# when that leaf's buffer is nearer than DMC_CLOCK_PINS_RATIO times the distance to the net's driver:
-# the first try without the bound moved held_force to a leaf 45 um away. No cell moves; the changed
-# nets alone are routed again. The clock arrival at a moved pin grows by the leaf buffer's delay, so
-# the hold stage and its setup check run after this one.
+# Run through the flow's environment after the routed ECO and before the hold stage (make's run target,
+# the clock_pins_stage of the Makefile). It reads 6_final.odb and writes ECO_ODB, which the flow's final
+# report then takes as its filled database.
+# The partition's tree put g_source[2].u_source/held_data[383] and held_force on clknet_2_0_0 of the
+# hold gate's tree, a net that drives 15 leaf buffers; held_data[383]'s clock pin, 31 um from the net's
+# driver, had 70.2 ps of slew at TT in sign-off (limit 60 ps), while a leaf buffer of the same net
+# stands 3.4 um from it. A register clock pin on a net that also drives buffers of the tree is
+# connected instead to the output net of the nearest of those buffers that drives register clock pins
+# (a leaf), but only when that leaf's buffer is nearer than DMC_CLOCK_PINS_RATIO times the distance to
+# the net's driver: a first try without the bound moved held_force to a leaf 45 um away. No cell moves
+# and the filler cells are taken out for the route and placed again; the changed nets alone lose their
+# wires, and the router must end with no violation (FLW-0978). The clock arrival at a moved pin grows by the leaf buffer's delay, so the hold
+# stage and its setup check run after this one. DMC_CLOCK_PINS_EXPECT, when set, is the number of pins
+# that must be found to move (FLW-0976): the bad case of make clock-pins-cases.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -55,6 +55,9 @@ proc eco_pins_distance {a b} {
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
+# The router flags the filler cells' shapes beside routed wires: with them in place a try stood at 224
+# and then 205 violations after two passes. They go before the route and are placed again after it.
+remove_fillers
 
 set units [$block getDefUnits]
 set moves {}
@@ -127,6 +130,10 @@ if {[file exists $drc_file]} {
 if {$violations > 0} {
   utl::error FLW 978 "eco_clock_pins: $violations routing violations left ($drc_file)"
 }
+if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
 check_placement
 write_db $::env(ECO_ODB)
 write_sdc -no_timestamp [file rootname $::env(ECO_ODB)].sdc
