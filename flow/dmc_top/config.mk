@@ -155,6 +155,13 @@ export DMC_VT_SDC = $(DMC_ROOT)/constraints/dmc_top_func.sdc
 export DMC_VT_SETUP_MARGIN = 20
 export DMC_VT_HOLD_FLOOR = 2
 
+# Threshold swaps for the last hold misses after the setup swaps (flow/scripts/eco_hold_vt.tcl), judged
+# against sign-off's functional constraints: swaps on every path under DMC_HOLD_MARGIN ps of hold at the
+# fast corner, and setup must stay at or above DMC_HOLD_SETUP_FLOOR ps at the slow corner.
+export DMC_HOLD_SDC = $(DMC_ROOT)/constraints/dmc_top_func.sdc
+export DMC_HOLD_MARGIN = 2
+export DMC_HOLD_SETUP_FLOOR = 0
+
 # Reports
 # The stock metrics take minutes a stage at the top; timing is read from the project's own reports.
 export SKIP_REPORT_METRICS = 1

@@ -50,13 +50,15 @@ top-route: top-cts
 
 # The last step is the ECO on the routed database (flow/scripts/eco_repair.tcl), as for the partition
 # After the routed ECO, the last setup misses are mended by threshold swaps alone, which move no cell
-# and no wire (flow/scripts/eco_vt.tcl)
+# and no wire (flow/scripts/eco_vt.tcl), and then the last hold misses by swaps to a slower flavour, as
+# in the partition (hold_vt_stage of the Makefile, flow/scripts/eco_hold_vt.tcl), whose slow session
+# checks setup again. The hold swaps take every path under DMC_HOLD_MARGIN, the floor that the setup
+# stage's own fast check held before the hold stage came.
 define vt_stage
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt DMC_VT_CORNER=slow \
 		DMC_VT_ODB=$(abspath $(2))/6_final.odb ECO_ODB=$(abspath $(2))/6_1_fill.odb
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt_check DMC_VT_CORNER=fast \
-		DMC_VT_CHECK_ONLY=1 ECO_ODB=$(abspath $(2))/6_1_fill.odb
-	$(1) do-6_report do-gds
+	$(1) do-6_report
+	$(call hold_vt_stage,$(1),$(2))
 endef
 
 top-final: top-route
