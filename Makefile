@@ -439,7 +439,7 @@ images:
 SIGNOFF_STEPS = capture-signoff top-signoff top-check top-check-cases vt-share vt-share-cases flat-timing \
 	clock-insertion loop-report loop-report-cases reset-timing reset-timing-cases flat-timing-cases \
 	clock-insertion-cases sensor-ir sensor-ir-cases scan-shift scan-shift-cases four-state four-state-cases \
-	capture-check capture-check-cases hold-vt-cases clock-pins-cases
+	capture-check capture-check-cases hold-vt-cases clock-pins-cases vt-clock-slew-cases
 
 .PHONY: signoff capture-signoff top-signoff
 signoff: capture-views $(TOP_RESULTS)/6_final.odb

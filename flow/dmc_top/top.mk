@@ -75,6 +75,17 @@ top-eco:
 top-eco-vt:
 	$(call vt_stage,$(TOP_FLOW),$(TOP_RESULTS))
 
+# Bad case of the setup stage's clock-pin slew swaps: with every pin limited to 5 ps, no flavour of the
+# clock cells meets the limit, so the slow session must stop and write nothing.
+.PHONY: vt-clock-slew-cases
+vt-clock-slew-cases: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(abspath $(WORK_HOME))/cases/vt_slew
+	! $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt_case_slew DMC_VT_CORNER=slow \
+		DMC_VT_ODB=$(abspath $(TOP_RESULTS))/6_final.odb ECO_ODB=$(abspath $(WORK_HOME))/cases/vt_slew/slew.odb \
+		DMC_VT_CASE_SLEW=5 > $(abspath $(WORK_HOME))/cases/vt_slew/slew.log 2>&1
+	grep "FLW-0927" $(abspath $(WORK_HOME))/cases/vt_slew/slew.log
+	test ! -f $(abspath $(WORK_HOME))/cases/vt_slew/slew.odb
+
 # Steps after the top's GDS take its final database as it stands, as for the partition
 $(TOP_RESULTS)/6_final.odb: | top-views
 	$(TOP_FLOW) finish

@@ -76,6 +76,70 @@ proc eco_vt_faster {master} {
   }
   return ""
 }
+# Clock pins over their slew limit (the sensor's clk pin, 30 ps at SS, behind its own clock gate): the
+# driver of each such pin's net is swapped to its faster flavour in place, one step a round, clock gates
+# too (DONT_USE_CELLS bars them only so that synthesis never picks one). A clock pin still over its limit
+# after two steps stops the stage (FLW-0927). DMC_VT_CASE_SLEW, a slew limit (ps) on the whole design,
+# is the bad case of make vt-clock-slew-cases.
+if {[info exists ::env(DMC_VT_CASE_SLEW)]} {
+  set_max_transition $::env(DMC_VT_CASE_SLEW) [current_design]
+}
+proc eco_vt_clock_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)\s*$} $line -> name]} {
+      utl::error FLW 926 "eco_vt: slew report line not read: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      # A port of the top: its net is the port's own and no clock cell drives it from inside
+      if {[llength [get_ports -quiet $name]] == 1} continue
+      utl::error FLW 926 "eco_vt: slew report names $name, which is neither one pin nor one port"
+    }
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {[llength $sta_net] != 1} continue
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend pins $pin }
+  }
+  return $pins
+}
+proc eco_vt_faster_flavour {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[sta::find_liberty_cell $name] ne "NULL"} { return $name }
+      return ""
+    }
+  }
+  return ""
+}
+for {set step 1} {$step <= 2} {incr step} {
+  set slew_pins [eco_vt_clock_slew_pins]
+  if {[llength $slew_pins] == 0} break
+  set done [dict create]
+  foreach pin $slew_pins {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[dict exists $done [get_full_name $cell]]} continue
+      dict set done [get_full_name $cell] 1
+      if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+      set master [get_property $cell ref_name]
+      set faster [eco_vt_faster_flavour $master]
+      if {$faster eq ""} continue
+      replace_cell $cell $faster
+      utl::info FLW 925 "eco_vt: clock pin [get_full_name $pin] over its slew limit, [get_full_name $cell] $master to $faster"
+    }
+  }
+}
+set slew_pins [eco_vt_clock_slew_pins]
+if {[llength $slew_pins] > 0} {
+  utl::error FLW 927 "eco_vt: [llength $slew_pins] clock pins over their slew limit after the swaps, such as [get_full_name [lindex $slew_pins 0]]"
+}
+
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
   if {[llength $ends] == 0} break
