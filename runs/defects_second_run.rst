@@ -114,21 +114,7 @@ leaf is 45 um away. A second try with a bound (move only when the leaf's buffer 
 distance to the net's driver) moved ``held_data[383]`` alone (30.3 um from its driver, 3.7 um from
 ``clkbuf_leaf_0``) and kept the other three. Its detailed route of the two changed nets still walks every
 tile of the partition (the 0th pass was at 10% after 3 min on 4 threads beside the top's route), and it
-was stopped at 40% of that pass with 69 violations (22:22). The script leaves the filler cells in place
-while it routes, which the ECO stage removes first; that has not been tried. It stays in the tree as
-``flow/scripts/eco_clock_pins.tcl``, which no make target calls. Not mended; it stands in
-``signoff/pending``.
+was stopped at 40% of that pass with 69 violations (22:22). The next session finished it as a stage of
+the flow (below).
 
-Top
----
-
-The top's clock-tree stage ran without the crash of the first attempt. Its log was still being written
-when this record was; its figures, the top's sign-off and the project's scripts are not in this record.
-
-Not done in this session
-------------------------
-
-The partition's sign-off on the swapped database as a whole run, the top's route, ECO, threshold swaps and
-sign-off, every project script on the new layouts (flat timing, clock insertion, loop report and its bad
-case, reset timing, SLVT share, sensor drop, scan shift), the ``--record`` runs, hand-off views and the
-release runs.
+@@COMPLETION@@

@@ -1,18 +1,19 @@
 name,figure,value
-dmc_capture,bench_cycles,21097
+dmc_capture,bench_busy_percent_2_in_100,4.07
+dmc_capture,bench_cycles,21185
 dmc_capture,bench_lookups_per_kcycle,500
-dmc_capture,cell_area_um2,3924.7
+dmc_capture,cell_area_um2,4009.31
 dmc_capture,core_area_um2,12029.5
-dmc_capture,die_area_um2,12961.4
+dmc_capture,die_area_um2,12964.5
 dmc_capture,excepted_endpoints,0
 dmc_capture,exceptions,2
-dmc_capture,hold_slack_ns,0.005189
+dmc_capture,hold_slack_ns,0.003543
 dmc_capture,period_ns,0.941
-dmc_capture,power_mw,22.8902
-dmc_capture,setup_slack_ns,0.024348
-dmc_capture,synth_cells,19430
-dmc_capture,timed_endpoints,22026
-dmc_capture,wire_length_um,186864
+dmc_capture,power_mw,23.0231
+dmc_capture,setup_slack_ns,0.008926
+dmc_capture,synth_cells,20309
+dmc_capture,timed_endpoints,22086
+dmc_capture,wire_length_um,194844
 dmc_top,bench_cycles,21097
 dmc_top,bench_lifetime_way0,7168
 dmc_top,bench_lifetime_way1,7166

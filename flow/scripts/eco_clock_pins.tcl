@@ -55,8 +55,9 @@ proc eco_pins_distance {a b} {
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
-# The router flags the filler cells' shapes beside routed wires: with them in place a try stood at 224
-# and then 205 violations after two passes. They go before the route and are placed again after it.
+# The filler cells go before the route and are placed again after it, as in the ECO stage. The router
+# walks the whole partition, not only the changed nets: 224, 205, 205 and 0 violations in four passes
+# (55 min on 8 threads), with or without the fillers in its first two.
 remove_fillers
 
 set units [$block getDefUnits]
