@@ -238,10 +238,12 @@ scan-shift-cases:
 # Flat timing and clock insertion across both levels in sta, from the final netlists and SPEF of
 # both levels, one corner and mode a session; the cases delay one partition's clock or cap the slew.
 FLAT_OUT ?= $(WORK_HOME)/flat
-FLAT_STA = FLOW_HOME=$(FLOW_HOME) \
-	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	FLAT_CAPTURE_NETLIST=$(CAPTURE_RESULTS)/6_final.v FLAT_CAPTURE_SPEF=$(CAPTURE_RESULTS)/6_final.spef \
-	sta -no_init -no_splash -exit
+# A case that reads another top netlist gives FLAT_TOP_NETLIST after FLAT_STA_ENV: in a command's prefix
+# the last assignment of a name wins, so one given before FLAT_STA would be overridden.
+FLAT_STA_ENV = FLOW_HOME=$(FLOW_HOME) \
+	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_CAPTURE_NETLIST=$(CAPTURE_RESULTS)/6_final.v FLAT_CAPTURE_SPEF=$(CAPTURE_RESULTS)/6_final.spef
+FLAT_STA = $(FLAT_STA_ENV) FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v sta -no_init -no_splash -exit
 
 .PHONY: flat-timing flat-timing-cases clock-insertion clock-insertion-cases loop-report loop-report-cases
 flat-timing:
@@ -290,8 +292,9 @@ reset-timing:
 reset-timing-cases:
 	mkdir -p $(FLAT_OUT)/cases
 	python3 tests/cases/reset_timing_open.py $(TOP_RESULTS)/6_final.v $(FLAT_OUT)/cases/reset_open.v
-	FLAT_CORNER=ss FLAT_MODE=reset FLAT_TOP_NETLIST=$(FLAT_OUT)/cases/reset_open.v FLAT_REPORTS=$(FLAT_OUT)/cases \
-		$(FLAT_STA) scripts/reset_timing.tcl > $(FLAT_OUT)/cases/reset_open.log; status=$$?; \
+	FLAT_CORNER=ss FLAT_MODE=reset FLAT_REPORTS=$(FLAT_OUT)/cases $(FLAT_STA_ENV) \
+		FLAT_TOP_NETLIST=$(FLAT_OUT)/cases/reset_open.v sta -no_init -no_splash -exit scripts/reset_timing.tcl \
+		> $(FLAT_OUT)/cases/reset_open.log; status=$$?; \
 		cat $(FLAT_OUT)/cases/reset_open.log; \
 		test $$status -eq 1 && grep -q "sensor clock at a period of 941 ps" $(FLAT_OUT)/cases/reset_open.log \
 			&& grep -E -q "ports setup -[0-9.]+ ps" $(FLAT_OUT)/cases/reset_open.log
