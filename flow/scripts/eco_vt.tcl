@@ -135,6 +135,40 @@ for {set step 1} {$step <= 2} {incr step} {
     }
   }
 }
+# A faster clock gate brings its clock pins earlier: the sensor's gate in L, over the gate's R, put the
+# sensor's clk pin 11 ps earlier at SS and skew across both levels at 100.4 ps (SS) and 101.2 ps (FF)
+# against 100. Where such a gate's clock input net drives nothing else but dummy loads (cells whose outputs
+# drive no net), the buffer that drives it goes to the R flavour, which brought the pin back to 2.6 ps of
+# its first arrival on a probe of the second run's top (skew 99.6 ps at SS, 96.4 ps at FF).
+proc eco_vt_dummy_load {iterm} {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG.*_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+  set net [$clock_iterm getNet]
+  set driver ""
+  set alone 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[$iterm getInst] eq $inst} continue
+    if {![eco_vt_dummy_load $iterm]} { set alone 0 }
+  }
+  if {$driver eq "" || !$alone || [$driver isDoNotTouch]} continue
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUF.*)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+  set slow ${base}_ASAP7_75t_R
+  if {[sta::find_liberty_cell $slow] eq "NULL"} continue
+  set sta_driver [sta::find_instance [$driver getName]]
+  if {$sta_driver eq "NULL"} { utl::error FLW 929 "eco_vt: no timing instance [$driver getName]" }
+  replace_cell $sta_driver $slow
+  utl::info FLW 928 "eco_vt: [$driver getName] $master to $slow, ahead of [$inst getName] ([[$inst getMaster] getName]) alone"
+}
+
 set slew_pins [eco_vt_clock_slew_pins]
 if {[llength $slew_pins] > 0} {
   utl::error FLW 927 "eco_vt: [llength $slew_pins] clock pins over their slew limit after the swaps, such as [get_full_name [lindex $slew_pins 0]]"
