@@ -117,4 +117,114 @@ tile of the partition (the 0th pass was at 10% after 3 min on 4 threads beside t
 was stopped at 40% of that pass with 69 violations (22:22). The next session finished it as a stage of
 the flow (below).
 
-@@COMPLETION@@
+Completion in a second session
+------------------------------
+
+The next session (2026-12-29) found this run's build folder as the first session left it: the partition
+to its views, with the hold stage; the top routed clean by the flow (detailed route 21:28 to 22:57, 0
+markers), through the flow's finish and GDS; the top's routed ECO stopped by the session's end in its
+detailed route. The RTL, constraints and flow scripts that built them are those of 54ba1d0 and 1c6e7e1;
+the commits since then changed documents and records only, so the databases were kept and the stages
+below were run on them with make's own targets. The commits of this session that changed the flow:
+
+- 5112cdc: the partition's clock-pin stage (``flow/scripts/eco_clock_pins.tcl``) runs after the routed
+  ECO and before the hold stage; bad case ``make clock-pins-cases``.
+- 02c7b24: at the top, the partition's hold stage (``flow/scripts/eco_hold_vt.tcl``, margin 2 ps) runs
+  after the setup swaps, in place of the setup stage's fast-corner check.
+- 29caf6a: the top's setup stage first swaps the driver of each clock pin over its slew limit to a faster
+  flavour in place; bad case ``make vt-clock-slew-cases``.
+
+Partition. The copy of the database from before the hold stage (made at 21:04 by the first session) was
+put back, so that the stages ran in make's order: routed ECO, clock pins, hold. ``make
+capture-eco-clock-pins``, ``make capture-eco-hold`` and ``make capture-views``, 8 threads, beside the
+top's ECO::
+
+    [INFO FLW-0975] eco_clock_pins: moved to clknet_leaf_0_g_source\[2\].u_source\/hold_clk: g_source\[2\].u_source\/held_data\[383\]$_DFF_P_/CLK on clknet_2_0_0_g_source\[2\].u_source\/hold_clk, 30.3 um from its driver, nearest leaf clkbuf_leaf_0_g_source\[2\].u_source\/hold_clk 3.7 um
+    [INFO FLW-0977] eco_clock_pins: 1 clock pins moved, 2 nets routed again
+    detailed route: 224, 205, 205, 0 violations in four passes, 55 min (02:50 to 03:49)
+    [INFO FLW-0942] eco_hold_vt: before, worst hold -8.3 ps at corner fast
+    [INFO FLW-0943] eco_hold_vt: u_ring/buffer_data[154]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+    [INFO FLW-0948] eco_hold_vt: 1 threshold swaps, worst hold 0.2 ps at corner fast
+    [INFO FLW-0940] eco_hold_vt: check of .../6_1_fill.odb at corner slow, worst setup 10.0 ps
+
+The three other pins that the stage looks at (``held_force`` of sources 1 and 2, ``u_ring/buffer_slot[0]``)
+have no leaf within half the distance to their driver and stay. A first try of the stage, with the filler
+cells left in place, read the same 224 and 205 violations in its first two passes and was stopped; the
+fillers were not the cause, and the router walks the whole partition in its first three passes whatever
+changed. The views (03:57 to 04:01): LEF unchanged; clock latency 218.00 / 167.26 / 140.04 ps before and
+217.82 / 167.10 / 139.90 ps after (slow, typical, fast).
+
+Partition sign-off (``make capture-signoff SIGNOFF_FLAGS=--record``, 04:11 to 04:31): 28 checks passed,
+and clocks and record failed only because their pending rows had nothing left to fail under. With the two
+rows removed, the second run (04:31 to 04:51)::
+
+    figures: bench_lookups_per_kcycle=500 bench_cycles=21185 bench_busy_percent_2_in_100=4.07 synth_cells=20309 die_area_um2=12965 core_area_um2=12029 cell_area_um2=4009.3 wire_length_um=1.9484e+05 power_mw=23.023 period_ns=0.941 setup_slack_ns=0.008926 hold_slack_ns=0.003543 timed_endpoints=22086 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Top. ``make top-eco`` (02:01 to 04:16, 8 threads) on the flow's final database::
+
+    worst slack max -61.72   worst slack min -5.97   (before, the flow's SDC)
+    repair: 22 buffers on 23 slew nets; setup: 166 resized, 8 buffers; hold: 31 buffers
+    [INFO FLW-0995] eco_repair: 167 cells new or resized
+    [INFO FLW-0997] eco_repair: wires of 30487 nets destroyed
+    detailed route: 11702, 1287, 836, 25, 6, 6, 0 violations in seven passes, 1 h 56 min
+
+``make top-eco-vt`` as it stood at 5112cdc swapped 15 cells on setup (-38.1 to +21.1 ps at SS) and then
+stopped in its fast-corner check: hold -3.2 ps at FF, under its floor of 2 ps, at
+``u_fifo/mirror_tlast``'s D pin, a miss that the ECO's reroute left (the ECO's own repair had read hold
++5.1 ps on the old wires). At 02c7b24 the stage ends with the partition's hold swaps::
+
+    [INFO FLW-0942] eco_hold_vt: before, worst hold -3.2 ps at corner fast
+    [INFO FLW-0944] eco_hold_vt: round 1, 3 endpoints under the margin, 4 swaps, worst hold -1.2 ps
+    [INFO FLW-0944] eco_hold_vt: round 2, 1 endpoints under the margin, 2 swaps, worst hold 2.4 ps
+    [INFO FLW-0948] eco_hold_vt: 4 threshold swaps, worst hold 2.4 ps at corner fast
+    [INFO FLW-0940] eco_hold_vt: check of .../6_1_fill.odb at corner slow, worst setup 21.1 ps
+
+(six swap steps on four cells: two hold buffers and two input buffers, SL or L to R.) The top's sign-off
+of that database (04:40, stopped at 05:31 in its DRC) failed electrical alone among the checks that had
+ended: the sensor's clock pin had 31.1 ps of slew at SS against 30 ps, behind its own gate
+(``u_clock_reset/u_sensor_gate/u_icg``, ICGx1 in the R flavour). On a probe the L flavour gives 25.5 ps and
+SL 22.8 ps, and hold into the sensor grows (``u_sensor/start`` +39.3 to +44.0 ps at FF). At 29caf6a the
+setup stage swaps such drivers first; ``make top-eco-vt`` was run again on the top's final database as it
+then stood (after the setup and hold swaps above, so in a different order from make's from an empty
+build)::
+
+    [INFO FLW-0925] eco_vt: clock pin u_sensor/clk over its slew limit, u_clock_reset/u_sensor_gate/u_icg ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L
+    [INFO FLW-0984] eco_vt: 1 threshold swaps, worst setup 21.1 ps
+    [INFO FLW-0948] eco_hold_vt: 0 threshold swaps, worst hold 2.4 ps at corner fast
+    [INFO FLW-0940] eco_hold_vt: check of .../6_1_fill.odb at corner slow, worst setup 21.1 ps
+
+Top sign-off of that database (``make top-signoff SIGNOFF_FLAGS=--record``, 05:31 to about 06:20, beside
+the project scripts and continuous integration)::
+
+    SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+(drc took 2,949 s of it.) The partition's and the top's figures are in ``runs/signoff.csv``.
+
+Project scripts on the same databases (each make target in turn, 05:36 to 06:21): top-check (SLVT 11.0%
+of 31,531 cells, channels 8.04 um), vt-share (partition 9.9% of 26,301, top 11.0% of 31,531, unit 10.2%
+of 136,735 cells), flat-timing (func and shift at SS and FF), loop-report, reset-timing (SS and FF),
+sensor-ir, scan-shift, four-state, capture-check and every bad case passed, except:
+
+- clock-insertion: FAIL, skew across both levels 100.4 ps at SS and 101.2 ps at FF (limit 100): the
+  sensor's gate in L put its clk pin earliest. The setup stage now also puts the buffer that feeds such a
+  gate alone in the R flavour; ``make top-eco-vt`` applied it to the top's final database
+  (``clkbuf_1_1_0_ctrl_clk`` BUFx12f SL to R, no other change, hold swaps 0, setup 21.1 ps), and ``make
+  clock-insertion`` on that database passed: 99.6 ps at SS, 96.4 ps at FF, 91.1 ps at TT. **The top's
+  sign-off and the other project scripts were not run again on that database** (``signoff/pending``).
+- reset-timing-cases: FAIL, because the case did not read its own netlist (``FLAT_STA`` set
+  ``FLAT_TOP_NETLIST`` after the case's assignment, so the case timed the real top and passed). With the
+  order mended it fails as it should (sensor clock at 941 ps, ports setup -781.4 ps, hold -216.5 ps).
+- sensor-ir and sensor-ir-cases each took about one second in this list; their logs were not read.
+
+``make vt-clock-slew-cases`` (run alone) refused a 5 ps limit with FLW-0927. ``make signoff`` as one
+command was not run on these databases; its steps were run one by one as above.
+
+Continuous integration (``.ci/run`` in a fresh clone, empty HOME) ran to its end at 5112cdc (32 min 57 s)
+and at a974d08 (34 min 40 s), each beside the layout runs.
+
+Not done
+--------
+
+The top's sign-off and the project scripts (but clock insertion) on the top's final database, a ``make
+signoff`` of the whole build, hand-off views, the release runs and new layout pictures.

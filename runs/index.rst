@@ -95,6 +95,8 @@ dmc_capture, e179f7c           routed ECO, views  +25.9    0        -     -     
 dmc_top, e179f7c..823677f      clock tree, crash  -        -        -     -        -   -        defects_run.rst
 dmc_capture, 54ba1d0           sign-off, FAIL     +8.7     0        -8.5  -        0   -        defects_second_run.rst
 dmc_capture, 1c6e7e1 hold      sign-off, part     +8.7     0        +3.4  -        -   -        defects_second_run.rst
+dmc_capture, 5112cdc          sign-off, PASS     +8.9     0        +3.5  -        0   -        defects_second_run.rst
+dmc_top, 29caf6a              sign-off, PASS     +21.1    0        +3.1  -        0   -        defects_second_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 The e179f7c rows are the first run of both levels with the counters and three mends in the RTL; the

@@ -8,13 +8,13 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
-Pictures of release 1.0's layouts (eighth run); none of the head's layouts is drawn yet.
+Pictures of release 1.0's layouts (eighth run); the head's layouts are not drawn yet.
 
 | partition, routed | top, routed |
 |---|---|
 | ![dmc_capture routed](doc/images/dmc_capture_routed.png) | ![dmc_top routed](doc/images/dmc_top_routed.png) |
 
-## Current design (not signed off)
+## Current design
 
 The RTL at the head of `main` is release 1.0's with these changes, built as a new run of both levels:
 
@@ -32,23 +32,27 @@ The RTL at the head of `main` is release 1.0's with these changes, built as a ne
   gate of its own that is closed (interface specification, Resets at the ports).
 
 The flow changed with it: the partition's outline is fixed at release 1.0's 100.326 x 129.224 um, the
-top's scan reorder removes hop buffers through the resizer before any chain changes, and a hold stage after
-the partition's routed ECO swaps cells on hold misses to a slower flavour in place
-(`flow/scripts/eco_hold_vt.tcl`, `make capture-eco-hold`, bad cases `make hold-vt-cases`).
+top's scan reorder removes hop buffers through the resizer before any chain changes; after the partition's
+routed ECO a clock-pin stage moves a register clock pin left on an upper-level tree net to a nearby leaf
+(`flow/scripts/eco_clock_pins.tcl`, bad case `make clock-pins-cases`), and a hold stage swaps cells on
+hold misses to a slower flavour in place (`flow/scripts/eco_hold_vt.tcl`, bad cases `make hold-vt-cases`);
+the top's setup stage first swaps drivers of clock pins over their slew limit to a faster flavour and puts
+a buffer that feeds such a gate alone in the R flavour (`flow/scripts/eco_vt.tcl`, bad case `make
+vt-clock-slew-cases`), and the partition's hold stage follows it at the top.
 
-**Nothing of this design is signed off, and no `make signoff` of it has completed.** The second run
-(`runs/defects_second_run.rst`, from an empty build at 54ba1d0, the hold stage added at 1c6e7e1 on its
-partition) built the partition to GDS and its views; its top was in detailed route when these lines were
-written. The first run's record is `runs/defects_run.rst`. The open items stand in `signoff/pending`.
+**Both levels have a SIGNOFF PASS run, but the top's final database is one threshold swap past the one
+signed off, and no `make signoff` of this design has run as one command.** Record:
+`runs/defects_second_run.rst` (the second run's build at 54ba1d0, finished with the stages of 5112cdc to
+29caf6a in a second session). Open items stand in `signoff/pending`.
 
 | item | state | source |
 |---|---|---|
-| testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c (sensor re-enable, long stalls, port changes in the unit reset, sensor clock) and before 81967de (a code that the controller did not start) | `tb/run_bench.sh`, `runs/defects_run.rst`, `runs/defects_second_run.rst` |
-| CI (`make ci`) | passes: 36 min 59 s at c37470c and 35 min 35 s at 54ba1d0, each beside the layout run (fresh clone, empty HOME); 17 min 53 s alone at 823677f | `.ci/run` |
-| partition layout | routed, routed ECO, hold stage and views at 54ba1d0 / 1c6e7e1 | `runs/defects_second_run.rst` |
-| partition sign-off | before the hold stage: SIGNOFF FAIL, 25 checks pass (gatesim and the die area goal among them, 12,965 um2); **fail: hold -8.5 ps at FF (one path into a ring macro), clock-pin slew 70.2 ps at TT on one pin (limit 60)**, and the two pending rows that nothing failed under; record open. After the hold stage the sign-off command's slack check passes (hold +3.4 ps at FF, setup +8.7 ps at SS) and its clocks check still fails on that pin; the whole sign-off was not run again | `runs/defects_second_run.rst` |
-| top layout, top sign-off, flat timing, clock insertion, loop report, reset timing, SLVT share, sensor drop, scan shift on the new layouts | not run to the end in this session | |
-| reset timing (`make reset-timing`) | fails on the top synthesized from the RTL before e179f7c (`ctrl_clken` input 1, sensor clock 941 ps); on the head's synthesized top `ctrl_clken`'s input is 0 and the sensor's gate enable 0; not run on a routed top | `runs/defects_run.rst` |
+| testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c and 81967de | `tb/run_bench.sh`, `runs/defects_run.rst` |
+| CI (`make ci`) | ran to its end at a974d08 (34 min 40 s) and 5112cdc (32 min 57 s), beside the layout runs (fresh clone, empty HOME) | `.ci/run` |
+| partition sign-off | **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `runs/defects_second_run.rst` |
+| top sign-off | **SIGNOFF PASS** (30 checks) on the database of the stages at 29caf6a, setup +21.1 ps at SS, hold +3.1 ps at FF | same |
+| project scripts on those databases | pass: top-check, vt-share (unit 10.2% SLVT), flat-timing, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check and the bad cases; **fail: clock-insertion** (skew 100.4 ps at SS, 101.2 ps at FF), **reset-timing-cases** (the case read the real netlist; mended, it now fails as it should) | same |
+| top's final database (one swap more, for the skew) | clock-insertion PASS (99.6 / 96.4 / 91.1 ps at SS / FF / TT); **sign-off and the other scripts not run on it** | same |
 
 Known weak points of the head, besides the open items: no bench case drives a start that software causes
 within 32 control cycles of a release while a conversion from before the reset still runs (the sensor
