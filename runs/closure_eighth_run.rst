@@ -174,5 +174,32 @@ It shows that the committed flow rebuilds both levels from an empty build, that 
 passes at both levels (also under the release bars, with the locked limits compared) and that every
 project check passes, all in one ``make signoff``. It repeats the seventh run's layouts exactly, so the
 layout figures of that run's record stand for this one too. It does not widen any margin: the weak
-points that the README lists (thin hold, the routed ECO's reroute, the flow's timing of ``scan_out``,
+points listed below (thin hold, the routed ECO's reroute, the flow's timing of ``scan_out``,
 the view tables' end at 480 ps, the measured balance offset) are the same.
+
+Weak points of release 1.0
+--------------------------
+
+As the README listed them while release 1.0 was the signed-off design, each with the run that shows it:
+
+- The routed ECO moves slack after it has judged it, because it routes every signal net again
+  (routing only the touched nets stopped with DRT-1231 at both levels in the second run). Its own
+  routing took 27.2 ps in the fourth run, 26.6 ps in the sixth and about 20 ps in the seventh. The
+  eighth run rebuilt the seventh's layout to the byte, so its loss is the seventh's. The threshold-swap
+  stage after the ECO judges on the final wires, but can only speed up cells that have a faster flavour.
+- The top's flow SDC times ``scan_out`` by the scan clock, while sign-off's functional constraints give
+  it the core clock's 470 ps budget. The flow's repair therefore never saw ``scan_out[33]``, which missed
+  by 13.0 ps in the seventh run's sign-off before the threshold-swap stage. That stage reads sign-off's
+  constraints for this reason, but the earlier stages don't, and the eighth run used the same flow SDC.
+- The partition view's slew tables end at 480 ps. On the sixth run's top, the top's timing with these
+  views read the sixth run's failing path with 24 ps more slack than flat timing, at a 434 ps edge
+  (seventh run record, changes before the run). The 320 ps pin limit bounds that error, and no pin is
+  over it in the eighth run, but only flat timing measures what is left below the limit.
+- Hold margins are thin in the eighth run's sign-off at FF, +5.0 ps at the top (the output FIFO macro's
+  input, an estimate on the macro's typical-only view) and +5.2 ps in the partition.
+- The top's clock balance carries a fixed offset (``DMC_CLOCK_BALANCE_OFFSET``, 40 ps), set from the
+  37 ps measured once in the second run (run record "Clock trees", third pass). No later run measured
+  the offset again. The eighth run's core skew, 80.4 ps of 100 at SS, was reached with it.
+- 1.0 has no spare cells, so any later change to its logic needs new cells in the base layers.
+  No stage of the flow places spares, and no run has counted them. The release 1.1 ECO that added them (at
+  f6605ce) is not part of the current build.

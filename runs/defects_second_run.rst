@@ -223,8 +223,62 @@ command was not run on these databases; its steps were run one by one as above.
 Continuous integration (``.ci/run`` in a fresh clone, empty HOME) ran to its end at 5112cdc (32 min 57 s)
 and at a974d08 (34 min 40 s), each beside the layout runs.
 
+Sign-off of the final databases
+-------------------------------
+
+A third session (2026-12-29, from 14:31) found the build folder as the second left it, with the top's
+final database (the lead-buffer swap included). ``make signoff SIGNOFF_FLAGS=--record`` at 06de1ad
+(commits after 29caf6a change records, documents and one bad case's variable order only), one command,
+8 threads, 14:32 to 16:22 (110 min), beside continuous integration for its first 30 minutes. Make had
+nothing to build: the databases and views were newer than their inputs, and the run executed the steps
+alone. Its last line::
+
+    make signoff: every step passed
+
+Partition::
+
+    figures: bench_lookups_per_kcycle=500 bench_cycles=21185 bench_busy_percent_2_in_100=4.07 synth_cells=20309 die_area_um2=12965 core_area_um2=12029 cell_area_um2=4009.3 wire_length_um=1.9484e+05 power_mw=23.023 period_ns=0.941 setup_slack_ns=0.008926 hold_slack_ns=0.003543 timed_endpoints=22086 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS dmc_capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Top (drc 2,668 s of 2,694)::
+
+    figures: ... synth_cells=22249 die_area_um2=1.0238e+05 core_area_um2=1.01e+05 cell_area_um2=4637.4 wire_length_um=4.7597e+05 power_mw=142.35 period_ns=0.941 setup_slack_ns=0.021109 hold_slack_ns=0.003083 timed_endpoints=35064 exceptions=8 excepted_endpoints=8 max_delays_ns=0.941
+    SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The swap moved no recorded figure but the top's power in the last digit (142.349 to 142.348 mW,
+``runs/signoff.csv``). Project scripts, from the same log:
+
+- top-check: channels 8.04 um, SLVT 11.0% of 31,531 cells; vt-share: partition 9.9% of 26,301, top
+  11.0% of 31,531, unit 10.2% of 136,735 cells.
+- flat-timing: setup +5.5 ps at SS (``u_capture3``, a ``held_data`` register of source 1; the partition
+  alone reads +8.9), control clock +104.0 ps; hold +3.1 ps at FF (``u_fifo`` macro input), worst inside a
+  partition +3.9 ps at FF; shift mode hold +6.5 ps at FF.
+- clock-insertion: core 437.1 to 536.7 ps at SS (limit 600), control 450.1 to 507.3 ps (limit 715);
+  skew across both levels 99.6 ps at SS, 96.4 at FF, 91.1 at TT (limit 100).
+- loop-report: write-back loop setup +21.1 ps at SS; sensor interface setup +1,113.1 ps at SS, hold
+  +38.8 ps at FF.
+- reset-timing: SS and FF pass (``ctrl_clken`` held low, sensor clock stopped).
+- sensor-ir: 0.417% VDD, 0.607% VSS (limit 1.5%).
+- scan-shift: partition 8 chains, 5,115 stages; top 36 chains, 5,563 stages.
+- four-state: 623,222 checks from edge 7 to 2,429.
+- capture-check (synthesis to global placement again, as on every new checkout): utilization 58.5%,
+  SLVT 6.8% of 23,826 cells at global placement, 8 chains.
+- every bad case was refused as it should be: top-check-cases, vt-share-cases, loop-report-cases,
+  reset-timing-cases (sensor clock at 941 ps, ports setup -781.4 ps), flat-timing-cases,
+  clock-insertion-cases, sensor-ir-cases, scan-shift-cases, four-state-cases, capture-check-cases,
+  hold-vt-cases, clock-pins-cases, vt-clock-slew-cases.
+
+Margins that are thin: the core skew across both levels is 99.6 ps of 100 at SS; the partition's worst
+clock-pin slew at TT is 59.8 ps of 60 (``u_cand_queue``); flat setup inside ``u_capture3`` is 3.4 ps
+under the partition's own figure; flat hold at the top's output FIFO macro is +3.1 ps, on the macro's
+typical-only view.
+
+Continuous integration (``.ci/run`` in a fresh clone of 06de1ad, empty HOME) passed in 30 min 35 s, beside
+the run above.
+
 Not done
 --------
 
-The top's sign-off and the project scripts (but clock insertion) on the top's final database, a ``make
-signoff`` of the whole build, hand-off views, the release runs and new layout pictures.
+A rebuild of these databases from an empty build folder: the databases were made by the stages of three
+sessions, in the order that the record above gives, and ``make signoff`` at 06de1ad ran on them with
+nothing left to build.

@@ -95,14 +95,19 @@ dmc_capture, e179f7c           routed ECO, views  +25.9    0        -     -     
 dmc_top, e179f7c..823677f      clock tree, crash  -        -        -     -        -   -        defects_run.rst
 dmc_capture, 54ba1d0           sign-off, FAIL     +8.7     0        -8.5  -        0   -        defects_second_run.rst
 dmc_capture, 1c6e7e1 hold      sign-off, part     +8.7     0        +3.4  -        -   -        defects_second_run.rst
-dmc_capture, 5112cdc          sign-off, PASS     +8.9     0        +3.5  -        0   -        defects_second_run.rst
-dmc_top, 29caf6a              sign-off, PASS     +21.1    0        +3.1  -        0   -        defects_second_run.rst
+dmc_capture, 5112cdc           sign-off, PASS     +8.9     0        +3.5  -        0   -        defects_second_run.rst
+dmc_top, 29caf6a               sign-off, PASS     +21.1    0        +3.1  -        0   -        defects_second_run.rst
+dmc_capture, 06de1ad make      sign-off, PASS     +8.9     0        +3.5  -        0   -        defects_second_run.rst
+dmc_top, 06de1ad make          sign-off, PASS     +21.1    0        +3.1  -        0   -        defects_second_run.rst
+both levels, flat, 06de1ad     sta, routed        +5.5     -        +3.1  -        -   -        defects_second_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 The e179f7c rows are the first run of both levels with the counters and three mends in the RTL; the
 partition's WNS is the flow's final report (``defects_run.rst``).
 The 54ba1d0 rows are the second run, from an empty build; "1c6e7e1 hold" is the same partition after
 the hold stage, read by the sign-off command's slack check alone (``defects_second_run.rst``).
+The 06de1ad rows are ``make signoff`` as one command on the final databases of both levels (the second
+run finished by the stages of 5112cdc to 49b9c87); every step passed.
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
 step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).

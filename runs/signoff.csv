@@ -33,7 +33,7 @@ dmc_top,exceptions,8
 dmc_top,hold_slack_ns,0.003083
 dmc_top,max_delays_ns,0.941
 dmc_top,period_ns,0.941
-dmc_top,power_mw,142.349
+dmc_top,power_mw,142.348
 dmc_top,setup_slack_ns,0.021109
 dmc_top,synth_cells,22249
 dmc_top,timed_endpoints,35064

@@ -8,7 +8,7 @@ table, rate-limits the passing events with sixteen token buckets, reads them bac
 ring, frames them as two-beat mirror packets and streams them out over AXI4-Stream. AXI4-Lite
 reaches the configuration, the counters and the chip's thermal sensor, which sits in the top.
 
-Pictures of release 1.0's layouts (eighth run); the head's layouts are not drawn yet.
+Pictures of the signed-off layouts below (`make images` on the final databases of both levels):
 
 | partition, routed | top, routed |
 |---|---|
@@ -40,29 +40,80 @@ the top's setup stage first swaps drivers of clock pins over their slew limit to
 a buffer that feeds such a gate alone in the R flavour (`flow/scripts/eco_vt.tcl`, bad case `make
 vt-clock-slew-cases`), and the partition's hold stage follows it at the top.
 
-**Both levels have a SIGNOFF PASS run, but the top's final database is one threshold swap past the one
-signed off, and no `make signoff` of this design has run as one command.** Record:
-`runs/defects_second_run.rst` (the second run's build at 54ba1d0, finished with the stages of 5112cdc to
-29caf6a in a second session). Open items stand in `signoff/pending`.
+**Both levels are signed off, and every project script passes:** `make signoff SIGNOFF_FLAGS=--record`
+at commit 06de1ad, as one command on the final databases of both levels, ended with `make signoff: every
+step passed` (110 min, 8 threads). Record: `runs/defects_second_run.rst`, section "Sign-off of the final
+databases". The databases were built by the second run (54ba1d0) and finished by the stages of 5112cdc to
+49b9c87 across three sessions, in the order that record gives; they were not rebuilt from an empty build
+folder at one commit. `signoff/pending` holds no row of either level; its rows are release 1.1's ECO's.
 
 | item | state | source |
 |---|---|---|
 | testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c and 81967de | `tb/run_bench.sh`, `runs/defects_run.rst` |
-| CI (`make ci`) | ran to its end at a974d08 (34 min 40 s) and 5112cdc (32 min 57 s), beside the layout runs (fresh clone, empty HOME) | `.ci/run` |
-| partition sign-off | **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `runs/defects_second_run.rst` |
-| top sign-off | **SIGNOFF PASS** (30 checks) on the database of the stages at 29caf6a, setup +21.1 ps at SS, hold +3.1 ps at FF | same |
-| project scripts on those databases | pass: top-check, vt-share (unit 10.2% SLVT), flat-timing, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check and the bad cases; **fail: clock-insertion** (skew 100.4 ps at SS, 101.2 ps at FF), **reset-timing-cases** (the case read the real netlist; mended, it now fails as it should) | same |
-| top's final database (one swap more, for the skew) | clock-insertion PASS (99.6 / 96.4 / 91.1 ps at SS / FF / TT); **sign-off and the other scripts not run on it** | same |
+| CI (`make ci`) | passed at 06de1ad in 30 min 35 s, beside the sign-off run (fresh clone, empty HOME) | `.ci/run` |
+| partition sign-off | **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `make signoff` at 06de1ad |
+| top sign-off | **SIGNOFF PASS** (30 checks), setup +21.1 ps at SS, hold +3.1 ps at FF, die 102,379 um2 | same |
+| project scripts and their bad cases | all pass, every bad case refused: top-check, vt-share, flat-timing, clock-insertion, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check, hold-vt-cases, clock-pins-cases, vt-clock-slew-cases | same |
+| hand-off package (`make handoff`), `--release` runs of both levels | not run on these databases | |
 
-Known weak points of the head, besides the open items: no bench case drives a start that software causes
-within 32 control cycles of a release while a conversion from before the reset still runs (the sensor
-ignores that start and its older code is taken, as the specification says in Resets); the hold stage can
-only slow cells that have a slower flavour, and its swap of the last flop of scan chain 0 took 42 ps of
-`scan_out[0]`'s 145 ps of slack in the partition.
+Known weak points of the head, besides the open items:
+- No bench case drives a start that software causes within 32 control cycles of a release while a
+  conversion from before the reset still runs (the sensor ignores that start and its older code is taken,
+  as the specification says in Resets).
+- The hold stage can only slow cells that have a slower flavour; its swap of the last flop of scan chain 0
+  took 42 ps of `scan_out[0]`'s 145 ps of slack in the partition.
+- Margins are thin: skew across both levels 99.6 ps of 100 at SS; the partition's worst clock-pin slew at
+  TT 59.8 ps of 60; flat setup inside `u_capture3` +5.5 ps, 3.4 ps under the partition's own figure; flat
+  hold +3.1 ps at the output FIFO macro's input, on the macro's typical-only view.
+- The routed ECO routes every signal net again (the top's destroyed the wires of 30,487 nets), so it moves
+  slack after judging it; the threshold-swap and hold stages after it judge on the final wires, but can
+  only change cells that have another flavour.
+- The top's flow SDC times `scan_out` by the scan clock, while sign-off's functional constraints give it
+  the core clock's 470 ps budget; only the threshold-swap stage reads sign-off's constraints
+  (`scan_out[33]` +30.6 ps at SS in the sign-off run).
+- The partition view's slew tables end at 480 ps; the 320 ps pin limit bounds the error, and only flat
+  timing measures what is left below it.
+- The top's clock balance carries a fixed offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps), set from the 37 ps
+  measured once in release 1.0's second run (`runs/clock_trees.rst`, third pass) and not measured again.
+- No stage places spare cells, so a later change of logic needs new cells in the base layers.
 
 Release 1.1's counter ECO (`eco/`, `signoff/*_eco1.toml`, `runs/eco1_layout.rst`) runs at commit f6605ce.
 Its scripts and patches stay in the tree, outside the build and CI, since the new run of both levels no
 longer needs them.
+
+## Targets and results
+
+Figures of the head's layouts, from `make signoff SIGNOFF_FLAGS=--record` at 06de1ad (the sign-off runs
+of both levels and the project scripts of that one command; `runs/defects_second_run.rst`).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
+| sweep round, entry life under inserts | 11,703 cycles | at most 7,168 (every bank, every way) | bench, run `test=inserts` |
+| bench runs on RTL | all pass | 16 of 16 items (top), 14 of 14 (partition) | `signoff` bench, both levels |
+| coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.7% | `signoff` coverage, both levels |
+| mutants caught, all modules / control | 85% / 70% | top 27 of 30 / 19 of 20 (90% / 95%), partition 29 of 30 / 19 of 20 (96.7% / 95%) | `signoff` mutants, both levels |
+| partition cells at synthesis | plan 23,500, ceiling 47,000 | 18,661 (buffers and ties aside; 20,309 in all) | partition sign-off |
+| top cells at synthesis | plan 16,000, ceiling 32,000 | 20,336 (buffers and ties aside; 22,249 in all) | top sign-off |
+| die area, partition / top | 12,970 / 102,400 um2 | 12,965 / 102,379 um2 | sign-off runs |
+| partition setup / hold, routed | no negative slack | +8.9 ps (SS) / +3.5 ps (FF) | partition sign-off |
+| top setup / hold, routed | no negative slack | +21.1 ps (SS) / +3.1 ps (FF) | top sign-off |
+| flat setup / hold across both levels | no negative slack | +5.5 ps (SS, inside `u_capture3`) / +3.1 ps (FF); inside a partition hold +3.9 ps | `make flat-timing` |
+| write-back loop, setup at SS | no negative slack | +21.1 ps | `make loop-report` |
+| sensor interface, setup / hold | no negative slack | +1,113.1 ps (SS) / +38.8 ps (FF) | `make loop-report` |
+| ports and sensor clock during the unit reset | timed, no negative slack | `ctrl_clken` held low, sensor clock stopped, SS and FF | `make reset-timing` |
+| clock insertion, core / control | 600 / 715 ps | 536.7 / 507.3 ps at SS | `make clock-insertion` |
+| skew across both levels | 100 ps | 99.6 ps at SS (96.4 FF, 91.1 TT); core alone 99.6, control 57.2 at SS | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 24.3 ps / 19.6 ps core, 24.5 ps control (SS) | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 59.8 ps, top 50.8 ps | sign-off runs |
+| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels; the sensor's clock pin 25.6 ps of 30 at SS | sign-off runs |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.47% / 1.66% with the partitions' load | sign-off runs |
+| IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
+| partition utilization, aspect | 53% start, about 1.3:1 | 58.5% at global placement, 63.1% routed, 1.288 | `make capture-check`, partition sign-off |
+| channels between partitions | at most 12 um | 8.04 um | `make top-check` |
+| SLVT share | at most 32% | partition 9.9% of 26,301 cells, top 11.0% of 31,531, unit 10.2% of 136,735 | `make vt-share` |
+| scan shift | every chain | partition 8 chains, 5,115 stages; top 36 chains, 5,563 stages | `make scan-shift` |
+| router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
 ## Release 1.0
 
@@ -75,67 +126,8 @@ longer needs them.
 | hand-off package | `make handoff` on that run's databases: handoff check PASS, 34 files read |
 | continuous integration | `make ci` passes (17 min 20 s at 96c8929) |
 
-1.0 is rebuilt by `make signoff` at tag v1.0 (96c8929). The head's RTL differs from it as above.
-
-## Targets and results
-
-These are release 1.0's figures, from the eighth routed run (`runs/closure_eighth_run.rst`): `make signoff
-SIGNOFF_FLAGS=--record` on an empty build at commit 96c8929, its sign-off runs and project scripts, and the
-`--release` runs of both levels on its layouts. Bench and mutant figures are from the same sign-off runs.
-The top's and the partition's DEF and netlist, and the partition's LEF, are the seventh run's to the
-byte; that run's record (`runs/closure_seventh_run.rst`) has the stage-by-stage figures.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| lookups per 1000 cycles (workload) | at least 495 | 500 | bench, run `test=workload` |
-| sweep round, entry life under inserts | 11,703 cycles | at most 7,168 (every bank, every way) | bench, run `test=inserts` |
-| bench runs on RTL | all pass | 15 of 15 items (top), 13 of 13 (partition) | `signoff` bench, both levels |
-| coverage, lines / branches | 90% / 90% | partition 100% / 100%, top 100% / 99.7% | `signoff` coverage, both levels |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 26 / 19 (86.7% / 95%), partition 28 / 18 (93.3% / 90%) | `signoff` mutants, both levels |
-| partition cells at synthesis | plan 23,500, ceiling 47,000 | 19,430 logic and registers (19,433 with the ring macros) | partition sign-off |
-| top cells at synthesis | plan 16,000, ceiling 32,000 | 21,450 | top sign-off |
-| die area, partition / top | 12,970 / 102,400 um2 | 12,961 / 102,379 um2 | sign-off runs |
-| partition sign-off | SIGNOFF PASS | PASS (27 checks; release run 29) | partition sign-off and release runs |
-| top sign-off | SIGNOFF PASS | PASS (28 checks; release run 30) | top sign-off and release runs |
-| partition setup / hold, routed | no negative slack | +24.3 ps (SS) / +5.2 ps (FF) | partition sign-off run |
-| top setup / hold, routed | no negative slack | +22.1 ps (SS) / +5.0 ps (FF) | top sign-off run |
-| flat setup / hold across both levels | no negative slack | +20.2 ps (SS) / +5.0 ps (FF); worst inside a partition +60.6 / +7.2 ps | `make flat-timing` |
-| write-back loop, setup at SS | no negative slack | +22.1 ps | `make loop-report` |
-| sensor interface, setup / hold | no negative slack | +1,081.0 ps (SS) / +50.8 ps (FF) | `make loop-report` |
-| clock insertion, core / control | 600 / 715 ps | 512.2 / 473.1 ps at SS | `make clock-insertion` |
-| skew across both levels | 100 ps | 80.4 ps core at SS (69.7 TT, 65.3 FF), 23.1 ps control | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 20.6 ps / 21.8 ps (core clock, worst corner) | sign-off runs |
-| clock-pin slew at TT | 60 ps | partition 43.6 ps, top 47.0 ps | sign-off runs |
-| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels, partition input pins included | sign-off runs |
-| static IR drop, partition / top | 0.5% / 2.0% | 0.48% / 1.66% with the partitions' load | sign-off runs |
-| IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
-| partition utilization, aspect | 53% start, about 1.3:1 | 53% start, 62.4% routed, 1.288 | partition flow and sign-off |
-| channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | top 11.5% of 30,562 cells; the final partition was not measured in 1.0 (`make vt-share` now measures both levels and the unit) | `make top-check` |
-| router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
-
-Known weak points of release 1.0, each with the run that shows it:
-- The routed ECO moves slack after it has judged it, because it routes every signal net again
-  (routing only the touched nets stopped with DRT-1231 at both levels in the second run). Its own
-  routing took 27.2 ps in the fourth run, 26.6 ps in the sixth and about 20 ps in the seventh. The
-  eighth run rebuilt the seventh's layout to the byte, so its loss is the seventh's. The threshold-swap
-  stage after the ECO judges on the final wires, but can only speed up cells that have a faster flavour.
-- The top's flow SDC times `scan_out` by the scan clock, while sign-off's functional constraints give
-  it the core clock's 470 ps budget. The flow's repair therefore never saw `scan_out[33]`, which missed
-  by 13.0 ps in the seventh run's sign-off before the threshold-swap stage. That stage reads sign-off's
-  constraints for this reason, but the earlier stages don't, and the eighth run used the same flow SDC.
-- The partition view's slew tables end at 480 ps. On the sixth run's top, the top's timing with these
-  views read the sixth run's failing path with 24 ps more slack than flat timing, at a 434 ps edge
-  (seventh run record, changes before the run). The 320 ps pin limit bounds that error, and no pin is
-  over it in the eighth run, but only flat timing measures what is left below the limit.
-- Hold margins are thin in the eighth run's sign-off at FF, +5.0 ps at the top (the output FIFO macro's
-  input, an estimate on the macro's typical-only view) and +5.2 ps in the partition.
-- The top's clock balance carries a fixed offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps), set from the
-  37 ps measured once in the second run (run record "Clock trees", third pass). No later run measured
-  the offset again. The eighth run's core skew, 80.4 ps of 100 at SS, was reached with it.
-- 1.0 has no spare cells, so any later change to its logic needs new cells in the base layers.
-  No stage of the flow places spares, and no run has counted them. The release 1.1 ECO that added them (at
-  f6605ce) is not part of the current build.
+1.0 is rebuilt by `make signoff` at tag v1.0 (96c8929); its figures and weak points are in its record
+(`runs/closure_eighth_run.rst`). The head's RTL differs from it as above.
 
 ## Building and testing
 
@@ -143,7 +135,8 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 17 min 53 s on a 15-core development machine (commit 823677f, fresh clone, empty HOME). It runs
+It took 30 min 35 s on a 15-core development machine at commit 06de1ad (fresh clone, empty HOME),
+beside a sign-off run. It runs
 the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of both levels, the
 four-state check and its bad cases, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must refuse), and
