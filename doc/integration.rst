@@ -9,13 +9,12 @@ supply on M8 and M9, and its abstract blocks every layer from M1 to M9 over the 
 routes nothing across it. The chip connects the signal pins on the four edges and the VDD and VSS straps on
 M9.
 
-Every layout, timing, clock and power figure below is from the eighth routed run of both levels (run
-record "Eighth routed run"), release 1.0: ``make signoff`` from an empty build of commit 96c8929, which
-rebuilt both levels to GDS (the top with its threshold-swap stage), passed the sign-off command at both
-levels and ran every project script; the ``--release`` runs of both levels on the same layouts; and the
-hand-off package that ``make handoff`` built from its databases. The layouts are those of the seventh
-routed run to the byte (DEF and netlists of both levels, the partition's LEF), whose record has the
-stage-by-stage figures.
+Every layout, timing, clock and power figure below is from the final databases of both levels at the head
+of ``main`` (run record "New run of both levels for the counters and three mends (second attempt)",
+section "Sign-off of the final databases"): ``make signoff`` at commit 06de1ad, which passed the sign-off
+command at both levels and ran every project script on them; the ``--release`` runs of both levels on the
+same layouts; and the hand-off package that ``make handoff`` built from them. The record gives the stages
+that built the databases.
 
 Pins
 ====
@@ -112,8 +111,8 @@ center column and north to a hub at the die center, from which an H reaches the 
 
 The chip's tree must treat the ``core_clk`` pin as a sink with the unit's own insertion delay behind it. The
 unit's timing views carry that insertion in their arcs, and the mean over the top's registers is written
-beside them (``dmc_top_<corner>_latency.txt``, 479.4 ps at SS, 373.0 ps at TT and 315.5 ps at FF). The flat
-clock report over both levels (``make clock-insertion``, in the run record "Eighth routed run") gives:
+beside them (``dmc_top_<corner>_latency.txt``, 480.4 ps at SS, 374.4 ps at TT and 317.4 ps at FF). The flat
+clock report over both levels (``make clock-insertion``, in the same run) gives:
 
 .. list-table::
    :header-rows: 1
@@ -123,31 +122,33 @@ clock report over both levels (``make clock-insertion``, in the run record "Eigh
      - SS
      - TT
      - FF
-   * - all 25,748 core-clock registers and macros
-     - 484.3
-     - 382.3
-     - 328.2
-   * - the top's 5,336 registers
-     - 482.8
-     - 375.2
-     - 317.1
+   * - all 25,833 core-clock registers and macros
+     - 494.0
+     - 393.1
+     - 339.8
+   * - the top's 5,361 registers
+     - 483.8
+     - 376.6
+     - 318.9
    * - the 17 macros of both levels
-     - 485.9
-     - 388.3
-     - 336.7
-   * - partition registers, per partition
-     - 477.3 to 490.8
-     - 376.6 to 390.5
-     - 323.5 to 337.5
-   * - control-clock registers
-     - 456.4
-     - 351.6
-     - 296.4
+     - 487.0
+     - 389.6
+     - 337.8
+   * - partition registers and macros, per partition
+     - 484.0 to 515.1
+     - 385.4 to 415.0
+     - 333.5 to 362.5
+   * - control-clock registers and the sensor
+     - 482.7
+     - 370.2
+     - 309.6
 
-Every sink is under the 600 ps cap. The earliest are ring registers of ``u_capture1`` at 431.8 ps (SS) and
-the latest are registers of ``u_capture2`` at 512.2 ps, so the core clock spreads 80.4 ps against the 100 ps
-skew limit (69.7 ps at TT, 65.3 ps at FF). The control clock spreads 23.1 ps. The clock's slew on the tree
-is at most 162.1 ps at SS (``clk_split_19/A``), and at every register's clock pin at most 47.0 ps at TT.
+Every sink is under the 600 ps cap. The earliest are ``held_force`` registers of ``u_capture3`` at 437.1 ps (SS) and
+the latest are candidate-queue registers of ``u_capture0`` at 536.7 ps, so the core clock spreads 99.6 ps
+against the 100 ps skew limit (83.8 ps at TT, 82.2 ps at FF). The control clock spreads 57.2 ps, from the
+sensor's clock pin at 450.1 ps; over both clocks the spread is 99.6 ps at SS, 91.1 ps at TT and 96.4 ps at
+FF. The clock's slew on the tree is at most 160.0 ps at SS (``clkbuf_2_1_0_u_table/pending_clk/A``), and at
+every register's clock pin at most 50.8 ps at TT in the top and 59.8 ps in the partition (sign-off runs).
 
 The control clock is the core clock divided by two inside the unit, and its rising edges fall on every
 second core edge. ``ctrl_clken`` is a registered core-clock output that is high in every core cycle that ends
@@ -195,29 +196,29 @@ for a chip that feeds the M9 straps at least as densely, with a bump of each rai
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off runs of the eighth routed run)
+   * - Figure (``--release`` runs of the final databases)
      - Value
      - Limit
    * - unit power, bench workload at TT, with the partitions
-     - 142.4 mW
+     - 142.9 mW
      -
    * - partition power, same workload, each
-     - 22.9 mW
+     - 23.0 mW
      -
    * - current per rail at 0.7 V, estimate
-     - about 203 mA
+     - about 204 mA
      -
    * - static drop at the top, VDD / VSS, with the partitions' load
-     - 1.12% / 1.66%
+     - 1.12% / 1.67%
      - 2.0%
    * - static drop inside a partition, VDD / VSS
-     - 0.48% / 0.48%
+     - 0.47% / 0.46%
      - 0.5%
    * - static drop at the sensor's pins, VDD / VSS (``make sensor-ir``)
      - 0.42% / 0.61%
      - 1.5%
 
-The top's run loads each partition with 22.89 mW, the partition's own figure from its passing run, set in
+The top's run loads each partition with 23.02 mW, the partition's own figure from its passing run, set in
 the top's sign-off configuration so that it also holds for a top run made before the partition's.
 
 Thermal sensor
@@ -251,22 +252,25 @@ clock domains or levels.
    * - Pins
      - Chain
      - Flops, inverted
-   * - ``scan_in[8p+k]``, ``scan_out[8p+k]``, k = 0, 1, 2, 4
+   * - ``scan_in[8p+k]``, ``scan_out[8p+k]``, k = 0, 4, 5, 6, 7
      - chain k of partition p (``u_capture<p>``)
-     - 637, inverted
-   * - ``scan_in[8p+k]``, ``scan_out[8p+k]``, k = 3, 5, 6, 7
+     - 639, inverted
+   * - ``scan_in[8p+k]``, ``scan_out[8p+k]``, k = 1, 2, 3
      - chain k of partition p
-     - 638, not inverted
+     - 640, not inverted
    * - ``scan_in[32]``, ``scan_out[32]``
      - top, control-clock registers
      - 175, inverted
-   * - ``scan_in[35:33]``, ``scan_out[35:33]``
+   * - ``scan_in[33]``, ``scan_out[33]``; ``scan_in[35]``, ``scan_out[35]``
      - top, core-clock registers
-     - 1,777 each, inverted
+     - 1,785 each, inverted
+   * - ``scan_in[34]``, ``scan_out[34]``
+     - top, core-clock registers
+     - 1,786, not inverted
 
 An inverted chain returns the complement of what was shifted in, because the kit's scan flops drive an
 inverted output. The lengths come from the project's scan shift simulation (``make scan-shift``) on the final
-netlists of the eighth routed run, which passed on both levels. The partition chains were shifted in the
+netlists of both levels, which passed. The partition chains were shifted in the
 partition's own netlist, and at the top through stubs of one stage. Scan ports have 2,000 ps of input and
 output delay on ``scan_clk`` in the shift mode, and in the functional mode they keep the drop and stream
 budgets, so that their hold is timed.
@@ -315,8 +319,8 @@ partition's Liberty and times the partition alone under each of its own constrai
 KLayout reads both GDS and compares their outlines with the LEF, and Icarus compiles the sensor model. The
 check fails on a missing, empty or unreadable view, or a view that no session opened, and
 ``make handoff-check-cases`` shows it refusing a package whose partition Liberty is cut off half way. On the
-databases of the eighth routed run it passes and reads 34 files. It reports worst setup and hold at SS of
-+22.1 and +16.8 ps for the top in the functional mode, +22.9 and +19.6 ps for the partition alone.
+final databases it passes and reads 34 files. It reports worst setup and hold at SS of +21.1 and +15.1 ps
+for the top in the functional mode, +8.9 and +14.1 ps for the partition alone.
 
 Partition budgets
 -----------------
@@ -329,8 +333,8 @@ timing adds again for the driving cell, and each port's load is the top's capaci
 the top does not time in the functional mode (``scan_en``) keep the specification's share.
 
 ``budgets.txt`` compares each port group with the specification's share (Partition budgets) and with the
-worst slack through those ports in the flat run. On the databases of the eighth routed run 8 of the 112
-setup budgets exceed the share (``scan_en`` keeps the share):
+worst slack through those ports in the flat run. On the final databases 9 of the 112 setup budgets exceed
+the share (``scan_en`` keeps the share):
 
 .. list-table::
    :header-rows: 1
@@ -342,21 +346,25 @@ setup budgets exceed the share (``scan_en`` keeps the share):
      - Flat setup slack (ps)
    * - ``return_valid``, all four
      - 550
-     - 638 to 677
-     - +25.0 to +73.1
-   * - ``cand_valid``, ``u_capture0``, ``u_capture1``
+     - 674.8 to 708.6
+     - +38.1 to +74.6
+   * - ``cand_valid``, ``u_capture0``
      - 550
-     - 557 to 633
-     - +51.8 to +108.6
-   * - ``scan_in``, ``u_capture2``, ``u_capture3``
+     - 563.4
+     - +86.7
+   * - ``cfg_rdata``, ``u_capture0``
+     - 550
+     - 578.7
+     - +126.0
+   * - ``scan_in``, ``u_capture0`` to ``u_capture2``
      - 500
-     - 540 to 544
-     - +123.8 to +134.1
+     - 544.0 to 571.6
+     - +88.5 to +118.1
 
 The ``return_valid`` budgets carry the top's worst setup paths into the framer. No flat slack through any
-port group is negative; the smallest is +20.2 ps through ``adm_valid`` of ``u_capture1``. Timed alone under
-its budgets at SS, the partition's worst setup is +35.0, +51.2, +60.6 and +60.6 ps for ``u_capture0`` to
-``u_capture3``, and its worst hold +24.5 ps for each.
+port group is negative; the smallest is +5.5 ps through ``adm_data`` of ``u_capture3``. Timed alone under
+its budgets at SS, the partition's worst setup is +64.7, +55.9, +46.8 and +44.1 ps for ``u_capture0`` to
+``u_capture3``, and its worst hold +14.3 ps for each.
 
 Estimates
 =========
@@ -370,21 +378,22 @@ These figures rest on views that are not signed-off models and are estimates:
   abstracts.
 * The power and IR analyses add the estimates of the requirements (3 mW per 256x128, 2 mW per 256x64, 4 mW
   per 2048x39, 3 mW for the 64x256 and 1.05 mW for the sensor) to the power that each macro's Liberty view
-  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the eighth run (3.0 mW from its view and 4 mW
+  gives for the workload. A 2048x39 bank is loaded with about 7.0 mW in the top's sign-off run (3.0 mW from its view and 4 mW
   estimated), for example. The
   unit's and each partition's power and every drop figure above are therefore estimates, on the high side.
 * The sensor's views are written from the sensor team's figures, the same at every corner.
-* The top's run loads each partition with the fixed 22.89 mW of its own passing run, as described under
+* The top's run loads each partition with the fixed 23.02 mW of its own passing run, as described under
   Supply.
 
 What is not signed off
 ======================
 
-Nothing that the sign-off command or a project script checks is open. Both levels end in SIGNOFF PASS in
-the eighth routed run, and every project check passes: flat timing at SS, TT and FF in both modes (worst
-setup +20.2 ps, worst hold +5.0 ps), clock insertion and skew, the write-back loop (+22.1 ps) and the
-sensor's interface, the drop at the sensor's pins, scan shift and the four-state run. The run record
-"Eighth routed run" has the tool's lines. Weak points that the integrator should know:
+Nothing that the sign-off command or a project script checks is open. Both levels end in SIGNOFF PASS on
+the final databases, and every project check passes: flat timing at SS and FF in both modes (worst setup
++5.5 ps, worst hold +3.1 ps), clock insertion and skew, the write-back loop (+21.1 ps) and the sensor's
+interface, the ports and the sensor's clock during the unit reset, the drop at the sensor's pins, scan shift
+and the four-state run. The run record named at the top has the tool's lines. Weak points that the
+integrator should know:
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +402,10 @@ sensor's interface, the drop at the sensor's pins, scan shift and the four-state
    * - Item
      - State and cause
    * - margins
-     - hold meets by +5.0 ps at the top (the output FIFO macro's input) and +5.2 ps in the partition;
-       setup by +22.1 ps at the top and +24.3 ps in the partition
+     - hold meets by +3.1 ps at the top (the output FIFO macro's input) and +3.5 ps in the partition;
+       setup by +21.1 ps at the top and +8.9 ps in the partition, and by +5.5 ps in flat timing inside
+       ``u_capture3``; the core skew over both levels is 99.6 ps of 100 at SS, and the partition's worst
+       clock-pin slew at TT 59.8 ps of 60
    * - estimates
      - the SRAM and sensor views are typical-only or abstract (see above), so paths through them and
        the power and drop figures rest on estimates

@@ -276,9 +276,35 @@ typical-only view.
 Continuous integration (``.ci/run`` in a fresh clone of 06de1ad, empty HOME) passed in 30 min 35 s, beside
 the run above.
 
+Release runs and hand-off, on the same databases:
+
+- ``signoff run signoff/dmc_capture.toml --release`` at 06de1ad (-j 4, 16:28 to 16:56)::
+
+      SIGNOFF PASS dmc_capture: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+- The top's sign-off configuration loaded each partition with release 1.0's 22.89 mW; the partition now
+  reads 23.02 mW, and e26b059 sets that. ``signoff run signoff/dmc_top.toml --release`` at e26b059 (-j 6,
+  16:40 to 17:54)::
+
+      power total 142.9 mW; ir drop/VDD 1.1241 %, drop/VSS 1.6707 % (at most 2)
+      SIGNOFF PASS dmc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+  Its record check compared 26 figures with ``runs/signoff.csv`` and passed (power 142.87 mW against
+  142.348).
+- ``make handoff`` (16:28 to 16:52): the top's timing views (mean register latency 480.41 / 374.41 /
+  317.35 ps at slow / typical / fast), the package, the partition budgets (9 of 112 setup budgets over the
+  specification's share: ``return_valid`` of all four, ``cand_valid`` and ``cfg_rdata`` of ``u_capture0``,
+  ``scan_in`` of ``u_capture0`` to ``u_capture2``; smallest flat slack through a port group +5.5 ps,
+  ``adm_data`` of ``u_capture3``) and the check::
+
+      handoff check: PASS, 34 files read
+
+Continuous integration at e26b059 (fresh clone, empty HOME) passed in 35 min 40 s, beside the top's release
+run.
+
 Not done
 --------
 
 A rebuild of these databases from an empty build folder: the databases were made by the stages of three
 sessions, in the order that the record above gives, and ``make signoff`` at 06de1ad ran on them with
-nothing left to build.
+nothing left to build. No tag was made.

@@ -100,6 +100,8 @@ dmc_top, 29caf6a               sign-off, PASS     +21.1    0        +3.1  -     
 dmc_capture, 06de1ad make      sign-off, PASS     +8.9     0        +3.5  -        0   -        defects_second_run.rst
 dmc_top, 06de1ad make          sign-off, PASS     +21.1    0        +3.1  -        0   -        defects_second_run.rst
 both levels, flat, 06de1ad     sta, routed        +5.5     -        +3.1  -        -   -        defects_second_run.rst
+dmc_capture, 06de1ad release   release, PASS      +8.9     0        +3.5  -        0   -        defects_second_run.rst
+dmc_top, e26b059 release       release, PASS      +21.1    0        +3.1  -        0   -        defects_second_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 The e179f7c rows are the first run of both levels with the counters and three mends in the RTL; the

@@ -50,11 +50,12 @@ folder at one commit. `signoff/pending` holds no row of either level; its rows a
 | item | state | source |
 |---|---|---|
 | testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c and 81967de | `tb/run_bench.sh`, `runs/defects_run.rst` |
-| CI (`make ci`) | passed at 06de1ad in 30 min 35 s, beside the sign-off run (fresh clone, empty HOME) | `.ci/run` |
+| CI (`make ci`) | passed at 06de1ad in 30 min 35 s and at e26b059 in 35 min 40 s, each beside a sign-off run (fresh clone, empty HOME) | `.ci/run` |
 | partition sign-off | **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `make signoff` at 06de1ad |
 | top sign-off | **SIGNOFF PASS** (30 checks), setup +21.1 ps at SS, hold +3.1 ps at FF, die 102,379 um2 | same |
 | project scripts and their bad cases | all pass, every bad case refused: top-check, vt-share, flat-timing, clock-insertion, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check, hold-vt-cases, clock-pins-cases, vt-clock-slew-cases | same |
-| hand-off package (`make handoff`), `--release` runs of both levels | not run on these databases | |
+| `--release` runs of both levels | **SIGNOFF PASS**: partition 30 checks (at 06de1ad), top 31 checks (at e26b059, with the partitions' power load set to the current partition's 23.02 mW); figures compared with `runs/signoff.csv` | `runs/defects_second_run.rst` |
+| hand-off package (`make handoff`) | handoff check PASS, 34 files read; partition budgets written (9 of 112 setup budgets over the specification's share, every flat port slack positive) | same; integration notes |
 
 Known weak points of the head, besides the open items:
 - No bench case drives a start that software causes within 32 control cycles of a release while a
@@ -107,7 +108,7 @@ of both levels and the project scripts of that one command; `runs/defects_second
 | port-register skew, partition / top | 47 ps (5%) | 24.3 ps / 19.6 ps core, 24.5 ps control (SS) | sign-off runs |
 | clock-pin slew at TT | 60 ps | partition 59.8 ps, top 50.8 ps | sign-off runs |
 | slew and capacitance | Liberty and 320 ps | 0 pins over at both levels; the sensor's clock pin 25.6 ps of 30 at SS | sign-off runs |
-| static IR drop, partition / top | 0.5% / 2.0% | 0.47% / 1.66% with the partitions' load | sign-off runs |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.47% / 1.67% with the partitions' load (23.02 mW each) | partition sign-off, top `--release` run at e26b059 |
 | IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
 | partition utilization, aspect | 53% start, about 1.3:1 | 58.5% at global placement, 63.1% routed, 1.288 | `make capture-check`, partition sign-off |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
@@ -135,7 +136,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 30 min 35 s on a 15-core development machine at commit 06de1ad (fresh clone, empty HOME),
+It took 35 min 40 s on a 15-core development machine at commit e26b059 (fresh clone, empty HOME),
 beside a sign-off run. It runs
 the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of both levels, the
 four-state check and its bad cases, the partition's flow through placement with the floorplan and
