@@ -39,3 +39,12 @@ Survivors that no test of the ports can catch, with the reasoning:
 
 The ``table`` run's sweep case depends on send times measured on this RTL. If the pipeline's
 latency changes, the RTL still passes but the case may stop reaching the sweep.
+
+The partition's downscale reasons without their reset (``line_reason <= '0;`` removed from
+``rtl/dmc_capture_regs.sv``) survived every earlier run: the reasons were only read back after writes,
+and the line's enable, which is reset, keeps a stale reason from matching. The ``lines`` run now ends
+with a unit reset while every line holds a written reason, enable and ratio, and reads all 128 lines'
+``DOWNSCALE_i_MATCH`` and ``DOWNSCALE_i_RATIO`` as 0, the reset value of the interface specification,
+Registers. ``tb/run_bench.sh +test=lines`` passes on the head's RTL (44,082 cycles) and fails on that
+mutant ("DOWNSCALE_MATCH of pipe 0 line 0 after the unit reset ... reads 00000007, expected 00000000").
+The sign-off command's mutant check has not been run again after this change.

@@ -1408,6 +1408,31 @@
         csr_expect(window_counter_address(pipe, counter), 32'h0, "a counter after its clear");
       end
     end
+
+    // A unit reset returns every line to the reset value of 0 in both its registers (Interface specification,
+    // Registers), whatever was written before it; the lines hold non-zero reasons, enables and ratios here.
+    begin
+      longint done_cycle;
+      int written;
+      written = 0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+          if (model.partitions[pipe].downscale.reason[line] != 0) written++;
+        end
+      end
+      if (written == 0) fail("no line holds a non-zero reason before the unit reset");
+      pulse_reset(RESET_CORE);
+      wait_clear_done(done_cycle);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int line = 0; line < DOWNSCALE_LINES; line++) begin
+          csr_expect(downscale_match_address(pipe, line), 32'h0,
+                     $sformatf("DOWNSCALE_MATCH of pipe %0d line %0d after the unit reset", pipe, line));
+          csr_expect(downscale_ratio_address(pipe, line), 32'h0,
+                     $sformatf("DOWNSCALE_RATIO of pipe %0d line %0d after the unit reset", pipe, line));
+        end
+      end
+      check_lines("after the unit reset");
+    end
   endtask
 
   // Suppression table: victim choice within one set

@@ -45,7 +45,17 @@ at commit 06de1ad, as one command on the final databases of both levels, ended w
 step passed` (110 min, 8 threads). Record: `runs/defects_second_run.rst`, section "Sign-off of the final
 databases". The databases were built by the second run (54ba1d0) and finished by the stages of 5112cdc to
 49b9c87 across three sessions, in the order that record gives; they were not rebuilt from an empty build
-folder at one commit. `signoff/pending` holds no row of either level; its rows are release 1.1's ECO's.
+folder at one commit.
+
+**Open: `make signoff` from an empty build fails at the top.** Run from a clean checkout of 908e32b on two
+machines, it gave `dmc_top:electrical` (one pin over the slew limit at SS in both modes, `_25632_/A2`
+0.3248 ns against 0.32) and `dmc_top:record` (wire length 4.8903e+05 um against the recorded 4.7597e+05,
+tolerance 9.52e+03). So the signed-off databases above are not what `make` rebuilds, and `runs/signoff.csv`
+was recorded from databases built by stages. Both items are rows in `signoff/pending`, with their figures.
+The cause of the slew miss has not been read. No stage after the routed ECO's reroute of every signal net
+repairs data-pin slew, and that reroute and the hold stage's swaps to slower flavours both come after the
+ECO's slew repair. An empty build at 908e32b was started here and did not finish (it was stopped in the
+top's detailed route). `signoff/pending`'s other rows are release 1.1's ECO's.
 
 | item | state | source |
 |---|---|---|
