@@ -47,4 +47,6 @@ with a unit reset while every line holds a written reason, enable and ratio, and
 ``DOWNSCALE_i_MATCH`` and ``DOWNSCALE_i_RATIO`` as 0, the reset value of the interface specification,
 Registers. ``tb/run_bench.sh +test=lines`` passes on the head's RTL (44,082 cycles) and fails on that
 mutant ("DOWNSCALE_MATCH of pipe 0 line 0 after the unit reset ... reads 00000007, expected 00000000").
-The sign-off command's mutant check has not been run again after this change.
+At 8ad5720, ``signoff run signoff/dmc_capture.toml --only mutants`` passed (2 of 2 items, 144 s), with
+survivors 9 and 93 listed; its draw did not include this mutant, so the check at the ports of
+``dmc_capture`` with ``CAND_DEPTH=8`` has not been seen to kill it.
