@@ -144,6 +144,11 @@ export DMC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # sign-off found -6.7 ps on u_framer/beat_data[220]: 27.2 ps lost to its routing, so 40 ps.
 export DMC_ECO_KEEP_GUIDES = 1
 export DMC_ECO_SETUP_MARGIN = 40
+# The ECO's slew repair keeps the same 20% margin as the flow's own repair (target 256 ps against the
+# 320 ps limit at SS), since the ECO routes every signal net again after it and a routed net can carry
+# more wire than the repair judged: at a 10% margin (288 ps) return_data[44], from u_capture0 to
+# _25632_/A2, read 283.7 ps on 33.7 fF before the repair and 324.8 ps on 39.0 fF once routed again.
+export DMC_ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 # The nets that the ECO's repair makes are timed on placement estimates, not on wire load models
 # (trial eco4: a new repeater read as meeting, and two framer paths missed by 57.7 and 52.9 ps).
 export DMC_ECO_ESTIMATE_NEW_NETS = 1

@@ -50,7 +50,14 @@ remove_fillers
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-repair_design -slew_margin 10 -cap_margin 10
+# DMC_ECO_SLEW_MARGIN (percent of each pin's slew limit, 10 unless set) asks the slew repair for room
+# against the routing that follows: every signal net is routed again after it, and a net can come out
+# longer than the one the repair judged.
+set slew_margin 10
+if {[info exists ::env(DMC_ECO_SLEW_MARGIN)] && $::env(DMC_ECO_SLEW_MARGIN) ne ""} {
+  set slew_margin $::env(DMC_ECO_SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
 # DMC_ECO_SETUP_MARGIN (ps) asks the setup repair for room against the routing that follows.
 set setup_margin 0
 if {[info exists ::env(DMC_ECO_SETUP_MARGIN)] && $::env(DMC_ECO_SETUP_MARGIN) ne ""} {
