@@ -47,15 +47,15 @@ databases". The databases were built by the second run (54ba1d0) and finished by
 49b9c87 across three sessions, in the order that record gives; they were not rebuilt from an empty build
 folder at one commit.
 
-**Open: `make signoff` from an empty build fails at the top.** Run from a clean checkout of 908e32b on two
-machines, it gave `dmc_top:electrical` (one pin over the slew limit at SS in both modes, `_25632_/A2`
-0.3248 ns against 0.32) and `dmc_top:record` (wire length 4.8903e+05 um against the recorded 4.7597e+05,
-tolerance 9.52e+03). So the signed-off databases above are not what `make` rebuilds, and `runs/signoff.csv`
-was recorded from databases built by stages. Both items are rows in `signoff/pending`, with their figures.
-The cause of the slew miss has not been read. No stage after the routed ECO's reroute of every signal net
-repairs data-pin slew, and that reroute and the hold stage's swaps to slower flavours both come after the
-ECO's slew repair. An empty build at 908e32b was started here and did not finish (it was stopped in the
-top's detailed route). `signoff/pending`'s other rows are release 1.1's ECO's.
+**Open: `make signoff` from an empty build at one commit.** Run from a clean checkout of 908e32b, it failed
+at the top on `dmc_top:electrical` (`_25632_/A2` 0.3248 ns against 0.32 at SS, both modes) and
+`dmc_top:record` (wire length 4.8903e+05 um against 4.7597e+05 recorded). Rebuilt here from an empty
+folder, the same miss came out: the routed ECO's slew repair (10% margin, 288 ps) left the pin at 283.7 ps,
+and the ECO's reroute of every signal net then gave its net 5.3 fF more wire. From aff31c6 the top's ECO
+keeps the level's 20% margin (`DMC_ECO_SLEW_MARGIN`); with it the pin reads 53.9 ps in the flow's
+timing. The sign-off of that build (`make signoff SIGNOFF_FLAGS=--record`) is running; until it passes,
+both items stay rows in `signoff/pending`. Record: `runs/empty_build_run.rst`. `signoff/pending`'s other
+rows are release 1.1's ECO's.
 
 | item | state | source |
 |---|---|---|
@@ -152,7 +152,10 @@ the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` check
 four-state check and its bad cases, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must refuse), and
 the sign-off command's early checks of the constraints at both levels, the top's against views of the
-placed partition.
+placed partition. It routes neither level, so no output of it can show a miss of a routed layout, such as
+a pin over the slew limit after the top's routed ECO, or a routed figure that differs from
+`runs/signoff.csv`: the partition takes about 2 h to its views and the top about 3 h more on 8 threads,
+beyond CI's time. Those show only in `make signoff` from an empty build.
 `make signoff` builds both levels to GDS from an empty build, runs the sign-off command on each and then
 every check of the project's own with its bad cases. Plain `make` builds both levels and collects their
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC) in `build/handoff/`. Other targets:
