@@ -16,6 +16,18 @@ command at both levels and ran every project script on them; the ``--release`` r
 same layouts; and the hand-off package that ``make handoff`` built from them. The record gives the stages
 that built the databases.
 
+The head's layouts are now those that ``make`` builds from an empty build folder (run record "Build of both
+levels from an empty build folder, and the top's slew miss", sections "Run at aff31c6" and "Sign-off"):
+``make signoff`` at aff31c6 and the top's sign-off run after it pass. Their partition gives the same
+sign-off figures as the one above (``runs/signoff.csv`` rows unchanged); their top was built with a 20%
+slew margin in its routed ECO and differs. The figures below are still those of the databases above; for
+the head's top they read: setup +20.4 ps at SS (above +21.1), hold +3.8 ps at FF (+3.1), flat setup +8.5 ps
+inside ``u_capture1`` (+5.5 ps inside ``u_capture3``), flat hold +3.8 ps (+3.1), write-back loop +26.1 ps
+(+21.1), core clock insertion 427.5 to 511.4 ps at SS (437.1 to 536.7) with 83.9 ps of skew over both
+levels (99.6), control clock 438.2 to 496.2 ps (450.1 to 507.3), clock-pin slew at TT 52.9 ps in the top
+(50.8), ``scan_out[33]`` +21.6 ps at SS, top power 142.86 mW at TT, drop 1.12% VDD and 1.67% VSS
+(unchanged). The ``--release`` runs were not made on the head's layouts.
+
 Pins
 ====
 

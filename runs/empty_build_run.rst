@@ -73,5 +73,44 @@ Final database MD5: ``6_final.odb`` 20f834db..., ``6_final.def`` 39f76c4e..., ``
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` on the final databases of both levels in that folder, started at
-18:47 UTC: running.
+``make signoff SIGNOFF_FLAGS=--record`` on the final databases of both levels in that folder, 8 threads,
+18:47 to 20:16 UTC, beside the second build below and CI::
+
+    SIGNOFF PASS dmc_capture: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    FAIL  electrical   13 of 14 items passed, 210 s
+            fail pending/*: nothing fails under the pending row dmc_top:electrical: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dmc_top:record: remove the row
+    SIGNOFF FAIL dmc_top (not signed off): 28 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt
+    make signoff: failed: top-signoff
+
+Every other step of it passed, and every bad case was refused. The ``--record`` runs wrote
+``runs/signoff.csv``: the partition's rows are unchanged; the top's now read setup 0.020355 ns, hold
+0.003778 ns, wire length 487,120 um, cell area 4,651.08 um2 and power 142.859 mW. With the two rows
+removed from ``signoff/pending``, ``signoff run signoff/dmc_top.toml -j 8`` on the same database (19:41 to
+20:13)::
+
+    SIGNOFF PASS dmc_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+``lock`` is not applicable in a folder outside the project's workspace; ``signoff lock`` in the workspace
+gave LOCK PASS.
+
+Figures of the top's run: ``electrical`` 0 pins over at every corner and mode, worst the sensor's clock pin
+0.02535 ns of 0.03 at SS; setup +20.4 ps at SS (``u_capture0/return_valid`` to ``u_framer/header[80]``),
+hold +3.8 ps at FF (``u_fifo`` stage 3 entry 225 to the FIFO macro's ``wd_in[225]``), ``scan_out[33]``
++21.6 ps at SS; clock-pin slew at TT 52.9 ps of 60; port-register skew at SS 15.9 ps (core) and 20.4 ps
+(control); drop 1.12% VDD, 1.67% VSS; 0 router violations, DRC and LVS pass. Project scripts: flat setup
++8.5 ps at SS inside ``u_capture1``, flat hold +3.8 ps at FF; write-back loop +26.1 ps; clock insertion
+at SS 427.5 to 511.4 ps (core) and 438.2 to 496.2 ps (control), skew across both levels 83.9 ps at SS,
+83.1 at FF, 78.1 at TT; SLVT share partition 9.9%, top 11.7% of 31,464 cells, unit 10.3%; scan shift 8
+chains (5,115 stages) and 36 chains (5,563 stages).
+
+Second build
+------------
+
+A second fresh clone, built from an empty folder with ``make capture-views`` (at ac7f0fd) and then ``make
+build/flow/results/asap7/dmc_top/base/6_final.odb`` (at aff31c6, pulled before the top's first step),
+8 threads, from 16:17 UTC beside the runs above. Its partition database and all three timing views are
+byte for byte those of the build above (MD5 of ``6_final.odb`` e67c200d...; views 544bc58f...,
+95af0643..., 77bd0e89...), and its top's ECO log matched the build above's line for line in its repair
+and routing counts while it ran.

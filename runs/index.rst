@@ -102,6 +102,10 @@ dmc_top, 06de1ad make          sign-off, PASS     +21.1    0        +3.1  -     
 both levels, flat, 06de1ad     sta, routed        +5.5     -        +3.1  -        -   -        defects_second_run.rst
 dmc_capture, 06de1ad release   release, PASS      +8.9     0        +3.5  -        0   -        defects_second_run.rst
 dmc_top, e26b059 release       release, PASS      +21.1    0        +3.1  -        0   -        defects_second_run.rst
+dmc_top, 908e32b from empty    electrical, part   -        -        -     -        -   -        empty_build_run.rst
+dmc_capture, aff31c6 empty     sign-off, PASS     +8.9     0        +3.5  -        0   -        empty_build_run.rst
+dmc_top, aff31c6 empty         sign-off, PASS     +20.4    0        +3.8  -        0   -        empty_build_run.rst
+both levels, flat, aff31c6     sta, routed        +8.5     -        +3.8  -        -   -        empty_build_run.rst
 ============================== ================== ======== ======== ===== ======== === ======== ======================
 
 The e179f7c rows are the first run of both levels with the counters and three mends in the RTL; the
@@ -110,6 +114,10 @@ The 54ba1d0 rows are the second run, from an empty build; "1c6e7e1 hold" is the 
 the hold stage, read by the sign-off command's slack check alone (``defects_second_run.rst``).
 The 06de1ad rows are ``make signoff`` as one command on the final databases of both levels (the second
 run finished by the stages of 5112cdc to 49b9c87); every step passed.
+The 908e32b row is the top of a build from an empty folder, read by the sign-off command's electrical
+check alone (``_25632_/A2`` 0.3248 ns against 0.32 at SS). The aff31c6 rows are ``make signoff`` on a
+build from an empty folder with the top's routed ECO at a 20% slew margin; the top's row is its sign-off
+run after two pending rows that nothing failed under were removed (``empty_build_run.rst``).
 
 Release 1.0 is the eighth run: ``make signoff`` from an empty build of commit 96c8929 passed every
 step, and the ``--release`` runs of both levels on its layouts pass (``closure_eighth_run.rst``).

@@ -25,16 +25,16 @@ dmc_top,bench_sweep_round_bank0,7166
 dmc_top,bench_sweep_round_bank1,7166
 dmc_top,bench_sweep_round_bank2,7166
 dmc_top,bench_sweep_round_bank3,7168
-dmc_top,cell_area_um2,4637.37
+dmc_top,cell_area_um2,4651.08
 dmc_top,core_area_um2,100995
 dmc_top,die_area_um2,102379
 dmc_top,excepted_endpoints,8
 dmc_top,exceptions,8
-dmc_top,hold_slack_ns,0.003083
+dmc_top,hold_slack_ns,0.003778
 dmc_top,max_delays_ns,0.941
 dmc_top,period_ns,0.941
-dmc_top,power_mw,142.348
-dmc_top,setup_slack_ns,0.021109
+dmc_top,power_mw,142.859
+dmc_top,setup_slack_ns,0.020355
 dmc_top,synth_cells,22249
 dmc_top,timed_endpoints,35064
-dmc_top,wire_length_um,475972
+dmc_top,wire_length_um,487120

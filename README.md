@@ -40,32 +40,34 @@ the top's setup stage first swaps drivers of clock pins over their slew limit to
 a buffer that feeds such a gate alone in the R flavour (`flow/scripts/eco_vt.tcl`, bad case `make
 vt-clock-slew-cases`), and the partition's hold stage follows it at the top.
 
-**Both levels are signed off, and every project script passes:** `make signoff SIGNOFF_FLAGS=--record`
-at commit 06de1ad, as one command on the final databases of both levels, ended with `make signoff: every
-step passed` (110 min, 8 threads). Record: `runs/defects_second_run.rst`, section "Sign-off of the final
-databases". The databases were built by the second run (54ba1d0) and finished by the stages of 5112cdc to
-49b9c87 across three sessions, in the order that record gives; they were not rebuilt from an empty build
-folder at one commit.
+**Both levels are signed off on databases that `make` built from an empty build folder.** `make signoff
+SIGNOFF_FLAGS=--record` on them ran every step (8 threads, 18:47 to 20:16 UTC); the partition's sign-off
+passed (SIGNOFF PASS, 28 checks), and every project script passed with every bad case refused. The top's
+run failed only because two rows of `signoff/pending` no longer had anything failing under them
+(`dmc_top:electrical`, `dmc_top:record`, which the build from an empty folder at 908e32b had failed); with
+those rows removed, the top's sign-off run again on the same database gave SIGNOFF PASS (30 checks).
+`signoff lock` from the project's workspace: LOCK PASS (the runs above, outside it, list `lock` as not
+applicable). Record: `runs/empty_build_run.rst`.
 
-**Open: `make signoff` from an empty build at one commit.** Run from a clean checkout of 908e32b, it failed
-at the top on `dmc_top:electrical` (`_25632_/A2` 0.3248 ns against 0.32 at SS, both modes) and
-`dmc_top:record` (wire length 4.8903e+05 um against 4.7597e+05 recorded). Rebuilt here from an empty
-folder, the same miss came out: the routed ECO's slew repair (10% margin, 288 ps) left the pin at 283.7 ps,
-and the ECO's reroute of every signal net then gave its net 5.3 fF more wire. From aff31c6 the top's ECO
-keeps the level's 20% margin (`DMC_ECO_SLEW_MARGIN`); with it the pin reads 53.9 ps in the flow's
-timing. The sign-off of that build (`make signoff SIGNOFF_FLAGS=--record`) is running; until it passes,
-both items stay rows in `signoff/pending`. Record: `runs/empty_build_run.rst`. `signoff/pending`'s other
-rows are release 1.1's ECO's.
+The build: the partition, and the top to its `finish` stage, from an empty folder at 908e32b, whose flow
+files equal aff31c6's but for the ECO's new slew-margin setting, which the partition leaves at its old
+value; the top's `finish` again, then its routed ECO and swap stages, at aff31c6. A second build from an
+empty folder gave a byte-identical partition database and timing views (record, section "Second build").
+From aff31c6 the top's routed ECO repairs slew with the level's 20% margin (`DMC_ECO_SLEW_MARGIN`): at
+10% it had left `_25632_/A2` at 283.7 ps, and its reroute of every signal net took the pin to 324.8 ps
+at SS, over the 320 ps limit, in the build from an empty folder at 908e32b.
+
+`signoff/pending`'s rows are release 1.1's ECO's.
 
 | item | state | source |
 |---|---|---|
-| testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c and 81967de | `tb/run_bench.sh`, `runs/defects_run.rst` |
-| CI (`make ci`) | passed at 06de1ad in 30 min 35 s and at e26b059 in 35 min 40 s, each beside a sign-off run (fresh clone, empty HOME) | `.ci/run` |
-| partition sign-off | **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `make signoff` at 06de1ad |
-| top sign-off | **SIGNOFF PASS** (30 checks), setup +21.1 ps at SS, hold +3.1 ps at FF, die 102,379 um2 | same |
-| project scripts and their bad cases | all pass, every bad case refused: top-check, vt-share, flat-timing, clock-insertion, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check, hold-vt-cases, clock-pins-cases, vt-clock-slew-cases | same |
-| `--release` runs of both levels | **SIGNOFF PASS**: partition 30 checks (at 06de1ad), top 31 checks (at e26b059, with the partitions' power load set to the current partition's 23.02 mW); figures compared with `runs/signoff.csv` | `runs/defects_second_run.rst` |
-| hand-off package (`make handoff`) | handoff check PASS, 34 files read; partition budgets written (9 of 112 setup budgets over the specification's share, every flat port slack positive) | same; integration notes |
+| testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c and 81967de, and the `lines` run fails on the RTL without `line_reason`'s reset | `tb/run_bench.sh`, `runs/defects_run.rst`, `runs/mutants.rst` |
+| CI (`make ci`) | passed at 14d4263 in 22 min 57 s, beside a build and a sign-off run (fresh clone, empty HOME) | `.ci/run` |
+| partition sign-off | **SIGNOFF PASS** (28 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `make signoff` at aff31c6 on the build above |
+| top sign-off | **SIGNOFF PASS** (30 checks), setup +20.4 ps at SS, hold +3.8 ps at FF, die 102,379 um2 | the top's run after that `make signoff`, same database |
+| project scripts and their bad cases | all pass, every bad case refused: top-check, vt-share, flat-timing, clock-insertion, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check, hold-vt-cases, clock-pins-cases, vt-clock-slew-cases | `make signoff` at aff31c6 |
+| `--release` runs of both levels | not run on this build. They passed on the databases built by stages (partition at 06de1ad, 30 checks; top at e26b059, 31 checks), whose top is not this one | `runs/defects_second_run.rst` |
+| hand-off package (`make handoff`) | not run on this build; it passed (34 files) on the databases built by stages | same |
 
 Known weak points of the head, besides the open items:
 - No bench case drives a start that software causes within 32 control cycles of a release while a
@@ -73,15 +75,17 @@ Known weak points of the head, besides the open items:
   as the specification says in Resets).
 - The hold stage can only slow cells that have a slower flavour; its swap of the last flop of scan chain 0
   took 42 ps of `scan_out[0]`'s 145 ps of slack in the partition.
-- Margins are thin: skew across both levels 99.6 ps of 100 at SS; the partition's worst clock-pin slew at
-  TT 59.8 ps of 60; flat setup inside `u_capture3` +5.5 ps, 3.4 ps under the partition's own figure; flat
-  hold +3.1 ps at the output FIFO macro's input, on the macro's typical-only view.
-- The routed ECO routes every signal net again (the top's destroyed the wires of 30,487 nets), so it moves
-  slack after judging it; the threshold-swap and hold stages after it judge on the final wires, but can
-  only change cells that have another flavour.
+- Margins are thin: the partition's worst clock-pin slew at TT 59.8 ps of 60; flat setup inside
+  `u_capture1` +8.5 ps, 0.4 ps under the partition's own figure; flat hold +3.8 ps at the output FIFO
+  macro's input, on the macro's typical-only view.
+- The routed ECO routes every signal net again (the top's destroyed the wires of 28,278 nets), so it moves
+  slack and slew after judging them; the threshold-swap and hold stages after it judge on the final wires,
+  but can only change cells that have another flavour, and no stage after the reroute repairs data-pin
+  slew. The top's 20% slew margin covers the growth seen on `return_data[44]` (5.3 fF, 41 ps); it is
+  not a bound.
 - The top's flow SDC times `scan_out` by the scan clock, while sign-off's functional constraints give it
   the core clock's 470 ps budget; only the threshold-swap stage reads sign-off's constraints
-  (`scan_out[33]` +30.6 ps at SS in the sign-off run).
+  (`scan_out[33]` +21.6 ps at SS in the sign-off run).
 - The partition view's slew tables end at 480 ps; the 320 ps pin limit bounds the error, and only flat
   timing measures what is left below it.
 - The top's clock balance carries a fixed offset (`DMC_CLOCK_BALANCE_OFFSET`, 40 ps), set from the 37 ps
@@ -94,8 +98,9 @@ longer needs them.
 
 ## Targets and results
 
-Figures of the head's layouts, from `make signoff SIGNOFF_FLAGS=--record` at 06de1ad (the sign-off runs
-of both levels and the project scripts of that one command; `runs/defects_second_run.rst`).
+Figures of the head's layouts, from `make signoff SIGNOFF_FLAGS=--record` at aff31c6 on the build from an
+empty folder (the sign-off runs of both levels and the project scripts of that one command), and the top's
+sign-off run after it on the same database (`runs/empty_build_run.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -108,21 +113,21 @@ of both levels and the project scripts of that one command; `runs/defects_second
 | top cells at synthesis | plan 16,000, ceiling 32,000 | 20,336 (buffers and ties aside; 22,249 in all) | top sign-off |
 | die area, partition / top | 12,970 / 102,400 um2 | 12,965 / 102,379 um2 | sign-off runs |
 | partition setup / hold, routed | no negative slack | +8.9 ps (SS) / +3.5 ps (FF) | partition sign-off |
-| top setup / hold, routed | no negative slack | +21.1 ps (SS) / +3.1 ps (FF) | top sign-off |
-| flat setup / hold across both levels | no negative slack | +5.5 ps (SS, inside `u_capture3`) / +3.1 ps (FF); inside a partition hold +3.9 ps | `make flat-timing` |
-| write-back loop, setup at SS | no negative slack | +21.1 ps | `make loop-report` |
-| sensor interface, setup / hold | no negative slack | +1,113.1 ps (SS) / +38.8 ps (FF) | `make loop-report` |
+| top setup / hold, routed | no negative slack | +20.4 ps (SS) / +3.8 ps (FF) | top sign-off |
+| flat setup / hold across both levels | no negative slack | +8.5 ps (SS, inside `u_capture1`) / +3.8 ps (FF); inside a partition hold +3.9 ps | `make flat-timing` |
+| write-back loop, setup at SS | no negative slack | +26.1 ps | `make loop-report` |
+| sensor interface, setup / hold | no negative slack | +1,106.7 ps (SS) / +39.1 ps (FF) | `make loop-report` |
 | ports and sensor clock during the unit reset | timed, no negative slack | `ctrl_clken` held low, sensor clock stopped, SS and FF | `make reset-timing` |
-| clock insertion, core / control | 600 / 715 ps | 536.7 / 507.3 ps at SS | `make clock-insertion` |
-| skew across both levels | 100 ps | 99.6 ps at SS (96.4 FF, 91.1 TT); core alone 99.6, control 57.2 at SS | `make clock-insertion` |
-| port-register skew, partition / top | 47 ps (5%) | 24.3 ps / 19.6 ps core, 24.5 ps control (SS) | sign-off runs |
-| clock-pin slew at TT | 60 ps | partition 59.8 ps, top 50.8 ps | sign-off runs |
-| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels; the sensor's clock pin 25.6 ps of 30 at SS | sign-off runs |
-| static IR drop, partition / top | 0.5% / 2.0% | 0.47% / 1.67% with the partitions' load (23.02 mW each) | partition sign-off, top `--release` run at e26b059 |
+| clock insertion, core / control | 600 / 715 ps | 511.4 / 496.2 ps at SS, latest sink | `make clock-insertion` |
+| skew across both levels | 100 ps | 83.9 ps at SS (83.1 FF, 78.1 TT); core alone 83.9, control 58.1 at SS | `make clock-insertion` |
+| port-register skew, partition / top | 47 ps (5%) | 24.3 ps / 15.9 ps core, 20.4 ps control (SS) | sign-off runs |
+| clock-pin slew at TT | 60 ps | partition 59.8 ps, top 52.9 ps | sign-off runs |
+| slew and capacitance | Liberty and 320 ps | 0 pins over at both levels; the sensor's clock pin 25.4 ps of 30 at SS; worst data pin of the partition 278.5 ps | sign-off runs |
+| static IR drop, partition / top | 0.5% / 2.0% | 0.47% / 1.67% with the partitions' load (23.02 mW each) | sign-off runs |
 | IR drop at the sensor's pins | 1.5% | 0.42% VDD, 0.61% VSS | `make sensor-ir` |
 | partition utilization, aspect | 53% start, about 1.3:1 | 58.5% at global placement, 63.1% routed, 1.288 | `make capture-check`, partition sign-off |
 | channels between partitions | at most 12 um | 8.04 um | `make top-check` |
-| SLVT share | at most 32% | partition 9.9% of 26,301 cells, top 11.0% of 31,531, unit 10.2% of 136,735 | `make vt-share` |
+| SLVT share | at most 32% | partition 9.9% of 26,301 cells, top 11.7% of 31,464, unit 10.3% of 136,668 | `make vt-share` |
 | scan shift | every chain | partition 8 chains, 5,115 stages; top 36 chains, 5,563 stages | `make scan-shift` |
 | router markers, DRC, LVS | clean | 0 / pass / pass at both levels | sign-off runs |
 
@@ -146,8 +151,8 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 35 min 40 s on a 15-core development machine at commit e26b059 (fresh clone, empty HOME),
-beside a sign-off run. It runs
+It took 22 min 57 s on a 15-core development machine at commit 14d4263 (fresh clone, empty HOME),
+beside a build and a sign-off run. It runs
 the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of both levels, the
 four-state check and its bad cases, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must refuse), and
