@@ -26,7 +26,9 @@ inside ``u_capture1`` (+5.5 ps inside ``u_capture3``), flat hold +3.8 ps (+3.1),
 (+21.1), core clock insertion 427.5 to 511.4 ps at SS (437.1 to 536.7) with 83.9 ps of skew over both
 levels (99.6), control clock 438.2 to 496.2 ps (450.1 to 507.3), clock-pin slew at TT 52.9 ps in the top
 (50.8), ``scan_out[33]`` +21.6 ps at SS, top power 142.86 mW at TT, drop 1.12% VDD and 1.67% VSS
-(unchanged). The ``--release`` runs were not made on the head's layouts.
+(unchanged). ``make handoff`` on the head's layouts: handoff check PASS, 34 files read, 8 of 112 setup
+budgets over the specification's share, worst setup +20.4 ps and hold +11.5 ps at SS in the top's
+functional constraints. The ``--release`` runs were not made on the head's layouts.
 
 Pins
 ====

@@ -105,6 +105,14 @@ at SS 427.5 to 511.4 ps (core) and 438.2 to 496.2 ps (control), skew across both
 83.1 at FF, 78.1 at TT; SLVT share partition 9.9%, top 11.7% of 31,464 cells, unit 10.3%; scan shift 8
 chains (5,115 stages) and 36 chains (5,563 stages).
 
+Hand-off
+--------
+
+``make handoff`` on the same databases (20:22 to 20:35 UTC): ``handoff check: PASS, 34 files read``;
+partition budgets at SS with the clock pins of ``u_capture0`` to ``u_capture3`` at 257.3, 253.5, 268.7 and
+256.9 ps, 8 of 112 setup budgets (port group and instance) over the specification's share; the top's
+functional SDC read back with worst setup +20.4 ps and hold +11.5 ps at SS.
+
 Second build
 ------------
 

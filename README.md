@@ -67,7 +67,7 @@ at SS, over the 320 ps limit, in the build from an empty folder at 908e32b.
 | top sign-off | **SIGNOFF PASS** (30 checks), setup +20.4 ps at SS, hold +3.8 ps at FF, die 102,379 um2 | the top's run after that `make signoff`, same database |
 | project scripts and their bad cases | all pass, every bad case refused: top-check, vt-share, flat-timing, clock-insertion, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check, hold-vt-cases, clock-pins-cases, vt-clock-slew-cases | `make signoff` at aff31c6 |
 | `--release` runs of both levels | not run on this build. They passed on the databases built by stages (partition at 06de1ad, 30 checks; top at e26b059, 31 checks), whose top is not this one | `runs/defects_second_run.rst` |
-| hand-off package (`make handoff`) | not run on this build; it passed (34 files) on the databases built by stages | same |
+| hand-off package (`make handoff`) | handoff check PASS on this build, 34 files read; partition budgets written (8 of 112 setup budgets over the specification's share) | `runs/empty_build_run.rst`; integration notes |
 
 Known weak points of the head, besides the open items:
 - No bench case drives a start that software causes within 32 control cycles of a release while a
