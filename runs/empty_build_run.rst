@@ -120,5 +120,8 @@ A second fresh clone, built from an empty folder with ``make capture-views`` (at
 build/flow/results/asap7/dmc_top/base/6_final.odb`` (at aff31c6, pulled before the top's first step),
 8 threads, from 16:17 UTC beside the runs above. Its partition database and all three timing views are
 byte for byte those of the build above (MD5 of ``6_final.odb`` e67c200d...; views 544bc58f...,
-95af0643..., 77bd0e89...), and its top's ECO log matched the build above's line for line in its repair
-and routing counts while it ran.
+95af0643..., 77bd0e89...). Its top ended at 20:40 UTC. Its ``6_final.def`` and ``6_final.v`` are byte for
+byte those of the build above (MD5 39f76c4e..., 2ee1b1d1...); its ``6_final.spef`` differs only in the
+``*DATE`` line; its GDS has the same size and differs in 1,458 bytes, the first of them in the
+header's date fields, the rest not traced; its ``6_final.odb`` has the same size
+and differs in 395 bytes, which were not traced (the DEF, netlist and SPEF written from it agree).

@@ -52,7 +52,8 @@ applicable). Record: `runs/empty_build_run.rst`.
 The build: the partition, and the top to its `finish` stage, from an empty folder at 908e32b, whose flow
 files equal aff31c6's but for the ECO's new slew-margin setting, which the partition leaves at its old
 value; the top's `finish` again, then its routed ECO and swap stages, at aff31c6. A second build from an
-empty folder gave a byte-identical partition database and timing views (record, section "Second build").
+empty folder gave a byte-identical partition database and timing views, and the same top DEF, netlist
+and SPEF (record, section "Second build").
 From aff31c6 the top's routed ECO repairs slew with the level's 20% margin (`DMC_ECO_SLEW_MARGIN`): at
 10% it had left `_25632_/A2` at 283.7 ps, and its reroute of every signal net took the pin to 324.8 ps
 at SS, over the 320 ps limit, in the build from an empty folder at 908e32b.
