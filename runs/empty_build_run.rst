@@ -24,7 +24,7 @@ top-eco-vt`` (16:16 to 17:19 UTC). ac7f0fd differs from 908e32b only in the benc
             fail slew/func/SS: 1 pins over; worst _25632_/A2 0.3248 ns (at most 0.32)
             fail slew/shift/SS: 1 pins over; worst _25632_/A2 0.3248 ns (at most 0.32)
 
-The same miss as the reported one. The flow's own timing at SS on the final database and its SPEF (an
+The same item and figure as in the failing run above. The flow's own timing at SS on the final database and its SPEF (an
 OpenROAD session outside the repository, reading the same files) gives the pin 324.8 ps as well.
 
 Cause
