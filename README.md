@@ -63,7 +63,7 @@ at SS, over the 320 ps limit, in the build from an empty folder at 908e32b.
 | item | state | source |
 |---|---|---|
 | testbench, all 12 runs of the top and the partition's | pass on the head's RTL; the new checks fail on the RTL before e179f7c and 81967de, and the `lines` run fails on the RTL without `line_reason`'s reset | `tb/run_bench.sh`, `runs/defects_run.rst`, `runs/mutants.rst` |
-| CI (`make ci`) | passed at 14d4263 in 22 min 57 s, beside a build and a sign-off run (fresh clone, empty HOME) | `.ci/run` |
+| CI (`make ci`) | passed at b41f245 in 17 min 4 s, and at 14d4263 in 22 min 57 s beside a build and a sign-off run (fresh clone, empty HOME) | `.ci/run` |
 | partition sign-off | **SIGNOFF PASS** (28 checks), setup +8.9 ps at SS, hold +3.5 ps at FF, die 12,965 um2 | `make signoff` at aff31c6 on the build above |
 | top sign-off | **SIGNOFF PASS** (30 checks), setup +20.4 ps at SS, hold +3.8 ps at FF, die 102,379 um2 | the top's run after that `make signoff`, same database |
 | project scripts and their bad cases | all pass, every bad case refused: top-check, vt-share, flat-timing, clock-insertion, loop-report, reset-timing, sensor-ir, scan-shift, four-state, capture-check, hold-vt-cases, clock-pins-cases, vt-clock-slew-cases | `make signoff` at aff31c6 |
@@ -152,8 +152,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It took 22 min 57 s on a 15-core development machine at commit 14d4263 (fresh clone, empty HOME),
-beside a build and a sign-off run. It runs
+It took 17 min 4 s on a 15-core development machine at commit b41f245 (fresh clone, empty HOME). It runs
 the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of both levels, the
 four-state check and its bad cases, the partition's flow through placement with the floorplan and
 scan-chain checks (each check of the project's own is also run on a bad input that it must refuse), and
